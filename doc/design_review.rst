@@ -1,0 +1,71 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it (R1 to R9), and a second set of cases was
+worked through later (S1 to S6). R10 was found while the specification was
+written. Each fault found is listed with the case that shows it, the fix,
+and the test or run that covers it. Bench runs are named by their plusargs
+(see the testbench's run list). A covering run that has not been made yet is
+marked open.
+
+========= ======================================== ======== ================================================ ==========================================
+Finding   Failing case                             Severity Fix                                              Covered by
+========= ======================================== ======== ================================================ ==========================================
+R1        The workload ran both directions at      Serious  The figure counts each channel and direction at  Bench run ``test=workload``, figure
+          once on a half-duplex bus, so the                 the port over its own data phases, first to      ``stream_permille``
+          lower stream of a channel could reach             last word, with L_Q, data and CRC words counted
+          at most about 526 words per 1000 cycles
+R2        CRC-32 after byte steering: an 18-byte   Serious  Outbound FIFO, steering, CRC, port; inbound      Bench run ``test=unaligned``, checked
+          data-in IU to a buffer at offset 2 was            port, CRC and parity check, FIFO, steering       against the reference model's iuCRC
+          flagged bad, and outbound CRCs covered            (see R10)
+          unsteered lanes
+R3        ACK count ran ahead of outbound data:    Serious  An 8-word ready buffer of framed words at the    Bench assertion on every DATA OUT ACK,
+          the stage-2 check passed on the FIFO              south port; DATA OUT counts ready words, DATA    figure ``credit_loop_cycles``
+          level, the word reached the pin 4                 IN counts FIFO room
+          cycles after its ACK
+R4        A read acknowledged just before a core   Serious  The core reset is first seen and held by the     Bench run ``test=reset_register``
+          reset completed on the register side              register side, then asserted (see S5); the
+          with the reset value                              access stays pending and is repeated
+R5        A 0.4 ns early SRAM clock left about     Serious  Advance set to about 0.7 ns at the slow corner,  Hold at slow and fast in sign-off; count
+          0.4 ns of DIN hold short on some 744              at most one delay cell per SRAM input planned    of hold cells on SRAM inputs (open,
+          SRAM inputs                                       in the base                                      first routed layout)
+R6        Planned cell total did not add up        Minor    Totals restated, 7 contexts nearest 32,000 at    Cell count of the first synthesis
+                                                            the planned figures
+R7        Stated outline gave 51.9%, not 53%       Minor    Core from (1.043 + 0.78) / 0.53 = 3.44 mm2       Utilization of each floorplan
+R8        Channel 1 was about 87% full with 280    Minor    Channel 1 widened to 120 um, A and B share the   Global-route overflow and congestion of
+          nets through 90 um                                write bus, Metal5 straps kept out                the first placed layout
+R9        SRAM budget rows misread the Liberty     Minor    Budget table restated from the kit's Liberty     Placed timing report at the slow corner
+R10       Inbound steering before the FIFO needs   Serious  The inbound FIFO holds wire-order words; the     Bench run ``test=unaligned`` (reads),
+          the task's host pointer before the                host data port steers each burst after the FIFO  run ``test=contexts`` (cache misses)
+          first data word. After a cache miss the           once its TRANSFER IN is out
+          reload from table C takes several
+          cycles, and the target may have sent
+          up to its offset (255 words) by then
+S1        DATA IN with offset 32 and the host      Serious  An ACK is given only while free FIFO space,      Bench run ``test=host_stall``
+          read stream stalled: ACKs went on until           less words in flight, exceeds the offset less
+          the FIFO was full, and the 32 words the           the unacknowledged REQs
+          target may still send were lost
+S2        Outbound words prefetched for one task   Serious  Data is fetched per data IU, after the target's  Bench run ``test=disconnect``
+          went to the next: after a disconnect, or          L_Q names the tag; a flush discards the ready
+          a selection timeout after the command             buffer and the IU in progress and drains the
+          IU was framed, the next DATA OUT sent             rest of the burst, at failed arbitration or
+          the stale words                                   selection and at any early end
+S3        The host data streams could not tell     Serious  TRANSFER OUT and TRANSFER IN messages on the     Bench run ``test=interleave``
+          the bridge which task's data to move              completion stream carry tag, length and host
+          when targets reselect out of order                pointer, with their order against the data
+                                                            streams defined
+S4        After a core reset, a target's old tag   Serious  Each channel resets the SCSI bus after a core    Bench run ``test=reset_core``
+          could be matched to a new task with the           reset before it takes a command or reselection;
+          same tag                                          a reload from table C checks the tag is in use
+                                                            and its target matches
+S5        Clearing the register side's             Serious  No asynchronous clear of a synchronizer. The     Bench run ``test=reset_register``
+          acknowledge synchronizer asynchronously           core reset is synchronized into ``reg_clk``,
+          could let the request and acknowledge             which holds back acknowledges, and only then is
+          flops see different values and hang the           the internal core reset asserted
+          port
+S6        A register reset alone while a write     Serious  Held address, data and write flag are not        Bench run ``test=reset_register``
+          request crosses let the core write a              reset and change only with a new request; the
+          register with zeroed address and data             register reset's minimum length covers the
+                                                            handshake's return to idle
+========= ======================================== ======== ================================================ ==========================================

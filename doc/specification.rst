@@ -1,0 +1,373 @@
+Specification of scsi_engine
+============================
+
+``scsi_engine`` is the packetized initiator engine of a dual-channel Ultra320
+SCSI host adapter. Each channel takes commands from the host bridge, keeps
+them in a queue table indexed by tag, sends them to targets as information
+units (IUs), and moves data and status between the bus and host memory. The
+two channels are identical and share one register port. The block is built
+flat in IHP SG13G2 with twelve SRAM macros, for 7.3 ns in the base stepping
+and 7.0 ns after a timing ECO on the routed base database. Its ports,
+registers and bus protocol are given in the interface description
+(Interface of scsi_engine). This page gives the inside: units, pipelines,
+memories, clocks, resets, floorplan and test.
+
+Units
+-----
+
+Each channel (``u_channel0``, ``u_channel1``, module ``scsi_channel``) holds
+the units below. The cell figures are the plan and are checked against
+synthesis.
+
+============================ ================================================ ===========
+Unit (module)                Function                                         Cells
+============================ ================================================ ===========
+``xcvr_port``                First and last flops of every south-edge port    900
+``iu_deframer``              Parses L_Q, data and status IUs, checks iuCRC
+                             and parity, steers bytes into the inbound FIFO   1,800
+``iu_framer``                Builds L_Q, command and data IUs, steers bytes,
+                             adds iuCRC and parity, fills the ready buffer    2,200
+``credit_counter``           Outstanding REQs against the offset, ACK count   500
+``bus_sequencer``            Arbitration with QAS, selection, reselection,
+                             phases, bus reset                                1,500
+``queue_manager``            Tag allocation, queue and nexus table access     2,500
+``context_cache``            Active contexts in flops, lookup at reselection  4,500
+``fifo_control``             Pointers, level and space of the two FIFOs       600
+``host_command_port``,       Command, completion and data streams with skid
+``host_data_port``           buffers                                          1,600
+============================ ================================================ ===========
+
+The shared part holds the register port and its crossing (``u_register_port``),
+the register file, the reset synchronizers and test control, about 1,000
+cells. At 8 contexts the sum is about 33,200 cells. One context costs about 560
+cells in each channel, so the context depth (parameter ``CONTEXTS``, 4 to 12)
+is set from the first synthesis to come nearest 32,000 cells.
+
+Data path
+---------
+
+Each channel moves one 32-bit word per cycle in each direction in the data
+phase of that direction. A SCSI bus carries one direction at a time.
+
+Outbound, a host write word enters the outbound FIFO. The framer reads it,
+captures it in a flop row beside the macro, steers its bytes into bus order
+and passes it through the CRC-32 step. The framed word waits in the 8-word
+ready buffer beside the south port registers and leaves from the port
+register when its ACK does. The L_Q and command IUs are framed from the queue
+tables into the same buffer before their phase begins.
+
+Inbound, each word is checked for parity and passed through the CRC-32 step
+as received, in wire order. The deframer parses the L_Q IU and writes the
+words of a read data IU, still in wire order, to the inbound FIFO. The host
+data port reads the FIFO, steers each burst's bytes into host order and sends
+them on the read stream.
+
+Steering comes after the FIFO on the inbound side because it needs the task's
+host pointer, which is known only once the L_Q's context has been looked up.
+The target may already have sent up to its offset in words by then (255 at
+most), far more than a flop buffer could hold, while the FIFO has room for
+them by the flow control rule.
+
+CRC-32 therefore always sees whole wire-order words, one per cycle, through one
+XOR tree of about six levels in each direction.
+
+Byte steering
+~~~~~~~~~~~~~
+
+A data IU of ``n`` bytes for the host pointer ``p`` has byte ``k`` at host
+address ``p + k``. With ``s = p % 4``, host word ``j`` of the burst holds bus
+bytes ``4j - s`` to ``4j - s + 3``, and bytes outside the IU are 0. Each
+direction keeps the last word in a register and builds the next from it and
+the new word with a 4-way byte shift, so steering adds one cycle and no
+bubble. The framer steers host words into bus order before the CRC step, and
+the host data port steers bus words into host order after the inbound FIFO. For example, with ``p = 1002h`` and ``n = 5``, the bus words are
+``{b3 b2 b1 b0}``, ``{0 0 0 b4}`` and CRC, and the host words are
+``{b1 b0 0 0}`` and ``{0 b4 b3 b2}``.
+
+Credit loop
+~~~~~~~~~~~
+
+The loop from ``req_count`` at the pin to ``ack_count`` at the pin takes at
+most four cycles:
+
+===== ========================================================================
+Cycle Step
+===== ========================================================================
+1     ``req_count`` is registered at the port
+2     Outstanding count updated, compared with the offset, space checked
+3     ACK count formed, in DATA OUT the ready buffer's head word selected
+4     ``ack_count`` and, in DATA OUT, ``tx_data`` leave from the port registers
+===== ========================================================================
+
+In DATA OUT, the space check counts framed words in the ready buffer that are
+not yet promised to an ACK, so an ACK never runs ahead of its word. In DATA
+IN, it is the rule of the interface (free FIFO space, less the words between
+the port and the FIFO, less what the target may still send). The threshold
+that the compare uses is kept in a register and updated each cycle, so stage
+2 is one adder and one compare.
+
+The ready buffer is refilled about six cycles after a word leaves it, so 8
+words keep the stream at one word per cycle. These registers and the buffer
+sit within 150 um of the south edge.
+
+Tasks and contexts
+------------------
+
+The queue manager keeps the next free tag in a register, found from the
+256-bit free-tag bitmap one cycle ahead of its use. A NEW TASK command takes
+that tag, writes queue tables A, B and C, adds one to the LUN's outstanding
+count in the nexus table, and sends ACCEPTED. The task then waits in the
+selection queue (a FIFO of 16 tags per channel) for the bus sequencer.
+
+A connection works on one task at a time, the active context. The context
+cache holds up to ``CONTEXTS`` contexts in flops: target, tag, LUN, direction,
+host pointer, remaining length and the target's offset, period and width.
+At each L_Q the cache compares target and tag against every entry in one
+cycle, registers the hit, and reads the entry in the next. On a miss the
+context is reloaded from queue table C and the nexus table a few cycles later.
+A reload is done only if the tag is in use and table C's target equals the
+connected target, else it is a protocol error. Every disconnect, and every
+change of task within a connection, writes the active context's pointer and
+remaining length back to table C. The least recently used entry is replaced.
+Any number of the 256 tags may be outstanding.
+
+At a status IU the task is completed: COMPLETE is sent with the residual
+length, the tag is freed, and the LUN's outstanding count falls by one.
+
+Aborts wait in a 4-entry queue per channel, and ``cmd_ready`` is 0 for an
+ABORT while it is full. The abort bitmap (256 bits) marks tags whose ABORT
+TASK has been sent, so that their status completes with code ABORTED.
+
+Memories
+--------
+
+All twelve memories are kit macros, with every port registered on both sides.
+Read data goes straight from the macro pins into a flop row beside the macro,
+because clock to ``DOUT`` is 5.15 to 5.57 ns at the slow corner. Byte masks are
+tied on, BIST inputs are tied off, and ``A_DLY`` and ``B_DLY`` are tied to 1.
+Each macro is used through a wrapper (``sram_sp_256x64``, ``sram_sp_256x32``,
+``sram_dp_256x32``), whose macro instance is ``u_macro``.
+
+========== ================================== ================ ======================
+Instance   Macro                              Size (um)        Content per entry
+========== ================================== ================ ======================
+u_queue_a  RM_IHPSG13_1P_256x64_c2_bm_bist    784.48 x 118.78  CDB bytes 0 to 7
+u_queue_b  RM_IHPSG13_1P_256x64_c2_bm_bist    784.48 x 118.78  CDB bytes 8 to 15
+u_queue_c  RM_IHPSG13_1P_256x64_c2_bm_bist    784.48 x 118.78  Task state, below
+u_nexus    RM_IHPSG13_1P_256x32_c2_bm_bist    416.64 x 118.78  Nexus entry
+u_fifo_out RM_IHPSG13_2P_256x32_c2_bm_bist    702.83 x 136.97  Outbound data words
+u_fifo_in  RM_IHPSG13_2P_256x32_c2_bm_bist    702.83 x 136.97  Inbound data words
+========== ================================== ================ ======================
+
+Queue table C, per tag:
+
+======== ===========================================
+Bits     Field
+======== ===========================================
+[31:0]   Current host pointer
+[51:32]  Remaining length in bytes
+[55:52]  Target ID
+[59:56]  LUN
+[61:60]  Task attribute
+[62]     Direction, 1 for read
+[63]     Reserved, 0
+======== ===========================================
+
+CDB byte 0 is in bits [7:0] of table A. The nexus table's entry is given in the
+interface description. Tables A and B share one write-data bus, and their read
+data is selected in the channel between them, so about 150 nets leave that
+channel. The FIFOs write on port A and read on port B.
+
+Clocks
+------
+
+========== ============================= ====================== =========
+Clock      Source                        func                   shift
+========== ============================= ====================== =========
+core_clk   Port, north edge centre       7.3 ns (7.0 after ECO) 40 ns
+reg_clk    Port, west edge               20 ns, asynchronous    40 ns
+========== ============================= ====================== =========
+
+Setup uncertainty is 3% of each clock's period and hold uncertainty is 50 ps,
+in both modes. In ``shift``, ``scan_en`` and ``test_mode`` are held at 1.
+
+The SRAM clock pins are fed from an earlier point of the ``core_clk`` tree
+than the registers, about 0.7 ns ahead at the slow corner and about 0.3 ns at
+the fast corner. This gives the read path back time and covers most of the
+macros' input hold (0.85 ns on ``ADDR``, up to 1.11 ns on ``DIN`` at the slow
+corner). At most one delay cell on each SRAM input covers the rest, about
+750 cells placed in the macro channels. The tree is otherwise balanced, and
+the port registers of each edge stay near their mean arrival.
+
+Clock gates are instantiated through one wrapper, ``clock_gate``, around
+``sg13g2_slgcp_1``, with ``scan_en`` on its test enable. They gate the context
+entries, the free-tag and abort bitmaps, the configuration registers and a
+disabled channel.
+
+Resets and the register crossing
+--------------------------------
+
+``reg_rst_n`` asserts asynchronously and is released through a two-flop
+synchronizer on ``reg_clk``. ``core_rst_n`` is handled so that a core reset
+can never complete a register access with a value from the reset:
+
+1. ``core_rst_n`` is synchronized into ``core_clk`` (two flops). Its output,
+   the quiesce signal, stops every port transfer within three cycles.
+2. It is also synchronized into ``reg_clk`` (two flops). While that output is
+   1 the register side holds back every acknowledge, and keeps its request up.
+3. That hold is synchronized back into ``core_clk`` (two flops). Once it and
+   the quiesce signal are both 1, a flop asserts the engine's internal reset,
+   which clears every ``core_clk`` flop asynchronously.
+4. When ``core_rst_n`` rises, the internal reset and quiesce are released
+   together after the two-flop synchronizer, and the register side's hold
+   falls after its own two flops. An access held across the reset is then
+   performed again from the start.
+
+The internal reset thus comes about 100 ns after the pin falls, and the pin's
+minimum low time of 200 ns leaves at least 100 ns of internal reset. None of
+these synchronizer flops has a reset, so none can change asynchronously inside
+another domain. They settle within the minimum reset length at power-up,
+when both resets must be asserted together.
+
+The register side holds the address, write data and write flag in registers
+that no reset clears, loaded only when a new request starts. A reset of the
+register side alone drops the request, and the core side sees a whole request
+or none, always with the data that was issued. The register side raises a
+request only while it sees the acknowledge low, and its minimum reset length
+covers the time for the core side to return to idle (about three cycles of
+each clock).
+
+With ``test_mode`` at 1 the internal resets follow the pins directly.
+
+The register file sits on the core side. It decodes the address, holds the
+channel registers and error counts, and passes nexus table accesses to the
+channel's queue manager, which answers within eight cycles.
+
+Unit interfaces inside a channel
+--------------------------------
+
+``scsi_channel`` connects three groups: the data path (``xcvr_port``,
+``credit_counter``, ``iu_framer``, ``iu_deframer``, ``fifo_control``,
+``host_data_port`` and the FIFO wrappers), the control (``bus_sequencer``,
+``queue_manager``, ``context_cache``, ``host_command_port``, the queue and
+nexus wrappers) and the register file. All signals are in ``core_clk``, valid/
+ready pairs move an item when both are 1, and one-cycle pulses are named as
+such.
+
+Transceiver control, ``xcvr_port`` to and from ``bus_sequencer`` (registered
+copies of the pins): ``bus_free``, ``bus_reset_in``, ``arb_won``,
+``arb_lost``, ``sel_done``, ``sel_timeout``, ``resel``, ``resel_id[3:0]``,
+``phase[2:0]`` in, and ``arb_start``, ``sel_start``, ``sel_id[3:0]``,
+``xfer_period[7:0]``, ``xfer_wide``, ``bus_reset_out``, ``own_id[3:0]``,
+``qas`` out.
+
+Control to data path:
+
+=================================== ==========================================================
+Signal                              Meaning
+=================================== ==========================================================
+``connected``                       The bus is connected (sequencer's view)
+``offset[7:0]``                     Offset of the connected target, 0 until loaded
+``frame_cmd_valid``, ``_ready``     Frame an L_Q of type command and a command IU
+``frame_cmd_tag[7:0]``, ``_lun``,   Fields of the two IUs; ``_tmf`` is 01h for ABORT TASK
+``_attr[1:0]``, ``_tmf[7:0]``,
+``_length[19:0]``, ``_cdb[127:0]``
+``out_iu_valid``, ``_ready``        Frame a data IU from the outbound FIFO
+``out_iu_length[15:0]``,            ``n``, ``p % 4`` and the burst's host word count ``w``
+``out_iu_align[1:0]``,
+``out_iu_words[14:0]``
+``lq_reply_valid``                  Pulse, at most 8 cycles after ``lq_valid``: its answer
+``lq_reply_accept``                 1: keep the read data IU that follows in DATA IN;
+                                    0: drop its words (the FIFO's write pointer goes back)
+``in_release_valid``                Pulse: a TRANSFER IN was taken by the completion stream;
+``in_release_length[15:0]``,        the read side sends this burst next, ``w`` words,
+``in_release_align[1:0]``,          steered for ``p % 4``
+``in_release_words[14:0]``
+``flush``                           Pulse: discard the ready buffer and the framer's IU; drain
+                                    the rest of the current TRANSFER OUT burst; end the
+                                    current read data IU, so that its burst is finished
+                                    with zero words
+=================================== ==========================================================
+
+Data path to control:
+
+=================================== ==========================================================
+Signal                              Meaning
+=================================== ==========================================================
+``lq_valid``                        Pulse: an L_Q IU was received whole
+``lq_type[7:0]``, ``lq_tag[7:0]``,  Its fields; ``lq_crc_ok`` is 0 on an iuCRC or parity error
+``lq_lun[3:0]``,
+``lq_length[23:0]``, ``lq_crc_ok``
+``status_valid``                    Pulse: a status IU was received whole
+``status_code[7:0]``, ``status_ok`` SCSI status; ``status_ok`` is 0 on an iuCRC or parity error
+``data_in_done``                    Pulse: a read data IU ended; with ``data_in_crc_error``,
+                                    ``data_in_parity_error``
+``data_out_done``                   Pulse: the last word of a data IU left the port
+``cmd_out_done``                    Pulse: the last word of a command IU left the port
+``protocol_error``                  Pulse: offset overrun or a phase other than DATA IN/OUT
+``parity_error_event``,             Pulses for the error counts
+``crc_error_event``
+``out_burst_idle``                  No TRANSFER OUT burst is open, a new one may start
+=================================== ==========================================================
+
+Register file to a channel: ``enable``, ``own_id[3:0]``, ``qas``, and the
+nexus access ``nexus_req``, ``nexus_write``, ``nexus_index[7:0]``,
+``nexus_wdata[31:0]`` with the answer ``nexus_ack`` (pulse) and
+``nexus_rdata[31:0]``. A channel to the register file: ``connected``,
+``bus_reset_active``, ``tags_in_use[8:0]``, and the three error event pulses.
+The top gives each channel its internal reset, the quiesce signal and
+``scan_en``.
+
+Floorplan
+---------
+
+The die is a rectangle 1.4 times as wide as high, and the core starts at 53%
+utilization (cells and macros over the core). With about 0.78 mm2 of cells
+after scan insertion, hold cells included, the core is
+(1.043 + 0.78) / 0.53 = 3.44 mm2, about 2,190 by 1,565 um. The outline is
+fixed at RTL freeze from the measured cell area, and the south band absorbs
+the difference.
+
+Each channel owns one half of the die. Its six macros stand in a column 20 um
+inside the outer edge (west for channel 0, east for channel 1), with a 20 um
+halo on the spine side. From south to north:
+
+===== ================ =========================== ========
+Order Macro            Pins face                   Rotation
+===== ================ =========================== ========
+1     Outbound FIFO    South, into the south band  MX
+2     Queue table A    North, into channel 1       R0
+3     Queue table B    South, into channel 1       MX
+4     Queue table C    North, into channel 2       R0
+5     Nexus table      South, into channel 2       MX
+6     Inbound FIFO     North, into the north band  R0
+===== ================ =========================== ========
+
+Macros 1 and 2, 3 and 4, and 5 and 6 stand back to back 10 um apart. Channel 1
+is 120 um high and channel 2 is 90 um, and both open onto the spine. The
+column is 4 x 118.78 + 2 x 136.97 + 3 x 10 + 120 + 90 = 989 um high. The south
+band holds the transceiver port registers nearest the edge, then the framer,
+deframer, CRC and credit logic and the bus sequencer. The spine holds the
+context caches and queue managers. The north band holds the host ports, with
+the register block at its west end beside the ``csr_`` pins. Signals cross
+macros only on Metal5.
+
+Power grid
+----------
+
+Cells have Metal1 followpins. Metal5 straps run east to west over the macros,
+where they cross the SRAMs' Metal4 supply pins, and over the bands and spine.
+They stay out of the two macro channels, whose Metal5 tracks carry signals,
+and the rows there are fed from TopMetal1 by via stacks. TopMetal1 straps run
+north to south and are the block's supply pins (``VDD``, ``VSS``). TopMetal2
+is left to the chip. Static IR drop is held under 3% on each rail, fed where
+the chip's TopMetal2 straps, assumed every 150 um, cross the TopMetal1 straps.
+
+Test
+----
+
+Full scan with mux-D flops (``sg13g2_sdfrbpq_1``), swapped in after the
+floorplan and stitched by location after global placement. Seven chains run
+on ``core_clk`` and one on ``reg_clk``, so no chain mixes clocks, and no chain
+ends on a synchronizer's first stage. A simulation shifts a pattern through
+every chain on the final netlist.
