@@ -131,6 +131,11 @@ The engine arbitrates only while ``bus_free`` is 1 and ``bus_reset_in`` is 0,
 and waits at least 4 cycles after a ``sel_timeout`` or ``arb_lost`` before it
 arbitrates again.
 
+The bus needs far longer than 8 cycles to settle into its first phase, so the
+first advance of ``req_count`` in a connection comes no sooner than 8 cycles
+after ``sel_done`` or ``resel``. The engine uses that time to load the
+target's offset, period and width.
+
 Word counts and phases
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -178,7 +183,9 @@ while the free space of the FIFO, less the words between the port and the
 FIFO, exceeds the words that the target may still send without another ACK,
 which is the offset less ``req_count - ack_count``. So a target that sends to
 its full offset always finds room, even while the host stalls the read
-stream.
+stream. The four-cycle loop needs the FIFO to hold the offset plus the words
+in the pipeline, so offsets above about 250 words lengthen the loop, though
+no word is lost.
 
 Information units
 -----------------
@@ -280,7 +287,16 @@ decides. An IU of the tag that the target starts before the abort's selection
 is won is carried out as usual, and its data moves. If the task's own status
 IU arrives before the abort is sent, the abort is dropped and the task
 completes with its own status. An abort of a tag that is not in use is
-ignored. A second abort of the same tag is ignored.
+ignored. A second abort of the same tag is ignored. An abort of a task whose
+command has not been sent yet sends nothing, and the task completes with code
+08h when it would have been selected. If the abort's own selection times out,
+the target may still hold the task, so the engine treats it as a protocol
+error and resets the bus.
+
+An ABORT acts on whichever task holds the tag when the engine takes the
+command. A host that must not abort a later task on a reused tag sends an
+ABORT only after it has taken the ACCEPTED message of every NEW TASK sent
+before it, and only before it has taken the tag's COMPLETE.
 
 Host streams
 ------------
@@ -308,8 +324,10 @@ Beat  Bits        Field
 ===== =========== =============================================================
 
 Bits not listed are reserved and ignored. A NEW TASK is accepted when a tag is
-free and the LUN's queue depth is not reached. Until then ``cmd_ready`` stays 0
-for this command and every command behind it. An ABORT is accepted when the
+free, the LUN's queue depth is not reached and the channel's selection queue
+(16 tasks) has room. Until then ``cmd_ready`` stays 0 for this command and
+every command behind it. A command with another opcode is taken and dropped
+without a message. An ABORT is accepted when the
 channel's abort queue (4 entries) has room.
 
 Completion stream
@@ -329,7 +347,8 @@ Type  Bits       Message
 
 Completion codes (bits may be combined): 00h done, 01h iuCRC error seen,
 02h parity error seen, 04h ended by a bus reset, 08h aborted, 10h selection
-timed out. For codes 04h, 08h and 10h the SCSI status is 0.
+timed out. A task ended by a bus reset gets 04h alone. For codes 04h, 08h and
+10h the SCSI status is 0.
 
 A TRANSFER message stands for ``w = (p % 4 + n + 3) / 4`` words on a data
 stream, aligned to host words: its first word holds host addresses
@@ -347,7 +366,8 @@ For each tag the order on the completion stream is ACCEPTED, any number of
 TRANSFER messages, and COMPLETE last. After COMPLETE the tag may be given to a
 new command. A TRANSFER IN is sent before any word of its burst. If an IU ends
 early (bus reset), the engine still sends the rest of a TRANSFER IN burst as
-zero words, and takes and discards the rest of a TRANSFER OUT burst.
+zero words, and takes and discards the rest of a TRANSFER OUT burst. The residual length in COMPLETE is always the task's
+length less the sum of ``n`` over its TRANSFER messages.
 
 Tags
 ~~~~
@@ -436,7 +456,8 @@ Phase other than DATA IN or DATA OUT      Protocol error
 L_Q type unknown, tag not in use, tag of  Protocol error
 another target, or data length above the
 task's remaining length
-``sel_timeout``                           Task completes with code 10h
+``sel_timeout`` of a command              Task completes with code 10h
+``sel_timeout`` of an ABORT TASK          Protocol error
 ``bus_reset_in``                          Every task of the channel completes
                                           with code 04h
 ========================================= ======================================

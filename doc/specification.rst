@@ -103,8 +103,10 @@ In DATA OUT, the space check counts framed words in the ready buffer that are
 not yet promised to an ACK, so an ACK never runs ahead of its word. In DATA
 IN, it is the rule of the interface (free FIFO space, less the words between
 the port and the FIFO, less what the target may still send). The threshold
-that the compare uses is kept in a register and updated each cycle, so stage
-2 is one adder and one compare.
+that the compare uses is kept in a register and updated each cycle, loaded
+with the FIFO level and the words in flight as they will be in the next cycle
+(a threshold one cycle stale grants one ACK too many), so stage 2 is one adder
+and one compare.
 
 The ready buffer is refilled about six cycles after a word leaves it, so 8
 words keep the stream at one word per cycle. These registers and the buffer
@@ -121,7 +123,10 @@ selection queue (a FIFO of 16 tags per channel) for the bus sequencer.
 
 A connection works on one task at a time, the active context. The context
 cache holds up to ``CONTEXTS`` contexts in flops: target, tag, LUN, direction,
-host pointer, remaining length and the target's offset, period and width.
+host pointer, remaining length and error flags. The target's offset, period
+and width are read from its LUN 0 nexus entry at each connection: while the
+command is framed ahead of a selection, and within about 5 cycles of a
+reselection, before the target's first REQ can come.
 At each L_Q the cache compares target and tag against every entry in one
 cycle, registers the hit, and reads the entry in the next. On a miss the
 context is reloaded from queue table C and the nexus table a few cycles later.
@@ -132,7 +137,10 @@ remaining length back to table C. The least recently used entry is replaced.
 Any number of the 256 tags may be outstanding.
 
 At a status IU the task is completed: COMPLETE is sent with the residual
-length, the tag is freed, and the LUN's outstanding count falls by one.
+length, the tag is freed, its context entry is invalidated (and not written
+back), and the LUN's outstanding count falls by one. A bus reset writes the
+active context back before it completes the tasks, so every residual is the
+task's length less the bytes of its TRANSFER messages.
 
 Aborts wait in a 4-entry queue per channel, and ``cmd_ready`` is 0 for an
 ABORT while it is full. The abort bitmap (256 bits) marks tags whose ABORT
@@ -168,7 +176,8 @@ Bits     Field
 [51:32]  Remaining length in bytes
 [55:52]  Target ID
 [59:56]  LUN
-[61:60]  Task attribute
+[61:60]  Task attribute until the command IU is sent, then the task's
+         parity error (61) and iuCRC error (60) flags
 [62]     Direction, 1 for read
 [63]     Reserved, 0
 ======== ===========================================

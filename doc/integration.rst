@@ -1,0 +1,77 @@
+Integration notes
+=================
+
+These notes are for the chip team that places ``scsi_engine`` in the host
+adapter. The ports and registers are in the interface description, and the
+inside of the block in the specification.
+
+Views
+-----
+
+``make handoff`` builds the views of each database (base at 7.3 ns, and the
+ECO database at 7.0 ns) from the checkout into ``build/handoff/``:
+
+============================= =========================================================
+View                          Content
+============================= =========================================================
+``scsi_engine.gds``           Layout, cells and SRAM macros merged
+``scsi_engine.lef``           Abstract: outline, pins, and obstructions up to TopMetal1
+``scsi_engine_<corner>.lib``  Timing views at the slow, typical and fast corners
+``scsi_engine.v``             Final netlist, with scan
+``scsi_engine_<corner>.spef`` Parasitics
+``scsi_engine.sdc``           Constraints of both modes, as signed off
+============================= =========================================================
+
+Each timing view is written in a session with only its own corner loaded.
+
+Clocks and resets
+-----------------
+
+``core_clk`` enters at the centre of the north edge and is shared with the
+host bridge. Its insertion delay to the registers is reported with each
+database, and the bridge's flops should be balanced to it. ``reg_clk`` enters
+on the west edge and has no fixed phase to ``core_clk``. In scan shift both run
+at 40 ns.
+
+Both resets are asserted low, asynchronous, and must be held low for at least
+200 ns with both clocks running. At power-up both must be asserted together.
+A core reset reaches the engine about 100 ns after its pin falls, because the
+register side is told first (see the specification's section on resets).
+After a core reset each enabled channel resets its SCSI bus before it takes a
+command.
+
+Port timing
+-----------
+
+Port budgets count from the mean clock arrival at the block's registers.
+
+================== ======= ======================================================
+Ports              Edge    Budget outside the block, of the clock's period
+================== ======= ======================================================
+``xcvr0_``,        South   65% in and out; the transceiver's DT capture and deskew
+``xcvr1_``                 sit at the die edge
+``host0_``,        North   45% in and out
+``host1_``
+``csr_``           West    50% of ``reg_clk``
+``scan_in``,       West    50% of the 40 ns shift clock
+``scan_out``
+================== ======= ======================================================
+
+Every port is driven and loaded as by an ``sg13g2_buf_4`` with 15 fF.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps (``VDD``, ``VSS``), which run
+north to south. TopMetal2 is free for the chip. The static IR drop within the
+block is held to 3% of the supply per rail, fed at the assumed crossings of
+the chip's TopMetal2 straps, every 150 um, with our TopMetal1 straps. Since the
+drops of the levels add, the chip's own grid must keep its share of the budget
+on top of that.
+
+Test
+----
+
+Eight scan chains with mux-D flops, seven on ``core_clk`` and one on
+``reg_clk``. ``scan_en`` at 1 shifts. ``test_mode`` at 1 bypasses the reset
+synchronizers. In functional operation both are 0.
