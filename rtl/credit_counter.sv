@@ -1,0 +1,156 @@
+// REQ/ACK credit loop of one channel.
+//
+// The REQ count arrives registered at the port, and in the next cycle each
+// outstanding REQ is granted an ACK if its data is there: a framed word not yet
+// promised in DATA OUT, or room in the inbound FIFO in DATA IN. The grant is
+// registered, becomes the ACK count at the port in the cycle after, and also
+// takes the head of the ready buffer into the transmit register. The space
+// threshold is computed a cycle ahead, so the grant needs one subtract and one
+// compare.
+
+module credit_counter (
+    input  logic       clk,
+    input  logic       rst_n,
+    input  logic       quiesce,
+    input  logic       flush,
+
+    input  logic [7:0] req_count,
+    input  logic [7:0] ack_count,
+    input  logic [2:0] phase,
+    input  logic       bus_free,
+    input  logic       connected,
+    input  logic [7:0] offset,
+
+    input  logic [8:0] in_used,
+    input  logic       in_hold,
+    input  logic       out_push,
+
+    output logic       ack_step,
+    output logic       out_pop,
+    output logic       rx_strobe,
+    output logic       protocol_error
+);
+
+    logic [7:0]        offset_q;
+    logic [7:0]        req_last;
+    logic [7:0]        ack_issued;
+    logic [7:0]        ack_seen;
+    logic              arrival_q;
+    logic signed [9:0] threshold;
+    logic [3:0]        out_words;
+    logic              out_ready;
+    logic              error_q;
+    logic              error_seen;
+
+    logic              phase_in;
+    logic              phase_out;
+    logic              arrival;
+    logic              requested;
+    logic [7:0]        outstanding;
+    logic [7:0]        outstanding_less;
+    logic              space_in;
+    logic              enable;
+    logic              grant_in;
+    logic              grant_out;
+    logic [4:0]        out_words_plus;
+    logic signed [9:0] threshold_next;
+    logic [7:0]        lead;
+    logic              overrun;
+    logic              wrong_phase;
+
+    assign phase_in  = (phase == 3'b001) & ~bus_free;
+    assign phase_out = (phase == 3'b000) & ~bus_free;
+
+    // new REQ at the port
+    assign arrival   = (req_count != req_last) & phase_in;
+    assign rx_strobe = arrival;
+
+    // outstanding REQs, and one less for a word still in flight
+    assign requested        = req_count != ack_issued;
+    assign outstanding      = req_count - ack_issued;
+    assign outstanding_less = req_count + ~ack_issued;
+
+    function automatic logic above(input logic [7:0] value, input logic signed [9:0] limit);
+        above = limit[9] | (~limit[8] & (value > limit[7:0]));
+    endfunction
+
+    // space checks
+    assign space_in = arrival ? above(outstanding_less, threshold) : above(outstanding, threshold);
+
+    assign enable    = ~quiesce & ~flush & (offset_q != 8'd0) & requested;
+    assign grant_in  = enable & phase_in & ~in_hold & space_in;
+    assign grant_out = enable & phase_out & out_ready;
+
+    // The threshold is offset + words between port and FIFO - free space. It is
+    // one cycle old when used, so it counts the words of the last two REQs as
+    // in flight, and the compare above allows for the REQ of this cycle.
+    assign threshold_next = $signed({2'b00, offset_q}) + $signed({1'b0, in_used})
+                          + $signed({9'd0, arrival}) + $signed({9'd0, arrival_q}) - 10'sd256;
+
+    // framed words not yet promised
+    assign out_words_plus = {1'b0, out_words} + {4'd0, out_push};
+
+    // offset overrun against the ACK count seen with this REQ count
+    assign lead        = req_count - ack_seen;
+    assign overrun     = (offset_q != 8'd0) & (lead > offset_q) & ~bus_free;
+    assign wrong_phase = connected & ~bus_free & (phase[2:1] != 2'b00);
+
+    // loop state
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            offset_q   <= 8'd0;
+            req_last   <= 8'd0;
+            ack_issued <= 8'd0;
+            ack_seen   <= 8'd0;
+            arrival_q  <= 1'b0;
+            threshold  <= 10'sd0;
+            ack_step   <= 1'b0;
+            out_pop    <= 1'b0;
+        end else begin
+            offset_q   <= offset;
+            req_last   <= req_count;
+            ack_seen   <= ack_count;
+            arrival_q  <= arrival;
+            threshold  <= threshold_next;
+            ack_step   <= grant_in | grant_out;
+            out_pop    <= grant_out;
+            if (bus_free) begin
+                ack_issued <= 8'd0;
+            end else begin
+                ack_issued <= ack_issued + {7'd0, grant_in | grant_out};
+            end
+        end
+    end
+
+    // ready words
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_words <= 4'd0;
+            out_ready <= 1'b0;
+        end else if (flush) begin
+            out_words <= 4'd0;
+            out_ready <= 1'b0;
+        end else begin
+            out_words <= out_words_plus[3:0] - {3'd0, grant_out};
+            out_ready <= grant_out ? (out_words_plus > 5'd1) : (out_words_plus != 5'd0);
+        end
+    end
+
+    // protocol errors, one pulse per connection
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            error_q        <= 1'b0;
+            error_seen     <= 1'b0;
+            protocol_error <= 1'b0;
+        end else begin
+            error_q        <= overrun | wrong_phase;
+            protocol_error <= error_q & ~error_seen & ~bus_free;
+            if (bus_free) begin
+                error_seen <= 1'b0;
+            end else if (error_q) begin
+                error_seen <= 1'b1;
+            end
+        end
+    end
+
+endmodule

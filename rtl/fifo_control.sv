@@ -1,0 +1,168 @@
+// Pointers, levels and free space of the outbound and inbound FIFOs.
+//
+// Every macro input comes from a flop that is loaded when a read or write is
+// requested, and the pointer moves on at the same edge. On the inbound side
+// the words of a read data IU are written before the control has answered its
+// L_Q: they sit between the commit and write pointers, where the read side
+// cannot see them, and a rejected IU is removed by moving the write pointer
+// back. A cut marks the point where an IU that ended early stops.
+
+module fifo_control (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    // outbound
+    input  logic        out_write,
+    input  logic [31:0] out_write_data,
+    input  logic        out_read,
+    output logic [8:0]  out_count,
+
+    output logic        fifo_out_wr_en,
+    output logic [7:0]  fifo_out_wr_addr,
+    output logic [31:0] fifo_out_wr_data,
+    output logic        fifo_out_rd_en,
+    output logic [7:0]  fifo_out_rd_addr,
+
+    // inbound writes
+    input  logic        in_write,
+    input  logic [31:0] in_write_data,
+    input  logic        in_commit_all,
+    input  logic        in_commit_mark,
+    input  logic        in_set_mark,
+    input  logic        in_rollback,
+    input  logic        in_cut_now,
+    input  logic        in_cut_mark,
+    output logic [8:0]  in_used,
+
+    // inbound reads
+    input  logic        in_read,
+    input  logic        in_cut_clear,
+    output logic [8:0]  in_available,
+    output logic        in_cut_reached,
+
+    output logic        fifo_in_wr_en,
+    output logic [7:0]  fifo_in_wr_addr,
+    output logic [31:0] fifo_in_wr_data,
+    output logic        fifo_in_rd_en,
+    output logic [7:0]  fifo_in_rd_addr
+);
+
+    logic [7:0] out_write_pointer;
+    logic [7:0] out_read_pointer;
+
+    logic [8:0] in_write_pointer;
+    logic [8:0] in_commit_pointer;
+    logic [8:0] in_mark_pointer;
+    logic [8:0] in_read_pointer;
+    logic [8:0] in_cut_pointer;
+    logic       in_cut_valid;
+
+    logic       in_write_taken;
+    logic [8:0] in_write_next;
+    logic [8:0] in_commit_next;
+    logic [8:0] in_read_next;
+    logic [8:0] in_used_base;
+    logic [8:0] in_available_base;
+
+    // outbound macro inputs
+    always_ff @(posedge clk) begin
+        if (out_write) begin
+            fifo_out_wr_addr <= out_write_pointer;
+            fifo_out_wr_data <= out_write_data;
+        end
+        if (out_read) begin
+            fifo_out_rd_addr <= out_read_pointer;
+        end
+    end
+
+    // outbound pointers and level
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fifo_out_wr_en    <= 1'b0;
+            fifo_out_rd_en    <= 1'b0;
+            out_write_pointer <= 8'd0;
+            out_read_pointer  <= 8'd0;
+            out_count         <= 9'd0;
+        end else begin
+            fifo_out_wr_en    <= out_write;
+            fifo_out_rd_en    <= out_read;
+            out_write_pointer <= out_write_pointer + {7'd0, out_write};
+            out_read_pointer  <= out_read_pointer + {7'd0, out_read};
+            out_count         <= out_count + {8'd0, out_write} - {8'd0, out_read};
+        end
+    end
+
+    // inbound next pointers
+    assign in_write_taken = in_write & ~in_rollback;
+    assign in_write_next  = in_rollback ? in_commit_pointer : in_write_pointer + {8'd0, in_write_taken};
+
+    always_comb begin
+        in_commit_next = in_commit_pointer;
+        if (in_commit_all) begin
+            in_commit_next = in_write_next;
+        end else if (in_commit_mark) begin
+            in_commit_next = in_mark_pointer;
+        end
+    end
+
+    assign in_read_next = in_read_pointer + {8'd0, in_read};
+
+    // levels before this cycle's read, which arrives late and only selects
+    assign in_used_base      = in_write_next - in_read_pointer;
+    assign in_available_base = in_commit_next - in_read_pointer;
+
+    // inbound macro inputs
+    always_ff @(posedge clk) begin
+        if (in_write_taken) begin
+            fifo_in_wr_addr <= in_write_pointer[7:0];
+            fifo_in_wr_data <= in_write_data;
+        end
+        if (in_read) begin
+            fifo_in_rd_addr <= in_read_pointer[7:0];
+        end
+    end
+
+    // inbound pointers and levels
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fifo_in_wr_en     <= 1'b0;
+            fifo_in_rd_en     <= 1'b0;
+            in_write_pointer  <= 9'd0;
+            in_commit_pointer <= 9'd0;
+            in_mark_pointer   <= 9'd0;
+            in_read_pointer   <= 9'd0;
+            in_used           <= 9'd0;
+            in_available      <= 9'd0;
+        end else begin
+            fifo_in_wr_en     <= in_write_taken;
+            fifo_in_rd_en     <= in_read;
+            in_write_pointer  <= in_write_next;
+            in_commit_pointer <= in_commit_next;
+            in_read_pointer   <= in_read_next;
+            in_used           <= in_read ? in_used_base - 9'd1 : in_used_base;
+            in_available      <= in_read ? in_available_base - 9'd1 : in_available_base;
+            if (in_set_mark) begin
+                in_mark_pointer <= in_write_next;
+            end
+        end
+    end
+
+    // cut of an IU that ended early
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_cut_valid   <= 1'b0;
+            in_cut_pointer <= 9'd0;
+        end else if (in_cut_now) begin
+            in_cut_valid   <= 1'b1;
+            in_cut_pointer <= in_write_next;
+        end else if (in_cut_mark) begin
+            in_cut_valid   <= 1'b1;
+            in_cut_pointer <= in_mark_pointer;
+        end else if (in_cut_clear) begin
+            in_cut_valid   <= 1'b0;
+        end
+    end
+
+    assign in_cut_reached = in_cut_valid & (in_read_pointer == in_cut_pointer);
+
+endmodule
