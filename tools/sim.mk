@@ -1,0 +1,43 @@
+# Simulation rules
+
+KIT_REFS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_CELL_V   := $(KIT_REFS)/sg13g2_stdcell/verilog
+KIT_SRAM_V   := $(KIT_REFS)/sg13g2_sram/verilog
+KIT_SRAM_LIB := $(KIT_REFS)/sg13g2_sram/lib
+KIT_MODELS   := $(KIT_CELL_V)/sg13g2_stdcell.v $(KIT_CELL_V)/sg13g2_udp.v \
+                $(KIT_SRAM_V)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                $(KIT_SRAM_V)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+                $(KIT_SRAM_V)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                $(KIT_SRAM_V)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(KIT_SRAM_V)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+XCHECK_LIBS  := $(KIT_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(KIT_SRAM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+                $(KIT_SRAM_LIB)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+                $(KIT_SRAM_LIB)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+XCHECK_DIR   := $(BUILD)/xcheck
+
+# Four-state check of the control outputs after reset
+# A plain four-state run of the RTL takes the else branch of an unknown if and
+# hides a register without reset, so the design is first elaborated into an
+# X-pessimistic flat copy, and that copy is simulated.
+xcheck_run = mkdir -p $(XCHECK_DIR) && \
+    $(SYNTH) elab --top $(TOP) --x-through $(foreach lib,$(XCHECK_LIBS),--lib $(lib)) \
+        -o $(XCHECK_DIR)/$(2).sv -f $(1) > $(XCHECK_DIR)/$(2)_elab.log 2>&1 && \
+    $(SIM) sim $(XCHECK_DIR)/$(2).sv tests/xcheck/xcheck_tb.sv +define+FUNCTIONAL -nospecify \
+        --timescale 1ns/10ps $(foreach model,$(KIT_MODELS),-v $(model)) --top xcheck_tb --seed 1 \
+        > $(XCHECK_DIR)/$(2).log 2>&1
+
+xcheck:
+	@$(call xcheck_run,rtl/files.f,scsi_engine_x) || (tail -5 $(XCHECK_DIR)/scsi_engine_x.log; exit 1)
+	@tail -1 $(XCHECK_DIR)/scsi_engine_x.log
+
+# The same check must fail on a register left without reset
+xcheck-fails:
+	@rm -rf $(XCHECK_DIR)/bad && mkdir -p $(XCHECK_DIR)/bad
+	@sed -f tests/cases/request_without_reset.sed rtl/register_port.sv > $(XCHECK_DIR)/bad/register_port.sv
+	@sed -e 's|^rtl/register_port.sv|$(XCHECK_DIR)/bad/register_port.sv|' rtl/files.f > $(XCHECK_DIR)/bad/files.f
+	@if $(call xcheck_run,$(XCHECK_DIR)/bad/files.f,bad_x); then \
+	    echo "xcheck passed a register without reset"; exit 1; \
+	else grep -h "FAIL" $(XCHECK_DIR)/bad_x.log | head -1; fi
+
+.PHONY: xcheck xcheck-fails
