@@ -128,6 +128,7 @@ module channel_data_path (
     logic        rx_parity_error;
     logic [7:0]  req_count;
     logic        ack_step;
+    logic        out_grant;
     logic        out_pop;
     logic        rx_strobe;
     logic        phase_in;
@@ -233,6 +234,7 @@ module channel_data_path (
         .in_hold        (in_hold),
         .out_push       (push),
         .ack_step       (ack_step),
+        .out_grant      (out_grant),
         .out_pop        (out_pop),
         .rx_strobe      (rx_strobe),
         .protocol_error (protocol_error)
@@ -254,6 +256,9 @@ module channel_data_path (
         .data_out_done (data_out_done)
     );
 
+    // The framer's buffer slots come back at the grant, a cycle before the word
+    // leaves, because with the later pop the refill loop takes all eight slots
+    // and a single bubble in DATA OUT repeats for the rest of the phase.
     iu_framer u_iu_framer (
         .clk              (clk),
         .rst_n            (rst_n),
@@ -277,7 +282,7 @@ module channel_data_path (
         .out_count        (out_count),
         .out_read         (out_read),
         .out_read_data    (fifo_out_rd_data),
-        .pop              (out_pop),
+        .pop              (out_grant),
         .push             (push),
         .push_word        (push_word),
         .push_parity      (push_parity),

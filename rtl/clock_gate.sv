@@ -1,4 +1,7 @@
-// Clock gate built on the kit's latch-based gating cell.
+// Clock gate built on the kit's latch-based gating cell. Callers keep the gate
+// open while their reset is asserted: a reset that is already low when
+// simulation starts gives no edge, and gated registers would then keep a
+// random start value.
 
 module clock_gate (
     input  logic clk,

@@ -74,6 +74,9 @@ module context_cache #(
             hit_vector <= '0;
         end else if (lookup) begin
             hit_vector <= match;
+        end else if (install) begin
+            // an installed entry counts as the hit, for a completion that follows
+            hit_vector <= victim;
         end
     end
 

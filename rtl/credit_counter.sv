@@ -26,6 +26,7 @@ module credit_counter (
     input  logic       out_push,
 
     output logic       ack_step,
+    output logic       out_grant,
     output logic       out_pop,
     output logic       rx_strobe,
     output logic       protocol_error
@@ -80,6 +81,7 @@ module credit_counter (
     assign enable    = ~quiesce & ~flush & (offset_q != 8'd0) & requested;
     assign grant_in  = enable & phase_in & ~in_hold & space_in;
     assign grant_out = enable & phase_out & out_ready;
+    assign out_grant = grant_out;
 
     // The threshold is offset + words between port and FIFO - free space. It is
     // one cycle old when used, so it counts the words of the last two REQs as

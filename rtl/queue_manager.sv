@@ -212,7 +212,7 @@ module queue_manager (
 
     clock_gate u_free_gate (
         .clk         (clk),
-        .enable      (free_update),
+        .enable      (free_update || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (free_gated_clk)
     );
@@ -288,7 +288,7 @@ module queue_manager (
 
     clock_gate u_abort_gate (
         .clk         (clk),
-        .enable      (task_abort_set || task_abort_clear),
+        .enable      (task_abort_set || task_abort_clear || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (abort_gated_clk)
     );
@@ -824,11 +824,24 @@ module queue_manager (
     logic        status_pending;
     logic [7:0]  status_code_held;
     logic        status_ok_held;
+    logic        status_next_pending;
+    logic [7:0]  status_next_code;
+    logic        status_next_ok;
+    logic        status_for_next;
     logic        data_done_pending;
     logic [1:0]  data_errors_held;
     logic        disconnect_pending;
     logic        lq_take;
     logic        events_clear;
+    logic [7:0]  lq_tag_taken;
+    logic        lq_status_taken;
+    logic [15:0] lq_bytes;
+
+    // The target may send the next L_Q and its status IU while this one is
+    // still worked on, so the task engine keeps its own copy of the L_Q from
+    // the cycle it takes one, and a status IU behind a waiting L_Q is kept
+    // for that L_Q.
+    assign status_for_next = lq_pending && !lq_take;
 
     always_ff @(posedge clk) begin
         if (lq_valid) begin
@@ -837,9 +850,21 @@ module queue_manager (
             lq_length_held <= lq_length;
             lq_crc_ok_held <= lq_crc_ok;
         end
-        if (status_valid) begin
+        if (lq_take) begin
+            lq_tag_taken <= lq_tag_held;
+            lq_status_taken <= lq_type_held == LQ_STATUS;
+            lq_bytes <= lq_length_held[15:0];
+        end
+        if (status_valid && !status_for_next) begin
             status_code_held <= status_code;
             status_ok_held <= status_ok;
+        end else if (lq_take) begin
+            status_code_held <= status_next_code;
+            status_ok_held <= status_next_ok;
+        end
+        if (status_valid && status_for_next) begin
+            status_next_code <= status_code;
+            status_next_ok <= status_ok;
         end
         if (data_in_done) begin
             data_errors_held <= {data_in_parity_error, data_in_crc_error};
@@ -863,7 +888,6 @@ module queue_manager (
         TASK_COMPLETE_LOOKUP,
         TASK_COMPLETE_DROP,
         TASK_COMPLETE_MESSAGE,
-        TASK_COMPLETE_FREE,
         TASK_FRAME_PROBE,
         TASK_FRAME_READ_B,
         TASK_FRAME_WAIT,
@@ -916,13 +940,11 @@ module queue_manager (
     logic        lq_malformed;
     logic        lq_fits;
     logic        in_select_queue;
-    logic [15:0] lq_bytes;
     logic        connection_lost;
 
-    assign lq_bytes = lq_length_held[15:0];
     assign lq_malformed = !lq_crc_ok_held
                           || !(lq_type_held == LQ_DATA || lq_type_held == LQ_STATUS)
-                          || (lq_type_held == LQ_DATA && (lq_length_held[23:16] != '0 || lq_bytes == '0));
+                          || (lq_type_held == LQ_DATA && (lq_length_held[23:16] != '0 || lq_length_held[15:0] == '0));
     assign lq_fits = 20'(lq_bytes) <= active_remaining;
     assign frame_pick_abort = abort_count != '0;
     assign connection_lost = event_drop || bus_reset_pending;
@@ -941,7 +963,7 @@ module queue_manager (
         task_next = task_state;
         task_c_read = 1'b0;
         task_c_writeback = 1'b0;
-        task_c_addr = lq_tag_held;
+        task_c_addr = lq_tag_taken;
         task_read_a = 1'b0;
         task_read_b = 1'b0;
         task_message_load = 1'b0;
@@ -967,7 +989,7 @@ module queue_manager (
         cache_invalidate_hit = 1'b0;
         cache_install = 1'b0;
         cache_install_target = queue_c_row[55:52];
-        cache_install_tag = lq_tag_held;
+        cache_install_tag = lq_tag_taken;
         cache_install_lun = queue_c_row[59:56];
         cache_install_read = queue_c_row[62];
         cache_install_pointer = queue_c_row[31:0];
@@ -1025,7 +1047,9 @@ module queue_manager (
                         end
                         task_next = TASK_LQ_LOOKUP;
                     end
-                end else if (frame_allowed && (frame_pick_abort || select_count != '0)) begin
+                end else if (frame_allowed && !event_disconnect && (frame_pick_abort || select_count != '0)) begin
+                    // The sequencer is idle in the cycle of the disconnect
+                    // event, so framing waits a cycle for the write-back.
                     frame_start = 1'b1;
                     task_probe = 1'b1;
                     task_probe_tag = frame_pick_abort ? abort_head_tag : select_head_tag;
@@ -1067,9 +1091,11 @@ module queue_manager (
                 end
             end
 
+            // A status L_Q gets no answer, because the deframer takes an answer
+            // that comes after the next L_Q as that one's.
             TASK_LQ_CHECK: begin
-                reply = 1'b1;
-                if (lq_type_held == LQ_STATUS) begin
+                reply = !lq_status_taken;
+                if (lq_status_taken) begin
                     task_next = TASK_STATUS;
                 end else if (!lq_fits) begin
                     protocol_fault = 1'b1;
@@ -1141,7 +1167,11 @@ module queue_manager (
                         complete_start_residual = active_remaining;
                         complete_start_status = probe_aborted ? 8'd0 : status_code_held;
                         complete_start_code = {4'd0, probe_aborted, 1'b0, active_errors[1], active_errors[0]};
-                        task_next = TASK_COMPLETE_LOOKUP;
+                        // The cache still points at the task of this L_Q, so its
+                        // entry is dropped at once, which keeps a run of status
+                        // IUs from falling behind the bus.
+                        cache_invalidate_hit = 1'b1;
+                        task_next = TASK_COMPLETE_MESSAGE;
                     end
                 end else if (bus_reset_pending) begin
                     task_next = TASK_IDLE;
@@ -1162,14 +1192,8 @@ module queue_manager (
             end
 
             TASK_COMPLETE_MESSAGE: begin
-                if (message_free) begin
+                if (message_free && !decrement_pending) begin
                     task_message_load = 1'b1;
-                    task_next = TASK_COMPLETE_FREE;
-                end
-            end
-
-            TASK_COMPLETE_FREE: begin
-                if (!decrement_pending) begin
                     task_free = 1'b1;
                     task_abort_clear = 1'b1;
                     abort_drop = 1'b1;
@@ -1318,6 +1342,7 @@ module queue_manager (
             task_state <= TASK_IDLE;
             lq_pending <= 1'b0;
             status_pending <= 1'b0;
+            status_next_pending <= 1'b0;
             data_done_pending <= 1'b0;
             disconnect_pending <= 1'b0;
             bus_reset_pending <= 1'b0;
@@ -1342,10 +1367,17 @@ module queue_manager (
             end else if (lq_take || events_clear) begin
                 lq_pending <= 1'b0;
             end
-            if (status_valid) begin
+            if (status_valid && !status_for_next) begin
                 status_pending <= 1'b1;
-            end else if (lq_take || complete_start || events_clear) begin
+            end else if (lq_take) begin
+                status_pending <= status_next_pending;
+            end else if (complete_start || events_clear) begin
                 status_pending <= 1'b0;
+            end
+            if (status_valid && status_for_next) begin
+                status_next_pending <= 1'b1;
+            end else if (lq_take || events_clear) begin
+                status_next_pending <= 1'b0;
             end
             if (data_in_done) begin
                 data_done_pending <= 1'b1;

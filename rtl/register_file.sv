@@ -138,7 +138,7 @@ module register_file (
 
     clock_gate u_enable_gate (
         .clk(clk),
-        .enable(enable_write),
+        .enable(enable_write || !rst_n),
         .test_enable(scan_en),
         .gated_clk(enable_clock)
     );
@@ -161,7 +161,7 @@ module register_file (
 
         clock_gate u_control_gate (
             .clk(clk),
-            .enable(control_write[channel]),
+            .enable(control_write[channel] || !rst_n),
             .test_enable(scan_en),
             .gated_clk(control_clock)
         );

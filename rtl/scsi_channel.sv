@@ -81,7 +81,7 @@ module scsi_channel #(
 
     clock_gate u_control_gate (
         .clk         (clk),
-        .enable      (enable || |enable_delay || nexus_req || nexus_busy || host_cpl_valid),
+        .enable      (enable || |enable_delay || nexus_req || nexus_busy || host_cpl_valid || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (control_clk)
     );
