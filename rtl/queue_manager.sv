@@ -1014,7 +1014,7 @@ module queue_manager (
         complete_start_lun = queue_c_row[59:56];
         complete_start_residual = queue_c_row[51:32];
         complete_start_status = 8'd0;
-        complete_start_code = frame_abort ? (CODE_ABORTED | CODE_TIMEOUT) : CODE_TIMEOUT;
+        complete_start_code = CODE_TIMEOUT;
 
         case (task_state)
             TASK_IDLE: begin
@@ -1272,10 +1272,15 @@ module queue_manager (
                         select_pop = 1'b1;
                     end
                     task_next = TASK_IDLE;
+                end else if (event_sel_timeout && frame_abort) begin
+                    // The target may still hold the task, so only a bus
+                    // reset can end it safely.
+                    abort_pop = 1'b1;
+                    protocol_fault = 1'b1;
+                    task_next = TASK_ERROR;
                 end else if (event_sel_timeout) begin
                     complete_start = 1'b1;
-                    abort_pop = frame_abort;
-                    select_pop = !frame_abort;
+                    select_pop = 1'b1;
                     task_next = TASK_COMPLETE_LOOKUP;
                 end else if (connection_lost) begin
                     task_next = TASK_IDLE;
