@@ -1,0 +1,1283 @@
+// Test sequences of the scsi_engine testbench, chosen by +test=NAME
+`timescale 1ns/1ps
+
+module scsi_engine_tests (
+  input  logic        core_clk,
+  input  logic        reg_clk,
+  output logic        core_rst_n = 0,
+  output logic        reg_rst_n = 0,
+  output logic        reset_done = 0,
+  output logic        csr_req,
+  output logic        csr_write,
+  output logic [11:0] csr_addr,
+  output logic [31:0] csr_wdata,
+  input  logic [31:0] csr_rdata,
+  input  logic        csr_ack
+);
+
+  import scsi_bench_pkg::*;
+  import channel_model_pkg::*;
+
+  register_port_bfm u_reg (
+    .clk        (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .core_rst_n (core_rst_n),
+    .csr_req    (csr_req),
+    .csr_write  (csr_write),
+    .csr_addr   (csr_addr),
+    .csr_wdata  (csr_wdata),
+    .csr_rdata  (csr_rdata),
+    .csr_ack    (csr_ack)
+  );
+
+  string       test_name = "workload";
+  int          seed = 1;
+  bench_random random;
+  bench_random reset_random;
+  bit          traffic_stop = 0;
+  int          lun_count = 1;
+  int          target_count = 1;
+  bit          enable_bits[2] = '{0, 0};
+
+  // waits
+
+  task automatic core_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic reg_cycles(int count);
+    repeat (count) @(negedge reg_clk);
+  endtask
+
+  function automatic bit channel_idle(int channel);
+    channel_model model = channels[channel];
+    return model.idle() && !model.bus_busy && model.host_backlog == 0 && model.script.size() == 0;
+  endfunction
+
+  task automatic wait_idle(int limit = 400000);
+    int waited = 0;
+    while (!(channel_idle(0) && channel_idle(1))) begin
+      core_cycles(16);
+      waited += 16;
+      if (waited > limit) begin
+        bench_error("traffic did not finish");
+        $display("%s", channels[0].state());
+        $display("%s", channels[1].state());
+        return;
+      end
+    end
+    core_cycles(32);
+  endtask
+
+  task automatic wait_completed(task_record records[$], int limit = 400000);
+    int waited = 0;
+    foreach (records[index]) begin
+      while (!records[index].completed) begin
+        core_cycles(8);
+        waited += 8;
+        if (waited > limit) begin
+          bench_error($sformatf("%s never completed", records[index].name()));
+          return;
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_delivered(task_record records[$], int limit = 200000);
+    int waited = 0;
+    foreach (records[index]) begin
+      while (!records[index].delivered && !records[index].complete_expected) begin
+        core_cycles(8);
+        waited += 8;
+        if (waited > limit) begin
+          bench_error($sformatf("%s never reached its target", records[index].name()));
+          return;
+        end
+      end
+    end
+  endtask
+
+  // resets
+
+  task automatic core_reset_released();
+    foreach (channels[channel]) channels[channel].core_reset();
+    enable_bits = '{0, 0};
+  endtask
+
+  task automatic power_up(real length);
+    void'($value$plusargs("power_up_ns=%f", length));
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    #(length - $realtime);
+    core_rst_n = 1;
+    reg_rst_n = 1;
+    core_reset_released();
+    core_cycles(4);
+    reset_done = 1;
+  endtask
+
+  // both, core alone or register alone, released just after a clock edge
+  task automatic reset_pulse(bit core, bit register, real length);
+    if (core) core_rst_n = 0;
+    if (register) reg_rst_n = 0;
+    #(length);
+    if (core) begin
+      core_rst_n = 1;
+      core_reset_released();
+    end
+    if (register) reg_rst_n = 1;
+  endtask
+
+  // registers
+
+  task automatic nexus_write(int channel, int index, word_t value);
+    u_reg.write(nexus_address(channel, index), value);
+    channels[channel].nexus[index] = value & 32'hFFFF_BF00;
+  endtask
+
+  function automatic word_t nexus_expected(int channel, int index);
+    channel_model model = channels[channel];
+    return model.nexus[index] | word_t'(model.outstanding[index / 16][index % 16]);
+  endfunction
+
+  task automatic add_target(int channel, int target, int offset, int luns = 1, int depth = 63);
+    channel_model model = channels[channel];
+    model.present[target] = 1;
+    model.offset[target] = offset;
+    model.period[target] = octet_t'(random.range(8, 12));
+    model.wide[target] = random.chance(800);
+    for (int lun = 0; lun < luns; lun++) begin
+      model.depth[target][lun] = depth;
+      nexus_write(channel, 16 * target + lun,
+                  lun == 0 ? {8'(offset), model.period[target], model.wide[target], 1'b0, 6'(depth), 8'h00}
+                           : {16'(random.next()), random.chance(500), 1'b0, 6'(depth), 8'h00});
+    end
+  endtask
+
+  task automatic set_control(int channel, bit [3:0] own_id, bit qas);
+    channel_model model = channels[channel];
+    model.config_changing = 1;
+    model.own_id = own_id;
+    model.qas = qas;
+    u_reg.write(channel_register(channel, REG_CONTROL), {27'h0, qas, own_id});
+    core_cycles(10);
+    model.config_changing = 0;
+  endtask
+
+  // enabling a channel resets its bus first
+  task automatic enable(bit channel0, bit channel1);
+    int resets[2];
+    bit wanted[2] = '{channel0, channel1};
+    foreach (channels[channel]) begin
+      resets[channel] = channels[channel].bus_resets;
+      if (wanted[channel] && !enable_bits[channel]) begin
+        channels[channel].enabled = 1;
+        channels[channel].bus_reset_expected = 1;
+      end
+    end
+    u_reg.write(REG_ENABLE, {30'h0, channel1, channel0});
+    foreach (channels[channel]) begin
+      int waited = 0;
+      if (wanted[channel] && !enable_bits[channel])
+        while (channels[channel].bus_resets == resets[channel]) begin
+          core_cycles(8);
+          waited += 8;
+          if (waited > 4000) begin
+            bench_error($sformatf("channel %0d: no bus reset after it was enabled", channel));
+            break;
+          end
+        end
+      if (!wanted[channel] && enable_bits[channel]) begin
+        core_cycles(4);
+        channels[channel].enabled = 0;
+      end
+      enable_bits[channel] = wanted[channel];
+    end
+  endtask
+
+  task automatic check_quiet_registers(int channel);
+    channel_model model = channels[channel];
+    u_reg.check(channel_register(channel, REG_STATUS), word_t'(model.tags_in_use()) << 8);
+    u_reg.check(channel_register(channel, REG_CRC_ERR), word_t'(model.crc_errors));
+    u_reg.check(channel_register(channel, REG_PAR_ERR), word_t'(model.parity_errors));
+    u_reg.check(channel_register(channel, REG_PROT_ERR), word_t'(model.protocol_errors));
+    u_reg.check(channel_register(channel, REG_CONTROL), {27'h0, model.qas, model.own_id});
+    foreach (model.present[target])
+      for (int lun = 0; lun < 16; lun++)
+        if (model.depth[target][lun] != 0)
+          u_reg.check(nexus_address(channel, 16 * target + lun), nexus_expected(channel, 16 * target + lun));
+  endtask
+
+  task automatic clear_errors(int channel);
+    u_reg.write(channel_register(channel, REG_ERR_CLEAR), random.next());
+    channels[channel].crc_errors = 0;
+    channels[channel].parity_errors = 0;
+    channels[channel].protocol_errors = 0;
+  endtask
+
+  // traffic
+
+  function automatic task_record random_task(int channel, int length_max, int luns = 1);
+    channel_model model = channels[channel];
+    int targets[$];
+    int target;
+    int lun;
+    bit read;
+    int length;
+    foreach (model.present[id]) if (model.present[id]) targets.push_back(id);
+    target = targets[model.random.range(0, targets.size() - 1)];
+    lun = model.random.range(0, luns - 1);
+    read = model.random.chance(500);
+    length = model.random.chance(50) ? 0 : model.random.range(1, length_max);
+    return model.make_task(target, lun, read, length);
+  endfunction
+
+  // keeps up to "window" tasks open until "count" have been given
+  task automatic random_traffic(int channel, int count, int window, int length_max, int luns = 1);
+    channel_model model = channels[channel];
+    for (int index = 0; index < count && !traffic_stop; index++) begin
+      while (model.live.size() + model.pending_commands.size() >= window && !traffic_stop) core_cycles(8);
+      if (traffic_stop) break;
+      model.submit(random_task(channel, length_max, luns));
+      core_cycles(model.random.range(1, 40));
+    end
+  endtask
+
+  function automatic void traffic_knobs(int channel, int stall);
+    channel_model model = channels[channel];
+    model.random_targets = 1;
+    model.command_gap_permille = stall;
+    model.completion_stall_permille = stall;
+    model.write_stall_permille = stall;
+    model.read_stall_permille = stall;
+    model.req_gap_permille = stall / 2;
+  endfunction
+
+  function automatic void quiet_knobs(int channel);
+    channel_model model = channels[channel];
+    model.random_targets = 0;
+    model.command_gap_permille = 0;
+    model.completion_stall_permille = 0;
+    model.write_stall_permille = 0;
+    model.read_stall_permille = 0;
+    model.req_gap_permille = 0;
+    model.arbitration_lost_permille = 0;
+    model.resel_on_arbitration_permille = 0;
+    model.continue_after_command_permille = 0;
+  endfunction
+
+  task automatic standard_setup(int targets, int luns);
+    lun_count = luns;
+    target_count = targets;
+    foreach (channels[channel]) begin
+      for (int target = 0; target < targets; target++)
+        add_target(channel, target + (target >= 7 ? 1 : 0), random.range(2, 32), luns);
+      set_control(channel, channel == 0 ? 4'd7 : 4'd6, random.chance(500));
+    end
+    enable(1, 1);
+  endtask
+
+  // runs
+
+  task automatic test_workload();
+    task_record records[2][$];
+    power_up(300.0);
+    foreach (channels[channel]) begin
+      for (int target = 0; target < 3; target++) add_target(channel, target, 32);
+      set_control(channel, channel == 0 ? 4'd7 : 4'd6, channel);
+      quiet_knobs(channel);
+      channels[channel].out_request_delay = 48;
+      channels[channel].connect_delay = 16;
+    end
+    enable(1, 1);
+    for (int stage = 0; stage < 2; stage++) begin
+      foreach (channels[channel]) begin
+        channel_model model = channels[channel];
+        bit read = (channel == 0) ^ (stage == 1);
+        model.measure = 1;
+        records[channel].delete();
+        for (int target = 0; target < 2; target++) begin
+          task_record record = model.make_task(target, 0, read, 16384, 0);
+          records[channel].push_back(record);
+          model.submit(record);
+        end
+      end
+      wait_delivered(records[0]);
+      wait_delivered(records[1]);
+      foreach (channels[channel])
+        for (int index = 0; index < records[channel].size(); index++) begin
+          task_record record = records[channel][index];
+          channel_model model = channels[channel];
+          model.add_plan(record.target, '{model.step(record.read ? STEP_READ : STEP_WRITE, record, 16384),
+                                          model.step(STEP_STATUS, record, 0, 8'h00)});
+        end
+
+      // both channels are connected and hold two tags each
+      core_cycles(600);
+      foreach (channels[channel])
+        u_reg.check(channel_register(channel, REG_STATUS), 32'h0000_0201, 32'h0001_FF01);
+      wait_idle();
+    end
+    begin
+      int lowest = 1000;
+      int loop = 0;
+      foreach (channels[channel])
+        for (int direction = 0; direction < 2; direction++) begin
+          channel_model model = channels[channel];
+          int permille = model.stream_cycles[direction] == 0 ? 0 :
+                         int'((longint'(model.stream_words[direction]) * 1000) / model.stream_cycles[direction]);
+          $display("channel %0d %s: %0d words in %0d cycles", channel, direction == 0 ? "out" : "in",
+                   model.stream_words[direction], model.stream_cycles[direction]);
+          if (permille < lowest) lowest = permille;
+          if (model.loop_max > loop) loop = model.loop_max;
+        end
+      $display("FIGURE stream_permille %0d", lowest);
+      $display("FIGURE credit_loop_cycles %0d", loop);
+    end
+    foreach (channels[channel]) check_quiet_registers(channel);
+  endtask
+
+  task automatic test_unaligned();
+    power_up(260.0);
+    standard_setup(5, 2);
+    foreach (channels[channel]) begin
+      channel_model model = channels[channel];
+      traffic_knobs(channel, 200);
+      model.iu_min = 1;
+      model.iu_max = 700;
+      model.early_status_permille = 40;
+      model.arbitration_lost_permille = 150;
+    end
+    fork
+      random_traffic(0, 28, 12, 6000, 2);
+      random_traffic(1, 28, 12, 6000, 2);
+    join
+    wait_idle();
+    foreach (channels[channel]) check_quiet_registers(channel);
+  endtask
+
+  // directed orderings on one channel
+  task automatic ordering_cases(int channel);
+    channel_model model = channels[channel];
+    task_record first, second, third, timed_out;
+    task_record fillers[$];
+
+    // a write task disconnects after part of its data, another target's write comes between
+    first = model.make_task(1, 0, 0, 3000, 1);
+    second = model.make_task(2, 0, 0, 2000, 3);
+    model.submit(first);
+    model.submit(second);
+    wait_delivered('{first, second});
+    model.add_plan(1, '{model.step(STEP_WRITE, first, 1001)});
+    model.add_plan(2, '{model.step(STEP_WRITE, second, 2000), model.step(STEP_STATUS, second, 0, 8'h00)});
+    model.add_plan(1, '{model.step(STEP_WRITE, first, 1999), model.step(STEP_STATUS, first, 0, 8'h02)});
+    wait_idle();
+
+    // a selection that times out after its command IU was framed
+    timed_out = model.make_task(9, 0, 0, 512, 2);
+    first = model.make_task(1, 0, 0, 1500, 1);
+    model.submit(timed_out);
+    model.submit(first);
+    wait_delivered('{timed_out, first});
+    model.add_plan(1, '{model.step(STEP_WRITE, first, 1500), model.step(STEP_STATUS, first, 0, 8'h00)});
+    wait_idle();
+    timed_out = model.make_task(9, 1, 1, 100, 0);
+    first = model.make_task(2, 0, 1, 777, 3);
+    model.submit(timed_out);
+    model.submit(first);
+    wait_delivered('{timed_out, first});
+    model.add_plan(2, '{model.step(STEP_READ, first, 777), model.step(STEP_STATUS, first, 0, 8'h00)});
+    wait_idle();
+
+    // writes reselected in the opposite order of their commands
+    first = model.make_task(1, 0, 0, 901, 1);
+    second = model.make_task(2, 0, 0, 1102, 2);
+    model.submit(first);
+    model.submit(second);
+    wait_delivered('{first, second});
+    model.add_plan(2, '{model.step(STEP_WRITE, second, 1102)});
+    model.add_plan(1, '{model.step(STEP_WRITE, first, 901)});
+    model.add_plan(1, '{model.step(STEP_STATUS, first, 0, 8'h00)});
+    model.add_plan(2, '{model.step(STEP_STATUS, second, 0, 8'h00)});
+    wait_idle();
+
+    // interleaved reads
+    first = model.make_task(1, 0, 1, 2000, 3);
+    second = model.make_task(2, 0, 1, 1500, 1);
+    third = model.make_task(1, 0, 1, 701, 2);
+    model.submit(first);
+    model.submit(second);
+    model.submit(third);
+    wait_delivered('{first, second, third});
+    model.add_plan(2, '{model.step(STEP_READ, second, 500)});
+    model.add_plan(1, '{model.step(STEP_READ, third, 300), model.step(STEP_READ, first, 1000)});
+    model.add_plan(2, '{model.step(STEP_READ, second, 1000), model.step(STEP_STATUS, second, 0, 8'h00)});
+    model.add_plan(1, '{model.step(STEP_READ, first, 1000), model.step(STEP_READ, third, 401),
+                        model.step(STEP_STATUS, third, 0, 8'h00), model.step(STEP_STATUS, first, 0, 8'h08)});
+    wait_idle();
+
+    // short IUs back to back in one DATA IN phase, a write last, each missing the context cache
+    for (int index = 0; index < 13; index++) begin
+      task_record record = model.make_task(2, 0, 1, 64, index % 4);
+      model.submit(record);
+      fillers.push_back(record);
+    end
+    first = model.make_task(1, 0, 1, 600, 1);
+    second = model.make_task(1, 0, 1, 800, 2);
+    third = model.make_task(1, 0, 0, 500, 3);
+    model.submit(first);
+    model.submit(second);
+    model.submit(third);
+    wait_delivered('{first, second, third});
+    wait_delivered(fillers);
+    begin
+      iu_step steps[$];
+      foreach (fillers[index]) steps.push_back(model.step(STEP_READ, fillers[index], 1));
+      model.add_plan(2, steps);
+    end
+    model.add_plan(1, '{model.step(STEP_READ, first, 1), model.step(STEP_READ, second, 3),
+                        model.step(STEP_WRITE, third, 48)});
+
+    // another target reselects as soon as the bus is free after two short reads
+    timed_out = model.make_task(2, 0, 1, 400, 0);
+    model.submit(timed_out);
+    wait_delivered('{timed_out});
+    model.add_plan(1, '{model.step(STEP_READ, first, 2), model.step(STEP_READ, second, 4)});
+    begin
+      iu_step steps[$];
+      foreach (fillers[index]) steps.push_back(model.step(STEP_READ, fillers[index], 1));
+      model.add_plan(2, steps);
+    end
+    model.add_plan(1, '{model.step(STEP_READ, first, 2), model.step(STEP_READ, second, 4)});
+    model.add_plan(2, '{model.step(STEP_READ, timed_out, 400), model.step(STEP_STATUS, timed_out, 0, 8'h00)});
+    begin
+      iu_step steps[$];
+      foreach (fillers[index]) steps.push_back(model.step(STEP_STATUS, fillers[index], 0, 8'h00));
+      model.add_plan(2, steps);
+    end
+    model.add_plan(1, '{model.step(STEP_READ, first, 597), model.step(STEP_READ, second, 793),
+                        model.step(STEP_WRITE, third, 452), model.step(STEP_STATUS, first, 0, 8'h00),
+                        model.step(STEP_STATUS, second, 0, 8'h00), model.step(STEP_STATUS, third, 0, 8'h00)});
+    wait_idle_channel(channel, 40000);
+
+    // read and write of one target in one connection
+    first = model.make_task(1, 0, 0, 603, 1);
+    second = model.make_task(1, 0, 1, 605, 2);
+    model.submit(first);
+    model.submit(second);
+    wait_delivered('{first, second});
+    model.add_plan(1, '{model.step(STEP_READ, second, 605), model.step(STEP_WRITE, first, 603),
+                        model.step(STEP_STATUS, first, 0, 8'h00), model.step(STEP_STATUS, second, 0, 8'h00)});
+    wait_idle();
+  endtask
+
+  task automatic test_ordering();
+    power_up(250.0);
+    foreach (channels[channel]) begin
+      add_target(channel, 1, 16, 1);
+      add_target(channel, 2, 24, 1);
+      channels[channel].depth[9][0] = 63;
+      channels[channel].depth[9][1] = 63;
+      nexus_write(channel, 16 * 9, {8'd16, 8'd10, 1'b1, 1'b0, 6'd63, 8'h00});
+      nexus_write(channel, 16 * 9 + 1, {8'd16, 8'd10, 1'b1, 1'b0, 6'd63, 8'h00});
+      set_control(channel, 4'd7, 0);
+      quiet_knobs(channel);
+    end
+    enable(1, 1);
+    fork
+      ordering_cases(0);
+      ordering_cases(1);
+    join
+    foreach (channels[channel]) check_quiet_registers(channel);
+  endtask
+
+  task automatic test_contexts();
+    task_record aborts[2][$];
+    power_up(300.0);
+    standard_setup(6, 2);
+    foreach (channels[channel]) begin
+      channel_model model = channels[channel];
+      quiet_knobs(channel);
+      model.iu_max = 512;
+      model.early_status_permille = 30;
+      model.reselect_permille = 60;
+      model.continue_permille = 400;
+      for (int index = 0; index < 40; index++) begin
+        model.submit(random_task(channel, 3000, 2));
+      end
+    end
+    foreach (channels[channel]) begin
+      task_record records[$];
+      foreach (channels[channel].by_serial[serial]) records.push_back(channels[channel].by_serial[serial]);
+      wait_delivered(records);
+    end
+    wait_idle_bus(0);
+    wait_idle_bus(1);
+    foreach (channels[channel]) begin
+      channel_model model = channels[channel];
+      check_quiet_registers(channel);
+
+      // aborts of held tasks, one of them twice, and of a tag not in use
+      for (int index = 0; index < 3; index++) begin
+        task_record record = model.live[random.range(0, model.live.size() - 1)];
+        if (record.frozen) continue;
+        record.frozen = 1;
+        model.submit_abort(record);
+        if (index == 0) model.submit_abort(record);
+        aborts[channel].push_back(record);
+      end
+      for (int tag = 0; tag < 256; tag++)
+        if (model.host_by_tag[tag] == null && model.bus_by_tag[tag] == null) begin
+          model.submit_abort(null, tag);
+          break;
+        end
+    end
+    core_cycles(2000);
+    foreach (channels[channel]) begin
+      channels[channel].random_targets = 1;
+      channels[channel].command_gap_permille = 100;
+      channels[channel].completion_stall_permille = 100;
+      channels[channel].read_stall_permille = 100;
+      channels[channel].write_stall_permille = 100;
+      channels[channel].resel_on_arbitration_permille = 300;
+      channels[channel].continue_after_command_permille = 300;
+    end
+    fork
+      random_traffic(0, 20, 30, 3000, 2);
+      random_traffic(1, 20, 30, 3000, 2);
+    join
+    wait_idle();
+    foreach (channels[channel]) begin
+      for (int index = 0; index < aborts[channel].size(); index++)
+        if (aborts[channel][index].abort_pending)
+          bench_error($sformatf("channel %0d: no ABORT TASK reached %s", channel, aborts[channel][index].name()));
+      check_quiet_registers(channel);
+    end
+  endtask
+
+  // targets hold their tasks, nothing moves
+  task automatic wait_idle_bus(int channel);
+    channel_model model = channels[channel];
+    int waited = 0;
+    while (model.bus_busy || model.pending_commands.size() != 0 || model.awaiting_accept.size() != 0) begin
+      core_cycles(8);
+      waited += 8;
+      if (waited > 100000) begin
+        bench_error($sformatf("channel %0d: bus did not settle", channel));
+        return;
+      end
+    end
+    core_cycles(64);
+  endtask
+
+  task automatic test_tags();
+    channel_model model = channels[0];
+    channel_model other = channels[1];
+    task_record records[$];
+    task_record last, blocked, behind;
+    power_up(300.0);
+    for (int lun = 0; lun < 4; lun++) model.depth[1][lun] = 63;
+    add_target(0, 1, 16, 4, 63);
+    add_target(0, 2, 16, 1, 63);
+    add_target(1, 1, 16, 1, 2);
+    add_target(1, 2, 16, 1, 63);
+    set_control(0, 4'd7, 1);
+    set_control(1, 4'd7, 0);
+    quiet_knobs(0);
+    quiet_knobs(1);
+    model.command_gap_permille = 50;
+    enable(1, 1);
+
+    // 256 tasks, the 257th waits for a free tag
+    for (int index = 0; index < 256; index++) begin
+      task_record record = model.make_task(index < 252 ? 1 : 2, index < 252 ? index / 63 : 0,
+                                           random.chance(500), random.chance(700) ? 0 : random.range(1, 64));
+      model.submit(record);
+      records.push_back(record);
+    end
+
+    // channel 1: the queue depth of a LUN holds back its command and the one behind it
+    for (int index = 0; index < 2; index++) other.submit(other.make_task(1, 0, 0, 16));
+    blocked = other.make_task(1, 0, 1, 32);
+    behind = other.make_task(2, 0, 1, 32);
+    other.submit(blocked);
+    other.submit(behind);
+
+    wait_delivered(records);
+    wait_idle_bus(0);
+    u_reg.check(channel_register(0, REG_STATUS), 32'h0001_0000);
+    last = model.make_task(2, 0, 1, 40);
+    model.submit(last);
+    core_cycles(600);
+    if (last.taken) bench_error("channel 0: a 257th task was taken with every tag in use");
+    if (blocked.taken || behind.taken) bench_error("channel 1: a task was taken beyond the queue depth");
+    model.add_plan(records[17].target, '{model.step(STEP_STATUS, records[17], 0, 8'h00)});
+    other.add_plan(1, '{model.step(STEP_WRITE, other.live[0], 16), model.step(STEP_STATUS, other.live[0], 0, 8'h00)});
+    wait_delivered('{last, blocked, behind});
+    foreach (channels[channel]) begin
+      channels[channel].random_targets = 1;
+      channels[channel].early_status_permille = 300;
+      channels[channel].reselect_permille = 300;
+      channels[channel].completion_stall_permille = 100;
+    end
+    wait_idle();
+    foreach (channels[channel]) check_quiet_registers(channel);
+  endtask
+
+  task automatic wait_until_moved(task_record record, int limit = 100000);
+    int waited = 0;
+    while (record.moved == 0 && waited < limit) begin
+      core_cycles(8);
+      waited += 8;
+    end
+    if (record.moved == 0) bench_error($sformatf("%s never started its data", record.name()));
+  endtask
+
+  // the protocol models' findings, channel 0 with every tag but one in use
+  task automatic findings_tags();
+    channel_model model = channels[0];
+    task_record held[$];
+    task_record first, second, third, fourth, big;
+    for (int index = 0; index < 255; index++) begin
+      task_record record = model.make_task(index < 252 ? 2 : 3, index < 252 ? index / 63 : 0,
+                                           random.chance(500), random.range(0, 64));
+      if (index == 252) begin
+        record = model.make_task(3, 0, 1, 60000, 1);
+        big = record;
+      end
+      model.submit(record);
+      held.push_back(record);
+    end
+    wait_delivered(held);
+    wait_idle_bus(0);
+
+    // a new task on the tag of a task just completed finds its own pointer
+    first = model.make_task(1, 0, 1, 500, 1);
+    model.submit(first);
+    wait_delivered('{first});
+    model.add_plan(1, '{model.step(STEP_READ, first, 500), model.step(STEP_STATUS, first, 0, 8'h00)});
+    wait_completed('{first});
+    second = model.make_task(1, 0, 1, 700, 3);
+    model.submit(second);
+    wait_delivered('{second});
+    wait_idle_bus(0);
+    if (second.tag != first.tag)
+      bench_error($sformatf("channel 0: the only free tag was %0d, the task got %0d", first.tag, second.tag));
+    model.add_plan(1, '{model.step(STEP_READ, second, 700), model.step(STEP_STATUS, second, 0, 8'h02)});
+    wait_completed('{second});
+
+    // an ABORT that reaches the tag after it was given again
+    third = model.make_task(1, 0, 1, 300, 2);
+    model.submit(third);
+    wait_delivered('{third});
+    wait_idle_bus(0);
+    model.completion_stall_permille = 1000;
+    model.add_plan(1, '{model.step(STEP_READ, third, 300), model.step(STEP_STATUS, third, 0, 8'h08)});
+    model.add_plan(3, '{model.step(STEP_READ, big, 60000)});
+    wait_until_moved(big);
+    fourth = model.make_task(1, 0, 1, 200, 0);
+    model.submit(fourth);
+    while (!fourth.taken) core_cycles(8);
+    model.submit_abort(fourth, third.tag);
+    core_cycles(400);
+    model.completion_stall_permille = 0;
+    wait_completed('{third, fourth});
+    model.add_plan(3, '{model.step(STEP_STATUS, big, 0, 8'h00)});
+    model.random_targets = 1;
+    model.early_status_permille = 500;
+    wait_idle_channel(0);
+    check_quiet_registers(0);
+  endtask
+
+  // channel 1: aborts before a selection and with a selection that times out, a bus reset in a write IU
+  task automatic findings_aborts();
+    channel_model model = channels[1];
+    task_record first, second, third, fourth;
+
+    // an ABORT of a task whose command is still queued
+    first = model.make_task(1, 0, 1, 30000, 2);
+    model.submit(first);
+    wait_delivered('{first});
+    model.add_plan(1, '{model.step(STEP_READ, first, 30000)});
+    wait_until_moved(first);
+    second = model.make_task(2, 0, 0, 100, 1);
+    model.submit(second);
+    while (!second.accepted) core_cycles(8);
+    model.submit_abort(second);
+    model.add_plan(1, '{model.step(STEP_STATUS, first, 0, 8'h00)});
+    wait_idle_channel(1);
+    if (!second.aborted) bench_error("channel 1: the queued task was not aborted");
+
+    // the selection of an ABORT TASK times out: protocol error and bus reset
+    first = model.make_task(4, 0, 0, 64, 0);
+    second = model.make_task(1, 0, 1, 64, 0);
+    model.submit(first);
+    model.submit(second);
+    wait_delivered('{first, second});
+    wait_idle_bus(1);
+    model.present[4] = 0;
+    first.frozen = 1;
+    model.submit_abort(first);
+    wait_idle_channel(1, 20000);
+    model.present[4] = 1;
+    check_quiet_registers(1);
+
+    // a bus reset after the REQs of a write IU and before its first word
+    third = model.make_task(1, 0, 0, 8, 2);
+    model.submit(third);
+    wait_delivered('{third});
+    model.write_stall_permille = 1000;
+    fourth = model.make_task(2, 0, 1, 40, 1);
+    model.submit(fourth);
+    wait_delivered('{fourth});
+    begin
+      iu_step step = model.step(STEP_WRITE, third, 4);
+      step.cut = -1;
+      model.add_plan(1, '{step});
+    end
+    while (model.bus_resets < 3) core_cycles(8);
+    core_cycles(200);
+    model.write_stall_permille = 0;
+    wait_idle_channel(1);
+
+    // an unknown opcode is taken and dropped
+    model.submit_other(4'd3);
+    model.submit_other(4'd0);
+    first = model.make_task(2, 0, 1, 33, 3);
+    model.submit(first);
+    wait_delivered('{first});
+    model.add_plan(2, '{model.step(STEP_READ, first, 33), model.step(STEP_STATUS, first, 0, 8'h00)});
+    wait_idle_channel(1);
+    check_quiet_registers(1);
+  endtask
+
+  task automatic test_findings();
+    power_up(300.0);
+    add_target(0, 1, 16);
+    add_target(0, 2, 16, 4, 63);
+    add_target(0, 3, 16);
+    foreach (channels[channel]) channels[channel].depth[3][0] = 63;
+    for (int target = 1; target < 5; target++) add_target(1, target, 8 + 4 * target);
+    set_control(0, 4'd7, 0);
+    set_control(1, 4'd7, 1);
+    quiet_knobs(0);
+    quiet_knobs(1);
+    enable(1, 1);
+    fork
+      findings_tags();
+      findings_aborts();
+    join
+    wait_idle();
+  endtask
+
+  task automatic test_errors();
+    channel_model model = channels[0];
+    task_record first, second, third;
+    iu_step step;
+    power_up(250.0);
+    add_target(0, 1, 16);
+    add_target(0, 2, 2);
+    add_target(0, 3, 8);
+    model.depth[9][0] = 63;
+    nexus_write(0, 16 * 9, {8'd8, 8'd9, 1'b0, 1'b0, 6'd63, 8'h00});
+    for (int target = 0; target < 4; target++) add_target(1, target, random.range(4, 32), 2);
+    set_control(0, 4'd7, 0);
+    set_control(1, 4'd5, 1);
+    quiet_knobs(0);
+    traffic_knobs(1, 150);
+    channels[1].arbitration_lost_permille = 300;
+    enable(1, 1);
+    fork
+      random_traffic(1, 40, 10, 4000, 2);
+      begin
+        // iuCRC error, then a parity error, then both
+        first = model.make_task(1, 0, 1, 3000, 1);
+        second = model.make_task(3, 0, 1, 1000, 2);
+        third = model.make_task(1, 0, 1, 800, 3);
+        model.submit(first);
+        model.submit(second);
+        model.submit(third);
+        wait_delivered('{first, second, third});
+        step = model.step(STEP_READ, first, 1500);
+        step.crc_error = 1;
+        model.add_plan(1, '{step, model.step(STEP_READ, first, 1500), model.step(STEP_STATUS, first, 0, 8'h00)});
+        step = model.step(STEP_READ, second, 1000);
+        step.parity_error = 1;
+        model.add_plan(3, '{step, model.step(STEP_STATUS, second, 0, 8'h00)});
+        step = model.step(STEP_READ, third, 400);
+        step.crc_error = 1;
+        model.add_plan(1, '{step});
+        step = model.step(STEP_READ, third, 400);
+        step.parity_error = 1;
+        model.add_plan(1, '{step, model.step(STEP_STATUS, third, 0, 8'h02)});
+        wait_idle_channel(0);
+        check_quiet_registers(0);
+        clear_errors(0);
+        check_quiet_registers(0);
+
+        // selection timeout, then a normal write
+        first = model.make_task(9, 0, 0, 4096, 0);
+        second = model.make_task(1, 0, 0, 100, 3);
+        model.submit(first);
+        model.submit(second);
+        wait_delivered('{first, second});
+        model.add_plan(1, '{model.step(STEP_WRITE, second, 100), model.step(STEP_STATUS, second, 0, 8'h00)});
+        wait_idle_channel(0);
+
+        // offset overrun: every task of the channel ends with a bus reset
+        first = model.make_task(1, 0, 1, 500, 1);
+        second = model.make_task(2, 0, 0, 100, 2);
+        model.submit(first);
+        model.submit(second);
+        wait_delivered('{first, second});
+        model.add_plan(1, '{model.step(STEP_READ, first, 200)});
+        model.add_plan(2, '{model.step(STEP_OVERRUN, second)});
+        wait_idle_channel(0);
+        check_quiet_registers(0);
+
+        // phase other than DATA IN or DATA OUT
+        first = model.make_task(3, 0, 1, 64, 0);
+        model.submit(first);
+        wait_delivered('{first});
+        model.add_plan(3, '{model.step(STEP_BAD_PHASE, first)});
+        wait_idle_channel(0);
+        check_quiet_registers(0);
+
+        // bus reset in the middle of a read data IU and of a write data IU
+        first = model.make_task(1, 0, 1, 4000, 2);
+        model.submit(first);
+        wait_delivered('{first});
+        step = model.step(STEP_READ, first, 4000);
+        step.cut = 200;
+        model.add_plan(1, '{step});
+        wait_idle_channel(0);
+        first = model.make_task(3, 0, 0, 2000, 1);
+        model.submit(first);
+        wait_delivered('{first});
+        step = model.step(STEP_WRITE, first, 2000);
+        step.cut = 100;
+        model.add_plan(3, '{step});
+        wait_idle_channel(0);
+
+        // back to normal
+        first = model.make_task(1, 0, 0, 333, 3);
+        second = model.make_task(3, 0, 1, 444, 1);
+        model.submit(first);
+        model.submit(second);
+        wait_delivered('{first, second});
+        model.add_plan(1, '{model.step(STEP_WRITE, first, 333), model.step(STEP_STATUS, first, 0, 8'h00)});
+        model.add_plan(3, '{model.step(STEP_READ, second, 444), model.step(STEP_STATUS, second, 0, 8'h08)});
+        wait_idle_channel(0);
+      end
+    join
+    wait_idle();
+    foreach (channels[channel]) check_quiet_registers(channel);
+  endtask
+
+  task automatic wait_idle_channel(int channel, int limit = 200000);
+    int waited = 0;
+    while (!channel_idle(channel)) begin
+      core_cycles(16);
+      waited += 16;
+      if (waited > limit) begin
+        bench_error($sformatf("channel %0d: traffic did not finish", channel));
+        $display("%s", channels[channel].state());
+        return;
+      end
+    end
+    core_cycles(32);
+  endtask
+
+  task automatic test_flow();
+    task_record reads[2], writes[2];
+    power_up(250.0);
+    foreach (channels[channel]) begin
+      add_target(channel, 1, 32);
+      add_target(channel, 2, 32);
+      set_control(channel, 4'd7, 0);
+      quiet_knobs(channel);
+    end
+    enable(1, 1);
+    foreach (channels[channel]) begin
+      channel_model model = channels[channel];
+      reads[channel] = model.make_task(1, 0, 1, 12002, 2);
+      writes[channel] = model.make_task(2, 0, 0, 12001, 1);
+      model.submit(reads[channel]);
+      model.submit(writes[channel]);
+    end
+    wait_delivered('{reads[0], writes[0], reads[1], writes[1]});
+
+    // read stream held while a long DATA IN runs at offset 32
+    foreach (channels[channel]) begin
+      channel_model model = channels[channel];
+      model.read_hold = 1;
+      model.add_plan(1, '{model.step(STEP_READ, reads[channel], 12002), model.step(STEP_STATUS, reads[channel], 0, 8'h00)});
+    end
+    core_cycles(3000);
+    foreach (channels[channel]) channels[channel].read_hold = 0;
+    wait_completed('{reads[0], reads[1]});
+
+    // write stream slow, then stopped, during DATA OUT
+    foreach (channels[channel]) begin
+      channel_model model = channels[channel];
+      model.write_stall_permille = channel == 0 ? 850 : 1000;
+      model.add_plan(2, '{model.step(STEP_WRITE, writes[channel], 6001), model.step(STEP_WRITE, writes[channel], 6000),
+                          model.step(STEP_STATUS, writes[channel], 0, 8'h00)});
+    end
+    core_cycles(2500);
+    channels[1].write_stall_permille = 300;
+    wait_idle();
+
+    // completion stream held while reads and writes go on
+    foreach (channels[channel]) begin
+      channel_model model = channels[channel];
+      model.write_stall_permille = 0;
+      model.completion_stall_permille = 1000;
+      traffic_knobs(channel, 0);
+      model.completion_stall_permille = 1000;
+      model.iu_max = 3000;
+    end
+    fork
+      random_traffic(0, 8, 8, 8000);
+      random_traffic(1, 8, 8, 8000);
+      begin
+        core_cycles(4000);
+        foreach (channels[channel]) channels[channel].completion_stall_permille = 0;
+      end
+    join
+    wait_idle();
+    foreach (channels[channel]) check_quiet_registers(channel);
+  endtask
+
+  // register access crossed by resets
+
+  typedef struct {
+    bit         write;
+    bit [11:0]  address;
+    word_t      previous;
+    word_t      written;
+    word_t      reset_value;
+    bit         survives;
+  } probe_t;
+
+  function automatic probe_t make_probe(int kind);
+    probe_t probe;
+    int index = random.range(0, 255);
+    probe.write = kind % 2;
+    case (kind)
+      0, 1: begin
+        probe.address = channel_register(kind, REG_CONTROL);
+        probe.previous = {27'h0, 1'b1, 4'(channels[kind].own_id)};
+        probe.written = {27'h0, random.chance(500), 4'(random.range(0, 15))};
+        probe.reset_value = 32'h0000_0007;
+        probe.survives = 0;
+      end
+      default: begin
+        probe.address = nexus_address(kind % 2, index);
+        probe.previous = channels[kind % 2].nexus[index];
+        probe.written = {random.next() & 32'hFFFF_FF00} & 32'hFFFF_BF00;
+        probe.reset_value = probe.previous;
+        probe.survives = 1;
+      end
+    endcase
+    return probe;
+  endfunction
+
+  function automatic void note_register(bit [11:0] address, word_t value);
+    if (address >= REG_NEXUS) begin
+      int channel = address >= 12'h800 ? 1 : 0;
+      channels[channel].nexus[(address - REG_NEXUS - 12'h400 * channel) / 4] = value & 32'hFFFF_BF00;
+    end else if (address == REG_CONTROL || address == channel_register(1, REG_CONTROL)) begin
+      int channel = address == REG_CONTROL ? 0 : 1;
+      channels[channel].own_id = value[3:0];
+      channels[channel].qas = value[4];
+    end
+  endfunction
+
+  // an access with a reset asserted "delay" after csr_req rises
+  task automatic crossed_access(int kind, bit core, bit register, real delay);
+    probe_t probe = make_probe(kind);
+    word_t data;
+    word_t seen;
+    bit acked;
+    real fall;
+    real rise;
+    real acked_at;
+    if (kind < 2) begin
+      channels[kind].config_changing = 1;
+      u_reg.write(probe.address, probe.previous);
+      note_register(probe.address, probe.previous);
+    end
+    fork
+      u_reg.access(probe.write, probe.address, probe.written, data, acked);
+      begin
+        @(posedge csr_req);
+        #(delay);
+        fall = $realtime;
+        reset_pulse(core, register, 200.0 + random.range(0, 40));
+        rise = $realtime;
+      end
+    join
+    acked_at = u_reg.ack_time;
+    if ($test$plusargs("trace"))
+      $display("access %h kind %0d: request at %0.1f ns, reset from %0.1f to %0.1f ns, acknowledged %0d at %0.1f ns",
+               probe.address, kind, fall - delay, fall, rise, acked, acked_at);
+    reg_cycles(4);
+
+    // the access is done once and right, or not at all
+    if (core && !register && !acked)
+      bench_error($sformatf("access to %h %0.1f ns after its request was lost by a core reset", probe.address, delay));
+    if (acked && acked_at > fall + 70.0 && acked_at < rise)
+      bench_error($sformatf("access to %h acknowledged during the core reset", probe.address));
+    if (core && kind < 2) note_register(probe.address, probe.reset_value);
+    if (!probe.write) begin
+      word_t expected = core && acked_at > rise ? probe.reset_value : probe.previous;
+      if (acked && data !== expected)
+        bench_error($sformatf({"read of %h crossed by a reset %0.1f ns after the request gave %h, expected %h ",
+                               "(acknowledged at %0.1f ns, reset from %0.1f to %0.1f ns)"},
+                              probe.address, delay, data, expected, acked_at, fall, rise));
+    end else begin
+      word_t lost = core ? probe.reset_value : probe.previous;
+      u_reg.read(probe.address, seen);
+      if (acked && (!core || acked_at > rise || probe.survives) ? seen !== probe.written
+                                                                      : seen !== probe.written && seen !== lost)
+        bench_error($sformatf({"write of %h to %h crossed by a reset %0.1f ns after the request left %h ",
+                               "(acknowledged %0d at %0.1f ns, reset from %0.1f to %0.1f ns)"},
+                              probe.written, probe.address, delay, seen, acked, acked_at, fall, rise));
+      note_register(probe.address, seen);
+    end
+    if (kind < 2) begin
+      core_cycles(4);
+      channels[kind].config_changing = 0;
+    end
+  endtask
+
+  task automatic check_all_registers();
+    u_reg.check(REG_ID, ID_VALUE);
+    u_reg.check(REG_ENABLE, {30'h0, enable_bits[1], enable_bits[0]});
+    foreach (channels[channel]) begin
+      u_reg.check(channel_register(channel, REG_CONTROL), {27'h0, channels[channel].qas, channels[channel].own_id});
+      u_reg.check(channel_register(channel, REG_ERR_CLEAR), 0);
+      for (int index = 0; index < 256; index++)
+        u_reg.check(nexus_address(channel, index), nexus_expected(channel, index));
+    end
+  endtask
+
+  task automatic test_reg_sweep();
+    bit [11:0] unused[$] = '{12'h008, 12'h0FC, 12'h118, 12'h1FC, 12'h218, 12'h300, 12'h3FC};
+    power_up(300.0);
+
+    // every entry holds a known value, so that a stray write shows
+    foreach (channels[channel])
+      for (int index = 0; index < 256; index++) nexus_write(channel, index, random.next());
+    foreach (channels[channel]) set_control(channel, 4'(random.range(0, 15)), 1);
+
+    // fixed, reserved and unused addresses
+    u_reg.check(REG_ID, ID_VALUE);
+    u_reg.write(REG_ID, 32'hFFFF_FFFF);
+    u_reg.check(REG_ID, ID_VALUE);
+    u_reg.write(REG_ENABLE, 32'hFFFF_FFFC);
+    u_reg.check(REG_ENABLE, 0);
+    foreach (channels[channel]) begin
+      u_reg.write(channel_register(channel, REG_STATUS), 32'hFFFF_FFFF);
+      u_reg.check(channel_register(channel, REG_STATUS), 0);
+      u_reg.write(channel_register(channel, REG_CRC_ERR), 32'h1234_5678);
+      u_reg.check(channel_register(channel, REG_CRC_ERR), 0);
+      u_reg.check(channel_register(channel, REG_ERR_CLEAR), 0);
+    end
+    foreach (unused[index]) begin
+      u_reg.write(unused[index], random.next());
+      u_reg.check(unused[index], 0);
+    end
+    u_reg.write(12'hC00 + 12'(4 * random.range(0, 255)), random.next());
+    check_all_registers();
+
+    // core reset alone, then with the register reset, swept across each kind of access
+    for (int pass = 0; pass < 2; pass++)
+      for (int kind = 0; kind < 4; kind++)
+        for (real delay = 0.0; delay < 330.0; delay += core_step()) begin
+          crossed_access(kind, 1, pass == 1, delay);
+          foreach (channels[channel]) set_control(channel, channels[channel].own_id, 1);
+        end
+
+    // register reset alone while a write crosses
+    for (int kind = 0; kind < 4; kind++)
+      for (real delay = 0.0; delay < 330.0; delay += 11.0)
+        crossed_access(kind + (kind >= 2 ? 0 : 0), 0, 1, delay);
+    check_all_registers();
+
+    // the channels still work
+    foreach (channels[channel]) begin
+      add_target(channel, 3, 8);
+      quiet_knobs(channel);
+      channels[channel].random_targets = 1;
+    end
+    enable(1, 1);
+    fork
+      random_traffic(0, 6, 6, 2000);
+      random_traffic(1, 6, 6, 2000);
+    join
+    wait_idle();
+  endtask
+
+  function automatic real core_period();
+    real period = 7.3;
+    void'($value$plusargs("period_ns=%f", period));
+    return period;
+  endfunction
+
+  function automatic real core_step();
+    // below one core_clk period, so that every cycle of both clocks is hit
+    return 6.1;
+  endfunction
+
+  // time of the first rising edge after "time", for a clock of that phase
+  function automatic real edge_after(real time_ns, real first, real period);
+    real edges = $ceil((time_ns - first) / period);
+    return first + (edges < 0 ? 0 : edges) * period;
+  endfunction
+
+  // a reset in the middle of traffic and register reads, with an access right after it
+  task automatic reset_in_traffic(bit core, bit register, real length);
+    bit stop = 0;
+    traffic_stop = 0;
+    fork
+      random_traffic(0, 200, 10, 3000, lun_count);
+      random_traffic(1, 200, 10, 3000, lun_count);
+      begin
+        // register reads race the reset
+        while (!stop) begin
+          int channel = random.range(0, 1);
+          int index = 16 * random.range(0, target_count - 1);
+          word_t data;
+          bit acked;
+          u_reg.access(0, nexus_address(channel, index), 0, data, acked);
+          if (acked && (data & 32'hFFFF_FFC0) !== (channels[channel].nexus[index] & 32'hFFFF_FFC0))
+            bench_error($sformatf("nexus entry %0d of channel %0d reads %h, expected %h", index, channel, data,
+                                  channels[channel].nexus[index]));
+          reg_cycles(random.range(0, 3));
+        end
+      end
+      begin
+        real rise;
+        core_cycles(reset_random.range(1500, 3000));
+        while (!channels[0].bus_busy && !channels[1].bus_busy) core_cycles(1);
+        core_cycles(reset_random.range(0, 20));
+        traffic_stop = 1;
+
+        // the reset ends just after a rising edge, so the next access starts in the first cycle
+        rise = core ? edge_after($realtime + length, 0.3 + core_period() / 2, core_period())
+                    : edge_after($realtime + length, 11.7, 20.0);
+        #(rise + 0.5 - length - $realtime);
+        reset_pulse(core, register, length);
+        if (core)
+          foreach (channels[channel]) begin
+            channels[channel].stale_reselect = 1;
+            channels[channel].submit(random_task(channel, 1000));
+          end
+        stop = 1;
+      end
+    join
+    if (core) begin
+      foreach (channels[channel]) set_control(channel, channel == 0 ? 4'd7 : 4'd6, 0);
+      enable(1, 1);
+      foreach (channels[channel]) channels[channel].stale_reselect = 0;
+    end
+    traffic_stop = 0;
+    core_cycles(1000);
+  endtask
+
+  task automatic reset_traffic_setup();
+    foreach (channels[channel]) begin
+      traffic_knobs(channel, 150);
+      channels[channel].iu_max = 1500;
+      channels[channel].reselect_permille = 200;
+    end
+  endtask
+
+  task automatic test_resets();
+    power_up(300.0);
+    standard_setup(4, 2);
+    reset_traffic_setup();
+    reset_in_traffic(1, 0, 250.0);
+    reset_traffic_setup();
+    reset_in_traffic(0, 1, 250.0);
+    reset_in_traffic(1, 1, 250.0);
+    reset_traffic_setup();
+    fork
+      random_traffic(0, 10, 8, 3000, 2);
+      random_traffic(1, 10, 8, 3000, 2);
+    join
+    wait_idle();
+    foreach (channels[channel]) check_quiet_registers(channel);
+  endtask
+
+  task automatic test_min_reset();
+    power_up(200.0);
+    standard_setup(3, 1);
+    reset_traffic_setup();
+    reset_in_traffic(1, 0, 200.0);
+    reset_traffic_setup();
+    reset_in_traffic(0, 1, 200.0);
+    reset_in_traffic(1, 1, 200.0);
+    reset_traffic_setup();
+    fork
+      random_traffic(0, 8, 8, 2000);
+      random_traffic(1, 8, 8, 2000);
+    join
+    wait_idle();
+    foreach (channels[channel]) check_quiet_registers(channel);
+  endtask
+
+  task automatic finish();
+    foreach (channels[channel]) begin
+      channel_model model = channels[channel];
+      if (!channel_idle(channel)) bench_error($sformatf("left unfinished: %s", model.state()));
+      foreach (model.by_serial[serial])
+        if (model.by_serial[serial].expected.size() != 0 && !model.by_serial[serial].stale)
+          bench_error($sformatf("channel %0d: %s still expects %0d messages", channel,
+                                model.by_serial[serial].name(), model.by_serial[serial].expected.size()));
+    end
+    foreach (channels[channel]) $display("%s", channels[channel].summary());
+    $display("%0d register accesses, %0d unanswered after a register reset", u_reg.accesses, u_reg.unanswered);
+    if (error_count != 0) begin
+      $display("BENCH FAIL: %0d errors", error_count);
+      $fatal(1, "testbench failed");
+    end
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    channels[0] = new(0, seed);
+    channels[1] = new(1, seed);
+    random = new(seed, 1);
+    reset_random = new(seed, 2);
+    check_crc();
+    $display("test %s, seed %0d", test_name, seed);
+    case (test_name)
+      "workload":  test_workload();
+      "unaligned": test_unaligned();
+      "ordering":  test_ordering();
+      "contexts":  test_contexts();
+      "tags":      test_tags();
+      "errors":    test_errors();
+      "flow":      test_flow();
+      "reg_sweep": test_reg_sweep();
+      "resets":    test_resets();
+      "min_reset": test_min_reset();
+      "findings":  test_findings();
+      default:     bench_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish();
+  end
+
+  task automatic check_crc();
+    octet_queue_t bytes = '{8'h31, 8'h32, 8'h33, 8'h34};
+    if (iu_crc(bytes) !== 32'h9BE3E0A3)
+      bench_error($sformatf("the model's iuCRC of \"1234\" is %h, not 9BE3E0A3", iu_crc(bytes)));
+  endtask
+
+endmodule
