@@ -939,6 +939,10 @@ module queue_manager (
     logic        frame_pick_abort;
     logic        lq_malformed;
     logic        lq_fits;
+    logic        lq_row_fits;
+    logic        row_too_long;
+    logic        data_done;
+    logic [1:0]  data_errors;
     logic        in_select_queue;
     logic        connection_lost;
 
@@ -946,6 +950,9 @@ module queue_manager (
                           || !(lq_type_held == LQ_DATA || lq_type_held == LQ_STATUS)
                           || (lq_type_held == LQ_DATA && (lq_length_held[23:16] != '0 || lq_length_held[15:0] == '0));
     assign lq_fits = 20'(lq_bytes) <= active_remaining;
+    assign lq_row_fits = 20'(lq_bytes) <= queue_c_row[51:32];
+    assign data_done = data_done_pending || data_in_done;
+    assign data_errors = data_in_done ? {data_in_parity_error, data_in_crc_error} : data_errors_held;
     assign frame_pick_abort = abort_count != '0;
     assign connection_lost = event_drop || bus_reset_pending;
 
@@ -998,7 +1005,7 @@ module queue_manager (
         cache_advance = 1'b0;
         cache_advance_length = lq_bytes;
         cache_add_errors = 1'b0;
-        cache_new_errors = data_errors_held;
+        cache_new_errors = data_errors;
         cache_deactivate = 1'b0;
         cache_invalidate_all = 1'b0;
         reply = 1'b0;
@@ -1086,8 +1093,22 @@ module queue_manager (
                     protocol_fault = 1'b1;
                     task_next = TASK_ERROR;
                 end else begin
+                    // A data L_Q is answered here from the row, a cycle sooner,
+                    // so that a run of short read IUs that all miss is answered
+                    // within 8 cycles. An IU longer than the task is faulted in
+                    // the next state, to keep the compare off task_next. A status
+                    // L_Q still passes LQ_CHECK, so its entry is stored before
+                    // it is dropped.
                     cache_install = 1'b1;
-                    task_next = TASK_LQ_CHECK;
+                    reply = !lq_status_taken;
+                    reply_accept = queue_c_row[62] && lq_row_fits;
+                    if (lq_status_taken) begin
+                        task_next = TASK_LQ_CHECK;
+                    end else if (queue_c_row[62]) begin
+                        task_next = TASK_IN_MESSAGE;
+                    end else begin
+                        task_next = TASK_OUT_START;
+                    end
                 end
             end
 
@@ -1110,7 +1131,10 @@ module queue_manager (
 
             TASK_IN_MESSAGE: begin
                 task_message = {MESSAGE_TRANSFER_IN, active_tag, 4'd0, lq_bytes, active_pointer};
-                if (message_free) begin
+                if (row_too_long) begin
+                    protocol_fault = 1'b1;
+                    task_next = TASK_ERROR;
+                end else if (message_free) begin
                     task_message_load = 1'b1;
                     cache_advance = 1'b1;
                     task_next = TASK_IN_DATA;
@@ -1118,8 +1142,8 @@ module queue_manager (
             end
 
             TASK_IN_DATA: begin
-                if (data_done_pending) begin
-                    cache_add_errors = data_errors_held != '0;
+                if (data_done) begin
+                    cache_add_errors = data_errors != '0;
                     task_next = TASK_IDLE;
                 end else if (bus_reset_pending) begin
                     task_next = TASK_IDLE;
@@ -1127,7 +1151,10 @@ module queue_manager (
             end
 
             TASK_OUT_START: begin
-                if (bus_reset_pending) begin
+                if (row_too_long) begin
+                    protocol_fault = 1'b1;
+                    task_next = TASK_ERROR;
+                end else if (bus_reset_pending) begin
                     task_next = TASK_IDLE;
                 end else if (out_burst_idle) begin
                     out_iu_start = 1'b1;
@@ -1354,6 +1381,7 @@ module queue_manager (
             reset_active <= 1'b0;
             lq_reply_valid <= 1'b0;
             lq_reply_accept <= 1'b0;
+            row_too_long <= 1'b0;
             out_iu_valid <= 1'b0;
             frame_held <= 1'b0;
             frame_taken <= 1'b0;
@@ -1384,7 +1412,7 @@ module queue_manager (
             end else if (lq_take || events_clear) begin
                 status_next_pending <= 1'b0;
             end
-            if (data_in_done) begin
+            if (data_in_done && task_state != TASK_IN_DATA) begin
                 data_done_pending <= 1'b1;
             end else if (lq_take || task_state == TASK_IN_DATA || events_clear) begin
                 data_done_pending <= 1'b0;
@@ -1417,6 +1445,7 @@ module queue_manager (
             // answers to the data path
             lq_reply_valid <= reply;
             lq_reply_accept <= reply_accept;
+            row_too_long <= task_state == TASK_RELOAD_CHECK && !lq_status_taken && !lq_row_fits;
 
             if (out_iu_start) begin
                 out_iu_valid <= 1'b1;
