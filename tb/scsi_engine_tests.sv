@@ -455,7 +455,7 @@ module scsi_engine_tests (
       foreach (fillers[index]) steps.push_back(model.step(STEP_STATUS, fillers[index], 0, 8'h00));
       model.add_plan(2, steps);
     end
-    model.add_plan(1, '{model.step(STEP_READ, first, 597), model.step(STEP_READ, second, 793),
+    model.add_plan(1, '{model.step(STEP_READ, first, 595), model.step(STEP_READ, second, 789),
                         model.step(STEP_WRITE, third, 452), model.step(STEP_STATUS, first, 0, 8'h00),
                         model.step(STEP_STATUS, second, 0, 8'h00), model.step(STEP_STATUS, third, 0, 8'h00)});
     wait_idle_channel(channel, 40000);
