@@ -41,3 +41,20 @@ xcheck-fails:
 	else grep -h "FAIL" $(XCHECK_DIR)/bad_x.log | head -1; fi
 
 .PHONY: xcheck xcheck-fails
+
+# Bench runs in four states, each line of tb/runs.txt
+BENCH_DIR  := $(BUILD)/bench
+bench_run = $(SIM) sim -f rtl/files.f -f tb/files.f $(foreach model,$(KIT_MODELS),-v $(model)) \
+    +define+FUNCTIONAL -nospecify --timescale 1ns/10ps --top scsi_engine_tb $(1) > $(2) 2>&1
+
+bench:
+	@mkdir -p $(BENCH_DIR); status=0; \
+	while read -r args; do \
+	    [ -n "$$args" ] || continue; \
+	    log=$(BENCH_DIR)/$$(echo $$args | tr -d '+ ' | tr '=' '_').log; \
+	    $(call bench_run,$$args,$$log); \
+	    if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "pass $$args"; \
+	    else echo "FAIL $$args: $$(grep -m1 'BENCH ERROR' $$log)"; status=1; fi; \
+	done < tb/runs.txt; exit $$status
+
+.PHONY: bench
