@@ -1,0 +1,35 @@
+# scsi_engine build
+#
+# make ci is the landing test; make signoff rebuilds every level and judges it.
+
+TOP      := scsi_engine
+BUILD    := build
+THREADS  ?= 8
+CONFIG   := signoff/$(TOP).toml
+
+.PHONY: all ci check-function check-early signoff clean
+
+all: place
+
+include tools/tools.mk
+include tools/sim.mk
+-include flow/flow.mk
+-include model/model.mk
+
+# Landing checks
+CI_CHECKS := check-function xcheck xcheck-fails place check-floorplan check-floorplan-fails \
+             check-flow-fails early equivalence
+
+ci:
+	@scripts/ci.sh $(CI_CHECKS)
+
+# Sign-off of the sources: lock, design description, bench, coverage and mutants
+check-function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+
+# Whole sign-off
+signoff:
+	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full
+
+clean:
+	rm -rf $(BUILD)/*
