@@ -7,6 +7,11 @@ BUILD    := build
 THREADS  ?= 8
 CONFIG   := signoff/$(TOP).toml
 
+# Installed kit and flow, where the environment does not name them
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
 .PHONY: all ci check-function check-early signoff clean
 
 all: place

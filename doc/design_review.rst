@@ -7,7 +7,7 @@ worked through later (S1 to S6). R10 was found while the specification was
 written. Each fault found is listed with the case that shows it, the fix,
 and the test or run that covers it. Bench runs are named by their plusargs
 (see the testbench's run list). A covering run that has not been made yet is
-marked open.
+marked open. Bench assertions at the ports hold in every run.
 
 ========= ======================================== ======== ================================================ ==========================================
 Finding   Failing case                             Severity Fix                                              Covered by
@@ -24,12 +24,12 @@ R3        ACK count ran ahead of outbound data:    Serious  An 8-word ready buff
           the stage-2 check passed on the FIFO              south port; DATA OUT counts ready words, DATA    figure ``credit_loop_cycles``
           level, the word reached the pin 4                 IN counts FIFO room
           cycles after its ACK
-R4        A read acknowledged just before a core   Serious  The core reset is first seen and held by the     Bench run ``test=reset_register``
+R4        A read acknowledged just before a core   Serious  The core reset is first seen and held by the     Bench run ``test=reg_sweep``      
           reset completed on the register side              register side, then asserted (see S5); the
           with the reset value                              access stays pending and is repeated
-R5        A 0.4 ns early SRAM clock left about     Serious  Advance set to about 0.7 ns at the slow corner,  Hold at slow and fast in sign-off; count
-          0.4 ns of DIN hold short on some 744              at most one delay cell per SRAM input planned    of hold cells on SRAM inputs (open,
-          SRAM inputs                                       in the base                                      first routed layout)
+R5        A 0.4 ns early SRAM clock left about     Serious  Advance set to about 0.7 ns at the slow corner,  Hold at slow and fast in sign-off; 310
+          0.4 ns of DIN hold short on some 744              at most one delay cell per SRAM input planned    SRAM inputs with a hold cell in the
+          SRAM inputs                                       in the base                                      first routed layout (run route_01)
 R6        Planned cell total did not add up        Minor    Totals restated, 7 contexts nearest 32,000 at    Cell count of the first synthesis
                                                             the planned figures
 R7        Stated outline gave 51.9%, not 53%       Minor    Core from (1.043 + 0.78) / 0.53 = 3.44 mm2       Utilization of each floorplan
@@ -42,29 +42,29 @@ R10       Inbound steering before the FIFO needs   Serious  The inbound FIFO hol
           reload from table C takes several
           cycles, and the target may have sent
           up to its offset (255 words) by then
-S1        DATA IN with offset 32 and the host      Serious  An ACK is given only while free FIFO space,      Bench run ``test=host_stall``
+S1        DATA IN with offset 32 and the host      Serious  An ACK is given only while free FIFO space,      Bench run ``test=flow``      
           read stream stalled: ACKs went on until           less words in flight, exceeds the offset less
           the FIFO was full, and the 32 words the           the unacknowledged REQs
           target may still send were lost
-S2        Outbound words prefetched for one task   Serious  Data is fetched per data IU, after the target's  Bench run ``test=disconnect``
+S2        Outbound words prefetched for one task   Serious  Data is fetched per data IU, after the target's  Bench run ``test=ordering``  
           went to the next: after a disconnect, or          L_Q names the tag; a flush discards the ready
           a selection timeout after the command             buffer and the IU in progress and drains the
           IU was framed, the next DATA OUT sent             rest of the burst, at failed arbitration or
           the stale words                                   selection and at any early end
-S3        The host data streams could not tell     Serious  TRANSFER OUT and TRANSFER IN messages on the     Bench run ``test=interleave``
+S3        The host data streams could not tell     Serious  TRANSFER OUT and TRANSFER IN messages on the     Bench run ``test=ordering``  
           the bridge which task's data to move              completion stream carry tag, length and host
           when targets reselect out of order                pointer, with their order against the data
                                                             streams defined
-S4        After a core reset, a target's old tag   Serious  Each channel resets the SCSI bus after a core    Bench run ``test=reset_core``
+S4        After a core reset, a target's old tag   Serious  Each channel resets the SCSI bus after a core    Bench run ``test=resets``    
           could be matched to a new task with the           reset before it takes a command or reselection;
           same tag                                          a reload from table C checks the tag is in use
                                                             and its target matches
-S5        Clearing the register side's             Serious  No asynchronous clear of a synchronizer. The     Bench run ``test=reset_register``
+S5        Clearing the register side's             Serious  No asynchronous clear of a synchronizer. The     Bench run ``test=reg_sweep``      
           acknowledge synchronizer asynchronously           core reset is synchronized into ``reg_clk``,
           could let the request and acknowledge             which holds back acknowledges, and only then is
           flops see different values and hang the           the internal core reset asserted
           port
-S6        A register reset alone while a write     Serious  Held address, data and write flag are not        Bench run ``test=reset_register``
+S6        A register reset alone while a write     Serious  Held address, data and write flag are not        Bench run ``test=reg_sweep``      
           request crosses let the core write a              reset and change only with a new request; the
           register with zeroed address and data             register reset's minimum length covers the
                                                             handshake's return to idle
