@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it (R1 to R9), and a second set of cases was
 worked through later (S1 to S6). R10 was found while the specification was
-written. Each fault found is listed with the case that shows it, the fix,
-and the test or run that covers it. Bench runs are named by their plusargs
+written, and R11 while the first layout was built. Each fault found is
+listed with the case that shows it, the fix, and the test or run that covers
+it. Bench runs are named by their plusargs
 (see the testbench's run list). A covering run that has not been made yet is
 marked open. Bench assertions at the ports hold in every run.
 
@@ -42,6 +43,11 @@ R10       Inbound steering before the FIFO needs   Serious  The inbound FIFO hol
           reload from table C takes several
           cycles, and the target may have sent
           up to its offset (255 words) by then
+R11       Metal5 straps over the bands and         Minor    Metal5 straps over the macros only; every row    Grid and IR drop in the whole sign-off
+          spine run parallel to the Metal1                  fed by via stacks from each TopMetal1 strap,     (run route_01)
+          rails, join none of them, and the                 60 um apart
+          grid builder could not place the via
+          stacks beside them
 S1        DATA IN with offset 32 and the host      Serious  An ACK is given only while free FIFO space,      Bench run ``test=flow``      
           read stream stalled: ACKs went on until           less words in flight, exceeds the offset less
           the FIFO was full, and the 32 words the           the unacknowledged REQs

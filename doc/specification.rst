@@ -43,6 +43,13 @@ cells. At 8 contexts the sum is about 33,200 cells. One context costs about 560
 cells in each channel, so the context depth (parameter ``CONTEXTS``, 4 to 12)
 is set from the first synthesis to come nearest 32,000 cells.
 
+The first synthesis gave 40,638 cells at 8 contexts. The queue manager came to
+about 8,700 cells per channel instead of 2,500, because its two 256-bit
+bitmaps with indexed reads and writes and the registered search for the next
+free tag do not fit the plan's figure, and a context costs about 260 cells,
+not 560. The depth is therefore set to 4, the lower bound, and the engine
+stays above the planned size (about 39,500 cells after synthesis).
+
 Data path
 ---------
 
@@ -285,7 +292,7 @@ Signal                              Meaning
 ``out_iu_length[15:0]``,            ``n``, ``p % 4`` and the burst's host word count ``w``
 ``out_iu_align[1:0]``,
 ``out_iu_words[14:0]``
-``lq_reply_valid``                  Pulse, at most 8 cycles after ``lq_valid``: its answer
+``lq_reply_valid``                  Pulse, at most 8 cycles after ``lq_valid`` of a data L_Q
 ``lq_reply_accept``                 1: keep the read data IU that follows in DATA IN;
                                     0: drop its words (the FIFO's write pointer goes back)
 ``in_release_valid``                Pulse: a TRANSFER IN was taken by the completion stream;
@@ -364,10 +371,14 @@ macros only on Metal5.
 Power grid
 ----------
 
-Cells have Metal1 followpins. Metal5 straps run east to west over the macros,
-where they cross the SRAMs' Metal4 supply pins, and over the bands and spine.
-They stay out of the two macro channels, whose Metal5 tracks carry signals,
-and the rows there are fed from TopMetal1 by via stacks. TopMetal1 straps run
+Cells have Metal1 followpins. Metal5 straps (4 um every 20 um) run east to
+west over the twelve macros only, where they cross the SRAMs' Metal4 supply
+pins. Every row, in the bands, the spine and the macro channels alike, is fed
+from TopMetal1 by a via stack at each TopMetal1 strap of its net, 60 um apart.
+Metal5 runs parallel to the Metal1 rails, so a strap over the bands would
+join no rail, and it would only take tracks from the signals that cross the
+macros on Metal5. A 4 um halo on the pin side of each macro keeps the nearest
+rail clear of it. TopMetal1 straps run
 north to south and are the block's supply pins (``VDD``, ``VSS``). TopMetal2
 is left to the chip. Static IR drop is held under 3% on each rail, fed where
 the chip's TopMetal2 straps, assumed every 150 um, cross the TopMetal1 straps.
