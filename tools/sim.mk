@@ -58,3 +58,7 @@ bench:
 	done < tb/runs.txt; exit $$status
 
 .PHONY: bench
+
+# Scan shift of a netlist: $(call scan_shift_run,NETLIST,folder of chains.svh,LOG)
+scan_shift_run = $(SIM) sim $(1) scripts/scan_shift_tb.sv +incdir+$(2) -nospecify --timescale 1ns/10ps \
+    $(foreach model,$(KIT_MODELS),-v $(model)) --top scan_shift_tb --seed 1 > $(3) 2>&1
