@@ -19,6 +19,7 @@ all: place
 include tools/tools.mk
 include tools/sim.mk
 -include flow/flow.mk
+include scripts/checks.mk
 -include model/model.mk
 
 # Landing checks
@@ -32,8 +33,8 @@ ci:
 check-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
-# Whole sign-off
-signoff:
+# Whole sign-off and the project's own checks
+signoff: route own-checks
 	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full
 
 clean:
