@@ -68,6 +68,9 @@ package channel_model_pkg;
   localparam int STEP_OVERRUN = 4;
   localparam int STEP_BAD_PHASE = 5;
   localparam int STEP_COMMAND = 6;
+  localparam int STEP_TOO_LONG = 7;
+
+  localparam int ERROR_COUNT_MAX = 65535;
 
   class iu_step;
     int         kind;
@@ -76,7 +79,10 @@ package channel_model_pkg;
     octet_t     status;
     bit         crc_error;
     bit         parity_error;
+    bit         parity_every_word;
     int         cut = 0;
+    int         pause = 0;
+    bit         release_completions = 0;
   endclass
 
   class connection_plan;
@@ -156,6 +162,10 @@ package channel_model_pkg;
     int parity_errors = 0;
     int protocol_errors = 0;
     bit bus_reset_expected = 0;
+
+    // cycles before the bus answers bus_reset_out, and whether it is waiting
+    int reset_answer_delay = 0;
+    bit reset_answer_waiting = 0;
 
     // what a run has done
     int data_ius = 0;
@@ -549,8 +559,12 @@ package channel_model_pkg;
       end
       if (parity_error) begin
         record.parity_error = 1;
-        parity_errors++;
+        add_parity_errors(1);
       end
+    endfunction
+
+    function void add_parity_errors(int count);
+      parity_errors = parity_errors + count > ERROR_COUNT_MAX ? ERROR_COUNT_MAX : parity_errors + count;
     endfunction
 
     function void status_announced(task_record record, octet_t status);

@@ -261,7 +261,7 @@ module scsi_bus_bfm #(
   endtask
 
   // words to the engine in DATA IN, within the offset unless it is an overrun
-  task automatic send_in(word_t words[$], int parity_index, bit overrun, int cut);
+  task automatic send_in(word_t words[$], int parity_index, int parity_from, bit overrun, int cut, iu_step step);
     set_phase(PHASE_DATA_IN);
     foreach (words[index]) begin
       bit [3:0] parity = odd_parity(words[index]);
@@ -270,13 +270,20 @@ module scsi_bus_bfm #(
         tick();
         if (interrupt) return;
       end
-      if (index == parity_index) begin
+      if (index == parity_index || (parity_from >= 0 && index >= parity_from)) begin
         int lane = random.range(0, 3);
         parity[lane] = !parity[lane];
       end
       drive_req(words[index], parity);
       if (cut != 0 && index + 1 == cut) return;
       tick();
+
+      // a pause after the first word, with the completion stream let go in the middle of it
+      if (index == 0 && step != null && step.pause > 0) begin
+        repeat (step.pause / 4) tick();
+        if (step.release_completions) model.completion_stall_permille = 0;
+        repeat (step.pause - step.pause / 4) tick();
+      end
     end
   endtask
 
@@ -346,6 +353,10 @@ module scsi_bus_bfm #(
           more[last] = more[last] ^ (word_t'(1) << position);
         end
         if (step.parity_error) parity_index = 5 + random.range(0, more.size() - 2);
+        if (step.parity_every_word) begin
+          record.parity_error = 1;
+          model.add_parity_errors(more.size());
+        end
         foreach (more[index]) words.push_back(more[index]);
         if (step.cut != 0) record.cut = 1;
         model.data_announced(record, step.length, step.crc_error, step.parity_error);
@@ -376,6 +387,11 @@ module scsi_bus_bfm #(
         model.protocol_errors++;
         model.bus_reset_expected = 1;
       end
+      STEP_TOO_LONG: begin
+        words = lq_words(LQ_DATA, octet_t'(record.bus_tag), record.lun, record.remaining() + step.length);
+        model.protocol_errors++;
+        model.bus_reset_expected = 1;
+      end
       default: ;
     endcase
   endfunction
@@ -397,7 +413,8 @@ module scsi_bus_bfm #(
       phase <= 3'b010;
       phase_now = 3'b010;
     end else if (words.size() != 0) begin
-      send_in(words, parity_index, step.kind == STEP_OVERRUN, step.kind == STEP_READ ? step.cut : 0);
+      send_in(words, parity_index, step.parity_every_word ? 5 : -1, step.kind == STEP_OVERRUN,
+              step.kind == STEP_READ ? step.cut : 0, step);
     end
     if (step.kind == STEP_READ && step.cut != 0) begin
       wait_settled();
@@ -446,7 +463,7 @@ module scsi_bus_bfm #(
         end
       end
       STEP_STATUS: model.free_task(step.record);
-      STEP_OVERRUN, STEP_BAD_PHASE: begin
+      STEP_OVERRUN, STEP_BAD_PHASE, STEP_TOO_LONG: begin
         for (int count = 0; count < 400 && !interrupt; count++) tick();
         if (!interrupt)
           bench_error($sformatf("channel %0d: no bus_reset_out after a protocol error", CHANNEL));
@@ -574,6 +591,11 @@ module scsi_bus_bfm #(
     serve_command = 0;
     serve_random = 0;
     interrupt = 0;
+    if (bus_reset_out && model.reset_answer_delay > 0) begin
+      model.reset_answer_waiting = 1;
+      repeat (model.reset_answer_delay) tick();
+      model.reset_answer_waiting = 0;
+    end
     wait_ticks(random.range(1, 3));
     bus_reset_in <= 1;
     bus_free <= 1;

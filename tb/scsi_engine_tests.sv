@@ -469,6 +469,29 @@ module scsi_engine_tests (
     model.add_plan(1, '{model.step(STEP_READ, second, 605), model.step(STEP_WRITE, first, 603),
                         model.step(STEP_STATUS, first, 0, 8'h00), model.step(STEP_STATUS, second, 0, 8'h00)});
     wait_idle();
+
+    // Six status IUs in one connection with the completion stream held. Three messages fill the path
+    // to the host, the fourth holds the task engine, and the fifth L_Q waits while the first word of
+    // the sixth has come. The stream is let go in a pause after that word.
+    fillers.delete();
+    for (int index = 0; index < 6; index++) begin
+      task_record record = model.make_task(1, 0, 1, 8 * index, index % 4);
+      model.submit(record);
+      fillers.push_back(record);
+    end
+    wait_delivered(fillers);
+    wait_idle_bus(channel);
+    model.completion_stall_permille = 1000;
+    begin
+      iu_step last = model.step(STEP_STATUS, fillers[5], 0, 8'h02);
+      iu_step steps[$];
+      last.pause = 40;
+      last.release_completions = 1;
+      for (int index = 0; index < 5; index++) steps.push_back(model.step(STEP_STATUS, fillers[index], 0, 8'h00));
+      steps.push_back(last);
+      model.add_plan(1, steps);
+    end
+    wait_idle();
   endtask
 
   task automatic test_ordering();
@@ -683,8 +706,11 @@ module scsi_engine_tests (
     model.completion_stall_permille = 0;
     wait_completed('{third, fourth});
     model.add_plan(3, '{model.step(STEP_STATUS, big, 0, 8'h00)});
-    model.random_targets = 1;
-    model.early_status_permille = 500;
+    wait_completed('{big});
+
+    // A data L_Q longer than the rest of the oldest task, whose context was reloaded from table C,
+    // is a protocol error, and the bus reset ends the other held tasks.
+    model.add_plan(held[0].target, '{model.step(STEP_TOO_LONG, held[0], 4)});
     wait_idle_channel(0);
     check_quiet_registers(0);
   endtask
@@ -749,6 +775,25 @@ module scsi_engine_tests (
     model.add_plan(2, '{model.step(STEP_READ, first, 33), model.step(STEP_STATUS, first, 0, 8'h00)});
     wait_idle_channel(1);
     check_quiet_registers(1);
+
+    // a data L_Q longer than the rest of a task whose context is cached
+    first = model.make_task(2, 0, 1, 100, 1);
+    model.submit(first);
+    wait_delivered('{first});
+    begin
+      iu_step step = model.step(STEP_TOO_LONG, first, 1);
+      model.add_plan(2, '{model.step(STEP_READ, first, 60), step});
+    end
+    wait_idle_channel(1);
+    check_quiet_registers(1);
+
+    // an offset overrun on this channel too
+    first = model.make_task(5, 0, 0, 64, 0);
+    model.submit(first);
+    wait_delivered('{first});
+    model.add_plan(5, '{model.step(STEP_OVERRUN, first)});
+    wait_idle_channel(1);
+    check_quiet_registers(1);
   endtask
 
   task automatic test_findings();
@@ -758,6 +803,7 @@ module scsi_engine_tests (
     add_target(0, 3, 16);
     foreach (channels[channel]) channels[channel].depth[3][0] = 63;
     for (int target = 1; target < 5; target++) add_target(1, target, 8 + 4 * target);
+    add_target(1, 5, 2);
     set_control(0, 4'd7, 0);
     set_control(1, 4'd7, 1);
     quiet_knobs(0);
@@ -786,7 +832,19 @@ module scsi_engine_tests (
     quiet_knobs(0);
     traffic_knobs(1, 150);
     channels[1].arbitration_lost_permille = 300;
-    enable(1, 1);
+
+    // the bus answers the first bus reset late, so the status register shows it
+    model.reset_answer_delay = 200;
+    fork
+      enable(1, 1);
+      begin
+        while (!model.reset_answer_waiting) core_cycles(1);
+        u_reg.check(channel_register(0, REG_STATUS), 32'h0000_0002);
+      end
+    join
+    model.reset_answer_delay = 0;
+    core_cycles(40);
+    u_reg.check(channel_register(0, REG_STATUS), 32'h0000_0000);
     fork
       random_traffic(1, 40, 10, 4000, 2);
       begin
@@ -814,6 +872,25 @@ module scsi_engine_tests (
         check_quiet_registers(0);
         clear_errors(0);
         check_quiet_registers(0);
+
+        // a parity error in every word of four long data IUs: the count stops at FFFFh
+        first = model.make_task(1, 0, 1, 4 * 65535, 0);
+        model.submit(first);
+        wait_delivered('{first});
+        begin
+          iu_step steps[$];
+          for (int index = 0; index < 4; index++) begin
+            step = model.step(STEP_READ, first, 65535);
+            step.parity_every_word = 1;
+            steps.push_back(step);
+          end
+          steps.push_back(model.step(STEP_STATUS, first, 0, 8'h00));
+          model.add_plan(1, steps);
+        end
+        wait_idle_channel(0);
+        u_reg.check(channel_register(0, REG_PAR_ERR), 32'h0000_FFFF);
+        check_quiet_registers(0);
+        clear_errors(0);
 
         // selection timeout, then a normal write
         first = model.make_task(9, 0, 0, 4096, 0);
@@ -890,6 +967,7 @@ module scsi_engine_tests (
 
   task automatic test_flow();
     task_record reads[2], writes[2];
+    task_record waiting[2][$];
     power_up(250.0);
     foreach (channels[channel]) begin
       add_target(channel, 1, 32);
@@ -913,9 +991,34 @@ module scsi_engine_tests (
       model.read_hold = 1;
       model.add_plan(1, '{model.step(STEP_READ, reads[channel], 12002), model.step(STEP_STATUS, reads[channel], 0, 8'h00)});
     end
-    core_cycles(3000);
+
+    // the bus stays connected, so 16 commands fill the selection queue and the 17th waits
+    core_cycles(200);
+    foreach (channels[channel])
+      for (int index = 0; index < 17; index++) begin
+        waiting[channel].push_back(channels[channel].make_task(2, 0, 1, 0));
+        channels[channel].submit(waiting[channel][index]);
+      end
+    core_cycles(1500);
+    foreach (channels[channel]) begin
+      int taken = 0;
+      foreach (waiting[channel][index]) taken += waiting[channel][index].taken;
+      if (taken != 16)
+        bench_error($sformatf("channel %0d: %0d commands taken with the selection queue full, expected 16", channel,
+                              taken));
+      u_reg.check(channel_register(channel, REG_STATUS), 32'h0000_1201);
+    end
+    core_cycles(1300);
     foreach (channels[channel]) channels[channel].read_hold = 0;
     wait_completed('{reads[0], reads[1]});
+    foreach (channels[channel]) begin
+      channel_model model = channels[channel];
+      iu_step steps[$];
+      foreach (waiting[channel][index]) steps.push_back(model.step(STEP_STATUS, waiting[channel][index], 0, 8'h00));
+      model.add_plan(2, steps);
+    end
+    wait_completed(waiting[0]);
+    wait_completed(waiting[1]);
 
     // write stream slow, then stopped, during DATA OUT
     foreach (channels[channel]) begin
