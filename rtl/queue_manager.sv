@@ -1026,6 +1026,13 @@ module queue_manager (
         case (task_state)
             TASK_IDLE: begin
                 if (bus_reset_pending) begin
+                    // An L_Q still waiting is answered with a drop, so the
+                    // deframer lets go of its IU before the reset sweep.
+                    if (lq_pending) begin
+                        lq_take = 1'b1;
+                        reply = 1'b1;
+                    end
+
                     // write back the active context so its residual is current
                     events_clear = 1'b1;
                     task_c_writeback = active_valid;
