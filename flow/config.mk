@@ -11,8 +11,14 @@ CELL_LEF      := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACRO_LEFS    := $(foreach macro,$(MACROS),$(call kit_file,lef,$(macro).lef,sg13g2_sram))
 SLOW_LIBS     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(foreach macro,$(MACROS),$(call kit_file,lib,$(macro)_slow_1p08V_125C.lib,sg13g2_sram))
+FAST_LIBS     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                 $(foreach macro,$(MACROS),$(call kit_file,lib,$(macro)_fast_1p32V_m55C.lib,sg13g2_sram))
 RC_SETTINGS   := $(PLATFORM_DIR)/setRC.tcl
-export TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS RC_SETTINGS
+RC_RULES      := $(PLATFORM_DIR)/rcx_patterns.rules
+CELL_GDS      := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+MACRO_GDS     := $(foreach macro,$(MACROS),$(call kit_file,gds,$(macro).gds,sg13g2_sram))
+LAYER_MAP     := $(PLATFORM_DIR)/sg13g2.lyt
+export TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC_SETTINGS RC_RULES CELL_GDS MACRO_GDS LAYER_MAP
 
 # Constraints
 SDC_FILE      := constraints/scsi_engine.sdc
@@ -42,5 +48,27 @@ export SCAN_CORE_CHAINS  := 7
 
 # Placement
 export PLACE_DENSITY     := 0.60
+
+# Clock tree
+# The SRAM clock pins run ahead of the registers by this much at the slow corner.
+export SRAM_CLOCK_ADVANCE     := 0.7
+export SRAM_ADVANCE_TOLERANCE := 0.05
+export SRAM_BRANCH_GUESS      := 0.6
+export SRAM_TAP_REACH         := 1500
+export SRAM_LEAF_BUFFER       := sg13g2_buf_4
+export SRAM_TRUNK_BUFFER      := sg13g2_buf_16
+export SRAM_DELAY_BUFFER      := sg13g2_buf_2
+export SRAM_TAP_BUFFER        := sg13g2_buf_8
+export CTS_CLUSTER_SIZE       := 8
+export CTS_MAX_SKEW           := 0.1
+
+# Repair after the tree
+# Hold into the SRAMs needs a margin, and the rest gets it too.
+export SETUP_MARGIN      := 0.0
+export HOLD_MARGIN       := 0.1
+
+# Routing
+export FILL_CELLS        := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export ANTENNA_CELL      := sg13g2_antennanp
 export MIN_ROUTING_LAYER := Metal2
 export MAX_ROUTING_LAYER := Metal5

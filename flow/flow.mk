@@ -1,4 +1,4 @@
-# Flow of scsi_engine from synthesis through detailed placement
+# Flow of scsi_engine from synthesis to the routed layout and its GDS
 
 include flow/config.mk
 
@@ -8,7 +8,7 @@ STAMPS      := $(RUN)/stamps
 LOGS        := $(RUN)/logs
 REPORTS     := $(RUN)/reports
 RTL_SOURCES  = $(shell sed -e 's/\#.*//' $(RTL_FILES) 2>/dev/null)
-SCRIPTS      = flow/config.mk tools/tools.mk
+SCRIPTS      = flow/config.mk tools/tools.mk flow/load.tcl flow/sram_clock_advance.tcl
 
 # Content stamps
 # A stamp holds the hash of its stage's inputs and is rewritten only when that changes,
@@ -37,11 +37,21 @@ $(STAMPS)/grid: $(RUN)/2_scan.odb flow/grid.tcl $(SCRIPTS) FORCE
 	$(update_stamp)
 $(STAMPS)/gplace: $(RUN)/3_grid.odb flow/global_place.tcl flow/scan_stitch.tcl flow/load.tcl $(SDC_FILE) $(SCRIPTS) FORCE
 	$(update_stamp)
-$(STAMPS)/place: $(RUN)/4_gplace.odb flow/detail_place.tcl flow/load.tcl $(SDC_FILE) $(SCRIPTS) FORCE
+$(STAMPS)/place: $(RUN)/4_gplace.odb $(REPORTS)/flow_checks.rpt flow/detail_place.tcl flow/load.tcl $(SDC_FILE) $(SCRIPTS) FORCE
+	$(update_stamp)
+
+$(STAMPS)/cts: $(RUN)/5_place.odb flow/clock_tree.tcl $(SDC_FILE) $(SCRIPTS) FORCE
+	$(update_stamp)
+$(STAMPS)/groute: $(RUN)/6_cts.odb flow/global_route.tcl $(SDC_FILE) $(SCRIPTS) FORCE
+	$(update_stamp)
+$(STAMPS)/route: $(RUN)/7_groute.odb flow/detail_route.tcl $(SCRIPTS) FORCE
+	$(update_stamp)
+$(STAMPS)/final: $(RUN)/8_route.odb flow/final.tcl $(SDC_FILE) $(SCRIPTS) FORCE
 	$(update_stamp)
 
 run_stage = @mkdir -p $(LOGS); echo "$(1): $(2)"; start=$$(date +%s); \
-    if IN=$(3) OUT=$(basename $@) NETLIST=$(RUN)/synth/$(TOP).v $(LAYOUT) $(2) > $(LOGS)/$(1).log 2>&1; \
+    if IN=$(3) OUT=$(basename $@) CORNERS="$(if $(filter cts groute route final,$(1)),slow fast,slow)" \
+    $(if $(filter groute route final,$(1)),CLOCK_TREE_BUILT=1) NETLIST=$(RUN)/synth/$(TOP).v $(LAYOUT) $(2) > $(LOGS)/$(1).log 2>&1; \
     then echo "$(1): $$(( $$(date +%s) - start )) s"; else tail -20 $(LOGS)/$(1).log; exit 1; fi
 
 $(RUN)/1_floorplan.odb: $(STAMPS)/floorplan
@@ -54,6 +64,60 @@ $(RUN)/4_gplace.odb: $(STAMPS)/gplace
 	$(call run_stage,gplace,flow/global_place.tcl,$(RUN)/3_grid.odb)
 $(RUN)/5_place.odb: $(STAMPS)/place
 	$(call run_stage,place,flow/detail_place.tcl,$(RUN)/4_gplace.odb)
+
+# Stages on the built tree time both corners.
+$(RUN)/6_cts.odb: $(STAMPS)/cts
+	$(call run_stage,cts,flow/clock_tree.tcl,$(RUN)/5_place.odb)
+	@grep -h "advance_ns" $(RUN)/6_cts.clock.rpt
+$(RUN)/7_groute.odb: $(STAMPS)/groute
+	$(call run_stage,groute,flow/global_route.tcl,$(RUN)/6_cts.odb)
+$(RUN)/8_route.odb: $(STAMPS)/route
+	$(call run_stage,route,flow/detail_route.tcl,$(RUN)/7_groute.odb)
+	@grep -h "Number of violations" $(LOGS)/route.log | tail -1
+$(RUN)/9_final.odb: $(STAMPS)/final
+	$(call run_stage,final,flow/final.tcl,$(RUN)/8_route.odb)
+	@grep -h "_wns_ns" $(RUN)/9_final.timing.rpt
+
+# GDS of the final layout, with the cells' and SRAMs' own layouts
+# KLayout streams it from the DEF, by a script of our own.
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(RUN)/9_final.gds: $(RUN)/9_final.odb flow/stream_gds.py
+	@echo "gds: $@"
+	@DEF=$(RUN)/9_final.def OUT=$@ TOP=$(TOP) $(PYTHON) flow/stream_gds.py > $(LOGS)/gds.log 2>&1 || (tail $(LOGS)/gds.log; exit 1)
+	@tail -1 $(LOGS)/gds.log
+
+# Clock tree figures of a stage with a built tree
+$(REPORTS)/clocks_%.rpt: $(RUN)/%.odb flow/report_clocks.tcl $(SCRIPTS)
+	@mkdir -p $(@D)
+	@echo "clock figures: $*"; IN=$< OUT=$@ CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
+	    PARASITICS=$(if $(filter 6_cts,$*),placement,$(if $(filter 7_groute,$*),global_routing,extract)) \
+	    $(LAYOUT) flow/report_clocks.tcl > $(LOGS)/clocks_$*.log 2>&1 || (tail $(LOGS)/clocks_$*.log; exit 1)
+	@cat $@
+
+# Routed base timed at the ECO's period, with the cells that a trial setup repair would touch
+# SIGNOFF_PARASITICS names the parasitics folder of a sign-off run on this layout, whose files are
+# then read in place of the flow's own extraction.
+SIGNOFF_PARASITICS ?=
+$(REPORTS)/what_if_7p0.rpt: $(RUN)/9_final.odb flow/what_if.tcl $(SDC_FILE) $(SCRIPTS) FORCE
+	@mkdir -p $(@D)
+	@echo "what-if at 7.0 ns"; IN=$< OUT=$@ CORNERS="slow fast" CLOCK_TREE_BUILT=1 CORE_PERIOD=7.0 \
+	    $(if $(SIGNOFF_PARASITICS),SPEF_SLOW=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef) \
+	    $(LAYOUT) flow/what_if.tcl > $(LOGS)/what_if_7p0.log 2>&1 || (tail $(LOGS)/what_if_7p0.log; exit 1)
+	@cat $@
+
+# Flow checks after global placement
+# Unconstrained endpoints, constraints that match nothing, illegal or overlapping macros and open supply
+# pins stop the flow here, in each mode of the constraints.
+check_flow = DEF=$(1) SDC_FILE=$(2) SIGNOFF_MODE=$(3) OUT=$(4) $(LAYOUT) flow/check_flow.tcl > $(5) 2>&1
+
+$(REPORTS)/flow_checks.rpt: $(RUN)/4_gplace.odb flow/check_flow.tcl $(SDC_FILE) $(SCRIPTS)
+	@mkdir -p $(@D) $(LOGS)
+	@for mode in func shift; do \
+	    echo "flow checks: $$mode"; \
+	    if ! $(call check_flow,$(RUN)/4_gplace.def,$(SDC_FILE),$$mode,$(REPORTS)/flow_checks_$$mode.rpt,$(LOGS)/flow_checks_$$mode.log); then \
+	        grep "^FAIL" $(LOGS)/flow_checks_$$mode.log || tail -5 $(LOGS)/flow_checks_$$mode.log; exit 1; fi; \
+	done
+	@cat $(REPORTS)/flow_checks_func.rpt $(REPORTS)/flow_checks_shift.rpt > $@
 
 # Reports at the slow corner
 $(REPORTS)/timing_7p3.rpt: $(RUN)/5_place.odb flow/report_timing.tcl flow/load.tcl $(SDC_FILE)
@@ -80,6 +144,16 @@ synth: $(RUN)/synth/$(TOP).v
 floorplan: $(RUN)/3_grid.odb
 place: $(RUN)/5_place.odb $(REPORTS)/timing_7p3.rpt $(REPORTS)/timing_7p0.rpt $(REPORTS)/congestion.rpt
 image: $(REPORTS)/placed.png
+route: $(RUN)/9_final.gds $(REPORTS)/clocks_9_final.rpt
+routed-image: $(REPORTS)/routed.png
+what-if: $(REPORTS)/what_if_7p0.rpt
+
+# The routed picture goes into the documents, so it is drawn small and with few colours.
+$(REPORTS)/routed.png: $(RUN)/9_final.odb flow/image.tcl
+	@mkdir -p $(@D)
+	@QT_QPA_PLATFORM=offscreen DEF=$(RUN)/9_final.def OUT=$(REPORTS)/routed_full.png WIDTH=480 $(OPENROAD) -no_splash -exit flow/image.tcl \
+	    > $(LOGS)/routed_image.log 2>&1
+	@convert $(REPORTS)/routed_full.png -colors 32 PNG8:$@
 
 # Own check of the floorplan and scan targets
 check-floorplan: $(RUN)/5_place.odb
@@ -96,12 +170,31 @@ check-floorplan-fails: $(RUN)/5_place.odb
 	    grep "^FAIL" $(LOGS)/check_floorplan_rotated.log; echo "check-floorplan-fails: refused as it must"; \
 	else tail -5 $(LOGS)/check_floorplan_rotated.log; echo "check-floorplan-fails: failed for another reason"; exit 1; fi
 
+# The flow checks must refuse each bad input of tests/cases: an SDC without the host output delays,
+# an SDC query of a port that does not exist, two macros on one spot, and SRAM array supplies left open.
+expect_refusal = if $(call check_flow,$(2),$(3),func,$(RUN)/cases/$(1).rpt,$(LOGS)/check_flow_$(1).log); then \
+        echo "check-flow-fails: $(1) passed the checks"; exit 1; \
+    elif grep -qF "FAIL  $(4)" $(LOGS)/check_flow_$(1).log; then \
+        grep -m 2 -F "FAIL  $(4)" $(LOGS)/check_flow_$(1).log; echo "check-flow-fails: $(1) refused as it must"; \
+    else tail -5 $(LOGS)/check_flow_$(1).log; echo "check-flow-fails: $(1) failed for another reason"; exit 1; fi
+
+check-flow-fails: $(RUN)/4_gplace.odb flow/check_flow.tcl
+	@mkdir -p $(RUN)/cases $(LOGS)
+	@sed -f tests/cases/unconstrained_output.sed $(SDC_FILE) > $(RUN)/cases/unconstrained_output.sdc
+	@sed -f tests/cases/unmatched_port.sed $(SDC_FILE) > $(RUN)/cases/unmatched_port.sdc
+	@sed -f tests/cases/overlapping_macro.sed $(RUN)/4_gplace.def > $(RUN)/cases/overlapping_macro.def
+	@sed -f tests/cases/open_supply.sed $(RUN)/4_gplace.def > $(RUN)/cases/open_supply.def
+	@$(call expect_refusal,unconstrained_output,$(RUN)/4_gplace.def,$(RUN)/cases/unconstrained_output.sdc,unconstrained endpoints: host)
+	@$(call expect_refusal,unmatched_port,$(RUN)/4_gplace.def,$(RUN)/cases/unmatched_port.sdc,constraint matches nothing: get_ports reg_reset_n)
+	@$(call expect_refusal,overlapping_macro,$(RUN)/cases/overlapping_macro.def,$(SDC_FILE),macros u_channel0.u_queue_a.u_macro and u_channel0.u_queue_b.u_macro overlap)
+	@$(call expect_refusal,open_supply,$(RUN)/cases/open_supply.def,$(SDC_FILE),supply pin u_channel0.u_queue_a.u_macro/VDDARRAY! is not on VDD)
+
 # Constraints and taps of the placed layout
 early: $(RUN)/5_place.odb
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(RUN)/5_place.def --out $(RUN)/early
 
 # What CI runs on every landing, after the flow through placement
-layout-checks: place check-floorplan check-floorplan-fails early equivalence
+layout-checks: place check-floorplan check-floorplan-fails check-flow-fails early equivalence
 
-.PHONY: synth floorplan place image check-floorplan check-floorplan-fails early layout-checks FORCE
+.PHONY: synth floorplan place image route routed-image what-if check-floorplan check-floorplan-fails check-flow-fails early layout-checks FORCE
 FORCE:

@@ -1,4 +1,4 @@
-# Picture of the placed layout, drawn by OpenROAD from the DEF
+# Picture of a layout, drawn by OpenROAD from its DEF
 
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEF) $::env(MACRO_LEFS)] {
     read_lef $lef
@@ -6,4 +6,5 @@ foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEF) $::env(MACRO_LEFS)] {
 read_def $::env(DEF)
 
 # The supply straps would hide the cells, so they are left out of the picture.
-save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(OUT)
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 640}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(OUT)

@@ -1,3 +1,14 @@
 run,date,commit,stage,wns_7p3_ns,tns_7p3_ns,wns_7p0_ns,hold_ns,overflow,drc,cells,area_um2,note
 placement_01,2026-12-25,7dad70f,synthesis,,,,,,,40638,1750054,rtl/files.f of the working tree; area includes the 12 macros (1043127 um2)
 placement_01,2026-12-25,7dad70f,detailed placement,-0.397,-0.397,-0.688,-0.690,0,,49551,1935675,ideal clocks; hold before the tree; 996 gcell edges over the adjusted capacity by 2278 tracks and none over the full; see placement_01.rst
+placement_02,2026-12-25,dfd1543,detailed placement,0.371,0.000,0.080,-0.683,0,,,,40994 cells after synthesis; ideal clocks without the SRAM clock advance; see placement_02.rst
+placement_02,2026-12-25,dfd1543,detailed placement,0.870,0.000,0.579,0.021,0,,,,same RTL with the 0.7 ns SRAM clock advance in the flow's timing
+placement_02,2026-12-25,dfd1543,detailed placement,0.876,0.000,0.585,0.044,0,,47891,1895180,RTL of 39276 cells after synthesis; with the advance
+route_01,2026-12-25,dfd1543,sign-off,0.330,0.000,0.039,0.054,0,0,50181,1926651,earlier RTL of 39276 cells; whole run: slack electrical clocks routing drc lvs passed; WNS at 7.0 ns from the sign-off's parasitics; see route_01.rst
+route_01,2026-12-25,d708a10,global route,0.481,0.000,,0.083,0,,,,RTL of 39206 cells; both corners after repair on the global routes; hold -0.145 before it; no gcell edge over its full capacity
+route_01,2026-12-25,d708a10,detailed route,0.660,0.000,0.372,0.066,0,0,49993,1934614,flow extraction at both corners; area without fill and with the 12 macros (1043127 um2)
+route_01,2026-12-25,d708a10,sign-off,0.482,0.000,0.191,0.071,0,0,49993,1934614,whole run: 23 passed and bench coverage mutants gatesim structure crossings record failed; WNS at 7.0 ns from the sign-off's parasitics
+route_01,2026-12-25,7db8997,sign-off,0.554,0.000,0.264,0.083,0,0,50289,1936960,RTL of 39468 cells; whole run: 27 passed and structure crossings record failed; WNS at 7.0 ns from the sign-off parasitics
+eco_01,2026-12-25,d26ef8c,eco round 1,,,0.444,0.061,,0,50289,1936962,flow extraction at both corners after the round; 1 cell resized of 2011 allowed; see eco_01.rst
+eco_01,2026-12-25,d26ef8c,sign-off,,,0.342,0.083,,,50289,1936962,ECO database; signoff slack electrical clocks frozen equiv passed; TNS 0 at 7.0 ns; sdc fails on the setup uncertainty of core_clk
+eco_01,2026-12-25,d708a10,sign-off,,,0.350,0.071,,,49993,,earlier RTL; round 1 resized 4 cells from +0.190 ns; signoff slack and frozen only
