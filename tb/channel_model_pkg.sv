@@ -43,6 +43,7 @@ package channel_model_pkg;
     bit frozen = 0;
     bit stale = 0;
     bit cut = 0;
+    int skipped = 0;
     expected_message_t expected[$];
 
     function int remaining();
@@ -345,8 +346,10 @@ package channel_model_pkg;
         bench_error($sformatf("channel %0d: completion message %h for tag %0d not in use", channel, beat, tag));
         return;
       end
-      while (record.expected.size() > 1 && record.expected[0].optional && record.expected[0].kind != kind)
-        void'(record.expected.pop_front());
+      while (record.expected.size() > 1 && record.expected[0].optional && record.expected[0].kind != kind) begin
+        expected = record.expected.pop_front();
+        if (expected.kind != MESSAGE_COMPLETE) record.skipped += expected.length;
+      end
       if (record.expected.size() == 0) begin
         bench_error($sformatf("channel %0d: unexpected message %h for %s", channel, beat, record.name()));
         if (kind == MESSAGE_COMPLETE) release_task(record, tag);
@@ -360,11 +363,11 @@ package channel_model_pkg;
         return;
       end
       if (kind == MESSAGE_COMPLETE) begin
-        if (int'(beat[51:32]) != expected.residual || beat[31:24] != expected.status ||
+        if (int'(beat[51:32]) != expected.residual + record.skipped || beat[31:24] != expected.status ||
             beat[23:16] != expected.code)
           bench_error($sformatf("channel %0d: COMPLETE %h for %s, expected residual %0d status %h code %h",
-                                channel, beat, record.name(), expected.residual, expected.status,
-                                expected.code));
+                                channel, beat, record.name(), expected.residual + record.skipped,
+                                expected.status, expected.code));
         if (record.expected.size() != 0)
           bench_error($sformatf("channel %0d: COMPLETE for %s before %0d expected messages", channel,
                                 record.name(), record.expected.size()));
@@ -542,13 +545,14 @@ package channel_model_pkg;
       return record;
     endfunction
 
-    // a data L_Q is about to go out
-    function void data_announced(task_record record, int length, bit crc_error, bit parity_error);
+    // A data L_Q is about to go out. The L_Q of a read IU that a bus reset cuts may be dropped
+    // unanswered, so its TRANSFER IN is optional, and a COMPLETE without it keeps the length as residual.
+    function void data_announced(task_record record, int length, bit crc_error, bit parity_error, bit cut = 0);
       expected_message_t expected;
       expected.kind = record.read ? MESSAGE_TRANSFER_IN : MESSAGE_TRANSFER_OUT;
       expected.length = length;
       expected.pointer = record.pointer + word_t'(record.moved);
-      expected.optional = 0;
+      expected.optional = cut && record.read;
       expected.loose = 0;
       record.expected.push_back(expected);
       record.moved += length;

@@ -359,7 +359,7 @@ module scsi_bus_bfm #(
         end
         foreach (more[index]) words.push_back(more[index]);
         if (step.cut != 0) record.cut = 1;
-        model.data_announced(record, step.length, step.crc_error, step.parity_error);
+        model.data_announced(record, step.length, step.crc_error, step.parity_error, step.cut != 0);
       end
       STEP_WRITE: begin
         word_t pointer = record.pointer + word_t'(record.moved);

@@ -794,6 +794,98 @@ module scsi_engine_tests (
     model.add_plan(5, '{model.step(STEP_OVERRUN, first)});
     wait_idle_channel(1);
     check_quiet_registers(1);
+
+    // a read IU cut by a bus reset while its L_Q waits behind held completions
+    cut_behind_held_completions(1);
+
+    // a third L_Q while one waits and the task engine is held
+    status_behind_waiting_lq(1);
+  endtask
+
+  function automatic octet_t status_value(int index);
+    octet_t values[4] = '{8'h00, 8'h02, 8'h08, 8'h00};
+    return values[index % 4];
+  endfunction
+
+  // Four status IUs with the completion stream held, then a 200-byte read IU cut after 20 of its words
+  // by a bus reset. Three COMPLETE messages fill the path to the host and the fourth holds the task
+  // engine, so the read L_Q waits. The stream is let go after the reset, and a 300-byte read must then
+  // move only its own data.
+  task automatic cut_behind_held_completions(int channel);
+    channel_model model = channels[channel];
+    task_record records[$];
+    task_record cut, next;
+    iu_step steps[$];
+    iu_step step;
+    int resets = model.bus_resets;
+
+    for (int index = 0; index < 4; index++) begin
+      task_record record = model.make_task(2, 0, 1, 8 * index, index % 4);
+      model.submit(record);
+      records.push_back(record);
+    end
+    cut = model.make_task(2, 0, 1, 200, 1);
+    model.submit(cut);
+    records.push_back(cut);
+    wait_delivered(records);
+    wait_idle_bus(channel);
+
+    model.completion_stall_permille = 1000;
+    for (int index = 0; index < 4; index++)
+      steps.push_back(model.step(STEP_STATUS, records[index], 0, status_value(index)));
+    step = model.step(STEP_READ, cut, 200);
+    step.cut = 25;
+    steps.push_back(step);
+    model.add_plan(2, steps);
+    while (model.bus_resets == resets) core_cycles(8);
+    core_cycles(100);
+    model.completion_stall_permille = 0;
+    wait_idle_channel(channel, 20000);
+    check_quiet_registers(channel);
+
+    next = model.make_task(2, 0, 1, 300, 2);
+    model.submit(next);
+    wait_delivered('{next});
+    model.add_plan(2, '{model.step(STEP_READ, next, 300), model.step(STEP_STATUS, next, 0, 8'h00)});
+    wait_idle_channel(channel, 20000);
+    check_quiet_registers(channel);
+  endtask
+
+  // Six status IUs in one connection with the completion stream held. The fourth holds the task engine,
+  // the fifth L_Q waits, and the sixth comes whole behind it. Every task must still complete with its
+  // own status once the stream is let go. A task left open is ended with a bus reset, so the run goes on.
+  task automatic status_behind_waiting_lq(int channel);
+    channel_model model = channels[channel];
+    task_record records[$];
+    iu_step steps[$];
+    int resets;
+
+    for (int index = 0; index < 6; index++) begin
+      task_record record = model.make_task(2, 0, 1, 8 * index, index % 4);
+      model.submit(record);
+      records.push_back(record);
+    end
+    wait_delivered(records);
+    wait_idle_bus(channel);
+
+    model.completion_stall_permille = 1000;
+    for (int index = 0; index < 6; index++)
+      steps.push_back(model.step(STEP_STATUS, records[index], 0, status_value(index + 1)));
+    model.add_plan(2, steps);
+    while (model.script.size() != 0) core_cycles(8);
+    wait_idle_bus(channel);
+    model.completion_stall_permille = 0;
+    wait_completed(records, 4000);
+
+    resets = model.bus_resets;
+    foreach (records[index])
+      if (!records[index].completed) begin
+        model.bus_reset_request = 1;
+        while (model.bus_resets == resets) core_cycles(8);
+        break;
+      end
+    wait_idle_channel(channel, 20000);
+    check_quiet_registers(channel);
   endtask
 
   task automatic test_findings();
