@@ -187,6 +187,14 @@ stream. The four-cycle loop needs the FIFO to hold the offset plus the words
 in the pipeline, so offsets above about 250 words lengthen the loop, though
 no word is lost.
 
+L_Qs that arrive while the engine is still working on an earlier one wait in
+a queue of 8, each with its status IU. The engine also holds an ACK back when
+the L_Qs that the target could still send without another ACK might not fit
+into that queue, counting at least 7 words for each L_Q and the IU after it.
+At offsets up to 32 this never delays a run of long data IUs, and at larger
+offsets it slows only runs of short IUs that come faster than the host takes
+their messages.
+
 Information units
 -----------------
 

@@ -115,6 +115,17 @@ with the FIFO level and the words in flight as they will be in the next cycle
 (a threshold one cycle stale grants one ACK too many), so stage 2 is one adder
 and one compare.
 
+A second DATA IN limit keeps the control's L_Q queue (8 entries) from
+overflowing while the task engine waits. An L_Q and the IU after it take at
+least 7 words (an L_Q and a one-word data IU), so the target can complete at
+most (offset less outstanding REQs, plus words in flight) / 7 + 1 more L_Qs
+without another ACK. We count 4 words in flight, because the queue's free
+count reaches the credit counter a cycle late, and grant an ACK only while the
+outstanding count exceeds offset + 5 - 7 * free entries. This threshold is
+registered in the same way. With up to two L_Qs waiting it is below 1 for
+every offset up to 32, so long data IUs are never held, and at larger offsets
+only runs of short IUs wait for the queue.
+
 The ready buffer is refilled about six cycles after a word leaves it, so 8
 words keep the stream at one word per cycle. These registers and the buffer
 sit within 150 um of the south edge.
@@ -295,6 +306,8 @@ Signal                              Meaning
 ``lq_reply_valid``                  Pulse, at most 8 cycles after ``lq_valid`` of a data L_Q
 ``lq_reply_accept``                 1: keep the read data IU that follows in DATA IN;
                                     0: drop its words (the FIFO's write pointer goes back)
+``lq_room[3:0]``                    Free entries of the L_Q queue (0 to 8), for the credit
+                                    loop's L_Q limit
 ``in_release_valid``                Pulse: a TRANSFER IN was taken by the completion stream;
 ``in_release_length[15:0]``,        the read side sends this burst next, ``w`` words,
 ``in_release_align[1:0]``,          steered for ``p % 4``

@@ -75,6 +75,7 @@ module channel_data_path (
     input  logic [14:0]  out_iu_words,
     input  logic         lq_reply_valid,
     input  logic         lq_reply_accept,
+    input  logic [3:0]   lq_room,
     input  logic         in_release_valid,
     // The burst's word count comes with the release, so only the length's
     // two low bits are used here, for the pad bytes of the last word.
@@ -233,6 +234,7 @@ module channel_data_path (
         .in_used        (in_used),
         .in_hold        (in_hold),
         .out_push       (push),
+        .lq_room        (lq_room),
         .ack_step       (ack_step),
         .out_grant      (out_grant),
         .out_pop        (out_pop),

@@ -2,11 +2,11 @@
 //
 // The REQ count arrives registered at the port, and in the next cycle each
 // outstanding REQ is granted an ACK if its data is there: a framed word not yet
-// promised in DATA OUT, or room in the inbound FIFO in DATA IN. The grant is
-// registered, becomes the ACK count at the port in the cycle after, and also
-// takes the head of the ready buffer into the transmit register. The space
-// threshold is computed a cycle ahead, so the grant needs one subtract and one
-// compare.
+// promised in DATA OUT, or room in the inbound FIFO and in the control's L_Q
+// queue in DATA IN. The grant is registered, becomes the ACK count at the port
+// in the cycle after, and also takes the head of the ready buffer into the
+// transmit register. Both space thresholds are computed a cycle ahead, so the
+// grant needs one subtract and one compare.
 
 module credit_counter (
     input  logic       clk,
@@ -24,6 +24,7 @@ module credit_counter (
     input  logic [8:0] in_used,
     input  logic       in_hold,
     input  logic       out_push,
+    input  logic [3:0] lq_room,
 
     output logic       ack_step,
     output logic       out_grant,
@@ -38,6 +39,7 @@ module credit_counter (
     logic [7:0]        ack_seen;
     logic              arrival_q;
     logic signed [9:0] threshold;
+    logic signed [9:0] lq_threshold;
     logic [3:0]        out_words;
     logic              out_ready;
     logic              error_q;
@@ -55,6 +57,7 @@ module credit_counter (
     logic              grant_out;
     logic [4:0]        out_words_plus;
     logic signed [9:0] threshold_next;
+    logic signed [9:0] lq_threshold_next;
     logic [7:0]        lead;
     logic              overrun;
     logic              wrong_phase;
@@ -76,7 +79,8 @@ module credit_counter (
     endfunction
 
     // space checks
-    assign space_in = arrival ? above(outstanding_less, threshold) : above(outstanding, threshold);
+    assign space_in = (arrival ? above(outstanding_less, threshold) : above(outstanding, threshold))
+                    & above(outstanding, lq_threshold);
 
     assign enable    = ~quiesce & ~flush & (offset_q != 8'd0) & requested;
     assign grant_in  = enable & phase_in & ~in_hold & space_in;
@@ -88,6 +92,14 @@ module credit_counter (
     // in flight, and the compare above allows for the REQ of this cycle.
     assign threshold_next = $signed({2'b00, offset_q}) + $signed({1'b0, in_used})
                           + $signed({9'd0, arrival}) + $signed({9'd0, arrival_q}) - 10'sd256;
+
+    // An L_Q and the IU after it take at least 7 words, so after this ACK the
+    // target can complete at most W / 7 + 1 more L_Qs. W is the offset less the
+    // outstanding REQs plus one, and 4 words more for those already received
+    // that the room, a cycle old here, may not count yet. They fit into the
+    // room while the outstanding count exceeds offset + 5 - 7 * room.
+    assign lq_threshold_next = $signed({2'b00, offset_q}) + 10'sd5
+                             - $signed({3'd0, lq_room, 3'd0}) + $signed({6'd0, lq_room});
 
     // framed words not yet promised
     assign out_words_plus = {1'b0, out_words} + {4'd0, out_push};
@@ -106,6 +118,7 @@ module credit_counter (
             ack_seen   <= 8'd0;
             arrival_q  <= 1'b0;
             threshold  <= 10'sd0;
+            lq_threshold <= 10'sd0;
             ack_step   <= 1'b0;
             out_pop    <= 1'b0;
         end else begin
@@ -114,6 +127,7 @@ module credit_counter (
             ack_seen   <= ack_count;
             arrival_q  <= arrival;
             threshold  <= threshold_next;
+            lq_threshold <= lq_threshold_next;
             ack_step   <= grant_in | grant_out;
             out_pop    <= grant_out;
             if (bus_free) begin

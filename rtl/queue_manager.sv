@@ -72,6 +72,7 @@ module queue_manager (
     input  logic         lq_crc_ok,
     output logic         lq_reply_valid,
     output logic         lq_reply_accept,
+    output logic [3:0]   lq_room,
     input  logic         status_valid,
     input  logic [7:0]   status_code,
     input  logic         status_ok,
@@ -816,17 +817,26 @@ module queue_manager (
     end
 
     // event capture
+    // Eight entries keep the credit loop's L_Q limit open at offsets up to 32
+    // with two L_Qs waiting, so a run of long data IUs never waits for an ACK.
+    localparam int LQ_DEPTH = 8;
+
     logic        lq_pending;
-    logic [7:0]  lq_type_held;
+    logic [3:0]  lq_count;
+    logic [3:0]  lq_count_kept;
+    logic [3:0]  lq_count_next;
+    logic        lq_arrival_malformed;
+    logic [LQ_DEPTH-1:0] lq_queue_status;
+    logic [LQ_DEPTH-1:0] lq_queue_malformed;
+    logic [7:0]  lq_queue_tag [LQ_DEPTH];
+    logic [15:0] lq_queue_bytes [LQ_DEPTH];
+    logic [LQ_DEPTH-1:0] status_queue_pending;
+    logic [LQ_DEPTH-1:0] status_queue_ok;
+    logic [7:0]  status_queue_code [LQ_DEPTH];
     logic [7:0]  lq_tag_held;
-    logic [23:0] lq_length_held;
-    logic        lq_crc_ok_held;
     logic        status_pending;
     logic [7:0]  status_code_held;
     logic        status_ok_held;
-    logic        status_next_pending;
-    logic [7:0]  status_next_code;
-    logic        status_next_ok;
     logic        status_for_next;
     logic        data_done_pending;
     logic [1:0]  data_errors_held;
@@ -837,34 +847,64 @@ module queue_manager (
     logic        lq_status_taken;
     logic [15:0] lq_bytes;
 
-    // The target may send the next L_Q and its status IU while this one is
-    // still worked on, so the task engine keeps its own copy of the L_Q from
-    // the cycle it takes one, and a status IU behind a waiting L_Q is kept
-    // for that L_Q.
-    assign status_for_next = lq_pending && !lq_take;
+    // L_Q queue
+    // The target may send further L_Qs, each with its status IU, while the
+    // task engine waits on one, so they wait here in order of arrival with
+    // the head in entry 0. The credit loop stops the ACKs before the target
+    // could send more L_Qs than there is room for, and an L_Q that still finds
+    // the queue full (only after malformed L_Qs of 5 words) is dropped.
+    assign lq_pending = lq_count != '0;
+    assign lq_count_kept = events_clear ? 4'd0 : lq_count - {3'd0, lq_take};
+    assign lq_count_next = lq_count_kept + {3'd0, lq_valid && lq_count_kept != 4'(LQ_DEPTH)};
+    assign lq_room = 4'(LQ_DEPTH) - lq_count;
+
+    // a status IU belongs to the youngest L_Q, in the queue if it still waits
+    assign status_for_next = lq_count_kept != '0;
+
+    assign lq_arrival_malformed = !lq_crc_ok
+                                  || !(lq_type == LQ_DATA || lq_type == LQ_STATUS)
+                                  || (lq_type == LQ_DATA && (lq_length[23:16] != '0 || lq_length[15:0] == '0));
+
+    assign lq_tag_held = lq_queue_tag[0];
 
     always_ff @(posedge clk) begin
-        if (lq_valid) begin
-            lq_type_held <= lq_type;
-            lq_tag_held <= lq_tag;
-            lq_length_held <= lq_length;
-            lq_crc_ok_held <= lq_crc_ok;
+        for (int i = 0; i < LQ_DEPTH; i++) begin
+            if (lq_take && i < LQ_DEPTH - 1) begin
+                lq_queue_status[i] <= lq_queue_status[i + 1];
+                lq_queue_malformed[i] <= lq_queue_malformed[i + 1];
+                lq_queue_tag[i] <= lq_queue_tag[i + 1];
+                lq_queue_bytes[i] <= lq_queue_bytes[i + 1];
+                status_queue_pending[i] <= status_queue_pending[i + 1];
+                status_queue_ok[i] <= status_queue_ok[i + 1];
+                status_queue_code[i] <= status_queue_code[i + 1];
+            end
+            if (lq_valid && lq_count_kept == 4'(i)) begin
+                lq_queue_status[i] <= lq_type == LQ_STATUS;
+                lq_queue_malformed[i] <= lq_arrival_malformed;
+                lq_queue_tag[i] <= lq_tag;
+                lq_queue_bytes[i] <= lq_length[15:0];
+                status_queue_pending[i] <= 1'b0;
+            end
+            if (status_valid && status_for_next && lq_count_kept == 4'(i + 1)) begin
+                status_queue_pending[i] <= 1'b1;
+                status_queue_ok[i] <= status_ok;
+                status_queue_code[i] <= status_code;
+            end
         end
+    end
+
+    always_ff @(posedge clk) begin
         if (lq_take) begin
-            lq_tag_taken <= lq_tag_held;
-            lq_status_taken <= lq_type_held == LQ_STATUS;
-            lq_bytes <= lq_length_held[15:0];
+            lq_tag_taken <= lq_queue_tag[0];
+            lq_status_taken <= lq_queue_status[0];
+            lq_bytes <= lq_queue_bytes[0];
         end
         if (status_valid && !status_for_next) begin
             status_code_held <= status_code;
             status_ok_held <= status_ok;
         end else if (lq_take) begin
-            status_code_held <= status_next_code;
-            status_ok_held <= status_next_ok;
-        end
-        if (status_valid && status_for_next) begin
-            status_next_code <= status_code;
-            status_next_ok <= status_ok;
+            status_code_held <= status_queue_code[0];
+            status_ok_held <= status_queue_ok[0];
         end
         if (data_in_done) begin
             data_errors_held <= {data_in_parity_error, data_in_crc_error};
@@ -946,9 +986,7 @@ module queue_manager (
     logic        in_select_queue;
     logic        connection_lost;
 
-    assign lq_malformed = !lq_crc_ok_held
-                          || !(lq_type_held == LQ_DATA || lq_type_held == LQ_STATUS)
-                          || (lq_type_held == LQ_DATA && (lq_length_held[23:16] != '0 || lq_length_held[15:0] == '0));
+    assign lq_malformed = lq_queue_malformed[0];
     assign lq_fits = 20'(lq_bytes) <= active_remaining;
     assign lq_row_fits = 20'(lq_bytes) <= queue_c_row[51:32];
     assign data_done = data_done_pending || data_in_done;
@@ -1379,9 +1417,8 @@ module queue_manager (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             task_state <= TASK_IDLE;
-            lq_pending <= 1'b0;
+            lq_count <= '0;
             status_pending <= 1'b0;
-            status_next_pending <= 1'b0;
             data_done_pending <= 1'b0;
             disconnect_pending <= 1'b0;
             bus_reset_pending <= 1'b0;
@@ -1402,22 +1439,13 @@ module queue_manager (
             task_state <= task_next;
 
             // events
-            if (lq_valid) begin
-                lq_pending <= 1'b1;
-            end else if (lq_take || events_clear) begin
-                lq_pending <= 1'b0;
-            end
+            lq_count <= lq_count_next;
             if (status_valid && !status_for_next) begin
                 status_pending <= 1'b1;
-            end else if (lq_take) begin
-                status_pending <= status_next_pending;
             end else if (complete_start || events_clear) begin
                 status_pending <= 1'b0;
-            end
-            if (status_valid && status_for_next) begin
-                status_next_pending <= 1'b1;
-            end else if (lq_take || events_clear) begin
-                status_next_pending <= 1'b0;
+            end else if (lq_take) begin
+                status_pending <= status_queue_pending[0];
             end
             if (data_in_done && task_state != TASK_IN_DATA) begin
                 data_done_pending <= 1'b1;
