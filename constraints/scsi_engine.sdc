@@ -18,7 +18,9 @@ if {$mode eq "shift"} {
 # Clocks
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
-set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks core_clk]
+# The ECO times the base at 7.0 ns, but keeps the uncertainty of the base
+# period (3% of 7.3 ns), which the limits hold for core_clk in both databases.
+set_clock_uncertainty -setup [expr {0.03 * max($core_period, 7.3)}] [get_clocks core_clk]
 set_clock_uncertainty -setup [expr {0.03 * $reg_period}] [get_clocks reg_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk reg_clk}]
 
