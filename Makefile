@@ -20,6 +20,7 @@ include tools/tools.mk
 include tools/sim.mk
 -include flow/flow.mk
 include scripts/checks.mk
+-include eco/eco.mk
 -include model/model.mk
 
 # Landing checks
@@ -33,9 +34,11 @@ ci:
 check-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
-# Whole sign-off and the project's own checks
+# Whole sign-off of both databases and the project's own checks
 signoff: route own-checks
 	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full
+	$(MAKE) eco designs/$(TOP)_eco.json
+	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco_full
 
 clean:
 	rm -rf $(BUILD)/*

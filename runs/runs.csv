@@ -9,6 +9,7 @@ route_01,2026-12-25,d708a10,global route,0.481,0.000,,0.083,0,,,,RTL of 39206 ce
 route_01,2026-12-25,d708a10,detailed route,0.660,0.000,0.372,0.066,0,0,49993,1934614,flow extraction at both corners; area without fill and with the 12 macros (1043127 um2)
 route_01,2026-12-25,d708a10,sign-off,0.482,0.000,0.191,0.071,0,0,49993,1934614,whole run: 23 passed and bench coverage mutants gatesim structure crossings record failed; WNS at 7.0 ns from the sign-off's parasitics
 route_01,2026-12-25,7db8997,sign-off,0.554,0.000,0.264,0.083,0,0,50289,1936960,RTL of 39468 cells; whole run: 27 passed and structure crossings record failed; WNS at 7.0 ns from the sign-off parasitics
-eco_01,2026-12-25,d26ef8c,eco round 1,,,0.444,0.061,,0,50289,1936962,flow extraction at both corners after the round; 1 cell resized of 2011 allowed; see eco_01.rst
-eco_01,2026-12-25,d26ef8c,sign-off,,,0.342,0.083,,,50289,1936962,ECO database; signoff slack electrical clocks frozen equiv passed; TNS 0 at 7.0 ns; sdc fails on the setup uncertainty of core_clk
-eco_01,2026-12-25,d708a10,sign-off,,,0.350,0.071,,,49993,,earlier RTL; round 1 resized 4 cells from +0.190 ns; signoff slack and frozen only
+eco_01,2026-12-25,d708a10,sign-off,,,0.350,0.071,,,49993,,RTL of 39206 cells; round 1 resized 4 logic cells from +0.190 ns; signoff slack and frozen only
+eco_01,2026-12-25,d26ef8c,sign-off,,,0.342,0.083,,,50289,1936962,RTL of 39468 cells; round 1 resized 1 SRAM read buffer from +0.264 ns; signoff slack electrical clocks frozen equiv passed
+eco_01,2026-12-25,ea2cb6d,eco round 1,,,0.461,0.019,,0,51076,,flow extraction at both corners after the round; 4 cells resized of 2043 allowed; see eco_01.rst
+eco_01,2026-12-25,ea2cb6d,sign-off,,,0.329,0.041,,,51076,,ECO database from +0.198 ns; signoff slack electrical clocks frozen equiv passed; TNS 0 at 7.0 ns; sdc fails on the setup uncertainty of core_clk

@@ -1,0 +1,32 @@
+include = ["signoff/scsi_engine.limits.toml", "signoff/scsi_engine.common.toml", "signoff/power_sources.toml"]
+name = "scsi_engine_eco"
+design = "designs/scsi_engine_eco.json"
+
+# A round other than the last is judged with -D round=round_N.
+[vars]
+round = "final"
+
+[files]
+synth = "build/scsi_engine/synth/scsi_engine.v"
+def = "build/scsi_engine_eco/$round.def"
+gds = "build/scsi_engine_eco/$round.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/scsi_engine.sdc"]
+vars = { CORE_PERIOD = "7.0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scsi_engine.sdc"]
+vars = { CORE_PERIOD = "7.0" }
+
+# The ECO's own target
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 7.0
+
+[frozen]
+start = "build/scsi_engine/9_final.def"
+keep = ["logic", "pins", "outline", "clock_tree"]
