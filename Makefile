@@ -21,6 +21,7 @@ include tools/sim.mk
 -include flow/flow.mk
 include scripts/checks.mk
 -include eco/eco.mk
+-include flow/handoff.mk
 -include model/model.mk
 
 # Landing checks

@@ -8,8 +8,11 @@ inside of the block in the specification.
 Views
 -----
 
-``make handoff`` builds the views of each database (base at 7.3 ns, and the
-ECO database at 7.0 ns) from the checkout into ``build/handoff/``:
+``make handoff`` builds the views of the base database (timed at 7.3 ns) into
+``build/handoff/base/``, and ``make handoff HANDOFF_DATABASE=eco`` those of the
+ECO database (timed at 7.0 ns) into ``build/handoff/eco/``. The corners are
+``slow`` (1.08 V, 125 C), ``typ`` (1.2 V, 25 C) and ``fast`` (1.32 V, -40 C,
+and -55 C for the SRAMs).
 
 ============================= =========================================================
 View                          Content
@@ -17,12 +20,19 @@ View                          Content
 ``scsi_engine.gds``           Layout, cells and SRAM macros merged
 ``scsi_engine.lef``           Abstract: outline, pins, and obstructions up to TopMetal1
 ``scsi_engine_<corner>.lib``  Timing views at the slow, typical and fast corners
-``scsi_engine.v``             Final netlist, with scan
+``scsi_engine.v``             Final netlist, with scan, without fill cells
 ``scsi_engine_<corner>.spef`` Parasitics
 ``scsi_engine.sdc``           Constraints of both modes, as signed off
 ============================= =========================================================
 
-Each timing view is written in a session with only its own corner loaded.
+Each timing view is written in a session with only its own corner loaded, in
+functional mode, and without the ports' driving cell, which the model would
+otherwise add to every arc from an input. The kit's extraction rules hold a
+single model, so the three SPEF files carry the same parasitics. The timing
+model leaves out the exceptions between ``core_clk`` and ``reg_clk``, so it
+can be tighter than the block at those crossings. The copy of the constraints
+sets ``CORE_PERIOD`` to its database's period. It sources ``/opt/signoff/sdc.tcl``
+for ``at_mean_arrival``, which the chip's timing needs as well.
 
 Clocks and resets
 -----------------
