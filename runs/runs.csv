@@ -14,3 +14,4 @@ eco_01,2026-12-25,d26ef8c,sign-off,,,0.342,0.083,,,50289,1936962,RTL of 39468 ce
 eco_01,2026-12-25,ea2cb6d,eco round 1,,,0.461,0.019,,0,51076,,flow extraction at both corners after the round; 4 cells resized of 2043 allowed; see eco_01.rst
 eco_01,2026-12-25,ea2cb6d,sign-off,,,0.329,0.041,,,51076,,ECO database from +0.198 ns; signoff slack electrical clocks frozen equiv passed; TNS 0 at 7.0 ns; sdc fails on the setup uncertainty of core_clk
 signoff_03,2026-12-25,0895377,sign-off,0.340,0.000,,0.028,0,0,53014,1984171,whole run from a clean clone: SIGNOFF PASS, 29 passed; see signoff_01.rst
+placement_03,2026-12-25,0895377,detailed placement,-2.709,-34.170,-3.009,0.015,0,,,,42262 cells after synthesis; L_Q reply into the FIFO counters; see placement_03.rst
