@@ -11,6 +11,9 @@ SYNTHESIZE = $(SYNTH) tools/synth.tcl
 # Cell count and slack lines of a synthesis log
 synth_summary = grep -h "FLOW-040" $(1) | cut -c1-160
 
+# Overflow lines of a global route log
+route_summary = grep -h "GRT-9010\|GRT-0119\|GRT-0116" $(1)
+
 # Layout scripts: $(LAYOUT) script.tcl
 LAYOUT = $(PNR) -threads $(THREADS) -exit
 
