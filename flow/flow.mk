@@ -131,7 +131,7 @@ $(REPORTS)/timing_7p0.rpt: $(RUN)/5_place.odb flow/report_timing.tcl flow/load.t
 $(REPORTS)/congestion.rpt: $(RUN)/5_place.odb flow/report_congestion.tcl flow/load.tcl
 	@mkdir -p $(@D)
 	@echo "global route estimate"; IN=$< OUT=$@ $(LAYOUT) flow/report_congestion.tcl > $(LOGS)/congestion.log 2>&1 || (tail $(LOGS)/congestion.log; exit 1)
-	@grep -h "GRT-9010\|GRT-0119\|GRT-0116" $(LOGS)/congestion.log >> $@; cat $@
+	@$(call route_summary,$(LOGS)/congestion.log) >> $@; cat $@
 
 # Picture of the placed layout
 # The router draws none, so OpenROAD draws it from the DEF.
