@@ -125,3 +125,41 @@ Open and unchecked
 * The flow's extraction at the end of the round reads +0.461 ns, 0.13 ns better than the
   sign-off, and is only a check that the round kept its gain.
 * The hold repair and the buffering of new nets have not been exercised on any base.
+
+Round 1 on the base of 0895377
+------------------------------
+
+From a clean clone of 0895377, ``make eco`` ran round 1 on the routed base that had just
+signed off at 7.3 ns, and a whole ``signoff run signoff/scsi_engine_eco.toml`` judged the
+result. The base met 7.0 ns by only +0.040 ns in the round's own timing with the
+sign-off's parasitics, so the round worked harder than on the earlier bases: the SRAM
+read step resized 7 buffers behind macro outputs (one to ``sg13g2_buf_8``), and setup
+repair then sized and buffered the rest of the paths under its margin::
+
+    start slow setup_wns_ns 0.040 setup_tns_ns 0.000 hold_wns_ns 0.133
+    routed slow setup_wns_ns 0.369 setup_tns_ns 0.000 hold_wns_ns 0.150
+    changed 156 of 53026 cells (0.29 %), allowed 2121
+
+The whole sign-off ended::
+
+    PASS  frozen       ...
+    PASS  drc          3 of 3 items passed, 2030 s
+    SIGNOFF PASS scsi_engine_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+==================================== ============== ==============
+Figure                               Base at 7.0 ns After round 1
+==================================== ============== ==============
+Setup WNS, slow (sign-off)           +0.040 ns      +0.237 ns
+Setup TNS                            0              0
+Hold WNS, fast (sign-off)            +0.028 ns      +0.091 ns
+Cells added, resized, moved                         121, 35, 6
+Changed instances, of 53,014                        162 (0.31%)
+Allowance (4%)                                      2,121
+Nets rerouted                                       629
+Static IR drop, worst rail           0.08%          0.08%
+==================================== ============== ==============
+
+The base figure at 7.0 ns is the round's own timing of the base with the sign-off's
+parasitics. The sign-off's frozen check counts 6 cells as moved that the round's own
+count does not: cells next to a resized cell that the legalizer shifted. All of them are
+within the allowance, which counts every added, resized and moved cell.

@@ -17,23 +17,23 @@ ECO round (`runs/signoff_01.rst`, `runs/eco_01.rst`), made from a clean clone.
 
 | Target | Specification | Base (7.3 ns) | ECO (7.0 ns) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | @ECO_VERDICT@ |
-| Setup slack, slow corner | >= 0 | +0.340 ns | @ECO_SETUP@ ns |
-| Hold slack, all corners | >= 0 | +0.028 ns | @ECO_HOLD@ ns |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Setup slack, slow corner | >= 0 | +0.340 ns | +0.237 ns |
+| Hold slack, all corners | >= 0 | +0.028 ns | +0.091 ns |
 | Setup TNS | 0 | 0 | 0 |
-| Instances added or changed by the ECO | <= 4% | | 156 of 53,026 (0.29%) |
+| Instances added or changed by the ECO | <= 4% | | 162 of 53,014 (0.31%) |
 | Stream rate (`bench_stream_permille`) | >= 1000 | 1000 | 1000 |
 | Credit loop (`bench_credit_loop_cycles`) | <= 4 cycles | 4 | 4 |
 | Cells after synthesis | about 32,000 (limit 96,000) | 42,262 | 42,262 |
 | Context cache depth | 4 to 12 | 4 | 4 |
 | Starting utilization | 53% | 53.0% | 53.0% |
 | Die, 1.4:1 | | 2184.8 x 1562.2 um | same |
-| Static IR drop per rail | <= 3% | 0.08% | @ECO_IR@% |
+| Static IR drop per rail | <= 3% | 0.08% | 0.08% |
 | SRAM clock advance, slow / fast | about 0.7 / 0.3 ns | 0.646 / 0.268 ns | same tree |
 | Port registers from their mean, slow | within sign-off's skew | 80 ps at most | same tree |
 | Hold cells on SRAM inputs | about 750 planned | 236 | 236 |
-| Line and branch coverage | >= 90% | 97.3% / 96.2% | |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 85.0% | |
+| Line and branch coverage | >= 90% | 97.3% / 96.2% | 97.3% / 96.2% |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 85.0% | 96.7% / 90.0% |
 | DRC, LVS, antennas | clean | clean | clean |
 
 The cell count is above the plan's 32,000 even at the lowest context depth.
@@ -48,7 +48,8 @@ Closed: the specification, interface and review table; two protocol models
 twelve runs; constraints for `func` and `shift`; the flow from synthesis to
 GDS with scan, clock trees and the early SRAM clock branch; the ECO round; the
 own checks (scan shift through all eight chains, four-state check, no
-TopMetal2, utilization, IR feed points). The base signs off at 7.3 ns.
+TopMetal2, utilization, IR feed points). The base signs off at 7.3 ns, and
+the ECO database at 7.0 ns within the 4% allowance.
 
 Open:
 
