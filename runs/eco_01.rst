@@ -129,8 +129,9 @@ Open and unchecked
 Round 1 on the base of 0895377
 ------------------------------
 
-From a clean clone of 0895377, ``make eco`` ran round 1 on the routed base that had just
-signed off at 7.3 ns, and a whole ``signoff run signoff/scsi_engine_eco.toml`` judged the
+From a clean clone of a5cd6ce (the RTL of 0895377 with the ECO scripts and
+configuration), ``make eco`` ran round 1 on the routed base that had just signed off at
+7.3 ns, and a whole ``signoff run signoff/scsi_engine_eco.toml`` judged the
 result. The base met 7.0 ns by only +0.040 ns in the round's own timing with the
 sign-off's parasitics, so the round worked harder than on the earlier bases: the SRAM
 read step resized 7 buffers behind macro outputs (one to ``sg13g2_buf_8``), and setup

@@ -15,4 +15,4 @@ eco_01,2026-12-25,ea2cb6d,eco round 1,,,0.461,0.019,,0,51076,,flow extraction at
 eco_01,2026-12-25,ea2cb6d,sign-off,,,0.329,0.041,,,51076,,ECO database from +0.198 ns; signoff slack electrical clocks frozen equiv passed; TNS 0 at 7.0 ns; sdc fails on the setup uncertainty of core_clk
 signoff_03,2026-12-25,0895377,sign-off,0.340,0.000,,0.028,0,0,53014,1984171,whole run from a clean clone: SIGNOFF PASS, 29 passed; see signoff_01.rst
 placement_03,2026-12-25,0895377,detailed placement,-2.709,-34.170,-3.009,0.015,0,,,,42262 cells after synthesis; L_Q reply into the FIFO counters; see placement_03.rst
-eco_01,2026-12-25,0895377,sign-off,,,0.237,0.091,0,0,53135,,whole run from a clean clone: SIGNOFF PASS scsi_engine_eco, 30 passed; 162 of 53014 instances changed (0.31%)
+eco_01,2026-12-25,a5cd6ce,sign-off,,,0.237,0.091,0,0,53135,,whole run from a clean clone: SIGNOFF PASS scsi_engine_eco, 30 passed; 162 of 53014 instances changed (0.31%)

@@ -12,8 +12,10 @@ routed base takes it to 7.0 ns.
 
 ## Targets and results
 
-Figures are from the whole sign-off runs of commit 0895377 (base) and of its
-ECO round (`runs/signoff_01.rst`, `runs/eco_01.rst`), made from a clean clone.
+Figures are from whole sign-off runs made in a clean clone: the base at
+commit 0895377, and the ECO round at commit a5cd6ce, which adds the ECO
+scripts and configuration to the same RTL (`runs/signoff_01.rst`,
+`runs/eco_01.rst`).
 
 | Target | Specification | Base (7.3 ns) | ECO (7.0 ns) |
 |---|---|---|---|
