@@ -26,7 +26,7 @@ scripts and configuration to the same RTL (`runs/signoff_01.rst`,
 | Instances added or changed by the ECO | <= 4% | | 162 of 53,014 (0.31%) |
 | Stream rate (`bench_stream_permille`) | >= 1000 | 1000 | 1000 |
 | Credit loop (`bench_credit_loop_cycles`) | <= 4 cycles | 4 | 4 |
-| Cells after synthesis | about 32,000 (limit 96,000) | 42,262 | 42,262 |
+| Cells after synthesis | about 32,000 (limit 96,000) | 42,250 | 42,250 |
 | Context cache depth | 4 to 12 | 4 | 4 |
 | Starting utilization | 53% | 53.0% | 53.0% |
 | Die, 1.4:1 | | 2184.8 x 1562.2 um | same |
