@@ -222,6 +222,8 @@ module scsi_bus_bfm #(
     sel_timeout <= 0;
     resel <= 0;
     sample();
+    // a test may end a connection that the engine no longer serves
+    if (connected && model.bus_reset_request) interrupt = 1;
   endtask
 
   task automatic wait_ticks(int count);

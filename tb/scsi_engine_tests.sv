@@ -800,6 +800,16 @@ module scsi_engine_tests (
 
     // a third L_Q while one waits and the task engine is held
     status_behind_waiting_lq(1);
+
+    // a status L_Q queued behind two data L_Qs of its task
+    status_behind_waiting_reads(1, 3);
+
+    // runs of short read IUs behind held completions, at offsets 12 and 48
+    add_plain_target(1, 6, 48);
+    short_reads_behind_held_completions(1, 1, 1, 8, 600);
+    short_reads_behind_held_completions(1, 1, 2, 10, 600);
+    short_reads_behind_held_completions(1, 6, 1, 14, 600);
+    short_reads_behind_held_completions(1, 6, 2, 16, 3000);
   endtask
 
   function automatic octet_t status_value(int index);
@@ -858,7 +868,6 @@ module scsi_engine_tests (
     channel_model model = channels[channel];
     task_record records[$];
     iu_step steps[$];
-    int resets;
 
     for (int index = 0; index < 6; index++) begin
       task_record record = model.make_task(2, 0, 1, 8 * index, index % 4);
@@ -876,14 +885,164 @@ module scsi_engine_tests (
     wait_idle_bus(channel);
     model.completion_stall_permille = 0;
     wait_completed(records, 4000);
+    end_open_tasks(channel, records);
+    wait_idle_channel(channel, 20000);
+    check_quiet_registers(channel);
+  endtask
 
-    resets = model.bus_resets;
+  // a bus reset ends the tasks left open
+  task automatic end_open_tasks(int channel, task_record records[$]);
+    channel_model model = channels[channel];
+    int resets = model.bus_resets;
+    int waited = 0;
     foreach (records[index])
       if (!records[index].completed) begin
         model.bus_reset_request = 1;
-        while (model.bus_resets == resets) core_cycles(8);
+        while (model.bus_resets == resets && waited < 4000) begin
+          core_cycles(8);
+          waited += 8;
+        end
+        if (model.bus_resets == resets)
+          bench_error($sformatf("channel %0d: no bus reset to end the open tasks", channel));
         break;
       end
+  endtask
+
+  // the target has reselected for every scripted connection
+  task automatic wait_plans_taken(int channel, int limit = 20000);
+    int waited = 0;
+    while (channels[channel].script.size() != 0 && waited <= limit) begin
+      core_cycles(8);
+      waited += 8;
+    end
+    if (waited > limit) bench_error($sformatf("channel %0d: the target never reselected", channel));
+  endtask
+
+  // the scripted connections are served and the host has taken every burst
+  task automatic wait_plans_served(int channel, int limit = 20000);
+    channel_model model = channels[channel];
+    int waited = 0;
+    while (model.script.size() != 0 || model.host_backlog != 0) begin
+      core_cycles(8);
+      waited += 8;
+      if (waited > limit) begin
+        bench_error($sformatf("channel %0d: scripted connections not served", channel));
+        $display("%s", model.state());
+        return;
+      end
+    end
+  endtask
+
+  // a target that no earlier case has used, at a fixed period
+  task automatic add_plain_target(int channel, int target, int offset);
+    channel_model model = channels[channel];
+    model.present[target] = 1;
+    model.offset[target] = offset;
+    model.period[target] = 8'd11;
+    model.wide[target] = 1;
+    model.depth[target][0] = 63;
+    nexus_write(channel, 16 * target, {8'(offset), 8'd11, 1'b1, 1'b0, 6'd63, 8'h00});
+  endtask
+
+  function automatic int short_length(int index);
+    int lengths[8] = '{5, 16, 7, 4, 13, 9, 11, 6};
+    return lengths[index % 8];
+  endfunction
+
+  // Four status IUs with the completion stream held, then two short read IUs of one task and that
+  // task's status IU. The fourth COMPLETE holds the task engine, so both data L_Qs and the status L_Q
+  // wait in the L_Q queue together.
+  task automatic status_behind_waiting_reads(int channel, int target);
+    channel_model model = channels[channel];
+    task_record records[$];
+    task_record reader;
+    iu_step steps[$];
+
+    for (int index = 0; index < 4; index++) begin
+      task_record record = model.make_task(target, 0, 1, 4 * index, index % 4);
+      model.submit(record);
+      records.push_back(record);
+    end
+    reader = model.make_task(target, 0, 1, 24, 3);
+    model.submit(reader);
+    records.push_back(reader);
+    wait_delivered(records);
+    wait_idle_bus(channel);
+
+    model.completion_stall_permille = 1000;
+    for (int index = 0; index < 4; index++)
+      steps.push_back(model.step(STEP_STATUS, records[index], 0, status_value(index)));
+    steps.push_back(model.step(STEP_READ, reader, 7));
+    steps.push_back(model.step(STEP_READ, reader, 12));
+    steps.push_back(model.step(STEP_STATUS, reader, 0, 8'h02));
+    model.add_plan(target, steps);
+    wait_plans_taken(channel);
+    core_cycles(400);
+    model.completion_stall_permille = 0;
+    wait_completed(records, 4000);
+    end_open_tasks(channel, records);
+    wait_idle_channel(channel, 20000);
+    check_quiet_registers(channel);
+  endtask
+
+  // A run of short read IUs in one connection with the completion stream held, dealt to "count" tasks
+  // of the target in turn, then their status IUs. Three messages fill the path to the host, one holds
+  // the task engine and eight L_Qs fill the queue, so from about the thirteenth L_Q on the credit loop
+  // must hold the target back. The stream is let go "hold" cycles after the reselection. With more than
+  // one task, four tasks of another target read first, so that the first L_Q of each task misses the
+  // context cache.
+  task automatic short_reads_behind_held_completions(int channel, int target, int count, int reads,
+                                                     int hold);
+    channel_model model = channels[channel];
+    task_record records[$];
+    task_record others[$];
+    iu_step steps[$];
+    int lengths[$];
+    int other = target == 4 ? 3 : 4;
+
+    for (int index = 0; index < count; index++) lengths.push_back(index);
+    for (int index = 0; index < reads; index++) lengths[index % count] += short_length(index);
+    for (int index = 0; index < count; index++) begin
+      task_record record = model.make_task(target, 0, 1, lengths[index], (index + reads) % 4);
+      model.submit(record);
+      records.push_back(record);
+    end
+    if (count > 1)
+      for (int index = 0; index < 4; index++) begin
+        task_record record = model.make_task(other, 0, 1, 8, index % 4);
+        model.submit(record);
+        others.push_back(record);
+      end
+    wait_delivered(records);
+    wait_delivered(others);
+    wait_idle_bus(channel);
+
+    // fill the context cache with other tasks
+    if (count > 1) begin
+      foreach (others[index]) steps.push_back(model.step(STEP_READ, others[index], 3));
+      model.add_plan(other, steps);
+      steps.delete();
+      wait_plans_served(channel);
+      wait_idle_bus(channel);
+    end
+
+    model.completion_stall_permille = 1000;
+    for (int index = 0; index < reads; index++)
+      steps.push_back(model.step(STEP_READ, records[index % count], short_length(index)));
+    foreach (records[index])
+      steps.push_back(model.step(STEP_STATUS, records[index], 0, status_value(index + 1)));
+    model.add_plan(target, steps);
+    wait_plans_taken(channel);
+    core_cycles(hold);
+    model.completion_stall_permille = 0;
+    wait_completed(records, 8000);
+    end_open_tasks(channel, records);
+    wait_idle_bus(channel);
+
+    steps.delete();
+    foreach (others[index])
+      if (!others[index].complete_expected) steps.push_back(model.step(STEP_STATUS, others[index], 0, 8'h00));
+    if (steps.size() != 0) model.add_plan(other, steps);
     wait_idle_channel(channel, 20000);
     check_quiet_registers(channel);
   endtask
