@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it (R1 to R9), and a second set of cases was
 worked through later (S1 to S6). R10 was found while the specification was
-written, and R11 while the first layout was built. Each fault found is
+written, and R11 while the first layout was built. R12 to R14 were found in
+the RTL after the first whole sign-off, by reading it and by the bench once
+the answer to an L_Q was registered beside the FIFO control. Each fault found is
 listed with the case that shows it, the fix, and the test or run that covers
 it. Bench runs are named by their plusargs
 (see the testbench's run list). A covering run that has not been made yet is
@@ -74,4 +76,18 @@ S6        A register reset alone while a write     Serious  Held address, data a
           request crosses let the core write a              reset and change only with a new request; the
           register with zeroed address and data             register reset's minimum length covers the
                                                             handshake's return to idle
+R12       A run of short read IUs behind a         Serious  The deframer keeps a queue of 9 IUs that ended   Bench run ``test=findings`` (8 to 16
+          held completion stream: the deframer              before their answer, with their ends in the      short reads, and a status L_Q behind
+          kept one ended IU waiting for its                 FIFO control, and the answer is registered       two reads)
+          answer, a second one overwrote it, and            beside the FIFO control
+          the L_Qs behind it went unanswered
+R13       L_Qs still waiting at a disconnect were  Serious  Each L_Q queue entry keeps the target that was   Bench run ``test=ordering`` (13 short
+          checked against the target that                   connected when it came, and a disconnect's       reads, then another target)
+          reselected next, and the disconnect's             write-back waits for the L_Qs before it
+          write-back came before them, so the
+          last of their contexts was lost
+R14       A refused IU with words while the first  Minor    The IU behind is cut if a word of it was         No bench case yet. Only a protocol error
+          word of the next IU is written in the             written before or in that cycle                  refuses an IU with words (open)
+          same cycle: that word was dropped and
+          the IU kept as if whole
 ========= ======================================== ======== ================================================ ==========================================

@@ -69,6 +69,22 @@ words of a read data IU, still in wire order, to the inbound FIFO. The host
 data port reads the FIFO, steers each burst's bytes into host order and sends
 them on the read stream.
 
+The words of a read data IU are written before the control has answered its
+L_Q. They stay between the FIFO's commit and write pointers, where the read
+side cannot see them, until the answer comes. An accepted IU moves the commit
+pointer to its end, and a refused IU with words moves the write pointer back
+to the commit pointer. The answers come in the order of the data L_Qs, and
+each is registered beside the FIFO control before it moves a pointer. The
+control may take much longer than an IU to answer, for example while the
+completion stream is held, so the deframer keeps a queue of the data IUs that
+ended before their answer (9 entries, one more than the control's L_Q queue,
+because the control answers the L_Q it has taken within a few cycles). Each
+entry holds the IU's end in the FIFO and whether it was cut and had iuCRC or
+parity errors. A refused IU without words moves no pointer, so the IUs behind
+it stay. A refused IU with words also takes the words of every IU behind it,
+which are then delivered as cut IUs. Only a protocol error refuses such an IU,
+and the bus reset that follows drops every waiting L_Q together with its IU.
+
 Steering comes after the FIFO on the inbound side because it needs the task's
 host pointer, which is known only once the L_Q's context has been looked up.
 The target may already have sent up to its offset in words by then (255 at
@@ -149,10 +165,14 @@ At each L_Q the cache compares target and tag against every entry in one
 cycle, registers the hit, and reads the entry in the next. On a miss the
 context is reloaded from queue table C and the nexus table a few cycles later.
 A reload is done only if the tag is in use and table C's target equals the
-connected target, else it is a protocol error. Every disconnect, and every
-change of task within a connection, writes the active context's pointer and
-remaining length back to table C. The least recently used entry is replaced.
-Any number of the 256 tags may be outstanding.
+target, else it is a protocol error. An L_Q may still wait in the L_Q queue
+after its target has disconnected and another has reselected, so each entry
+keeps the target that was connected when the L_Q came. Every disconnect, and
+every change of task within a connection, writes the active context's pointer
+and remaining length back to table C. The write-back of a disconnect waits
+until the L_Qs that came before it have been taken, so that it saves the last
+of their contexts. The least recently used entry is replaced. Any number of
+the 256 tags may be outstanding.
 
 At a status IU the task is completed: COMPLETE is sent with the residual
 length, the tag is freed, its context entry is invalidated (and not written
@@ -303,9 +323,11 @@ Signal                              Meaning
 ``out_iu_length[15:0]``,            ``n``, ``p % 4`` and the burst's host word count ``w``
 ``out_iu_align[1:0]``,
 ``out_iu_words[14:0]``
-``lq_reply_valid``                  Pulse, at most 8 cycles after ``lq_valid`` of a data L_Q
+``lq_reply_valid``                  Pulse: the answer to the oldest data L_Q not yet answered
 ``lq_reply_accept``                 1: keep the read data IU that follows in DATA IN;
                                     0: drop its words (the FIFO's write pointer goes back)
+``lq_reply_clear``                  Pulse at a bus reset: every L_Q not yet answered is dropped
+                                    with its IU
 ``lq_room[3:0]``                    Free entries of the L_Q queue (0 to 8), for the credit
                                     loop's L_Q limit
 ``in_release_valid``                Pulse: a TRANSFER IN was taken by the completion stream;

@@ -75,6 +75,7 @@ module channel_data_path (
     input  logic [14:0]  out_iu_words,
     input  logic         lq_reply_valid,
     input  logic         lq_reply_accept,
+    input  logic         lq_reply_clear,
     input  logic [3:0]   lq_room,
     input  logic         in_release_valid,
     // The burst's word count comes with the release, so only the length's
@@ -157,6 +158,8 @@ module channel_data_path (
     logic        in_commit_all;
     logic        in_commit_mark;
     logic        in_set_mark;
+    logic        in_pop_mark;
+    logic [3:0]  in_mark_count;
     logic        in_rollback;
     logic        in_cut_now;
     logic        in_cut_mark;
@@ -304,6 +307,7 @@ module channel_data_path (
         .phase_in             (phase_in),
         .lq_reply_valid       (lq_reply_valid),
         .lq_reply_accept      (lq_reply_accept),
+        .lq_reply_clear       (lq_reply_clear),
         .lq_valid             (lq_valid),
         .lq_type              (lq_type),
         .lq_tag               (lq_tag),
@@ -323,6 +327,8 @@ module channel_data_path (
         .in_commit_all        (in_commit_all),
         .in_commit_mark       (in_commit_mark),
         .in_set_mark          (in_set_mark),
+        .in_pop_mark          (in_pop_mark),
+        .in_mark_count        (in_mark_count),
         .in_rollback          (in_rollback),
         .in_cut_now           (in_cut_now),
         .in_cut_mark          (in_cut_mark)
@@ -345,6 +351,8 @@ module channel_data_path (
         .in_commit_all    (in_commit_all),
         .in_commit_mark   (in_commit_mark),
         .in_set_mark      (in_set_mark),
+        .in_pop_mark      (in_pop_mark),
+        .in_mark_count    (in_mark_count),
         .in_rollback      (in_rollback),
         .in_cut_now       (in_cut_now),
         .in_cut_mark      (in_cut_mark),

@@ -5,9 +5,12 @@
 // the words of a read data IU are written before the control has answered its
 // L_Q: they sit between the commit and write pointers, where the read side
 // cannot see them, and a rejected IU is removed by moving the write pointer
-// back. A cut marks the point where an IU that ended early stops.
+// back. Each IU that ended before its answer leaves a mark at its end, and a
+// cut marks the point where an IU that ended early stops.
 
-module fifo_control (
+module fifo_control #(
+    parameter int WAIT_DEPTH = 9
+) (
     input  logic        clk,
     input  logic        rst_n,
 
@@ -29,6 +32,8 @@ module fifo_control (
     input  logic        in_commit_all,
     input  logic        in_commit_mark,
     input  logic        in_set_mark,
+    input  logic        in_pop_mark,
+    input  logic [3:0]  in_mark_count,
     input  logic        in_rollback,
     input  logic        in_cut_now,
     input  logic        in_cut_mark,
@@ -52,15 +57,16 @@ module fifo_control (
 
     logic [8:0] in_write_pointer;
     logic [8:0] in_commit_pointer;
-    logic [8:0] in_mark_pointer;
+    logic [8:0] in_mark [WAIT_DEPTH];
     logic [8:0] in_read_pointer;
     logic [8:0] in_cut_pointer;
     logic       in_cut_valid;
 
-    logic       in_write_taken;
     logic [8:0] in_write_next;
     logic [8:0] in_commit_next;
     logic [8:0] in_read_next;
+    logic [3:0] in_mark_kept;
+    logic [8:0] in_mark_level;
     logic [8:0] in_used_base;
     logic [8:0] in_available_base;
 
@@ -93,27 +99,38 @@ module fifo_control (
     end
 
     // inbound next pointers
-    assign in_write_taken = in_write & ~in_rollback;
-    assign in_write_next  = in_rollback ? in_commit_pointer : in_write_pointer + {8'd0, in_write_taken};
+    assign in_write_next = in_rollback ? in_commit_pointer : in_write_pointer + {8'd0, in_write};
 
     always_comb begin
         in_commit_next = in_commit_pointer;
         if (in_commit_all) begin
             in_commit_next = in_write_next;
         end else if (in_commit_mark) begin
-            in_commit_next = in_mark_pointer;
+            in_commit_next = in_mark[0];
         end
     end
 
     assign in_read_next = in_read_pointer + {8'd0, in_read};
 
     // levels before this cycle's read, which arrives late and only selects
-    assign in_used_base      = in_write_next - in_read_pointer;
-    assign in_available_base = in_commit_next - in_read_pointer;
+    // The levels are kept as registers (in_used is write less read, and
+    // in_available commit less read) and stepped, so the answer only selects
+    // among sums formed from flops.
+    assign in_mark_level = in_mark[0] - in_read_pointer;
+
+    always_comb begin
+        in_used_base = in_rollback ? in_available : in_used + {8'd0, in_write};
+        in_available_base = in_available;
+        if (in_commit_all) begin
+            in_available_base = in_used_base;
+        end else if (in_commit_mark) begin
+            in_available_base = in_mark_level;
+        end
+    end
 
     // inbound macro inputs
     always_ff @(posedge clk) begin
-        if (in_write_taken) begin
+        if (in_write) begin
             fifo_in_wr_addr <= in_write_pointer[7:0];
             fifo_in_wr_data <= in_write_data;
         end
@@ -129,20 +146,34 @@ module fifo_control (
             fifo_in_rd_en     <= 1'b0;
             in_write_pointer  <= 9'd0;
             in_commit_pointer <= 9'd0;
-            in_mark_pointer   <= 9'd0;
             in_read_pointer   <= 9'd0;
             in_used           <= 9'd0;
             in_available      <= 9'd0;
         end else begin
-            fifo_in_wr_en     <= in_write_taken;
+            fifo_in_wr_en     <= in_write;
             fifo_in_rd_en     <= in_read;
             in_write_pointer  <= in_write_next;
             in_commit_pointer <= in_commit_next;
             in_read_pointer   <= in_read_next;
             in_used           <= in_read ? in_used_base - 9'd1 : in_used_base;
             in_available      <= in_read ? in_available_base - 9'd1 : in_available_base;
-            if (in_set_mark) begin
-                in_mark_pointer <= in_write_next;
+        end
+    end
+
+    // ends of the IUs waiting for their answers, oldest in entry 0
+    // After a rollback every waiting IU has lost its words, so each mark
+    // goes back to the commit pointer with the write pointer.
+    assign in_mark_kept = in_mark_count - {3'd0, in_pop_mark};
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < WAIT_DEPTH; i++) begin
+            if (in_rollback) begin
+                in_mark[i] <= in_commit_pointer;
+            end else if (in_pop_mark && i < WAIT_DEPTH - 1) begin
+                in_mark[i] <= in_mark[i + 1];
+            end
+            if (in_set_mark && in_mark_kept == 4'(i)) begin
+                in_mark[i] <= in_write_next;
             end
         end
     end
@@ -157,7 +188,7 @@ module fifo_control (
             in_cut_pointer <= in_write_next;
         end else if (in_cut_mark) begin
             in_cut_valid   <= 1'b1;
-            in_cut_pointer <= in_mark_pointer;
+            in_cut_pointer <= in_mark[0];
         end else if (in_cut_clear) begin
             in_cut_valid   <= 1'b0;
         end

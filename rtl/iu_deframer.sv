@@ -4,11 +4,14 @@
 // running CRC and parsed as an L_Q, a status IU or a read data IU. The words
 // of a data IU go into the inbound FIFO as they come, still in wire order,
 // before the control has answered the L_Q, so they are held back from the read
-// side until the answer, and removed if it is 0. An IU whose words end early
-// leaves a cut in the FIFO, and the host data port sends zero words for the
-// rest of its burst.
+// side until the answer, and removed if it is 0. Data IUs that end before
+// their answer wait in a queue of WAIT_DEPTH entries, which covers every L_Q
+// the control can hold. An IU whose words end early leaves a cut in the FIFO,
+// and the host data port sends zero words for the rest of its burst.
 
-module iu_deframer (
+module iu_deframer #(
+    parameter int WAIT_DEPTH = 9
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        flush,
@@ -20,6 +23,7 @@ module iu_deframer (
 
     input  logic        lq_reply_valid,
     input  logic        lq_reply_accept,
+    input  logic        lq_reply_clear,
 
     output logic        lq_valid,
     output logic [7:0]  lq_type,
@@ -41,6 +45,8 @@ module iu_deframer (
     output logic        in_commit_all,
     output logic        in_commit_mark,
     output logic        in_set_mark,
+    output logic        in_pop_mark,
+    output logic [3:0]  in_mark_count,
     output logic        in_rollback,
     output logic        in_cut_now,
     output logic        in_cut_mark
@@ -78,11 +84,21 @@ module iu_deframer (
     logic        crc_first;
     logic        iu_parity;
 
-    // data IU ended before its answer
-    logic        old_wait;
-    logic        old_cut;
-    logic        old_crc_error;
-    logic        old_parity_error;
+    // answer, registered on arrival
+    logic        reply_valid;
+    logic        reply_accept;
+    logic        reply_clear;
+
+    // data IUs ended before their answer, oldest in entry 0
+    logic [3:0]            wait_count;
+    logic [3:0]            wait_count_kept;
+    logic [WAIT_DEPTH-1:0] wait_written;
+    logic [WAIT_DEPTH-1:0] wait_cut;
+    logic [WAIT_DEPTH-1:0] wait_crc_error;
+    logic [WAIT_DEPTH-1:0] wait_parity_error;
+    logic                  head_wait;
+    logic                  head_drop;
+    logic                  clear_rollback;
 
     logic [31:0] crc_next;
     logic        crc_match;
@@ -101,8 +117,8 @@ module iu_deframer (
     logic        done_now;
     logic        done_crc_error;
     logic        done_parity_error;
-    logic        old_start;
-    logic        old_start_cut;
+    logic        wait_push;
+    logic        wait_push_cut;
 
     // received word
     always_ff @(posedge clk) begin
@@ -128,18 +144,41 @@ module iu_deframer (
     assign crc_match   = word == ~crc_state;
     assign parity_seen = iu_parity | word_bad;
 
+    // The answer is registered here, so that the pointer moves start from a
+    // flop in the south band and not from the control's far end.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reply_valid  <= 1'b0;
+            reply_accept <= 1'b0;
+            reply_clear  <= 1'b0;
+        end else begin
+            reply_valid  <= lq_reply_valid;
+            reply_accept <= lq_reply_accept;
+            reply_clear  <= lq_reply_clear;
+        end
+    end
+
     // answers, in the order of the L_Qs
-    assign reply_old = lq_reply_valid & old_wait;
-    assign reply_cur = lq_reply_valid & ~old_wait & ~lq_valid & (parse == EXPECT_DATA)
+    // A refused IU with words is removed by moving the write pointer back to
+    // the commit pointer, which also removes the words of every IU behind it.
+    // A refused IU without words moves nothing, so the IUs behind it stay.
+    assign head_wait = wait_count != 4'd0;
+    assign reply_old = reply_valid & ~reply_clear & head_wait;
+    assign reply_cur = reply_valid & ~reply_clear & ~head_wait & ~lq_valid & (parse == EXPECT_DATA)
                      & ((mode == WAIT) | (mode == HOLD));
+    assign head_drop = reply_old & ~reply_accept & wait_written[0];
+    assign clear_rollback = reply_clear & ~((parse == EXPECT_DATA) & (mode == KEEP));
 
     always_comb begin
         mode_now = mode;
-        if (reply_old & ~lq_reply_accept & (parse == EXPECT_DATA) & (mode == WAIT) & written) begin
+        if ((parse == EXPECT_DATA) & (mode == WAIT) & head_drop & (written | body_word)) begin
             mode_now = HOLD;
         end
+        if ((parse == EXPECT_DATA) & ((mode == WAIT) | (mode == HOLD)) & reply_clear) begin
+            mode_now = DROP;
+        end
         if (reply_cur) begin
-            mode_now = (lq_reply_accept & (mode == WAIT)) ? KEEP : DROP;
+            mode_now = (reply_accept & (mode == WAIT)) ? KEEP : DROP;
         end
     end
 
@@ -156,37 +195,41 @@ module iu_deframer (
     assign body_words = {1'b0, lq_length[15:2]} + {14'd0, lq_length[1:0] != 2'd0};
 
     // FIFO writes and pointer moves
-    assign in_write      = body_word & ((mode_now == WAIT) | (mode_now == KEEP));
-    assign in_write_data = word;
-    assign in_commit_all = (reply_cur & lq_reply_accept & (mode == WAIT)) | (body_word & (mode_now == KEEP));
-    assign in_commit_mark = reply_old & lq_reply_accept;
-    assign in_rollback   = (reply_old & ~lq_reply_accept) | (reply_cur & ~lq_reply_accept & (mode == WAIT));
-    assign in_cut_mark   = reply_old & lq_reply_accept & old_cut;
+    // Every rollback takes the current IU out of WAIT, so a word is never
+    // written in the cycle of a rollback.
+    assign in_write       = body_word & ((mode_now == WAIT) | (mode_now == KEEP));
+    assign in_write_data  = word;
+    assign in_commit_all  = (reply_cur & reply_accept & (mode == WAIT)) | (body_word & (mode_now == KEEP));
+    assign in_commit_mark = reply_old & reply_accept;
+    assign in_pop_mark    = reply_old;
+    assign in_mark_count  = wait_count;
+    assign in_rollback    = head_drop | (reply_cur & ~reply_accept & (mode == WAIT)) | clear_rollback;
+    assign in_cut_mark    = reply_old & reply_accept & wait_cut[0];
 
     // ends of the current data IU
     always_comb begin
         done_now          = 1'b0;
         done_crc_error    = end_crc_error;
         done_parity_error = parity_seen;
-        old_start         = 1'b0;
-        old_start_cut     = 1'b0;
+        wait_push         = 1'b0;
+        wait_push_cut     = 1'b0;
         in_cut_now        = 1'b0;
         in_set_mark       = 1'b0;
-        if (reply_old & lq_reply_accept & ~old_cut) begin
+        if (reply_old & reply_accept & ~wait_cut[0]) begin
             done_now          = 1'b1;
-            done_crc_error    = old_crc_error;
-            done_parity_error = old_parity_error;
+            done_crc_error    = wait_crc_error[0];
+            done_parity_error = wait_parity_error[0];
         end
-        if (reply_cur & lq_reply_accept & (mode == HOLD)) begin
+        if (reply_cur & reply_accept & (mode == HOLD)) begin
             in_cut_now = 1'b1;
         end
         if (iu_end) begin
             case (mode_now)
                 KEEP: done_now = 1'b1;
-                WAIT: old_start = 1'b1;
+                WAIT: wait_push = 1'b1;
                 HOLD: begin
-                    old_start     = 1'b1;
-                    old_start_cut = 1'b1;
+                    wait_push     = 1'b1;
+                    wait_push_cut = 1'b1;
                 end
                 default: ;
             endcase
@@ -194,13 +237,13 @@ module iu_deframer (
             case (mode_now)
                 KEEP: in_cut_now = 1'b1;
                 WAIT, HOLD: begin
-                    old_start     = 1'b1;
-                    old_start_cut = 1'b1;
+                    wait_push     = 1'b1;
+                    wait_push_cut = 1'b1;
                 end
                 default: ;
             endcase
         end
-        in_set_mark = old_start;
+        in_set_mark = wait_push;
     end
 
     // parse state
@@ -270,20 +313,35 @@ module iu_deframer (
         end
     end
 
-    // ended data IU waiting for its answer
+    // ended data IUs waiting for their answers
+    // The control holds at most 8 L_Qs and answers the one it has taken within
+    // a few cycles, so no more than 9 data IUs can have ended unanswered.
+    assign wait_count_kept = wait_count - {3'd0, reply_old};
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            old_wait         <= 1'b0;
-            old_cut          <= 1'b0;
-            old_crc_error    <= 1'b0;
-            old_parity_error <= 1'b0;
-        end else if (old_start) begin
-            old_wait         <= 1'b1;
-            old_cut          <= old_start_cut;
-            old_crc_error    <= end_crc_error;
-            old_parity_error <= parity_seen;
-        end else if (reply_old) begin
-            old_wait         <= 1'b0;
+            wait_count <= 4'd0;
+        end else if (reply_clear) begin
+            wait_count <= 4'd0;
+        end else begin
+            wait_count <= wait_count_kept + {3'd0, wait_push};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < WAIT_DEPTH; i++) begin
+            if (reply_old && i < WAIT_DEPTH - 1) begin
+                wait_written[i]      <= wait_written[i + 1] & ~head_drop;
+                wait_cut[i]          <= wait_cut[i + 1] | (wait_written[i + 1] & head_drop);
+                wait_crc_error[i]    <= wait_crc_error[i + 1];
+                wait_parity_error[i] <= wait_parity_error[i + 1];
+            end
+            if (wait_push && wait_count_kept == 4'(i)) begin
+                wait_written[i]      <= (written | in_write) & (mode_now == WAIT);
+                wait_cut[i]          <= wait_push_cut;
+                wait_crc_error[i]    <= end_crc_error;
+                wait_parity_error[i] <= parity_seen;
+            end
         end
     end
 

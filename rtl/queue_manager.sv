@@ -72,6 +72,7 @@ module queue_manager (
     input  logic         lq_crc_ok,
     output logic         lq_reply_valid,
     output logic         lq_reply_accept,
+    output logic         lq_reply_clear,
     output logic [3:0]   lq_room,
     input  logic         status_valid,
     input  logic [7:0]   status_code,
@@ -829,11 +830,14 @@ module queue_manager (
     logic [LQ_DEPTH-1:0] lq_queue_status;
     logic [LQ_DEPTH-1:0] lq_queue_malformed;
     logic [7:0]  lq_queue_tag [LQ_DEPTH];
+    logic [3:0]  lq_queue_target [LQ_DEPTH];
     logic [15:0] lq_queue_bytes [LQ_DEPTH];
     logic [LQ_DEPTH-1:0] status_queue_pending;
     logic [LQ_DEPTH-1:0] status_queue_ok;
     logic [7:0]  status_queue_code [LQ_DEPTH];
     logic [7:0]  lq_tag_held;
+    logic [3:0]  lq_target_held;
+    logic [3:0]  lq_target_taken;
     logic        status_pending;
     logic [7:0]  status_code_held;
     logic        status_ok_held;
@@ -865,7 +869,10 @@ module queue_manager (
                                   || !(lq_type == LQ_DATA || lq_type == LQ_STATUS)
                                   || (lq_type == LQ_DATA && (lq_length[23:16] != '0 || lq_length[15:0] == '0));
 
+    // An L_Q may still wait here after its target has disconnected and
+    // another has reselected, so it keeps the target it came from.
     assign lq_tag_held = lq_queue_tag[0];
+    assign lq_target_held = lq_queue_target[0];
 
     always_ff @(posedge clk) begin
         for (int i = 0; i < LQ_DEPTH; i++) begin
@@ -873,6 +880,7 @@ module queue_manager (
                 lq_queue_status[i] <= lq_queue_status[i + 1];
                 lq_queue_malformed[i] <= lq_queue_malformed[i + 1];
                 lq_queue_tag[i] <= lq_queue_tag[i + 1];
+                lq_queue_target[i] <= lq_queue_target[i + 1];
                 lq_queue_bytes[i] <= lq_queue_bytes[i + 1];
                 status_queue_pending[i] <= status_queue_pending[i + 1];
                 status_queue_ok[i] <= status_queue_ok[i + 1];
@@ -882,6 +890,7 @@ module queue_manager (
                 lq_queue_status[i] <= lq_type == LQ_STATUS;
                 lq_queue_malformed[i] <= lq_arrival_malformed;
                 lq_queue_tag[i] <= lq_tag;
+                lq_queue_target[i] <= connected_target;
                 lq_queue_bytes[i] <= lq_length[15:0];
                 status_queue_pending[i] <= 1'b0;
             end
@@ -896,6 +905,7 @@ module queue_manager (
     always_ff @(posedge clk) begin
         if (lq_take) begin
             lq_tag_taken <= lq_queue_tag[0];
+            lq_target_taken <= lq_queue_target[0];
             lq_status_taken <= lq_queue_status[0];
             lq_bytes <= lq_queue_bytes[0];
         end
@@ -1028,7 +1038,7 @@ module queue_manager (
         abort_drop = 1'b0;
         abort_drop_tag = complete_tag;
         cache_lookup = 1'b0;
-        cache_lookup_target = connected_target;
+        cache_lookup_target = lq_target_held;
         cache_lookup_tag = lq_tag_held;
         cache_activate = 1'b0;
         cache_invalidate_hit = 1'b0;
@@ -1064,12 +1074,8 @@ module queue_manager (
         case (task_state)
             TASK_IDLE: begin
                 if (bus_reset_pending) begin
-                    // An L_Q still waiting is answered with a drop, so the
-                    // deframer lets go of its IU before the reset sweep.
-                    if (lq_pending) begin
-                        lq_take = 1'b1;
-                        reply = 1'b1;
-                    end
+                    // The L_Qs still waiting are dropped here, and the data
+                    // path drops their IUs with them (lq_reply_clear).
 
                     // write back the active context so its residual is current
                     events_clear = 1'b1;
@@ -1078,11 +1084,9 @@ module queue_manager (
                     cache_invalidate_all = 1'b1;
                     queues_clear = 1'b1;
                     task_next = TASK_RESET_PROBE;
-                end else if (disconnect_pending) begin
-                    task_c_writeback = active_valid;
-                    task_c_addr = active_tag;
-                    cache_deactivate = 1'b1;
                 end else if (lq_pending) begin
+                    // L_Qs that came before a disconnect are taken before its
+                    // write-back, which then saves the last of their contexts.
                     lq_take = 1'b1;
                     if (lq_malformed) begin
                         reply = 1'b1;
@@ -1099,6 +1103,10 @@ module queue_manager (
                         end
                         task_next = TASK_LQ_LOOKUP;
                     end
+                end else if (disconnect_pending) begin
+                    task_c_writeback = active_valid;
+                    task_c_addr = active_tag;
+                    cache_deactivate = 1'b1;
                 end else if (frame_allowed && !event_disconnect && (frame_pick_abort || select_count != '0)) begin
                     // The sequencer is idle in the cycle of the disconnect
                     // event, so framing waits a cycle for the write-back.
@@ -1133,17 +1141,16 @@ module queue_manager (
             end
 
             TASK_RELOAD_CHECK: begin
-                if (queue_c_row[55:52] != connected_target) begin
+                if (queue_c_row[55:52] != lq_target_taken) begin
                     reply = 1'b1;
                     protocol_fault = 1'b1;
                     task_next = TASK_ERROR;
                 end else begin
-                    // A data L_Q is answered here from the row, a cycle sooner,
-                    // so that a run of short read IUs that all miss is answered
-                    // within 8 cycles. An IU longer than the task is faulted in
-                    // the next state, to keep the compare off task_next. A status
-                    // L_Q still passes LQ_CHECK, so its entry is stored before
-                    // it is dropped.
+                    // A data L_Q is answered here from the row, a cycle sooner.
+                    // An IU longer than the task is faulted in the next state,
+                    // to keep the compare off task_next. A status L_Q still
+                    // passes LQ_CHECK, so its entry is stored before it is
+                    // dropped.
                     cache_install = 1'b1;
                     reply = !lq_status_taken;
                     reply_accept = queue_c_row[62] && lq_row_fits;
@@ -1425,6 +1432,7 @@ module queue_manager (
             reset_active <= 1'b0;
             lq_reply_valid <= 1'b0;
             lq_reply_accept <= 1'b0;
+            lq_reply_clear <= 1'b0;
             row_too_long <= 1'b0;
             out_iu_valid <= 1'b0;
             frame_held <= 1'b0;
@@ -1454,7 +1462,7 @@ module queue_manager (
             end
             if (event_disconnect) begin
                 disconnect_pending <= 1'b1;
-            end else if ((task_state == TASK_IDLE && !bus_reset_pending) || events_clear) begin
+            end else if ((task_state == TASK_IDLE && !bus_reset_pending && !lq_pending) || events_clear) begin
                 disconnect_pending <= 1'b0;
             end
             if (event_bus_reset) begin
@@ -1480,6 +1488,7 @@ module queue_manager (
             // answers to the data path
             lq_reply_valid <= reply;
             lq_reply_accept <= reply_accept;
+            lq_reply_clear <= events_clear;
             row_too_long <= task_state == TASK_RELOAD_CHECK && !lq_status_taken && !lq_row_fits;
 
             if (out_iu_start) begin

@@ -124,6 +124,7 @@ module scsi_channel #(
     logic [14:0]  out_iu_words;
     logic         lq_reply_valid;
     logic         lq_reply_accept;
+    logic         lq_reply_clear;
     logic [3:0]   lq_room;
     logic         in_release_valid;
     logic [15:0]  in_release_length;
@@ -239,6 +240,7 @@ module scsi_channel #(
         .out_iu_words         (out_iu_words),
         .lq_reply_valid       (lq_reply_valid),
         .lq_reply_accept      (lq_reply_accept),
+        .lq_reply_clear       (lq_reply_clear),
         .lq_room              (lq_room),
         .in_release_valid     (in_release_valid),
         .in_release_length    (in_release_length),
@@ -535,6 +537,7 @@ module scsi_channel #(
         .lq_crc_ok               (lq_crc_ok),
         .lq_reply_valid          (lq_reply_valid),
         .lq_reply_accept         (lq_reply_accept),
+        .lq_reply_clear          (lq_reply_clear),
         .lq_room                 (lq_room),
         .status_valid            (status_valid),
         .status_code             (status_code),
