@@ -193,7 +193,11 @@ the L_Qs that the target could still send without another ACK might not fit
 into that queue, counting at least 7 words for each L_Q and the IU after it.
 At offsets up to 32 this never delays a run of long data IUs, and at larger
 offsets it slows only runs of short IUs that come faster than the host takes
-their messages.
+their messages. The engine holds an ACK back for this only while at least one
+L_Q waits in the queue, so every word of a connection is acknowledged once the
+queue is empty. At offsets above 51 the target can therefore still send more
+short IUs than the queue holds before the engine can stop it, and an L_Q that
+finds the queue full is a protocol error.
 
 Information units
 -----------------
@@ -460,6 +464,7 @@ iuCRC error in a received L_Q or status   Protocol error
 Parity error in a received word           Data still moves, COMPLETE gets 02h,
                                           parity error count +1
 ``req_count - ack_count`` above offset    Protocol error
+L_Q while the L_Q queue is full           Protocol error
 Phase other than DATA IN or DATA OUT      Protocol error
 L_Q type unknown, tag not in use, tag of  Protocol error
 another target, or data length above the

@@ -140,7 +140,14 @@ count reaches the credit counter a cycle late, and grant an ACK only while the
 outstanding count exceeds offset + 5 - 7 * free entries. This threshold is
 registered in the same way. With up to two L_Qs waiting it is below 1 for
 every offset up to 32, so long data IUs are never held, and at larger offsets
-only runs of short IUs wait for the queue.
+only runs of short IUs wait for the queue. The limit is applied only while an
+L_Q waits. With the queue empty the threshold is offset - 51, which is above 0
+for offsets above 51, and holding ACKs there would leave the last words of a
+connection unacknowledged, so the target could never end its phase. Such
+offsets give the target more credit than the queue can cover. An L_Q that
+finds the queue full is dropped, and because its IU would then be taken for
+the next L_Q's, every L_Q after it is refused as malformed, which is a
+protocol error and ends with a bus reset.
 
 The ready buffer is refilled about six cycles after a word leaves it, so 8
 words keep the stream at one word per cycle. These registers and the buffer

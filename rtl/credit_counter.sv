@@ -98,8 +98,11 @@ module credit_counter (
     // outstanding REQs plus one, and 4 words more for those already received
     // that the room, a cycle old here, may not count yet. They fit into the
     // room while the outstanding count exceeds offset + 5 - 7 * room.
-    assign lq_threshold_next = $signed({2'b00, offset_q}) + 10'sd5
-                             - $signed({3'd0, lq_room, 3'd0}) + $signed({6'd0, lq_room});
+    // The limit is off while the queue is empty, because at offsets above 51
+    // it would hold back the last ACKs of a connection for good.
+    assign lq_threshold_next = (lq_room == 4'd8) ? -10'sd1
+                             : $signed({2'b00, offset_q}) + 10'sd5
+                               - $signed({3'd0, lq_room, 3'd0}) + $signed({6'd0, lq_room});
 
     // framed words not yet promised
     assign out_words_plus = {1'b0, out_words} + {4'd0, out_push};

@@ -823,6 +823,7 @@ module queue_manager (
     localparam int LQ_DEPTH = 8;
 
     logic        lq_pending;
+    logic        lq_lost;
     logic [3:0]  lq_count;
     logic [3:0]  lq_count_kept;
     logic [3:0]  lq_count_next;
@@ -856,7 +857,9 @@ module queue_manager (
     // task engine waits on one, so they wait here in order of arrival with
     // the head in entry 0. The credit loop stops the ACKs before the target
     // could send more L_Qs than there is room for, and an L_Q that still finds
-    // the queue full (only after malformed L_Qs of 5 words) is dropped.
+    // the queue full (after malformed L_Qs of 5 words, or at offsets above 51)
+    // is dropped. Its IU would be taken for the next L_Q's, so every L_Q after
+    // it is refused as malformed until the bus reset.
     assign lq_pending = lq_count != '0;
     assign lq_count_kept = events_clear ? 4'd0 : lq_count - {3'd0, lq_take};
     assign lq_count_next = lq_count_kept + {3'd0, lq_valid && lq_count_kept != 4'(LQ_DEPTH)};
@@ -996,7 +999,7 @@ module queue_manager (
     logic        in_select_queue;
     logic        connection_lost;
 
-    assign lq_malformed = lq_queue_malformed[0];
+    assign lq_malformed = lq_queue_malformed[0] || lq_lost;
     assign lq_fits = 20'(lq_bytes) <= active_remaining;
     assign lq_row_fits = 20'(lq_bytes) <= queue_c_row[51:32];
     assign data_done = data_done_pending || data_in_done;
@@ -1425,6 +1428,7 @@ module queue_manager (
         if (!rst_n) begin
             task_state <= TASK_IDLE;
             lq_count <= '0;
+            lq_lost <= 1'b0;
             status_pending <= 1'b0;
             data_done_pending <= 1'b0;
             disconnect_pending <= 1'b0;
@@ -1448,6 +1452,11 @@ module queue_manager (
 
             // events
             lq_count <= lq_count_next;
+            if (events_clear) begin
+                lq_lost <= 1'b0;
+            end else if (lq_valid && lq_count_kept == 4'(LQ_DEPTH)) begin
+                lq_lost <= 1'b1;
+            end
             if (status_valid && !status_for_next) begin
                 status_pending <= 1'b1;
             end else if (complete_start || events_clear) begin
