@@ -72,3 +72,48 @@ handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS) | awk '{print $$5, $$9}'
 
 .PHONY: handoff
+
+# Timing views against the flat layout
+# Each corner's port slacks are taken in a session of their own, once from the flat netlist with its
+# parasitics and once from the view in a one-instance top. Both use the ideal clock at the ports,
+# because the view has no registers from which to take a mean arrival.
+VIEWS_DIR       = $(HANDOFF_WORK)/views
+VIEWS_TOLERANCE = 0.010
+VIEWS_WAIVED    = flow/views_waived.txt
+VIEWS_REPORTS   = $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_DIR)/flat_$(corner).txt $(VIEWS_DIR)/view_$(corner).txt)
+
+$(VIEWS_DIR)/views.sdc: $(HANDOFF_WORK)/timing.sdc
+	@mkdir -p $(@D)
+	@sed -e 's|^source /opt/signoff/sdc.tcl$$|proc at_mean_arrival {clock} { list -clock $$clock }|' $< > $@
+	@grep -q "^proc at_mean_arrival" $@ || (echo "views: no port reference to replace in $<"; rm -f $@; exit 1)
+
+$(VIEWS_DIR)/wrapper.v: $(HANDOFF_DIR)/$(TOP).v scripts/view_wrapper.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/view_wrapper.py $< $(TOP) $@
+
+# $(call views_session,corner,view,view's Liberty,report)
+views_session = CORNER=$(1) VIEW=$(2) LIBS="$(handoff_libs_$(1))" TOP=$(TOP) CORE_PERIOD=$(HANDOFF_PERIOD) \
+    NETLIST=$(HANDOFF_DIR)/$(TOP).v SPEF=$(HANDOFF_DIR)/$(TOP)_$(1).spef MODEL_LIB=$(3) \
+    WRAPPER=$(VIEWS_DIR)/wrapper.v VIEW_SDC=$(VIEWS_DIR)/views.sdc OUT=$(4) \
+    $(LAYOUT) flow/check_views.tcl > $(4:.txt=.log) 2>&1 || (tail -5 $(4:.txt=.log); rm -f $(4); exit 1)
+
+define views_corner
+$(VIEWS_DIR)/flat_$(1).txt: $(HANDOFF_DIR)/$(TOP)_$(1).spef $(VIEWS_DIR)/views.sdc flow/check_views.tcl
+	@echo "views: flat $(1)"; $(call views_session,$(1),flat,,$$@)
+$(VIEWS_DIR)/view_$(1).txt: $(HANDOFF_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/wrapper.v $(VIEWS_DIR)/views.sdc flow/check_views.tcl
+	@echo "views: view $(1)"; $(call views_session,$(1),view,$$<,$$@)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call views_corner,$(corner))))
+
+check-views: $(VIEWS_REPORTS) scripts/compare_views.py $(VIEWS_WAIVED)
+	@$(PYTHON) scripts/compare_views.py $(VIEWS_TOLERANCE) $(VIEWS_WAIVED) $(VIEWS_REPORTS)
+
+# The check must refuse the fast corner's view read as the slow one
+check-views-fails: $(VIEWS_DIR)/flat_slow.txt $(HANDOFF_DIR)/$(TOP)_fast.lib $(VIEWS_DIR)/wrapper.v scripts/compare_views.py
+	@$(call views_session,slow,view,$(HANDOFF_DIR)/$(TOP)_fast.lib,$(VIEWS_DIR)/wrong_corner.txt)
+	@$(call expect_failure,check-views-fails,$(PYTHON) scripts/compare_views.py $(VIEWS_TOLERANCE) $(VIEWS_WAIVED) \
+	    $(VIEWS_DIR)/flat_slow.txt $(VIEWS_DIR)/wrong_corner.txt > $(VIEWS_DIR)/wrong_corner.compare 2>&1,$(VIEWS_DIR)/wrong_corner.compare,^FAIL)
+
+.PHONY: check-views check-views-fails
+
+own-checks: check-views check-views-fails
