@@ -197,7 +197,9 @@ their messages. The engine holds an ACK back for this only while at least one
 L_Q waits in the queue, so every word of a connection is acknowledged once the
 queue is empty. At offsets above 51 the target can therefore still send more
 short IUs than the queue holds before the engine can stop it, and an L_Q that
-finds the queue full is a protocol error.
+finds the queue full is a protocol error. The engine counts it, once, when it
+next takes an L_Q from the queue, so a held completion stream delays the bus
+reset until the engine can go on.
 
 Information units
 -----------------

@@ -146,8 +146,8 @@ for offsets above 51, and holding ACKs there would leave the last words of a
 connection unacknowledged, so the target could never end its phase. Such
 offsets give the target more credit than the queue can cover. An L_Q that
 finds the queue full is dropped, and because its IU would then be taken for
-the next L_Q's, every L_Q after it is refused as malformed, which is a
-protocol error and ends with a bus reset.
+the next L_Q's, every L_Q after it is refused as malformed. The first refusal
+is the protocol error that ends the connection with a bus reset.
 
 The ready buffer is refilled about six cycles after a word leaves it, so 8
 words keep the stream at one word per cycle. These registers and the buffer

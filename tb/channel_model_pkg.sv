@@ -82,6 +82,8 @@ package channel_model_pkg;
     bit         parity_error;
     bit         parity_every_word;
     int         cut = 0;
+    bit         droppable = 0;
+    bit         overflow = 0;
     int         pause = 0;
     bit         release_completions = 0;
   endclass
@@ -155,6 +157,7 @@ package channel_model_pkg;
 
     // state of the models, for waits
     bit bus_busy = 0;
+    int unacknowledged = 0;
     int host_backlog = 0;
     int bus_resets = 0;
 

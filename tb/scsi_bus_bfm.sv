@@ -112,6 +112,7 @@ module scsi_bus_bfm #(
   function automatic void sample();
     bit [7:0] ack_pin;
     model.bus_busy = connected || ghost || arbitration_pending || selection_pending || !bus_free || bus_reset_in;
+    model.unacknowledged = connected ? req_total - ack_total : 0;
     for (int index = 7; index > 0; index--) free_history[index] = free_history[index-1];
     free_history[0] = bus_free && !bus_reset_in;
 
@@ -360,8 +361,15 @@ module scsi_bus_bfm #(
           model.add_parity_errors(more.size());
         end
         foreach (more[index]) words.push_back(more[index]);
-        if (step.cut != 0) record.cut = 1;
-        model.data_announced(record, step.length, step.crc_error, step.parity_error, step.cut != 0);
+        if (step.cut != 0 || step.droppable) record.cut = 1;
+        model.data_announced(record, step.length, step.crc_error, step.parity_error,
+                             step.cut != 0 || step.droppable);
+
+        // from this L_Q on the L_Q queue may be full, and the engine then resets the bus
+        if (step.overflow && !model.bus_reset_expected) begin
+          model.protocol_errors++;
+          model.bus_reset_expected = 1;
+        end
       end
       STEP_WRITE: begin
         word_t pointer = record.pointer + word_t'(record.moved);

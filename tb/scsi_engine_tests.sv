@@ -1301,6 +1301,170 @@ module scsi_engine_tests (
     join
     wait_idle();
     foreach (channels[channel]) check_quiet_registers(channel);
+
+    // offsets above 51
+    foreach (channels[channel]) quiet_knobs(channel);
+    fork
+      large_offsets(0);
+      large_offsets(1);
+    join
+    wait_idle();
+    foreach (channels[channel]) check_quiet_registers(channel);
+  endtask
+
+  task automatic large_offsets(int channel);
+    int offsets[4] = '{52, 64, 128, 255};
+    int read_lengths[8] = '{1, 16, 7, 4, 13, 9, 2, 12};
+    int write_lengths[8] = '{16, 1, 5, 11, 3, 8, 14, 1};
+    foreach (offsets[index]) begin
+      add_plain_target(channel, 3 + index, offsets[index]);
+      short_ius_at_offset(channel, 3 + index, read_lengths[4 * channel + index],
+                          write_lengths[4 * channel + index]);
+    end
+    long_read_with_read_stalls(channel, 6, 3000 + 1111 * channel);
+    queue_overflow(channel, 5, channel + 1);
+  endtask
+
+  // the target has reselected for the last plan, and the connection has ended
+  task automatic wait_bus_free(int channel, string what, int limit = 4000);
+    channel_model model = channels[channel];
+    int waited = 0;
+    int resets = model.bus_resets;
+    wait_plans_taken(channel, limit);
+    core_cycles(2);
+    while (model.bus_busy) begin
+      core_cycles(8);
+      waited += 8;
+      if (waited > limit) begin
+        bench_error($sformatf("channel %0d: bus not free %0d cycles after %s, req_count - ack_count is %0d", channel,
+                              limit, what, model.unacknowledged));
+
+        // a bus reset ends the connection, so the run goes on
+        model.bus_reset_request = 1;
+        while (model.bus_resets == resets) core_cycles(8);
+        wait_idle_bus(channel);
+        return;
+      end
+    end
+  endtask
+
+  // A read task with one short read IU and its status IU, then a write task with one short IU, each
+  // in its own connection, at an offset where the L_Q limit with an empty L_Q queue is above 0. Both
+  // connections must end with every word acknowledged, and a longer read of the target must follow.
+  task automatic short_ius_at_offset(int channel, int target, int read_length, int write_length);
+    channel_model model = channels[channel];
+    task_record reader, writer, next;
+    string where = $sformatf("target %0d at offset %0d", target, model.offset[target]);
+
+    reader = model.make_task(target, 0, 1, read_length);
+    writer = model.make_task(target, 0, 0, write_length);
+    model.submit(reader);
+    model.submit(writer);
+    wait_delivered('{reader, writer});
+    wait_idle_bus(channel);
+
+    model.add_plan(target, '{model.step(STEP_READ, reader, read_length), model.step(STEP_STATUS, reader, 0, 8'h00)});
+    wait_bus_free(channel, $sformatf("a %0d-byte read IU and a status IU of %s", read_length, where));
+    model.add_plan(target, '{model.step(STEP_WRITE, writer, write_length), model.step(STEP_STATUS, writer, 0, 8'h02)});
+    wait_bus_free(channel, $sformatf("a %0d-byte write IU and a status IU of %s", write_length, where));
+    wait_completed('{reader, writer}, 4000);
+    wait_idle_channel(channel, 20000);
+
+    next = model.make_task(target, 0, 1, 600, 3);
+    model.submit(next);
+    wait_delivered('{next});
+    model.add_plan(target, '{model.step(STEP_READ, next, 597), model.step(STEP_READ, next, 3),
+                             model.step(STEP_STATUS, next, 0, 8'h00)});
+    wait_bus_free(channel, $sformatf("a 600-byte read of %s", where));
+    wait_completed('{next}, 4000);
+    wait_idle_channel(channel, 20000);
+    check_quiet_registers(channel);
+  endtask
+
+  // A read of a few thousand bytes in four IUs, one of them short, while the read stream stalls at
+  // random, so that the inbound FIFO and not the offset holds the target back.
+  task automatic long_read_with_read_stalls(int channel, int target, int length);
+    channel_model model = channels[channel];
+    task_record reader = model.make_task(target, 0, 1, length, 1 + channel);
+    int first = length / 3;
+
+    model.submit(reader);
+    wait_delivered('{reader});
+    wait_idle_bus(channel);
+    model.read_stall_permille = 600;
+    model.add_plan(target, '{model.step(STEP_READ, reader, first), model.step(STEP_READ, reader, 5),
+                             model.step(STEP_READ, reader, length - 2 * first - 5),
+                             model.step(STEP_READ, reader, first), model.step(STEP_STATUS, reader, 0, 8'h00)});
+    wait_bus_free(channel, $sformatf("a %0d-byte read of target %0d at offset %0d", length, target,
+                                     model.offset[target]), 40000);
+    wait_completed('{reader}, 40000);
+    model.read_stall_permille = 0;
+    wait_idle_channel(channel, 20000);
+    check_quiet_registers(channel);
+  endtask
+
+  // Eighteen one-word read IUs in one connection with the completion stream held, dealt to "count"
+  // tasks of the target, while a task of another target is held. Three messages fill the path to the
+  // host, one holds the task engine and eight L_Qs fill the queue, and an offset of 128 lets the target
+  // send all eighteen, so an L_Q finds the queue full. Which IUs reach the host before the bus reset is
+  // open, so every TRANSFER IN is optional and its words may be zero.
+  // The engine acts on the overflow only once the task engine moves again, so the bus reset is
+  // expected after the stream is let go, 600 cycles after the reselection.
+  task automatic queue_overflow(int channel, int target, int count);
+    channel_model model = channels[channel];
+    task_record records[$];
+    task_record bystander, next;
+    iu_step steps[$];
+    int lengths[$];
+    int resets = model.bus_resets;
+    int waited = 0;
+
+    for (int index = 0; index < count; index++) lengths.push_back(10 * index);
+    for (int index = 0; index < 18; index++) lengths[index % count] += 1 + index % 4;
+    for (int index = 0; index < count; index++) begin
+      task_record record = model.make_task(target, 0, 1, lengths[index] + 20, index);
+      model.submit(record);
+      records.push_back(record);
+    end
+    bystander = model.make_task(1, 0, 0, 64, 2);
+    model.submit(bystander);
+    records.push_back(bystander);
+    wait_delivered(records);
+    wait_idle_bus(channel);
+
+    model.completion_stall_permille = 1000;
+    for (int index = 0; index < 18; index++) begin
+      iu_step step = model.step(STEP_READ, records[index % count], 1 + index % 4);
+      step.droppable = 1;
+      step.overflow = index >= 8;
+      steps.push_back(step);
+    end
+    model.add_plan(target, steps);
+    wait_plans_taken(channel);
+    core_cycles(600);
+    model.completion_stall_permille = 0;
+    while (model.bus_resets == resets && waited < 4000) begin
+      core_cycles(8);
+      waited += 8;
+    end
+    if (model.bus_resets == resets)
+      bench_error($sformatf("channel %0d: no bus reset after 18 short read IUs at offset %0d and the completion stream let go",
+                            channel, model.offset[target]));
+    wait_completed(records, 8000);
+    end_open_tasks(channel, records);
+    wait_idle_channel(channel, 20000);
+    check_quiet_registers(channel);
+
+    // the channel works again
+    next = model.make_task(target, 0, 1, 300, 3);
+    model.submit(next);
+    wait_delivered('{next});
+    model.add_plan(target, '{model.step(STEP_READ, next, 299), model.step(STEP_READ, next, 1),
+                             model.step(STEP_STATUS, next, 0, 8'h00)});
+    wait_bus_free(channel, $sformatf("a 300-byte read of target %0d after the bus reset", target));
+    wait_completed('{next}, 4000);
+    wait_idle_channel(channel, 20000);
+    check_quiet_registers(channel);
   endtask
 
   // register access crossed by resets
