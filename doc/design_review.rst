@@ -4,9 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it (R1 to R9), and a second set of cases was
 worked through later (S1 to S6). R10 was found while the specification was
-written, and R11 while the first layout was built. R12 to R14 were found in
+written, and R11 while the first layout was built. R12 to R15 were found in
 the RTL after the first whole sign-off, by reading it and by the bench once
-the answer to an L_Q was registered beside the FIFO control. Each fault found is
+the answer to an L_Q was registered beside the FIFO control, and R15 by the
+bench's author while writing the cases for R12. Each fault found is
 listed with the case that shows it, the fix, and the test or run that covers
 it. Bench runs are named by their plusargs
 (see the testbench's run list). A covering run that has not been made yet is
@@ -90,4 +91,8 @@ R14       A refused IU with words while the first  Minor    The IU behind is cut
           word of the next IU is written in the             written before or in that cycle                  refuses an IU with words (open)
           same cycle: that word was dropped and
           the IU kept as if whole
+R15       At offsets above 51 the last words of    Serious  The L_Q limit applies only while an L_Q waits;   Bench run ``test=flow`` (offsets 52 to
+          a connection were never acknowledged,             an L_Q that finds the queue full is dropped and  255, and 18 one-word reads at offset
+          because the L_Q limit's threshold is              every L_Q after it refused, a protocol error     128)
+          offset - 51 with the L_Q queue empty
 ========= ======================================== ======== ================================================ ==========================================
