@@ -713,6 +713,11 @@ module scsi_engine_tests (
     model.add_plan(held[0].target, '{model.step(STEP_TOO_LONG, held[0], 4)});
     wait_idle_channel(0);
     check_quiet_registers(0);
+
+    // the L_Q queue cases on this channel too
+    status_behind_waiting_reads(0, 1);
+    short_reads_behind_held_completions(0, 4, 1, 12, 600);
+    short_reads_behind_held_completions(0, 6, 2, 16, 3000);
   endtask
 
   // channel 1: aborts before a selection and with a selection that times out, a bus reset in a write IU
@@ -1053,6 +1058,8 @@ module scsi_engine_tests (
     add_target(0, 2, 16, 4, 63);
     add_target(0, 3, 16);
     foreach (channels[channel]) channels[channel].depth[3][0] = 63;
+    add_plain_target(0, 4, 12);
+    add_plain_target(0, 6, 48);
     for (int target = 1; target < 5; target++) add_target(1, target, 8 + 4 * target);
     add_target(1, 5, 2);
     set_control(0, 4'd7, 0);
