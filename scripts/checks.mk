@@ -69,7 +69,7 @@ utilization: $(BUILD)/$(TOP)/5_place.odb $(FINAL).odb scripts/final_utilization.
 	@if $(call final_utilization,$(FINAL).def,$(UTIL_DIR)/final.log); then grep -h "^pass\|^final" $(UTIL_DIR)/final.log; \
 	else grep -h "^FAIL\|^final" $(UTIL_DIR)/final.log || tail -5 $(UTIL_DIR)/final.log; exit 1; fi
 
-# Both must fail on copies of the placed and final DEF whose core is 53 rows shorter.
+# Both must fail on copies of the placed and final DEF whose core ends below row 350.
 shorter_core_start = $(call starting_utilization,$(UTIL_DIR)/shorter_core_place.def,$(UTIL_DIR)/shorter_core_place.log)
 shorter_core_final = $(call final_utilization,$(UTIL_DIR)/shorter_core_final.def,$(UTIL_DIR)/shorter_core_final.log)
 

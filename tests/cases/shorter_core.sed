@@ -1,3 +1,3 @@
-# Takes the top 53 rows off the core, as a floorplan at higher utilization would; the utilization check must fail.
+# Takes every row from ROW_350 up off the core, as a floorplan at higher utilization would; the utilization check must fail.
 /^ROW ROW_3[5-9][0-9][_ ]/d
-/^ROW ROW_40[0-9][_ ]/d
+/^ROW ROW_[4-9][0-9][0-9][_ ]/d
