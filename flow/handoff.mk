@@ -98,7 +98,7 @@ views_session = CORNER=$(1) VIEW=$(2) LIBS="$(handoff_libs_$(1))" TOP=$(TOP) COR
     $(LAYOUT) flow/check_views.tcl > $(4:.txt=.log) 2>&1 || (tail -5 $(4:.txt=.log); rm -f $(4); exit 1)
 
 define views_corner
-$(VIEWS_DIR)/flat_$(1).txt: $(HANDOFF_DIR)/$(TOP)_$(1).spef $(VIEWS_DIR)/views.sdc flow/check_views.tcl
+$(VIEWS_DIR)/flat_$(1).txt: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_$(1).spef $(VIEWS_DIR)/views.sdc flow/check_views.tcl
 	@echo "views: flat $(1)"; $(call views_session,$(1),flat,,$$@)
 $(VIEWS_DIR)/view_$(1).txt: $(HANDOFF_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/wrapper.v $(VIEWS_DIR)/views.sdc flow/check_views.tcl
 	@echo "views: view $(1)"; $(call views_session,$(1),view,$$<,$$@)
