@@ -28,11 +28,28 @@ View                          Content
 Each timing view is written in a session with only its own corner loaded, in
 functional mode, and without the ports' driving cell, which the model would
 otherwise add to every arc from an input. The kit's extraction rules hold a
-single model, so the three SPEF files carry the same parasitics. The timing
-model leaves out the exceptions between ``core_clk`` and ``reg_clk``, so it
-can be tighter than the block at those crossings. The copy of the constraints
-sets ``CORE_PERIOD`` to its database's period. It sources ``/opt/signoff/sdc.tcl``
-for ``at_mean_arrival``, which the chip's timing needs as well.
+single model, so the three SPEF files carry the same parasitics. The crossings
+between ``core_clk`` and ``reg_clk`` lie inside the block and need nothing at
+the chip. The copy of the constraints sets ``CORE_PERIOD`` to its database's
+period. It sources ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which the
+chip's timing needs as well.
+
+``make check-views`` compares each view with the flat layout. At every corner
+it takes the worst setup and hold slack through each port bit twice, once from
+the final netlist with its parasitics and once from the view in a
+one-instance top, both with the ideal clock at the ports. On the base at
+commit f4f2a50 the 4,368 slacks agree within 2.5 ps, except at the two reset
+inputs. Their ``set_max_delay -ignore_clock_latency`` bound becomes a setup
+arc in the view that counts the clock tree's latency, so the view reads 0.21
+to 0.58 ns more slack than the layout has. The chip should take the resets'
+bound from the flat figures below, which are slack against the 7.0 ns bound.
+
+============== ======== ======== ========
+Port           Slow     Typical  Fast
+============== ======== ======== ========
+``core_rst_n`` 6.237 ns 6.516 ns 6.683 ns
+``reg_rst_n``  6.390 ns 6.622 ns 6.747 ns
+============== ======== ======== ========
 
 Clocks and resets
 -----------------
