@@ -386,12 +386,12 @@ after scan insertion, hold cells included, the core is
 fixed at RTL freeze from the measured cell area, and the south band absorbs
 the difference.
 
-The RTL is frozen at commit 0918983. Its synthesized netlist has 44,094 cells
-of 752,773 um2, so the core is (1.043 + 0.753) / 0.53 = 3.39 mm2. The
-floorplan sets the core to 2,182.08 by 1,553.58 um at (10.08, 11.34), inside a
-die of 2,202.08 by 1,573.58 um (1.40 to 1). Scan, the clock tree, hold cells
-and repair bring the cells to 984,049 um2 and the utilization to 59.8% in the
-routed layout.
+The RTL is frozen at commit 0918983. Its synthesized netlist has 44,082
+cells (the sign-off's count) of 752,773 um2, so the core is
+(1.043 + 0.753) / 0.53 = 3.39 mm2. The floorplan sets the core to 2,182.08 by
+1,553.58 um at (10.08, 11.34), inside a die of 2,202.08 by 1,573.58 um (1.40
+to 1). Scan, the clock tree, hold cells and repair bring the cells to
+984,049 um2 and the utilization to 59.8% in the routed layout.
 
 Each channel owns one half of the die. Its six macros stand in a column 20 um
 inside the outer edge (west for channel 0, east for channel 1), with a 20 um
