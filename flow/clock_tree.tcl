@@ -6,7 +6,7 @@ estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set advance $::env(SRAM_CLOCK_ADVANCE)
+set advance [expr {$::env(SRAM_CLOCK_ADVANCE) + $::env(SRAM_ADVANCE_ESTIMATE)}]
 
 # SRAM clock pins off the tree
 # The tree builder would balance the macros with the registers, so their clock pins wait

@@ -52,6 +52,10 @@ export PLACE_DENSITY     := 0.60
 # Clock tree
 # The SRAM clock pins run ahead of the registers by this much at the slow corner.
 export SRAM_CLOCK_ADVANCE     := 0.7
+# The tree is built on placement estimates, with which the registers read about 0.1 ns later
+# than after routing while the SRAM branch stays within 0.02 ns, so the branch aims that much
+# earlier.
+export SRAM_ADVANCE_ESTIMATE  := 0.1
 export SRAM_ADVANCE_TOLERANCE := 0.05
 export SRAM_BRANCH_GUESS      := 0.6
 export SRAM_TAP_REACH         := 1500
