@@ -38,17 +38,17 @@ chip's timing needs as well.
 it takes the worst setup and hold slack through each port bit twice, once from
 the final netlist with its parasitics and once from the view in a
 one-instance top, both with the ideal clock at the ports. On the base at
-commit f4f2a50 the 4,368 slacks agree within 2.5 ps, except at the two reset
+commit 0061ed3 the 4,368 slacks agree within 1.2 ps, except at the two reset
 inputs. Their ``set_max_delay -ignore_clock_latency`` bound becomes a setup
 arc in the view that counts the clock tree's latency, so the view reads 0.21
-to 0.58 ns more slack than the layout has. The chip should take the resets'
+to 0.59 ns more slack than the layout has. The chip should take the resets'
 bound from the flat figures below, which are slack against the 7.0 ns bound.
 
 ============== ======== ======== ========
 Port           Slow     Typical  Fast
 ============== ======== ======== ========
-``core_rst_n`` 6.237 ns 6.516 ns 6.683 ns
-``reg_rst_n``  6.390 ns 6.622 ns 6.747 ns
+``core_rst_n`` 6.147 ns 6.468 ns 6.642 ns
+``reg_rst_n``  6.554 ns 6.723 ns 6.813 ns
 ============== ======== ======== ========
 
 Clocks and resets
