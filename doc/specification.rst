@@ -251,7 +251,10 @@ the fast corner. This gives the read path back time and covers most of the
 macros' input hold (0.85 ns on ``ADDR``, up to 1.11 ns on ``DIN`` at the slow
 corner). At most one delay cell on each SRAM input covers the rest, about
 750 cells placed in the macro channels. The tree is otherwise balanced, and
-the port registers of each edge stay near their mean arrival.
+the port registers of each edge stay near their mean arrival. The branch is
+built on placement estimates, with which the registers read about 0.1 ns later
+than after routing, so it aims 0.8 ns ahead. The routed base of the frozen RTL
+has 0.727 ns at the slow corner and 0.304 ns at the fast one.
 
 Clock gates are instantiated through one wrapper, ``clock_gate``, around
 ``sg13g2_slgcp_1``, with ``scan_en`` on its test enable. They gate the context
@@ -391,7 +394,7 @@ cells (the sign-off's count) of 752,773 um2, so the core is
 (1.043 + 0.753) / 0.53 = 3.39 mm2. The floorplan sets the core to 2,182.08 by
 1,553.58 um at (10.08, 11.34), inside a die of 2,202.08 by 1,573.58 um (1.40
 to 1). Scan, the clock tree, hold cells and repair bring the cells to
-984,049 um2 and the utilization to 59.8% in the routed layout.
+979,638 um2 and the utilization to 59.7% in the routed layout.
 
 Each channel owns one half of the die. Its six macros stand in a column 20 um
 inside the outer edge (west for channel 0, east for channel 1), with a 20 um
