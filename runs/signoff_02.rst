@@ -1,34 +1,50 @@
 Whole sign-off of the frozen RTL
 ================================
 
-This run judged the base at 7.3 ns built from the frozen RTL (0918983), in a clean clone of
-f4f2a50, which adds only bench cases, checks and documents to that RTL. ``make route
-own-checks`` ran first in the clone, then ``signoff run signoff/scsi_engine.toml -j 8
---record``. It took 36 minutes, 21 of them in DRC, and ended::
+Two whole runs judged the base at 7.3 ns built from the frozen RTL (0918983), each in a
+clean clone, after ``make route own-checks`` there, with ``signoff run
+signoff/scsi_engine.toml -j 8 --record``. Each took 36 minutes, 21 of them in DRC, and
+ended ``SIGNOFF PASS scsi_engine: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record``.
 
-    PASS  drc          3 of 3 items passed, 2130 s
-    SIGNOFF PASS scsi_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+The first run (clone of f4f2a50) showed an SRAM clock advance of only 0.561 ns at the slow
+corner in the routed layout, against the plan's 0.7 ns. The tree builds the SRAM branch
+on placement estimates, with which the registers read 1.889 ns, and 1.777 ns after
+routing, while the branch moved by 0.014 ns. The branch therefore now aims 0.1 ns earlier
+(0061ed3), and the second run (clone of 0061ed3, the same RTL) is the sign-off of record.
 
 ========================================= =============== ===============
-Figure                                    signoff_01      signoff_02
-                                          (0895377)       (f4f2a50)
+Figure                                    First run       Second run
+                                          (f4f2a50)       (0061ed3)
 ========================================= =============== ===============
-Cells after synthesis (sign-off count)    42,250          44,082
-Placed cells, with fill                   53,014          55,602
-Utilization, final                        59.4%           59.8%
-Setup slack, slow corner, ``func``        +0.340 ns       +0.664 ns
-Hold slack, fast corner                   +0.028 ns       +0.034 ns
-Clock skew, port register skew            187 ps, 73 ps   241 ps, 84 ps
-Clock slew at typical                     66 ps           53 ps
-Power at typical, workload                77.4 mW         80.0 mW
-Static IR drop, worst rail                0.08%           0.11%
-Lines and branches covered                97.3%, 96.2%    97.5%, 96.6%
-Mutants caught, all and control           96.7%, 85.0%    96.7%, 90.0%
+SRAM clock advance, slow and fast         0.561, 0.223 ns 0.727, 0.304 ns
+Hold cells, of them on SRAM inputs        1,070, 345      745, 201
+Cells after synthesis (sign-off count)    44,082          44,082
+Placed cells, with fill                   55,602          55,287
+Utilization, final                        59.8%           59.7%
+Setup slack, slow corner, ``func``        +0.664 ns       +0.324 ns
+Hold slack, fast corner                   +0.034 ns       +0.050 ns
+Clock skew, port register skew            241 ps, 84 ps   217 ps, 89 ps
+Clock slew at typical                     53 ps           54 ps
+Power at typical, workload                80.0 mW         79.9 mW
+Static IR drop, worst rail                0.11%           0.11%
+Lines and branches covered                97.5%, 96.6%    97.5%, 96.6%
+Mutants caught, all and control           96.7%, 90.0%    96.7%, 90.0%
 ========================================= =============== ===============
 
-The worst setup paths are SRAM reads into the queue manager, as before. The die grew from
-2184.8 x 1562.2 um to 2202.08 x 1573.58 um with the deframer's queue of ended IUs and the
-L_Q queue's targets.
+The second run's worst setup path is the queue manager's capture of a nexus table read,
+from ``nexus_state`` through the row's select logic, where a ``sg13g2_nor2b_1`` drives
+89 fF over a long wire::
+
+     6  172.8475  0.8510  0.7504  3.3124 v _38224_/Y (sg13g2_nand2b_2)
+     5  103.1714  0.5331  0.5299  6.7706 v _44074_/Y (sg13g2_inv_1)
+     1   89.0689  1.1574  1.1667  7.9373 ^ _44127_/Y (sg13g2_nor2b_1)
+                                  0.3238   slack (MET)
+
+The flow's own timing put every path into that register above +0.6 ns, so its repair left
+the cell alone. Why the flow and the sign-off differ by 0.3 ns on this path was not traced.
+The ECO round at 7.0 ns, which times with the sign-off's parasitics, resizes the cell
+(eco_02). The die is 2202.08 x 1573.58 um in both runs.
 
 Three mutants survive, within the bars (26 of 30 and 14 of 20 are needed)::
 
@@ -49,9 +65,9 @@ Of the two survivors of signoff_01 that needed a case, the status flag of the L_
 caught now by the findings run on both channels, and the sign-off proves the missing reset
 of the deframer's ``data_in_done`` equivalent.
 
-What the run left out is in its notes: equivalence with scan held off, 93 of 30,055
+What the runs left out is in their notes: equivalence with scan held off, 93 of 30,055
 compare points of the RTL check resting on random cycles (the deframer's CRC state), the
-SRAMs as black boxes in LVS, and metal density, which it does not check. The own checks
-(``make own-checks``) passed in the same clone: scan shift through all eight chains,
-utilization, no TopMetal2, IR feed points, and the timing views against the flat layout,
-each with its failing case.
+SRAMs as black boxes in LVS, and metal density, which the sign-off does not check. The own
+checks (``make own-checks``) passed in the same clones: scan shift through all eight
+chains, utilization, no TopMetal2, IR feed points, and the timing views against the flat
+layout, each with its failing case.
