@@ -19,3 +19,5 @@ eco_01,2026-12-25,a5cd6ce,sign-off,,,0.237,0.091,0,0,53135,,whole run from a cle
 placement_04,2026-12-26,0918983,detailed placement,0.364,0.000,0.064,0.013,0,,44094,1795899,frozen RTL; 44094 cells after synthesis (44082 by the sign-off's count); 399 gcell edges over the adjusted capacity and none over the full; see placement_04.rst
 signoff_02,2026-12-26,f4f2a50,sign-off,0.664,0.000,,0.034,0,0,55602,2027176,frozen RTL of 0918983; whole run from a clean clone: SIGNOFF PASS, 29 passed; SRAM advance 0.561 ns; see signoff_02.rst
 signoff_02,2026-12-26,0061ed3,sign-off,0.324,0.000,,0.050,0,0,55287,2022758,frozen RTL; SRAM branch aimed 0.1 ns earlier (advance 0.727 ns); whole run from a clean clone: SIGNOFF PASS, 29 passed; see signoff_02.rst
+eco_02,2026-12-26,0061ed3,eco round 1,,,0.496,0.060,,0,55300,,frozen base from +0.024 ns at 7.0 ns with the sign-off's parasitics; 4 cells resized of 2212 allowed; flow extraction after the round; see eco_02.rst
+eco_02,2026-12-26,0061ed3,sign-off,,,0.352,0.050,0,0,55287,2022771,whole run from a clean clone: SIGNOFF PASS scsi_engine_eco, 30 passed; 4 of 55300 instances changed (0.01%)

@@ -42,7 +42,10 @@ from ``nexus_state`` through the row's select logic, where a ``sg13g2_nor2b_1`` 
                                   0.3238   slack (MET)
 
 The flow's own timing put every path into that register above +0.6 ns, so its repair left
-the cell alone. Why the flow and the sign-off differ by 0.3 ns on this path was not traced.
+the cell alone. Why the flow and the sign-off differ by 0.3 ns on this path was not traced. A likely cause
+is in the run's notes: the sign-off takes the slow corner's capacitance as 1.12 times the
+extraction rules' nominal figure, and the flow extracts at the nominal, which weighs most
+on gates that drive long wires, as these do.
 The ECO round at 7.0 ns, which times with the sign-off's parasitics, resizes the cell
 (eco_02). The die is 2202.08 x 1573.58 um in both runs.
 

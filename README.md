@@ -12,70 +12,83 @@ routed base takes it to 7.0 ns.
 
 ## Targets and results
 
-Figures are from whole sign-off runs made in a clean clone: the base at
-commit 0895377, and the ECO round at commit a5cd6ce, which adds the ECO
-scripts and configuration to the same RTL (`runs/signoff_01.rst`,
-`runs/eco_01.rst`).
+The RTL is frozen at commit 0918983. Figures are from whole sign-off runs
+made in clean clones of 0061ed3, which adds only bench cases, checks,
+documents and a clock tree setting to the frozen RTL: the base
+(`runs/signoff_02.rst`) and the ECO round on it (`runs/eco_02.rst`). The
+placed figures are from `make place` on the same RTL
+(`runs/placement_04.rst`), the clock figures from `make route` in the same
+clone. The layout picture above is that of the base.
 
 | Target | Specification | Base (7.3 ns) | ECO (7.0 ns) |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Setup slack, slow corner | >= 0 | +0.340 ns | +0.237 ns |
-| Hold slack, all corners | >= 0 | +0.028 ns | +0.091 ns |
+| Setup slack, slow corner | >= 0 | +0.324 ns | +0.352 ns |
+| Hold slack, all corners | >= 0 | +0.050 ns | +0.050 ns |
 | Setup TNS | 0 | 0 | 0 |
-| Instances added or changed by the ECO | <= 4% | | 162 of 53,014 (0.31%) |
+| Instances added or changed by the ECO | <= 4% | | 4 of 55,300 (0.01%) |
+| Placed slack at the slow corner, 7.3 / 7.0 ns | >= -0.37 ns | +0.364 / +0.064 ns | |
 | Stream rate (`bench_stream_permille`) | >= 1000 | 1000 | 1000 |
 | Credit loop (`bench_credit_loop_cycles`) | <= 4 cycles | 4 | 4 |
-| Cells after synthesis | about 32,000 (limit 96,000) | 42,250 | 42,250 |
+| Cells after synthesis | about 32,000 (limit 96,000) | 44,082 | 44,082 |
+| Cell area after synthesis | | 752,773 um2 | same |
 | Context cache depth | 4 to 12 | 4 | 4 |
 | Starting utilization | 53% | 53.0% | 53.0% |
-| Die, 1.4:1 | | 2184.8 x 1562.2 um | same |
-| Static IR drop per rail | <= 3% | 0.08% | 0.08% |
-| SRAM clock advance, slow / fast | about 0.7 / 0.3 ns | 0.646 / 0.268 ns | same tree |
-| Port registers from their mean, slow | within sign-off's skew | 80 ps at most | same tree |
-| Hold cells on SRAM inputs | about 750 planned | 236 | 236 |
-| Line and branch coverage | >= 90% | 97.3% / 96.2% | 97.3% / 96.2% |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 85.0% | 96.7% / 90.0% |
+| Final utilization | | 59.7% | same |
+| Die, 1.4:1 | | 2202.08 x 1573.58 um | same |
+| Core | | 2182.08 x 1553.58 um | same |
+| Static IR drop per rail | <= 3% | 0.11% | 0.11% |
+| Power at typical, workload | | 79.9 mW | 83.3 mW |
+| SRAM clock advance, slow / fast | about 0.7 / 0.3 ns | 0.727 / 0.304 ns | same tree |
+| Port registers from their mean, slow | within sign-off's skew | 106 ps at most | same tree |
+| Hold cells, of them on SRAM inputs | about 750 planned on SRAM inputs | 745, 201 | 745, 201 |
+| Line and branch coverage | >= 90% | 97.5% / 96.6% | 97.5% / 96.6% |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 90.0% | 96.7% / 90.0% |
+| Timing views against flat timing | | 4,368 port slacks within 1.2 ps, resets apart | |
 | DRC, LVS, antennas | clean | clean | clean |
 
-The cell count is above the plan's 32,000 even at the lowest context depth.
-The queue manager's two 256-bit tag bitmaps with their search, and the queue
-of waiting L_Qs added after the first layout, do not fit the plan's figures
-(see the specification, Units).
+The ECO round started from +0.024 ns at 7.0 ns, timed with the sign-off's
+parasitics. It resized the gate behind one nexus table read and three cells
+of the setup repair. The cell count is above the plan's 32,000 even at the
+lowest context depth. The queue manager's two 256-bit tag bitmaps with their
+search, the queue of waiting L_Qs and the deframer's queue of ended IUs do not
+fit the plan's figures (see the specification, Units).
 
 ## Status
 
-Closed: the specification, interface and review table; two protocol models
-(`make model`); RTL at full size; a testbench from the specification with
-twelve runs; constraints for `func` and `shift`; the flow from synthesis to
-GDS with scan, clock trees and the early SRAM clock branch; the ECO round; the
-own checks (scan shift through all eight chains, four-state check, no
-TopMetal2, utilization, IR feed points). The base signs off at 7.3 ns, and
-the ECO database at 7.0 ns within the 4% allowance.
+Closed: the specification, interface and review table (R1 to R15, S1 to S6);
+two protocol models (`make model`); RTL at full size, frozen at 0918983; a
+testbench from the specification with twelve runs; constraints for `func` and
+`shift`; the flow from synthesis to GDS with scan, clock trees and the early
+SRAM clock branch; the ECO round; the own checks (scan shift through all eight
+chains, four-state check, no TopMetal2, utilization, IR feed points, and the
+timing views against the flat layout). The base signs off at 7.3 ns, and the
+ECO database at 7.0 ns.
 
 Open:
 
-- A weakness found by reading the deframer: it holds one finished read data
-  IU that still waits for its answer. With the completion stream held, a run
-  of short read IUs can finish a second one before the first is answered. No
-  bench case shows it yet.
+- The timing views overstate the reset inputs' slack by 0.21 to 0.59 ns,
+  because their `set_max_delay -ignore_clock_latency` bound becomes a setup
+  arc that counts the clock tree's latency. `make check-views` lists them as
+  waived (`flow/views_waived.txt`), and the integration notes give the flat
+  figures that the chip should use.
 - The flow reads the platform's Liberty of the 256x64 SRAM, whose output
   capacitance limit is off by a factor of 1000, so timing repair skips the
   buffers behind those outputs. The sign-off reads the kit's view. The ECO
-  round resizes those buffers by a step of its own.
-- RTL freeze is not declared. Before it, two things in the RTL should be
-  mended: the path from the L_Q reply into the inbound FIFO's counters
-  (about 24 gate levels from `lq_reply_accept` to `fifo_control.in_available`)
-  reads -2.7 ns at 7.3 ns after placement, and only the repair after the
-  clock tree closes it; and the deframer's single slot above. The outline
-  still follows the synthesized area, and the ECO round was run on the
-  present base and must run again on the frozen one.
-- Four mutants survive, within the sign-off's bars: for two no port-visible
-  case exists under the specification, and two (97, 106) still need a case
-  (`runs/signoff_01.rst`).
-- The hand-off views (`make handoff`) are built but not yet checked against
-  the layout: the timing models leave out the crossing exceptions, and no
-  flat timing of the views was run.
+  round resizes those buffers by a step of its own where a path needs it.
+- Review finding R14 (a word of the next IU written in the cycle of a
+  rollback) is fixed without a bench case. Only a protocol error refuses an IU
+  with words, and then the bus reset drops every IU behind it too.
+- At offsets above 51 the L_Q limit cannot keep a target from sending more
+  short IUs than the L_Q queue holds, and the engine then ends the connection
+  with a protocol error (review finding R15). The specification states it.
+- On the base's worst path, a nexus table capture, the flow's timing reads
+  about 0.3 ns more slack than the sign-off, so the flow's repair left a weak
+  gate there that only the ECO round resized. A likely cause, not confirmed:
+  the sign-off takes the slow corner's wire capacitance as 1.12 times the
+  extraction rules' nominal figure, and the flow extracts at the nominal.
+- Three mutants survive within the sign-off's bars; for none of them is there
+  a case at the ports (`runs/signoff_02.rst`).
 
 ## Use
 
@@ -83,6 +96,7 @@ Open:
                      # flow to placement with its checks, early sign-off, equivalence
     make route       # layout to GDS
     make eco         # the timing ECO round on the routed base
+    make handoff     # views for the chip; make check-views compares them with flat timing
     make signoff     # layout, own checks, and the whole sign-off of both databases
     make bench       # the bench runs in the four-state simulator
     make model       # the two protocol models (outside CI)
