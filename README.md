@@ -38,7 +38,7 @@ clone. The layout picture above is that of the base.
 | Die, 1.4:1 | | 2202.08 x 1573.58 um | same |
 | Core | | 2182.08 x 1553.58 um | same |
 | Static IR drop per rail | <= 3% | 0.11% | 0.11% |
-| Power at typical, workload | | 79.9 mW | 83.3 mW |
+| Power at typical, workload, at the period | | 79.9 mW | 83.3 mW |
 | SRAM clock advance, slow / fast | about 0.7 / 0.3 ns | 0.727 / 0.304 ns | same tree |
 | Port registers from their mean, slow | within sign-off's skew | 106 ps at most | same tree |
 | Hold cells, of them on SRAM inputs | about 750 planned on SRAM inputs | 745, 201 | 745, 201 |
