@@ -190,12 +190,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Timing by the flow's extraction
-# It reads setup 0.13 to 0.18 ns better than the sign-off's at the slow corner, so it only
-# tells that the round kept its gain. The sign-off's run on the round's DEF gives the figure.
-extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef $::env(OUT).spef
-read_spef $::env(OUT).spef
+# Timing by the flow's extraction, each corner at the sign-off's wire capacitance
+# On the frozen base it read setup 27 ps better than the sign-off at the slow corner (run
+# extraction_01), so it tells that the round kept its gain. The sign-off's run on the
+# round's DEF gives the figure.
+extract_corners $::env(OUT)
 slack_line $report routed
 close $report
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -endpoint_path_count 1 -fields {slew cap fanout} \

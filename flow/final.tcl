@@ -1,9 +1,7 @@
 # Final database: extracted timing at both corners, netlist and DEF of the routed layout
 
 source flow/load.tcl
-extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef [file rootname $::env(OUT)].spef
-read_spef [file rootname $::env(OUT)].spef
+extract_corners [file rootname $::env(OUT)]
 
 set out [open $::env(OUT).timing.rpt w]
 foreach corner {slow fast} {

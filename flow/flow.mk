@@ -8,7 +8,7 @@ STAMPS      := $(RUN)/stamps
 LOGS        := $(RUN)/logs
 REPORTS     := $(RUN)/reports
 RTL_SOURCES  = $(shell sed -e 's/\#.*//' $(RTL_FILES) 2>/dev/null)
-SCRIPTS      = flow/config.mk tools/tools.mk flow/load.tcl flow/sram_clock_advance.tcl
+SCRIPTS      = flow/config.mk tools/tools.mk flow/load.tcl flow/wire_rc.tcl flow/sram_clock_advance.tcl
 
 # Content stamps
 # A stamp holds the hash of its stage's inputs and is rewritten only when that changes,

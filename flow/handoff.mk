@@ -53,7 +53,7 @@ $(HANDOFF_WORK)/timing.sdc: $(SDC_FILE)
 	@grep -v "^ *set_driving_cell" $< > $@
 
 define handoff_corner
-$(HANDOFF_DIR)/$(TOP)_$(1).lib: $(HANDOFF_SOURCE).odb $(HANDOFF_WORK)/timing.sdc flow/handoff.tcl flow/sram_clock_advance.tcl
+$(HANDOFF_DIR)/$(TOP)_$(1).lib: $(HANDOFF_SOURCE).odb $(HANDOFF_WORK)/timing.sdc flow/handoff.tcl flow/wire_rc.tcl flow/sram_clock_advance.tcl
 	@mkdir -p $$(@D) $(HANDOFF_WORK)
 	@echo "handoff $(HANDOFF_DATABASE): $(1) corner"; start=$$$$(date +%s); \
 	if IN=$$< OUT=$$(@D) VIEW=$(1) LIBS="$(handoff_libs_$(1))" TIMING_SDC=$(HANDOFF_WORK)/timing.sdc \

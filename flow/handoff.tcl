@@ -21,11 +21,10 @@ read_sdc $::env(TIMING_SDC)
 source flow/sram_clock_advance.tcl
 set_propagated_clock [all_clocks]
 source $::env(RC_SETTINGS)
+source flow/wire_rc.tcl
 
-# Parasitics
-extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef $::env(OUT)/${top}_$corner.spef
-read_spef $::env(OUT)/${top}_$corner.spef
+# Parasitics, with the corner's wire capacitance
+extract_corners $::env(OUT)/$top
 
 # Timing model
 write_timing_model -corner $corner -library_name ${top}_$corner -cell_name $top $::env(OUT)/${top}_$corner.lib

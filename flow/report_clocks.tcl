@@ -5,9 +5,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 if {$::env(PARASITICS) eq "extract"} {
-    extract_parasitics -ext_model_file $::env(RC_RULES)
-    write_spef [file rootname $::env(OUT)].spef
-    read_spef [file rootname $::env(OUT)].spef
+    extract_corners [file rootname $::env(OUT)]
 } else {
     estimate_parasitics -$::env(PARASITICS)
 }

@@ -7,9 +7,7 @@ if {[info exists ::env(SPEF_SLOW)] && [info exists ::env(SPEF_FAST)]} {
     read_spef -corner slow $::env(SPEF_SLOW)
     read_spef -corner fast $::env(SPEF_FAST)
 } else {
-    extract_parasitics -ext_model_file $::env(RC_RULES)
-    write_spef [file rootname $::env(OUT)].spef
-    read_spef [file rootname $::env(OUT)].spef
+    extract_corners [file rootname $::env(OUT)]
 }
 set block [ord::get_db_block]
 
