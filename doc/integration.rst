@@ -28,7 +28,10 @@ View                          Content
 Each timing view is written in a session with only its own corner loaded, in
 functional mode, and without the ports' driving cell, which the model would
 otherwise add to every arc from an input. The kit's extraction rules hold a
-single model, so the three SPEF files carry the same parasitics. The crossings
+single, nominal model. The three SPEF files carry the same extraction, each
+with its corner's capacitance unit: 1.12 pF at ``slow``, 1 pF at ``typ`` and
+0.88 pF at ``fast``, the scale at which the sign-off times the slow and fast
+corners. Vias carry the technology's resistance per cut. The crossings
 between ``core_clk`` and ``reg_clk`` lie inside the block and need nothing at
 the chip. The copy of the constraints sets ``CORE_PERIOD`` to its database's
 period. It sources ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which the
@@ -37,18 +40,19 @@ chip's timing needs as well.
 ``make check-views`` compares each view with the flat layout. At every corner
 it takes the worst setup and hold slack through each port bit twice, once from
 the final netlist with its parasitics and once from the view in a
-one-instance top, both with the ideal clock at the ports. On the base at
-commit 0061ed3 the 4,368 slacks agree within 1.2 ps, except at the two reset
-inputs. Their ``set_max_delay -ignore_clock_latency`` bound becomes a setup
-arc in the view that counts the clock tree's latency, so the view reads 0.21
-to 0.59 ns more slack than the layout has. The chip should take the resets'
-bound from the flat figures below, which are slack against the 7.0 ns bound.
+one-instance top, both with the ideal clock at the ports. On the base of the
+frozen RTL (run ``extraction_01``) the 4,368 slacks agree within 1.4 ps,
+except at the two reset inputs. Their ``set_max_delay -ignore_clock_latency``
+bound becomes a setup arc in the view that counts the clock tree's latency,
+so the view reads 0.23 to 0.63 ns more slack than the layout has. The chip
+should take the resets' bound from the flat figures below, which are slack
+against the 7.0 ns bound.
 
 ============== ======== ======== ========
 Port           Slow     Typical  Fast
 ============== ======== ======== ========
-``core_rst_n`` 6.147 ns 6.468 ns 6.642 ns
-``reg_rst_n``  6.554 ns 6.723 ns 6.813 ns
+``core_rst_n`` 6.128 ns 6.463 ns 6.643 ns
+``reg_rst_n``  6.540 ns 6.716 ns 6.808 ns
 ============== ======== ======== ========
 
 Clocks and resets

@@ -82,11 +82,12 @@ Open:
 - At offsets above 51 the L_Q limit cannot keep a target from sending more
   short IUs than the L_Q queue holds, and the engine then ends the connection
   with a protocol error (review finding R15). The specification states it.
-- On the base's worst path, a nexus table capture, the flow's timing reads
-  about 0.3 ns more slack than the sign-off, so the flow's repair left a weak
-  gate there that only the ECO round resized. A likely cause, not confirmed:
-  the sign-off takes the slow corner's wire capacitance as 1.12 times the
-  extraction rules' nominal figure, and the flow extracts at the nominal.
+- The layout's estimates keep the platform's nominal wire values, while the
+  sign-off times the slow corner at 1.12 times the wire capacitance, so the
+  layout's repair left a weak gate on the base's worst path (a nexus table
+  capture) that only the ECO round resized. The flow's extractions now take
+  the sign-off's scale and read within 34 ps of it; the same scale in the
+  estimates gave a worse base and was not kept (`runs/extraction_01.rst`).
 - Three mutants survive within the sign-off's bars; for none of them is there
   a case at the ports (`runs/signoff_02.rst`).
 
