@@ -44,6 +44,9 @@ $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_SOURCE).odb flow/handoff.tcl
 	if IN=$< OUT=$(@D) VIEW=abstract $(LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/abstract.log 2>&1; \
 	then echo "handoff $(HANDOFF_DATABASE): abstract, $$(( $$(date +%s) - start )) s"; \
 	else tail -20 $(HANDOFF_WORK)/abstract.log; rm -f $@; exit 1; fi
+# The netlist and each corner's parasitics are written by the recipe of the abstract and of that
+# corner's view. Rules below name those two targets, whose recipes run, so that a rebuilt view
+# also renews what was read from its netlist or parasitics.
 $(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_DIR)/$(TOP).lef
 
 # Timing views, one session a corner
@@ -87,9 +90,9 @@ $(VIEWS_DIR)/views.sdc: $(HANDOFF_WORK)/timing.sdc
 	@sed -e 's|^source /opt/signoff/sdc.tcl$$|proc at_mean_arrival {clock} { list -clock $$clock }|' $< > $@
 	@grep -q "^proc at_mean_arrival" $@ || (echo "views: no port reference to replace in $<"; rm -f $@; exit 1)
 
-$(VIEWS_DIR)/wrapper.v: $(HANDOFF_DIR)/$(TOP).v scripts/view_wrapper.py
+$(VIEWS_DIR)/wrapper.v: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v scripts/view_wrapper.py
 	@mkdir -p $(@D)
-	@$(PYTHON) scripts/view_wrapper.py $< $(TOP) $@
+	@$(PYTHON) scripts/view_wrapper.py $(HANDOFF_DIR)/$(TOP).v $(TOP) $@
 
 # $(call views_session,corner,view,view's Liberty,report)
 views_session = CORNER=$(1) VIEW=$(2) LIBS="$(handoff_libs_$(1))" TOP=$(TOP) CORE_PERIOD=$(HANDOFF_PERIOD) \
@@ -98,7 +101,8 @@ views_session = CORNER=$(1) VIEW=$(2) LIBS="$(handoff_libs_$(1))" TOP=$(TOP) COR
     $(LAYOUT) flow/check_views.tcl > $(4:.txt=.log) 2>&1 || (tail -5 $(4:.txt=.log); rm -f $(4); exit 1)
 
 define views_corner
-$(VIEWS_DIR)/flat_$(1).txt: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_$(1).spef $(VIEWS_DIR)/views.sdc flow/check_views.tcl
+$(VIEWS_DIR)/flat_$(1).txt: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_$(1).lib $(HANDOFF_DIR)/$(TOP).v \
+    $(HANDOFF_DIR)/$(TOP)_$(1).spef $(VIEWS_DIR)/views.sdc flow/check_views.tcl
 	@echo "views: flat $(1)"; $(call views_session,$(1),flat,,$$@)
 $(VIEWS_DIR)/view_$(1).txt: $(HANDOFF_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/wrapper.v $(VIEWS_DIR)/views.sdc flow/check_views.tcl
 	@echo "views: view $(1)"; $(call views_session,$(1),view,$$<,$$@)

@@ -51,9 +51,15 @@ Timing views against flat timing, 4,368 port slacks       within 1.2 ps      wit
 Reset inputs, view over flat                              0.21 to 0.59 ns    0.23 to 0.63 ns
 ========================================================= ================== ==================
 
-The slow timing view was optimistic by the same 12% of wire capacitance before, and the fast
-one pessimistic for hold; both now carry the sign-off's scale. The reset inputs stay waived
-in the view check for the reason the integration notes give.
+The timing views took their parasitics from the same nominal extraction before. Against the
+flat timing of that extraction, the new views move the port slacks by up to 0.22 ns at the
+slow corner (setup from -0.224 to +0.124 ns, hold from -0.137 to +0.192 ns), 0.12 ns at
+typical and 0.08 ns at the fast corner, in both directions, since the clock tree's latency
+moves with its wires too. These gaps came from a clean clone, where the check compared new
+views with flat timing of the old extraction, because the rules of the flat timing named the
+netlist and parasitics files, which no recipe of their own writes. Those rules now name the
+abstract and the corner's view, whose recipes write them. The reset inputs stay waived in the
+view check for the reason the integration notes give.
 
 Tried and not kept
 ------------------
