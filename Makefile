@@ -38,7 +38,7 @@ check-function:
 # Whole sign-off of both databases and the project's own checks
 signoff: route own-checks
 	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full
-	$(MAKE) eco designs/$(TOP)_eco.json
+	$(MAKE) eco designs/$(TOP)_eco.json antenna-strict-eco
 	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco_full
 
 clean:

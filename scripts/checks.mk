@@ -5,7 +5,7 @@ FINAL   := $(BUILD)/$(TOP)/9_final
 PYTHON  ?= $(or $(PYTHON_EXE),python3)
 
 OWN_CHECKS := scan-shift scan-shift-fails no-topmetal2 no-topmetal2-fails utilization utilization-fails \
-              power-sources power-sources-fails
+              power-sources power-sources-fails antenna-strict antenna-strict-fails
 
 own-checks: $(OWN_CHECKS)
 
@@ -96,4 +96,23 @@ power-sources-fails: $(FINAL).odb scripts/power_sources.py
 	@sed -f tests/cases/no_vss_straps.sed $(FINAL).def > $(SOURCES_DIR)/no_vss_straps.def
 	@$(call expect_failure,power-sources-fails,$(sources_without_vss),$(SOURCES_DIR)/no_vss_straps.log,no upright)
 
-.PHONY: own-checks $(OWN_CHECKS)
+# Antenna ratios of the drawn layout by a stricter form of the kit's deck, written at run time
+# About 20 minutes on one core for the block. antenna-strict-eco judges the ECO database's GDS.
+ANTENNA_DIR := $(OWN_DIR)/antenna
+antenna_strict = $(PYTHON) scripts/check_antenna.py --gds $(1) --top $(TOP) --work $(ANTENNA_DIR)/$(2) --threads $(THREADS)
+
+antenna-strict: $(FINAL).gds scripts/check_antenna.py
+	@$(call antenna_strict,$(FINAL).gds,base)
+
+antenna-strict-eco: $(BUILD)/$(TOP)_eco/final.gds scripts/check_antenna.py
+	@$(call antenna_strict,$(BUILD)/$(TOP)_eco/final.gds,eco)
+
+# The check must fail on an inverter with 100 um2 of Metal1 on its input and no diode.
+antenna_sample = $(PYTHON) scripts/check_antenna.py --make-sample $(ANTENNA_DIR)/long_input.gds \
+    --work $(ANTENNA_DIR)/sample > $(ANTENNA_DIR)/sample.log 2>&1
+
+antenna-strict-fails: scripts/check_antenna.py
+	@mkdir -p $(ANTENNA_DIR)
+	@$(call expect_failure,antenna-strict-fails,$(antenna_sample),$(ANTENNA_DIR)/sample.log,^FAIL  Ant.b_Metal1)
+
+.PHONY: own-checks $(OWN_CHECKS) antenna-strict-eco
