@@ -100,6 +100,41 @@ the chip's TopMetal2 straps, every 150 um, with our TopMetal1 straps. Since the
 drops of the levels add, the chip's own grid must keep its share of the budget
 on top of that.
 
+Fill and antennas
+-----------------
+
+The block has filler and decap cells in every free site, but no metal or
+active fill: density fill is the chip's, as the kit's fill generator works
+inside the seal ring. On the base's GDS (run ``layout_probes_01``), the kit's
+density deck reads, over the block's outline:
+
+============ ========= ============
+Layer        Density   Kit's bounds
+============ ========= ============
+Activ        33.6%     35 to 55%
+GatPoly      22.6%     15% or more
+Metal1       27.5%     35 to 60%
+Metal2       17.1%     35 to 60%
+Metal3       19.8%     35 to 60%
+Metal4       20.4%     35 to 60%
+Metal5       18.6%     35 to 60%
+TopMetal1    19.7%     25 to 70%
+============ ========= ============
+
+and its 800 um windows on Metal1 to Metal5 lie between 10 and 24%. The
+chip's fill must therefore reach into the block's outline on every layer up to
+TopMetal1; the routing leaves most of the area free for it. Fill changes the
+block's parasitics, so the chip's timing should read the extraction of the
+filled layout.
+
+In the abstract, every input that the block reads carries its gate area (the
+six unread register-port bits join nothing inside) and every output its
+diffusion area, so the chip's router can judge antenna ratios on the wires it
+brings to the block. Within the block, the kit's antenna deck in a stricter
+form, which counts a protection diode only at the metal levels that already
+join it, finds no violation in the base and the ECO database
+(``make antenna-strict``, ``make antenna-strict-eco``).
+
 Test
 ----
 

@@ -47,7 +47,8 @@ is in the run's notes: the sign-off takes the slow corner's capacitance as 1.12 
 extraction rules' nominal figure, and the flow extracts at the nominal, which weighs most
 on gates that drive long wires, as these do.
 The ECO round at 7.0 ns, which times with the sign-off's parasitics, resizes the cell
-(eco_02). The die is 2202.08 x 1573.58 um in both runs.
+(eco_02). The cause was later confirmed: with that scale and the technology's via
+resistance, the flow's extraction reads +0.290 ns on this layout (extraction_01). The die is 2202.08 x 1573.58 um in both runs.
 
 Three mutants survive, within the bars (26 of 30 and 14 of 20 are needed)::
 
