@@ -105,6 +105,23 @@ $(REPORTS)/what_if_7p0.rpt: $(RUN)/9_final.odb flow/what_if.tcl $(SDC_FILE) $(SC
 	    $(LAYOUT) flow/what_if.tcl > $(LOGS)/what_if_7p0.log 2>&1 || (tail $(LOGS)/what_if_7p0.log; exit 1)
 	@cat $@
 
+# Cost of the chip's metal fill: timing of a final database with and without it
+# make fill-timing, or make fill-timing FILL_TIMING_DATABASE=eco
+FILL_TIMING_DATABASE ?= base
+fill_timing_base = $(RUN)/9_final.odb 7.3
+fill_timing_eco  = $(BUILD)/$(TOP)_eco/final.odb $(ECO_PERIOD)
+fill_timing_in   = $(word 1,$(fill_timing_$(FILL_TIMING_DATABASE)))
+
+$(REPORTS)/fill_timing_$(FILL_TIMING_DATABASE).rpt: $(fill_timing_in) flow/fill_timing.tcl $(SDC_FILE) $(SCRIPTS)
+	@mkdir -p $(@D) $(LOGS)
+	@echo "fill timing: $(FILL_TIMING_DATABASE)"; IN=$< OUT=$@ CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
+	    CORE_PERIOD=$(word 2,$(fill_timing_$(FILL_TIMING_DATABASE))) \
+	    $(LAYOUT) flow/fill_timing.tcl > $(LOGS)/fill_timing_$(FILL_TIMING_DATABASE).log 2>&1 \
+	    || (tail $(LOGS)/fill_timing_$(FILL_TIMING_DATABASE).log; rm -f $@; exit 1)
+	@cat $@
+
+fill-timing: $(REPORTS)/fill_timing_$(FILL_TIMING_DATABASE).rpt
+
 # Flow checks after global placement
 # Unconstrained endpoints, constraints that match nothing, illegal or overlapping macros and open supply
 # pins stop the flow here, in each mode of the constraints.
@@ -196,5 +213,5 @@ early: $(RUN)/5_place.odb
 # What CI runs on every landing, after the flow through placement
 layout-checks: place check-floorplan check-floorplan-fails check-flow-fails early equivalence
 
-.PHONY: synth floorplan place image route routed-image what-if check-floorplan check-floorplan-fails check-flow-fails early layout-checks FORCE
+.PHONY: synth floorplan place image route routed-image what-if fill-timing check-floorplan check-floorplan-fails check-flow-fails early layout-checks FORCE
 FORCE:
