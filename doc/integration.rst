@@ -125,7 +125,21 @@ and its 800 um windows on Metal1 to Metal5 lie between 10 and 24%. The
 chip's fill must therefore reach into the block's outline on every layer up to
 TopMetal1; the routing leaves most of the area free for it. Fill changes the
 block's parasitics, so the chip's timing should read the extraction of the
-filled layout.
+filled layout. ``make fill-timing`` (and ``FILL_TIMING_DATABASE=eco``) adds
+fill by the platform's fill rules over the core in memory, on Metal1 to
+TopMetal2, and times the block with and without it (run ``layout_probes_01``):
+
+============================ ====================== ======================
+Flow's extraction            Base at 7.3 ns         ECO at 7.0 ns
+============================ ====================== ======================
+Setup, slow, without fill    +0.290 ns              +0.379 ns
+Setup, slow, with fill       +0.227 ns              +0.300 ns
+Hold, fast, without / with   +0.051 / +0.052 ns     +0.051 / +0.052 ns
+============================ ====================== ======================
+
+The flow's extraction reads the base's setup 34 ps below the sign-off's, so
+fill of that kind leaves the block with about 0.26 ns of setup slack at
+7.3 ns and 0.27 ns at 7.0 ns.
 
 In the abstract, every input that the block reads carries its gate area (the
 six unread register-port bits join nothing inside) and every output its

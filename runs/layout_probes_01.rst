@@ -40,3 +40,19 @@ The block has filler and decap cells in every free site and no metal or active f
 kit's fill generator works inside a seal ring, so fill is left to the chip, and the
 integration notes say so with these figures. Nothing is over a maximum, and every metal
 has room for fill: the least dense window of Metal2 is 10% full.
+
+Cost of fill
+------------
+
+``make fill-timing`` (``flow/fill_timing.tcl``, at 412f740) extracts a final
+database, adds metal fill over the core by the platform's fill rules in memory (190,201
+shapes on Metal1 to TopMetal2), extracts again with each corner's capacitance, and reports
+both::
+
+    base, 7.3 ns   unfilled slow setup_wns_ns 0.290   filled slow setup_wns_ns 0.227
+                   unfilled fast hold_wns_ns  0.051   filled fast hold_wns_ns  0.052
+    eco, 7.0 ns    unfilled slow setup_wns_ns 0.379   filled slow setup_wns_ns 0.300
+                   unfilled fast hold_wns_ns  0.051   filled fast hold_wns_ns  0.052
+
+Fill costs the worst setup path 63 ps on the base and 79 ps on the ECO database, and
+leaves hold as it is.
