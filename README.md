@@ -13,21 +13,27 @@ routed base takes it to 7.0 ns.
 ## Targets and results
 
 The RTL is frozen at commit 0918983. Figures are from whole sign-off runs
-made in clean clones of 0061ed3, which adds only bench cases, checks,
-documents and a clock tree setting to the frozen RTL: the base
-(`runs/signoff_02.rst`) and the ECO round on it (`runs/eco_02.rst`). The
-placed figures are from `make place` on the same RTL
-(`runs/placement_04.rst`), the clock figures from `make route` in the same
-clone. The layout picture above is that of the base.
+with the release bars (`signoff run --release`) in a clean clone of f4d9deb,
+of the base and of the ECO round on it (`runs/release_01.rst`). The layout is
+that of 0061ed3, which adds only bench cases, checks, documents and a clock
+tree setting to the frozen RTL, and which the later commits rebuild
+unchanged; the runs of 0061ed3 without the release bars, which also ran the
+kit's extra DRC rules, are in `runs/signoff_02.rst` and `runs/eco_02.rst`.
+The placed figures are from `make place` on the same RTL
+(`runs/placement_04.rst`), the clock figures from `make route` in the clone
+of f4d9deb (`runs/extraction_01.rst`). The layout picture above is that of
+the base.
 
 | Target | Specification | Base (7.3 ns) | ECO (7.0 ns) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 | Setup slack, slow corner | >= 0 | +0.324 ns | +0.352 ns |
 | Hold slack, all corners | >= 0 | +0.050 ns | +0.050 ns |
 | Setup TNS | 0 | 0 | 0 |
 | Instances added or changed by the ECO | <= 4% | | 4 of 55,300 (0.01%) |
 | Placed slack at the slow corner, 7.3 / 7.0 ns | >= -0.37 ns | +0.364 / +0.064 ns | |
+| Placed TNS at the slow corner, 7.3 / 7.0 ns | | 0 / 0 | |
+| Gcell edges over capacity, placed / routed | 0 | 0 / 0 | 0 |
 | Stream rate (`bench_stream_permille`) | >= 1000 | 1000 | 1000 |
 | Credit loop (`bench_credit_loop_cycles`) | <= 4 cycles | 4 | 4 |
 | Cells after synthesis | about 32,000 (limit 96,000) | 44,082 | 44,082 |
@@ -39,13 +45,15 @@ clone. The layout picture above is that of the base.
 | Core | | 2182.08 x 1553.58 um | same |
 | Static IR drop per rail | <= 3% | 0.11% | 0.11% |
 | Power at typical, workload, at the period | | 79.9 mW | 83.3 mW |
-| SRAM clock advance, slow / fast | about 0.7 / 0.3 ns | 0.727 / 0.304 ns | same tree |
-| Port registers from their mean, slow | within sign-off's skew | 106 ps at most | same tree |
+| SRAM clock advance, slow / fast | about 0.7 / 0.3 ns | 0.749 / 0.315 ns | same tree |
+| Port register skew (sign-off's `port_skew_ns`) | within sign-off's bound | 89 ps | 89 ps |
 | Hold cells, of them on SRAM inputs | about 750 planned on SRAM inputs | 745, 201 | 745, 201 |
 | Line and branch coverage | >= 90% | 97.5% / 96.6% | 97.5% / 96.6% |
 | Mutants caught, all / control | 85% / 70% | 96.7% / 90.0% | 96.7% / 90.0% |
-| Timing views against flat timing | | 4,368 port slacks within 1.2 ps, resets apart | |
+| Timing views against flat timing | | 4,368 port slacks within 1.4 ps, resets apart | same, ECO views |
 | DRC, LVS, antennas | clean | clean | clean |
+| Antennas by a stricter form of the kit's deck | | no violation | no violation |
+| Metal and active density | | below the kit's minimum, fill is the chip's | same |
 
 The ECO round started from +0.024 ns at 7.0 ns, timed with the sign-off's
 parasitics. It resized the gate behind one nexus table read and three cells
@@ -61,13 +69,14 @@ two protocol models (`make model`); RTL at full size, frozen at 0918983; a
 testbench from the specification with twelve runs; constraints for `func` and
 `shift`; the flow from synthesis to GDS with scan, clock trees and the early
 SRAM clock branch; the ECO round; the own checks (scan shift through all eight
-chains, four-state check, no TopMetal2, utilization, IR feed points, and the
-timing views against the flat layout). The base signs off at 7.3 ns, and the
-ECO database at 7.0 ns.
+chains, four-state check, no TopMetal2, utilization, IR feed points, the
+timing views against the flat layout, and antenna ratios by a stricter form
+of the kit's deck). The base signs off at 7.3 ns, and the ECO database at
+7.0 ns, both also with the release bars.
 
 Open:
 
-- The timing views overstate the reset inputs' slack by 0.21 to 0.59 ns,
+- The timing views overstate the reset inputs' slack by 0.23 to 0.63 ns,
   because their `set_max_delay -ignore_clock_latency` bound becomes a setup
   arc that counts the clock tree's latency. `make check-views` lists them as
   waived (`flow/views_waived.txt`), and the integration notes give the flat
@@ -88,6 +97,13 @@ Open:
   capture) that only the ECO round resized. The flow's extractions now take
   the sign-off's scale and read within 34 ps of it; the same scale in the
   estimates gave a worse base and was not kept (`runs/extraction_01.rst`).
+- The block has no metal or active fill. Its densities lie below the kit's
+  minimum on Activ and on Metal1 to TopMetal1 (17 to 34%), which the sign-off
+  does not check; the chip's fill must reach into the outline, and its timing
+  should read the filled layout. Fill by the platform's rules costs the worst
+  setup path 63 ps on the base and 79 ps on the ECO database in the flow's
+  timing, and leaves hold as it is (`make fill-timing`,
+  `runs/layout_probes_01.rst`, integration notes).
 - Three mutants survive within the sign-off's bars; for none of them is there
   a case at the ports (`runs/signoff_02.rst`).
 
@@ -98,6 +114,7 @@ Open:
     make route       # layout to GDS
     make eco         # the timing ECO round on the routed base
     make handoff     # views for the chip; make check-views compares them with flat timing
+    make fill-timing # the block's timing with and without the chip's metal fill
     make signoff     # layout, own checks, and the whole sign-off of both databases
     make bench       # the bench runs in the four-state simulator
     make model       # the two protocol models (outside CI)
