@@ -254,7 +254,9 @@ corner). At most one delay cell on each SRAM input covers the rest, about
 the port registers of each edge stay near their mean arrival. The branch is
 built on placement estimates, with which the registers read about 0.1 ns later
 than after routing, so it aims 0.8 ns ahead. The routed base of the frozen RTL
-has 0.727 ns at the slow corner and 0.304 ns at the fast one.
+has 0.749 ns at the slow corner and 0.315 ns at the fast one, extracted with
+each corner's wire capacitance as the sign-off takes it (run
+``extraction_01``).
 
 Clock gates are instantiated through one wrapper, ``clock_gate``, around
 ``sg13g2_slgcp_1``, with ``scan_en`` on its test enable. They gate the context
