@@ -35,6 +35,11 @@ export SDC_FILE
 export UTILIZATION       := 0.53
 export ASPECT_RATIO      := 1.4
 export CORE_MARGIN       := 10
+# Outline fixed at RTL freeze (0918983) from the frozen netlist's area at 53%: a core of 411 rows of
+# 4546 sites, 2182.08 by 1553.58 um, in a die of 2202.08 by 1573.58 um. The floorplan reports the
+# outline that the current netlist's area would give beside it.
+export CORE_ROWS         := 411
+export CORE_SITES        := 4546
 export COLUMN_INSET      := 20
 export BACK_TO_BACK      := 10
 export CHANNEL_1         := 120

@@ -45,8 +45,17 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set rows [expr {round(($die_height - 2.0 * $margin) / $row_height)}]
 set sites [expr {round(($die_width - 2.0 * $margin) / $site_width)}]
-puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.0f um2 at %.0f%%, %d rows of %d sites" \
+puts [format "Outline by area: cells %.0f um2, macros %.0f um2, core %.0f um2 at %.0f%%, %d rows of %d sites" \
     $cell_area $macro_area $core_area [expr {100.0 * $::env(UTILIZATION)}] $rows $sites]
+
+# The outline fixed at RTL freeze, where it is set
+if {[info exists ::env(CORE_ROWS)] && [info exists ::env(CORE_SITES)]} {
+    set rows $::env(CORE_ROWS)
+    set sites $::env(CORE_SITES)
+    set fixed_core [expr {$rows * $row_height * $sites * $site_width}]
+    puts [format "Outline as fixed: %d rows of %d sites, core %.0f um2, starting utilization %.1f%%" \
+        $rows $sites $fixed_core [expr {100.0 * ($cell_area + $macro_area) / $fixed_core}]]
+}
 initialize_floorplan -site CoreSite -rows $rows -sites $sites -core_space $margin
 
 # Routing tracks
