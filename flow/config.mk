@@ -9,13 +9,10 @@ kit_file       = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2)) $(KIT_REF)/$(
 TECH_LEF      := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF      := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACRO_LEFS    := $(foreach macro,$(MACROS),$(call kit_file,lef,$(macro).lef,sg13g2_sram))
-# The SRAMs' Liberty comes from the kit: the platform's copy of the 256x64 view gives its outputs a
-# capacitance limit of "6.4e-14" pF, a thousandth of the kit's 0.064 pF, which the sign-off corrects.
-MACRO_LIB_DIR := $(KIT_REF)/sg13g2_sram/lib
 SLOW_LIBS     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                 $(foreach macro,$(MACROS),$(MACRO_LIB_DIR)/$(macro)_slow_1p08V_125C.lib)
+                 $(foreach macro,$(MACROS),$(call kit_file,lib,$(macro)_slow_1p08V_125C.lib,sg13g2_sram))
 FAST_LIBS     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                 $(foreach macro,$(MACROS),$(MACRO_LIB_DIR)/$(macro)_fast_1p32V_m55C.lib)
+                 $(foreach macro,$(MACROS),$(call kit_file,lib,$(macro)_fast_1p32V_m55C.lib,sg13g2_sram))
 RC_SETTINGS   := $(PLATFORM_DIR)/setRC.tcl
 RC_RULES      := $(PLATFORM_DIR)/rcx_patterns.rules
 # Metal fill rules of the platform, for the timing of the chip's fill over the block (flow/fill_timing.tcl)
