@@ -83,8 +83,11 @@ Open:
   figures that the chip should use.
 - The flow reads the platform's Liberty of the 256x64 SRAM, whose output
   capacitance limit is off by a factor of 1000, so timing repair skips the
-  buffers behind those outputs. The sign-off reads the kit's view. The ECO
-  round resizes those buffers by a step of its own where a path needs it.
+  buffers behind those outputs. The sign-off corrects the limit in its own
+  copy. The ECO round resizes those buffers by a step of its own where a path
+  needs it. The kit's view in the flow was tried: on the frozen outline its
+  base missed 7.0 ns by 0.104 ns and the ECO round changed 3.13% of the cells,
+  so it was not kept (`runs/placement_05.rst`).
 - Review finding R14 (a word of the next IU written in the cycle of a
   rollback) is fixed without a bench case. Only a protocol error refuses an IU
   with words, and then the bus reset drops every IU behind it too.
