@@ -1,19 +1,21 @@
 Whole sign-off of both databases with the release bars
 ======================================================
 
-A clean clone of f4d9deb, with an empty build folder, ran ``make route``, then
-``make own-checks`` beside ``signoff run signoff/scsi_engine.toml -j 8 --release``, then
-``make eco`` and ``signoff run signoff/scsi_engine_eco.toml -j 8 --release`` beside
-``make antenna-strict-eco``. The layout is that of 0061ed3 (signoff_02, eco_02): the
-later commits change the flow's extraction for its own reports and views, the hand-off
-rules, checks and documents, and ``make route`` rebuilds the same DEF.
+Two clean clones of 8442c66, each with an empty build folder, ran ``make route``. In the
+first, ``make own-checks`` ran beside ``signoff run signoff/scsi_engine.toml -j 8
+--release``; in the second, ``make eco``, then ``make antenna-strict-eco`` beside
+``signoff run signoff/scsi_engine_eco.toml -j 7 --release``. A single clean clone of
+f4d9deb had run the same steps one after the other, with the same verdicts and figures.
+The layout is that of 0061ed3 (signoff_02, eco_02): the later commits change the flow's
+extraction for its own reports and views, the hand-off rules, the floorplan's way to the
+same outline, checks and documents, and ``make route`` rebuilds the same DEF.
 
 Verdicts::
 
     SIGNOFF PASS scsi_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS scsi_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-Each run took about 15 minutes. With the release bars the sign-off leaves out the kit's
+Each run took 15 to 18 minutes. With the release bars the sign-off leaves out the kit's
 extra DRC rules ("the kit's extra rules were not run: this is a release of over 10,000
 cells") and density ("density was not checked"); the runs of signoff_02 and eco_02 on
 the same layout ran the extra rules and passed. The ``record`` check held every main

@@ -22,7 +22,7 @@ signoff_02,2026-12-26,0061ed3,sign-off,0.324,0.000,,0.050,0,0,55287,2022758,froz
 eco_02,2026-12-26,0061ed3,eco round 1,,,0.496,0.060,,0,55300,,frozen base from +0.024 ns at 7.0 ns with the sign-off's parasitics; 4 cells resized of 2212 allowed; flow extraction after the round; see eco_02.rst
 eco_02,2026-12-26,0061ed3,sign-off,,,0.352,0.050,0,0,55287,2022771,whole run from a clean clone: SIGNOFF PASS scsi_engine_eco, 30 passed; 4 of 55300 instances changed (0.01%)
 extraction_01,2026-12-26,b60acd9,final timing,0.290,0.000,,0.051,0,0,,,layout of 0061ed3 unchanged; flow extraction at 1.12/0.88 times the capacitance and the technology via resistance (was +0.639/+0.060); sign-off +0.324/+0.050; see extraction_01.rst
-release_01,2026-12-26,f4d9deb,sign-off,0.324,0.000,,0.050,0,0,55287,2022758,layout of 0061ed3 rebuilt unchanged; whole run with the release bars from a clean clone: SIGNOFF PASS, 30 passed; see release_01.rst
-release_01,2026-12-26,f4d9deb,sign-off (ECO),,,0.352,0.050,0,0,55287,2022770,ECO round 1 on the same base; whole run with the release bars from a clean clone: SIGNOFF PASS scsi_engine_eco, 31 passed; 4 cells resized; see release_01.rst
+release_01,2026-12-26,8442c66,sign-off,0.324,0.000,,0.050,0,0,55287,2022758,layout of 0061ed3 rebuilt unchanged; whole run with the release bars from a clean clone: SIGNOFF PASS, 30 passed; see release_01.rst
+release_01,2026-12-26,8442c66,sign-off (ECO),,,0.352,0.050,0,0,55287,2022770,ECO round 1 on the same base; whole run with the release bars from a clean clone: SIGNOFF PASS scsi_engine_eco, 31 passed; 4 cells resized; see release_01.rst
 placement_05,2026-12-26,da10101,final,0.543,0.000,,0.079,0,0,,,trial: the kit's SRAM Liberty; placed -0.887/-1.614 at 7.3 and -1.187/-2.214 at 7.0; 43935 cells; core two sites narrower than the frozen outline; not kept; see placement_05.rst
 placement_05,2026-12-26,421bb62,eco round 1,0.198,0.000,0.111,0.081,0,0,,,trial: the kit's SRAM Liberty on the frozen outline; placed -0.036 at 7.3 and -0.336 at 7.0; base -0.104 ns at 7.0 with the sign-off's parasitics; ECO changed 1721 of 55031 cells; not kept; see placement_05.rst

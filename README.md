@@ -13,7 +13,7 @@ routed base takes it to 7.0 ns.
 ## Targets and results
 
 The RTL is frozen at commit 0918983. Figures are from whole sign-off runs
-with the release bars (`signoff run --release`) in a clean clone of f4d9deb,
+with the release bars (`signoff run --release`) in clean clones of 8442c66,
 of the base and of the ECO round on it (`runs/release_01.rst`). The layout is
 that of 0061ed3, which adds only bench cases, checks, documents and a clock
 tree setting to the frozen RTL, and which the later commits rebuild
@@ -21,7 +21,7 @@ unchanged; the runs of 0061ed3 without the release bars, which also ran the
 kit's extra DRC rules, are in `runs/signoff_02.rst` and `runs/eco_02.rst`.
 The placed figures are from `make place` on the same RTL
 (`runs/placement_04.rst`), the clock figures from `make route` in the clone
-of f4d9deb (`runs/extraction_01.rst`). The layout picture above is that of
+of 8442c66 (`runs/extraction_01.rst`). The layout picture above is that of
 the base.
 
 | Target | Specification | Base (7.3 ns) | ECO (7.0 ns) |
