@@ -83,3 +83,9 @@ min = 1000
 [[goal]]
 figure = "bench_credit_loop_cycles"
 max = 4
+
+# Outline fixed at RTL freeze: die 2202.08 x 1573.58 um (1.4:1, 53% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 3465100
+max = 3465200
