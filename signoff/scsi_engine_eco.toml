@@ -21,11 +21,12 @@ name = "shift"
 sdc = ["constraints/scsi_engine.sdc"]
 vars = { CORE_PERIOD = "7.0" }
 
-# The ECO's own target
-[[timing.clock]]
-name = "core_clk"
-modes = ["func"]
-period_ns = 7.0
+# The ECO's period. For each key the first matching [[timing.clock]] entry binds, and the
+# limits' core_clk entry (7.3 ns) comes first, so the ECO's 7.0 ns is held by this goal on
+# the sign-off's period figure, beside the design description's target_ns.
+[[goal]]
+figure = "period_ns"
+max = 7.0
 
 [frozen]
 start = "build/scsi_engine/9_final.def"
