@@ -25,6 +25,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Units kept apart for the per-unit cell report only
+# Logic is still optimised across the borders, and the netlist of record is built without this.
+if {[info exists ::env(SYNTH_KEEP_UNITS)]} {
+    set_keep_hierarchy -all -across
+}
+
 # Sources
 set sources {}
 foreach line [split [read [open $::env(SYNTH_FILE_LIST)]] "\n"] {
