@@ -16,39 +16,52 @@ Units
 -----
 
 Each channel (``u_channel0``, ``u_channel1``, module ``scsi_channel``) holds
-the units below. The cell figures are the plan and are checked against
-synthesis.
+the units below. The plan gave each unit a cell figure for one channel. The
+last column is what synthesis of the frozen RTL gives for both channels
+together (``make unit-cells``). That report comes from a second synthesis that
+keeps the units apart but still optimises across their borders, so its total
+is 1.2% above the flat netlist's.
 
-============================ ================================================ ===========
-Unit (module)                Function                                         Cells
-============================ ================================================ ===========
-``xcvr_port``                First and last flops of every south-edge port    900
+============================ ================================================ =========== ===============
+Unit (module)                Function                                         Plan, one   Synthesis, both
+                                                                              channel     channels
+============================ ================================================ =========== ===============
+``xcvr_port``                First and last flops of every south-edge port    900         857
 ``iu_deframer``              Parses L_Q, data and status IUs, checks iuCRC
-                             and parity, steers bytes into the inbound FIFO   1,800
+                             and parity, steers bytes into the inbound FIFO   1,800       2,123
 ``iu_framer``                Builds L_Q, command and data IUs, steers bytes,
-                             adds iuCRC and parity, fills the ready buffer    2,200
-``credit_counter``           Outstanding REQs against the offset, ACK count   500
+                             adds iuCRC and parity                            2,200       4,094
+``ready_buffer``             The 8 framed words waiting for their ACKs        in framer   2,270
+``credit_counter``           Outstanding REQs against the offset, ACK count   500         776
 ``bus_sequencer``            Arbitration with QAS, selection, reselection,
-                             phases, bus reset                                1,500
-``queue_manager``            Tag allocation, queue and nexus table access     2,500
-``context_cache``            Active contexts in flops, lookup at reselection  4,500
-``fifo_control``             Pointers, level and space of the two FIFOs       600
+                             phases, bus reset                                1,500       281
+``queue_manager``            Tag allocation, queue and nexus table access     2,500       19,416
+``context_cache``            Active contexts in flops, lookup at reselection  4,500 at 8  2,720 at 4
+``fifo_control``             Pointers, level and space of the two FIFOs       600         2,487
 ``host_command_port``,       Command, completion and data streams with skid
-``host_data_port``           buffers                                          1,600
-============================ ================================================ ===========
+``host_data_port``           buffers                                          1,600       5,607
+``scsi_channel``,            Logic between the units and the control clock
+``channel_data_path``        gate                                             none        2,639
+============================ ================================================ =========== ===============
 
 The shared part holds the register port and its crossing (``u_register_port``),
-the register file, the reset synchronizers and test control, about 1,000
-cells. At 8 contexts the sum is about 33,200 cells. One context costs about 560
-cells in each channel, so the context depth (parameter ``CONTEXTS``, 4 to 12)
-is set from the first synthesis to come nearest 32,000 cells.
+the register file, the reset synchronizers and test control. The plan gave it
+about 1,000 cells, and synthesis gives 1,330. At 8 contexts the plan summed to
+about 33,200 cells. One context was planned at about 560 cells in each
+channel, so the context depth (parameter ``CONTEXTS``, 4 to 12) was to be set
+from the first synthesis to come nearest 32,000 cells.
 
 The first synthesis gave 40,638 cells at 8 contexts. The queue manager came to
 about 8,700 cells per channel instead of 2,500, because its two 256-bit
 bitmaps with indexed reads and writes and the registered search for the next
-free tag do not fit the plan's figure, and a context costs about 260 cells,
-not 560. The depth is therefore set to 4, the lower bound, and the engine
-stays above the planned size (about 39,500 cells after synthesis).
+free tag do not fit the plan's figure. The queue of waiting L_Qs and the
+deframer's queue of ended IUs (review finding R12) do not fit it either. The
+context cache at 4 contexts comes to about 1,360 cells per channel. The depth
+is therefore set to 4, the lower bound.
+
+The planned size of the engine is restated as the measured size of the frozen
+RTL: 44,082 standard cells after flat synthesis at 4 contexts, with the 12
+SRAM macros apart. This is 38% above the first plan's 32,000.
 
 Data path
 ---------

@@ -27,6 +27,18 @@ $(RUN)/synth/$(TOP).v: $(STAMPS)/synth
 	    $(SYNTHESIZE) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
 	@$(call synth_summary,$(LOGS)/synth.log)
 
+# Cells per unit
+# A second synthesis keeps the units apart, for this report only; the netlist of record is flat.
+$(REPORTS)/unit_cells.rpt: $(STAMPS)/synth tools/unit_cells.py
+	@mkdir -p $(LOGS) $(@D); echo "synth: cells per unit"
+	@SYNTH_KEEP_UNITS=1 SYNTH_TOP=$(TOP) SYNTH_FILE_LIST=$(RTL_FILES) SYNTH_SDC=$(SDC_FILE) SYNTH_OUT=$(RUN)/synth_units \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" THREADS=$(THREADS) \
+	    $(SYNTHESIZE) > $(LOGS)/synth_units.log 2>&1 || (tail -20 $(LOGS)/synth_units.log; exit 1)
+	@$(PYTHON) tools/unit_cells.py $(RUN)/synth_units/cells.rpt > $@.new && mv $@.new $@
+	@cat $@
+
+unit-cells: $(REPORTS)/unit_cells.rpt
+
 # Layout stages
 # Each stage reads the database of the one before and writes its own database and DEF.
 $(STAMPS)/floorplan: $(RUN)/synth/$(TOP).v flow/floorplan.tcl $(SCRIPTS) FORCE
@@ -213,5 +225,5 @@ early: $(RUN)/5_place.odb
 # What CI runs on every landing, after the flow through placement
 layout-checks: place check-floorplan check-floorplan-fails check-flow-fails early equivalence
 
-.PHONY: synth floorplan place image route routed-image what-if fill-timing check-floorplan check-floorplan-fails check-flow-fails early layout-checks FORCE
+.PHONY: unit-cells synth floorplan place image route routed-image what-if fill-timing check-floorplan check-floorplan-fails check-flow-fails early layout-checks FORCE
 FORCE:
