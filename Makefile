@@ -22,6 +22,7 @@ include tools/sim.mk
 include scripts/checks.mk
 -include eco/eco.mk
 -include flow/handoff.mk
+-include flow/abstract_trial/trial.mk
 -include model/model.mk
 
 # Landing checks

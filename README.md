@@ -117,6 +117,7 @@ Open:
     make route       # layout to GDS
     make eco         # the timing ECO round on the routed base
     make handoff     # views for the chip; make check-views compares them with flat timing
+    make abstract-trial  # the abstract in a one-instance chip: pins routed, TopMetal2 straps joined
     make fill-timing # the block's timing with and without the chip's metal fill
     make signoff     # layout, own checks, and the whole sign-off of both databases
     make bench       # the bench runs in the four-state simulator
