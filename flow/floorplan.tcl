@@ -56,16 +56,25 @@ if {[info exists ::env(CORE_ROWS)] && [info exists ::env(CORE_SITES)]} {
     puts [format "Outline as fixed: %d rows of %d sites, core %.0f um2, starting utilization %.1f%%" \
         $rows $sites $fixed_core [expr {100.0 * ($cell_area + $macro_area) / $fixed_core}]]
 }
-initialize_floorplan -site CoreSite -rows $rows -sites $sites -core_space $margin
+
+# The die starts at the origin, so that the abstract's outline is the die. The core starts at the
+# margin rounded up to whole sites and rows, and the die ends a margin beyond it.
+set core_left [expr {ceil($margin / $site_width - 1e-6) * $site_width}]
+set core_bottom [expr {ceil($margin / $row_height - 1e-6) * $row_height}]
+set core_right [expr {$core_left + $sites * $site_width}]
+set core_top [expr {$core_bottom + $rows * $row_height}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 [expr {$core_right - $core_left + 2.0 * $margin}] [expr {$core_top - $core_bottom + 2.0 * $margin}]] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
 
 # Routing tracks
 # The cells' pins sit on a 0.48 um grid across and 0.42 um along the rows, so every signal layer gets those pitches.
+# The offsets keep the tracks 0.08 um off the rows' origin in both directions, where the routed layouts have had them.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+    make_tracks $layer -x_offset 0.08 -x_pitch 0.48 -y_offset 0.08 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
-make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
-align_tracks
+make_tracks TopMetal1 -x_offset 1.54 -x_pitch 2.28 -y_offset 2.80 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.08 -x_pitch 4.0 -y_offset 3.34 -y_pitch 4.0
 
 set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
