@@ -411,9 +411,13 @@ def main():
 
     # Outline
     drawn = [box for _, box in obstructions] + [box for _, boxes in block_pins.values() for _, box in boxes]
-    print(f"note  outline {size[0]:.2f} x {size[1]:.2f} um; pins and obstructions span "
-          f"({min(box[0] for box in drawn):.2f}, {min(box[1] for box in drawn):.2f}) to "
-          f"({max(box[2] for box in drawn):.2f}, {max(box[3] for box in drawn):.2f}) um")
+    # The pins and obstructions must fill the outline from its origin, or the chip reserves a strip that the block
+    # does not use and finds the edge pins inside the outline.
+    span = (min(box[0] for box in drawn), min(box[1] for box in drawn),
+            max(box[2] for box in drawn), max(box[3] for box in drawn))
+    verdict(max(abs(span[0]), abs(span[1]), abs(span[2] - size[0]), abs(span[3] - size[1])) < 0.0005,
+            f"outline {size[0]:.2f} x {size[1]:.2f} um; pins and obstructions span "
+            f"({span[0]:.2f}, {span[1]:.2f}) to ({span[2]:.2f}, {span[3]:.2f}) um")
 
     # Session's results
     # A session that stopped early leaves some of these missing, and then each figure that needs them fails.
