@@ -26,3 +26,4 @@ release_01,2026-12-26,8442c66,sign-off,0.324,0.000,,0.050,0,0,55287,2022758,layo
 release_01,2026-12-26,8442c66,sign-off (ECO),,,0.352,0.050,0,0,55287,2022770,ECO round 1 on the same base; whole run with the release bars from a clean clone: SIGNOFF PASS scsi_engine_eco, 31 passed; 4 cells resized; see release_01.rst
 placement_05,2026-12-26,da10101,final,0.543,0.000,,0.079,0,0,,,trial: the kit's SRAM Liberty; placed -0.887/-1.614 at 7.3 and -1.187/-2.214 at 7.0; 43935 cells; core two sites narrower than the frozen outline; not kept; see placement_05.rst
 placement_05,2026-12-26,421bb62,eco round 1,0.198,0.000,0.111,0.081,0,0,,,trial: the kit's SRAM Liberty on the frozen outline; placed -0.036 at 7.3 and -0.336 at 7.0; base -0.104 ns at 7.0 with the sign-off's parasitics; ECO changed 1721 of 55031 cells; not kept; see placement_05.rst
+abstract_trial_01,2026-12-26,fcdab56,abstract trial,,,,,,0,,,base views in a one-instance chip; 747 of 747 signal pins routed to the die edge; 803 of 803 TopMetal2 crossings joined; no TopMetal2 obstruction; outline equals the die (2202.08 x 1573.58 um) after the floorplan fix; the views of b629788 failed it; 1.6 s; see abstract_trial_01.rst
