@@ -45,3 +45,5 @@ abstract-trial-fails: $(HANDOFF_DIR)/$(TOP).lef $(TRIAL_LIB) $(TRIAL_SCRIPTS) $(
 	@$(call expect_failure,abstract-trial-fails,$(call trial_summary,$(HANDOFF_DIR)/$(TOP).lef,$(TRIAL_CASES)/moved_top_wire,$(TRIAL_CASES)/moved_top_wire/moved.def) > $(TRIAL_CASES)/moved_top_wire/moved.txt 2>&1,$(TRIAL_CASES)/moved_top_wire/moved.txt,^FAIL  signal pins.*open: core_clk)
 
 .PHONY: abstract-trial abstract-trial-fails
+
+own-checks: abstract-trial abstract-trial-fails
