@@ -65,6 +65,8 @@ module channel_data_path_tb;
     logic [14:0]  out_iu_words = '0;
     logic         lq_reply_valid = 1'b0;
     logic         lq_reply_accept = 1'b0;
+    logic         lq_reply_clear = 1'b0;
+    logic [3:0]   lq_room = 4'd8;
     logic         in_release_valid = 1'b0;
     logic [15:0]  in_release_length = '0;
     logic [1:0]   in_release_align = '0;
@@ -171,12 +173,13 @@ module channel_data_path_tb;
     // control model for DATA IN answers
     int          reply_delay = 4;
     logic        reply_accept = 1'b1;
+    logic        reply_scripted = 1'b0;
     int          reply_countdown = -1;
     logic        reply_value;
 
     always @(posedge clk) begin
         lq_reply_valid <= 1'b0;
-        if (lq_valid) begin
+        if (lq_valid && !reply_scripted) begin
             reply_countdown = reply_delay;
             reply_value = reply_accept & (lq_type == 8'h02);
         end
@@ -185,6 +188,15 @@ module channel_data_path_tb;
             lq_reply_accept <= reply_value;
         end
         if (reply_countdown >= 0) reply_countdown--;
+    end
+
+    // A rollback moves the write pointer back, so a word written in the same
+    // cycle would be lost.
+    always @(posedge clk) begin
+        if (rst_n && dut.in_write && dut.in_rollback) begin
+            $display("ERROR refusal: a word written in the cycle of a rollback");
+            errors++;
+        end
     end
 
     // host write model, with gaps
@@ -452,6 +464,89 @@ module channel_data_path_tb;
         disconnect();
     endtask
 
+    // two read IUs, the first refused as a word of the second is written
+    // The refusal lands on word number late of the second IU (0 is its first
+    // word), and the second is accepted answer_wait cycles later. Its words
+    // went with the rollback, so it must come out as a cut IU of zero words.
+    task automatic test_refusal_behind(input int n1, input int n2, input int late, input int answer_wait);
+        logic [7:0]  bytes [$];
+        logic [7:0]  lq [$];
+        logic [31:0] words [$];
+        int          w;
+        int          count;
+        string       name;
+        name = $sformatf("refusal: n=%0d/%0d late=%0d answer=%0d", n1, n2, late, answer_wait);
+        w = (n2 + 3) / 4;
+        lq = '{8'h02, 8'h00, 8'h00, 8'h61, 8'h00, 8'h02, 8'h00, 8'h00,
+               8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'(n1 >> 16), 8'(n1 >> 8), 8'(n1)};
+        frame(lq, words);
+        for (int k = 0; k < n1; k++) bytes.push_back(8'($urandom));
+        frame(bytes, words);
+        lq = '{8'h02, 8'h00, 8'h00, 8'h62, 8'h00, 8'h02, 8'h00, 8'h00,
+               8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'(n2 >> 16), 8'(n2 >> 8), 8'(n2)};
+        frame(lq, words);
+        bytes.delete();
+        for (int k = 0; k < n2; k++) bytes.push_back(8'($urandom_range(1, 255)));
+        frame(bytes, words);
+        target_words = words;
+        host_words.delete();
+        ready_percent = 100;
+        reply_scripted = 1'b1;
+        connect(3'b001);
+        target_total = words.size();
+        target_sent  = 0;
+        target_in    <= 1'b1;
+
+        // the second L_Q's last word, with the first IU ended and waiting
+        count = 0;
+        do begin
+            wait_cycles(1);
+            count++;
+        end while (!(dut.u_iu_deframer.word_valid && dut.u_iu_deframer.parse == 2'd0
+                     && dut.u_iu_deframer.index == 3'd4 && dut.u_iu_deframer.wait_count == 4'd1)
+                   && count < 1000);
+        repeat (late) wait_cycles(1);
+        lq_reply_valid  <= 1'b1;
+        lq_reply_accept <= 1'b0;
+        wait_cycles(1);
+        if (!(dut.u_iu_deframer.head_drop && dut.u_iu_deframer.body_word
+              && dut.u_iu_deframer.written == (late > 0))) begin
+            $display("ERROR %s: the refusal missed its word", name);
+            errors++;
+        end
+
+        repeat (answer_wait) wait_cycles(1);
+        lq_reply_valid  <= 1'b1;
+        lq_reply_accept <= 1'b1;
+        wait_cycles(1);
+        in_release_length <= 16'(n2);
+        in_release_align  <= 2'd0;
+        in_release_words  <= 15'(w);
+        in_release_valid  <= 1'b1;
+        wait_cycles(1);
+        in_release_valid  <= 1'b0;
+        disconnect();
+        reply_scripted = 1'b0;
+
+        count = 0;
+        while (host_words.size() < w && count < 2000) begin
+            wait_cycles(1);
+            count++;
+        end
+        wait_cycles(10);
+        if (host_words.size() != w) begin
+            $display("ERROR %s: %0d host words, expected %0d", name, host_words.size(), w);
+            errors++;
+        end
+        foreach (host_words[j]) begin
+            if (host_words[j] !== 32'd0) begin
+                $display("ERROR %s: host word %0d is %08h, the cut IU must give 0", name, j, host_words[j]);
+                errors++;
+                break;
+            end
+        end
+    endtask
+
     initial begin
         logic [7:0] digits [$];
         digits = '{8'h31, 8'h32, 8'h33, 8'h34};
@@ -489,6 +584,12 @@ module channel_data_path_tb;
         test_data_in(55, 3, 100, 1'b1, -1);
         test_data_in(400, 2, 100, 1'b1, 0);
         test_data_in(21, 0, 100, 1'b1, -1);
+        offset = 8'd64;
+        test_refusal_behind(8, 64, 0, 4);
+        test_refusal_behind(8, 16, 0, 30);
+        test_refusal_behind(12, 64, 2, 4);
+        offset = 8'd16;
+        test_data_in(33, 1, 100, 1'b1, -1);
         if (errors == 0) $display("PASS");
         else $display("FAIL %0d errors", errors);
         $finish;
