@@ -62,3 +62,24 @@ bench:
 # Scan shift of a netlist: $(call scan_shift_run,NETLIST,folder of chains.svh,LOG)
 scan_shift_run = $(SIM) sim $(1) scripts/scan_shift_tb.sv +incdir+$(2) -nospecify --timescale 1ns/10ps \
     $(foreach model,$(KIT_MODELS),-v $(model)) --top scan_shift_tb --seed 1 > $(3) 2>&1
+
+# Unit bench of the channel data path
+UNIT_DIR := $(BUILD)/unit
+unit_run = mkdir -p $(UNIT_DIR) && $(SIM) sim -f $(1) --timescale 1ns/1ps --top channel_data_path_tb --seed 1 \
+    > $(2) 2>&1 && [ "$$(tail -n 1 $(2))" = "PASS" ]
+
+unit:
+	@if $(call unit_run,tests/unit/files.f,$(UNIT_DIR)/unit.log); then grep -h "^FIGURE\|^PASS" $(UNIT_DIR)/unit.log; \
+	else grep -h "^ERROR\|^FAIL" $(UNIT_DIR)/unit.log | head -10; tail -3 $(UNIT_DIR)/unit.log; exit 1; fi
+
+# The refusal cases must fail on a deframer without the fix of review finding R14
+unit_without_fix = $(call unit_run,$(UNIT_DIR)/bad/files.f,$(UNIT_DIR)/bad.log)
+
+unit-fails:
+	@rm -rf $(UNIT_DIR)/bad && mkdir -p $(UNIT_DIR)/bad
+	@sed -f tests/cases/refusal_same_cycle.sed rtl/iu_deframer.sv > $(UNIT_DIR)/bad/iu_deframer.sv
+	@if cmp -s rtl/iu_deframer.sv $(UNIT_DIR)/bad/iu_deframer.sv; then echo "unit-fails: the case changed nothing"; exit 1; fi
+	@sed -e 's|^rtl/iu_deframer.sv|$(UNIT_DIR)/bad/iu_deframer.sv|' tests/unit/files.f > $(UNIT_DIR)/bad/files.f
+	@$(call expect_failure,unit-fails,$(unit_without_fix),$(UNIT_DIR)/bad.log,^ERROR refusal)
+
+.PHONY: unit unit-fails
