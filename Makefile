@@ -26,7 +26,7 @@ include scripts/checks.mk
 -include model/model.mk
 
 # Landing checks
-CI_CHECKS := check-function xcheck xcheck-fails place check-floorplan check-floorplan-fails \
+CI_CHECKS := check-function xcheck xcheck-fails unit unit-fails place check-floorplan check-floorplan-fails \
              check-flow-fails early equivalence
 
 ci:
