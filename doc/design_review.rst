@@ -87,10 +87,10 @@ R13       L_Qs still waiting at a disconnect were  Serious  Each L_Q queue entry
           reselected next, and the disconnect's             write-back waits for the L_Qs before it
           write-back came before them, so the
           last of their contexts was lost
-R14       A refused IU with words while the first  Minor    The IU behind is cut if a word of it was         No bench case yet. Only a protocol error
-          word of the next IU is written in the             written before or in that cycle                  refuses an IU with words (open)
-          same cycle: that word was dropped and
-          the IU kept as if whole
+R14       A refused IU with words while the first  Minor    The IU behind is cut if a word of it was         Unit bench case ``test_refusal_behind``
+          word of the next IU is written in the             written before or in that cycle                  (``make unit``), seen failing on a copy
+          same cycle: that word was dropped and                                                              of the deframer without the fix
+          the IU kept as if whole                                                                            (``make unit-fails``)
 R15       At offsets above 51 the last words of    Serious  The L_Q limit applies only while an L_Q waits;   Bench run ``test=flow`` (offsets 52 to
           a connection were never acknowledged,             an L_Q that finds the queue full is dropped and  255, and 18 one-word reads at offset
           because the L_Q limit's threshold is              every L_Q after it refused, a protocol error     128)

@@ -66,8 +66,9 @@ fit the plan's figures (see the specification, Units).
 
 Closed: the specification, interface and review table (R1 to R15, S1 to S6);
 two protocol models (`make model`); RTL at full size, frozen at 0918983; a
-testbench from the specification with twelve runs; constraints for `func` and
-`shift`; the flow from synthesis to GDS with scan, clock trees and the early
+testbench from the specification with twelve runs; a unit bench of the data
+path, with the cases of review finding R14 (`make unit`); constraints for
+`func` and `shift`; the flow from synthesis to GDS with scan, clock trees and the early
 SRAM clock branch; the ECO round; the own checks (scan shift through all eight
 chains, four-state check, no TopMetal2, utilization, IR feed points, the
 timing views against the flat layout, and antenna ratios by a stricter form
@@ -88,9 +89,6 @@ Open:
   needs it. The kit's view in the flow was tried: on the frozen outline its
   base missed 7.0 ns by 0.104 ns and the ECO round changed 3.13% of the cells,
   so it was not kept (`runs/placement_05.rst`).
-- Review finding R14 (a word of the next IU written in the cycle of a
-  rollback) is fixed without a bench case. Only a protocol error refuses an IU
-  with words, and then the bus reset drops every IU behind it too.
 - At offsets above 51 the L_Q limit cannot keep a target from sending more
   short IUs than the L_Q queue holds, and the engine then ends the connection
   with a protocol error (review finding R15). The specification states it.
@@ -113,7 +111,7 @@ Open:
 ## Use
 
     make ci          # the landing test: sources, bench, coverage, mutants, four-state check,
-                     # flow to placement with its checks, early sign-off, equivalence
+                     # unit bench, flow to placement with its checks, early sign-off, equivalence
     make route       # layout to GDS
     make eco         # the timing ECO round on the routed base
     make handoff     # views for the chip; make check-views compares them with flat timing
@@ -121,6 +119,7 @@ Open:
     make fill-timing # the block's timing with and without the chip's metal fill
     make signoff     # layout, own checks, and the whole sign-off of both databases
     make bench       # the bench runs in the four-state simulator
+    make unit        # the data path's unit bench; make unit-fails runs it without the R14 fix
     make model       # the two protocol models (outside CI)
 
 `.ci/run` installs what the checks need and runs `make ci`. `build/` may be a
