@@ -422,6 +422,13 @@ arbitration and ignores reselections; its outputs rest at 0 but for the own ID
 and QAS levels. Clearing an enable bit while tasks are outstanding is not
 supported.
 
+The time from the write that sets an enable bit to the channel's first action,
+the rise of ``bus_reset_out``, is not specified. The write reaches ``core_clk``
+through a synchronizer, so at the ports this time depends on the phase of the
+two clocks. Neither the host nor the bridge needs it, because the channel takes
+commands only once its bus reset has ended, and ``cmd_ready`` shows when that
+is.
+
 Nexus table
 ~~~~~~~~~~~
 
