@@ -511,7 +511,7 @@ module channel_data_path_tb;
         wait_cycles(1);
         if (!(dut.u_iu_deframer.head_drop && dut.u_iu_deframer.body_word
               && dut.u_iu_deframer.written == (late > 0))) begin
-            $display("ERROR %s: the refusal missed its word", name);
+            $display("ERROR case missed, %s: the refusal did not land on its word", name);
             errors++;
         end
 
