@@ -106,7 +106,9 @@ Open:
   timing, and leaves hold as it is (`make fill-timing`,
   `runs/layout_probes_01.rst`, integration notes).
 - Three mutants survive within the sign-off's bars; for none of them is there
-  a case at the ports (`runs/signoff_02.rst`).
+  a case at the ports (`runs/signoff_02.rst`). One of them only delays a
+  channel's bus reset after ENABLE by a cycle, a time that the interface leaves
+  unspecified.
 
 ## Use
 
