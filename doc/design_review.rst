@@ -4,10 +4,11 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it (R1 to R9), and a second set of cases was
 worked through later (S1 to S6). R10 was found while the specification was
-written, and R11 while the first layout was built. R12 to R15 were found in
+written, and R11 while the first layout was built. R12 to R14 were found in
 the RTL after the first whole sign-off, by reading it and by the bench once
-the answer to an L_Q was registered beside the FIFO control, and R15 by the
-bench's author while writing the cases for R12. Each fault found is
+the answer to an L_Q was registered beside the FIFO control, and R15 while
+the cases for R12 were written. R16 was found by reading the sign-off
+configurations, and R17 by the trial of the abstract in a chip. Each fault found is
 listed with the case that shows it, the fix, and the test or run that covers
 it. Bench runs are named by their plusargs
 (see the testbench's run list). A covering run that has not been made yet is
@@ -95,4 +96,13 @@ R15       At offsets above 51 the last words of    Serious  The L_Q limit applie
           a connection were never acknowledged,             an L_Q that finds the queue full is dropped and  255, and 18 one-word reads at offset
           because the L_Q limit's threshold is              every L_Q after it refused, a protocol error     128)
           offset - 51 with the L_Q queue empty
+R16       The ECO configuration's 7.0 ns entry for Minor    A goal on the sign-off's period figure, at most  Whole sign-off of the ECO database, goals
+          ``core_clk`` never bound: the limits'             7.0 ns, holds the ECO's period                   check (run ``signoff_03``)
+          7.3 ns entry comes first and binds, so
+          only the design's target held 7.0 ns
+R17       The abstract's outline was 2202.16 by    Minor    The floorplan sets the die from the origin,      ``make abstract-trial`` (run
+          1574.92 um against a die of 2202.08 by            with the core where it was                       ``abstract_trial_01``), seen failing on
+          1573.58 um, because the die's corner                                                               the earlier abstract
+          stood at (0.08, 1.34) um, and the south
+          pins lay 1.34 um inside it
 ========= ======================================== ======== ================================================ ==========================================
