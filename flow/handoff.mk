@@ -51,17 +51,23 @@ $(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_DIR)/$(TOP).lef
 
 # Timing views, one session a corner
 # The driving cell is left out, because the model would add its delay to every arc from an input.
+RESET_PORTS := core_rst_n reg_rst_n
+
 $(HANDOFF_WORK)/timing.sdc: $(SDC_FILE)
 	@mkdir -p $(@D)
 	@grep -v "^ *set_driving_cell" $< > $@
 
 define handoff_corner
-$(HANDOFF_DIR)/$(TOP)_$(1).lib: $(HANDOFF_SOURCE).odb $(HANDOFF_WORK)/timing.sdc flow/handoff.tcl flow/wire_rc.tcl flow/sram_clock_advance.tcl
+$(HANDOFF_DIR)/$(TOP)_$(1).lib: $(HANDOFF_SOURCE).odb $(HANDOFF_WORK)/timing.sdc flow/handoff.tcl flow/wire_rc.tcl \
+    flow/sram_clock_advance.tcl scripts/reset_arcs.py
 	@mkdir -p $$(@D) $(HANDOFF_WORK)
 	@echo "handoff $(HANDOFF_DATABASE): $(1) corner"; start=$$$$(date +%s); \
-	if IN=$$< OUT=$$(@D) VIEW=$(1) LIBS="$(handoff_libs_$(1))" TIMING_SDC=$(HANDOFF_WORK)/timing.sdc \
-	    CORE_PERIOD=$(HANDOFF_PERIOD) $(LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/$(1).log 2>&1; \
-	then echo "handoff $(HANDOFF_DATABASE): $(1) corner, $$$$(( $$$$(date +%s) - start )) s"; \
+	if IN=$$< OUT=$$(@D) WORK=$(HANDOFF_WORK) VIEW=$(1) LIBS="$(handoff_libs_$(1))" TIMING_SDC=$(HANDOFF_WORK)/timing.sdc \
+	    RESET_PORTS="$(RESET_PORTS)" CORE_PERIOD=$(HANDOFF_PERIOD) $(LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/$(1).log 2>&1 \
+	    && $(PYTHON) scripts/reset_arcs.py $(HANDOFF_WORK)/$(TOP)_$(1).lib $(HANDOFF_WORK)/$(TOP)_$(1)_resets.lib $$@ \
+	        $(firstword $(handoff_libs_$(1))) $(RESET_PORTS) >> $(HANDOFF_WORK)/$(1).log 2>&1; \
+	then grep -h "^reset_arcs" $(HANDOFF_WORK)/$(1).log; \
+	    echo "handoff $(HANDOFF_DATABASE): $(1) corner, $$$$(( $$$$(date +%s) - start )) s"; \
 	else tail -20 $(HANDOFF_WORK)/$(1).log; rm -f $$@; exit 1; fi
 $(HANDOFF_DIR)/$(TOP)_$(1).spef: $(HANDOFF_DIR)/$(TOP)_$(1).lib
 endef
@@ -110,12 +116,12 @@ endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call views_corner,$(corner))))
 
 check-views: $(VIEWS_REPORTS) scripts/compare_views.py $(VIEWS_WAIVED)
-	@$(PYTHON) scripts/compare_views.py $(VIEWS_TOLERANCE) $(VIEWS_WAIVED) $(VIEWS_REPORTS)
+	@$(PYTHON) scripts/compare_views.py --waived $(VIEWS_WAIVED) $(VIEWS_TOLERANCE) $(VIEWS_REPORTS)
 
 # The check must refuse the fast corner's view read as the slow one
 check-views-fails: $(VIEWS_DIR)/flat_slow.txt $(HANDOFF_DIR)/$(TOP)_fast.lib $(VIEWS_DIR)/wrapper.v scripts/compare_views.py
 	@$(call views_session,slow,view,$(HANDOFF_DIR)/$(TOP)_fast.lib,$(VIEWS_DIR)/wrong_corner.txt)
-	@$(call expect_failure,check-views-fails,$(PYTHON) scripts/compare_views.py $(VIEWS_TOLERANCE) $(VIEWS_WAIVED) \
+	@$(call expect_failure,check-views-fails,$(PYTHON) scripts/compare_views.py --waived $(VIEWS_WAIVED) $(VIEWS_TOLERANCE) \
 	    $(VIEWS_DIR)/flat_slow.txt $(VIEWS_DIR)/wrong_corner.txt > $(VIEWS_DIR)/wrong_corner.compare 2>&1,$(VIEWS_DIR)/wrong_corner.compare,^FAIL)
 
 .PHONY: check-views check-views-fails

@@ -27,4 +27,19 @@ source flow/wire_rc.tcl
 extract_corners $::env(OUT)/$top
 
 # Timing model
-write_timing_model -corner $corner -library_name ${top}_$corner -cell_name $top $::env(OUT)/${top}_$corner.lib
+write_timing_model -corner $corner -library_name ${top}_$corner -cell_name $top $::env(WORK)/${top}_$corner.lib
+
+# Reset arcs
+# The resets are bounded by set_max_delay -ignore_clock_latency, but the model writer subtracts the clock
+# tree's latency to their synchronizers from each setup arc. A second model, with those clock pins at zero
+# latency, holds the arcs as the bound times them, and scripts/reset_arcs.py moves them into the view.
+set synchronizer_clocks {}
+foreach path_end [find_timing_paths -from [get_ports $::env(RESET_PORTS)] -path_delay max -group_path_count 100 -endpoint_path_count 1] {
+    lappend synchronizer_clocks {*}[get_pins -of_objects [[$path_end pin] instance] -filter "is_register_clock == 1"]
+}
+if {![llength $synchronizer_clocks]} {
+    error "handoff: no register behind $::env(RESET_PORTS)"
+}
+puts "handoff: zero latency at [lsort [lmap pin $synchronizer_clocks { get_full_name $pin }]]"
+set_clock_latency 0 $synchronizer_clocks
+write_timing_model -corner $corner -library_name ${top}_$corner -cell_name $top $::env(WORK)/${top}_${corner}_resets.lib
