@@ -193,4 +193,20 @@ check-handoff-sdc-fails: $(HANDOFF_DIR)/$(TOP)_slow.sdc $(HANDOFF_DIR)/$(TOP)_fa
 
 .PHONY: check-handoff-sdc check-handoff-sdc-fails
 
+# Views and checks of both databases, with a manifest
+HANDOFF_MANIFEST = $(BUILD)/handoff/manifest.txt
+# Sessions of one database side by side, each with THREADS threads
+HANDOFF_JOBS    ?= 3
+
+handoff-all:
+	@for database in base eco; do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff check-views check-handoff-sdc HANDOFF_DATABASE=$$database || exit 1; \
+	    echo "handoff-all: $$database, $$(( $$(date +%s) - start )) s"; \
+	done
+	@$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_MANIFEST) $(call handoff_views,base) $(call handoff_views,eco)
+	@cat $(HANDOFF_MANIFEST)
+
+.PHONY: handoff-all
+
 own-checks: check-views check-views-fails check-handoff-sdc check-handoff-sdc-fails
