@@ -178,14 +178,14 @@ check-handoff-sdc: $(SDC_REPORTS) scripts/compare_views.py
 # The plain session must refuse a port name that matches nothing, and the comparison the fast corner's
 # constraints read with the slow corner's files.
 SDC_CASES = $(SDC_CHECK_DIR)/cases
+unmatched_port_session = $(call plain_session,slow,func,$(SDC_CASES)/unmatched_port.sdc,$(SDC_CASES)/unmatched_port.txt)
 
 check-handoff-sdc-fails: $(HANDOFF_DIR)/$(TOP)_slow.sdc $(HANDOFF_DIR)/$(TOP)_fast.sdc $(SDC_CHECK_DIR)/signoff_slow_func.txt
 	@mkdir -p $(SDC_CASES)
 	@sed -e 's/scan_in\[6\]/scan_in[9]/' $(HANDOFF_DIR)/$(TOP)_slow.sdc > $(SDC_CASES)/unmatched_port.sdc
 	@if cmp -s $(HANDOFF_DIR)/$(TOP)_slow.sdc $(SDC_CASES)/unmatched_port.sdc; then \
 	    echo "check-handoff-sdc-fails: the case changed nothing"; exit 1; fi
-	@$(call expect_failure,check-handoff-sdc-fails,$(call plain_session,slow,func,$(SDC_CASES)/unmatched_port.sdc,\
-	    $(SDC_CASES)/unmatched_port.txt),$(SDC_CASES)/unmatched_port.log,scan_in\[9\])
+	@$(call expect_failure,check-handoff-sdc-fails,$(unmatched_port_session),$(SDC_CASES)/unmatched_port.log,scan_in\[9\])
 	@$(call port_session,$(STA) -no_splash -exit,slow,func,$(HANDOFF_DIR)/$(TOP)_fast.sdc,$(SDC_CASES)/wrong_corner.txt)
 	@$(call expect_failure,check-handoff-sdc-fails,$(PYTHON) scripts/compare_views.py --label "handoff sdc" $(SDC_TOLERANCE) \
 	    $(SDC_CHECK_DIR)/signoff_slow_func.txt $(SDC_CASES)/wrong_corner.txt > $(SDC_CASES)/wrong_corner.compare 2>&1,\

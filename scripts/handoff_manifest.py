@@ -9,7 +9,7 @@ manifest, views = sys.argv[1], sys.argv[2:]
 
 
 def git(*words):
-    return subprocess.run(["git", *words], check=True, capture_output=True, text=True).stdout.strip()
+    return subprocess.run(["git", *words], check=True, capture_output=True, text=True).stdout.rstrip("\n")
 
 
 commit = git("rev-parse", "HEAD")
