@@ -10,9 +10,12 @@ Views
 
 ``make handoff`` builds the views of the base database (timed at 7.3 ns) into
 ``build/handoff/base/``, and ``make handoff HANDOFF_DATABASE=eco`` those of the
-ECO database (timed at 7.0 ns) into ``build/handoff/eco/``. The corners are
-``slow`` (1.08 V, 125 C), ``typ`` (1.2 V, 25 C) and ``fast`` (1.32 V, -40 C,
-and -55 C for the SRAMs).
+ECO database (timed at 7.0 ns) into ``build/handoff/eco/``. ``make handoff-all``
+builds both, runs the checks below on each, and writes
+``build/handoff/manifest.txt`` with the size and SHA-256 checksum of every view
+and the commit they were built from (with a note if the tree held changes).
+The corners are ``slow`` (1.08 V, 125 C), ``typ`` (1.2 V, 25 C) and ``fast``
+(1.32 V, -40 C, and -55 C for the SRAMs).
 
 ============================= =========================================================
 View                          Content
@@ -22,7 +25,7 @@ View                          Content
 ``scsi_engine_<corner>.lib``  Timing views at the slow, typical and fast corners
 ``scsi_engine.v``             Final netlist, with scan, without fill cells
 ``scsi_engine_<corner>.spef`` Parasitics
-``scsi_engine.sdc``           Constraints of both modes, as signed off
+``scsi_engine_<corner>.sdc``  Constraints of both modes, as signed off, for one corner
 ============================= =========================================================
 
 Each timing view is written in a session with only its own corner loaded, in
@@ -33,27 +36,101 @@ with its corner's capacitance unit: 1.12 pF at ``slow``, 1 pF at ``typ`` and
 0.88 pF at ``fast``, the scale at which the sign-off times the slow and fast
 corners. Vias carry the technology's resistance per cut. The crossings
 between ``core_clk`` and ``reg_clk`` lie inside the block and need nothing at
-the chip. The copy of the constraints sets ``CORE_PERIOD`` to its database's
-period. It sources ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which the
-chip's timing needs as well.
+the chip.
+
+Constraints
+-----------
+
+The port delays count from the mean clock arrival at the block's registers
+(see Port timing below). The sign-off measures that arrival on the layout, so
+the hand-off constraints hold it as figures instead, one file a corner, and
+need nothing outside themselves. Each file sets its database's period and
+marks the clocks as propagated. ``SIGNOFF_MODE`` selects the mode, ``func``
+unless set to ``shift`` before the file is read. A block-level session in
+OpenSTA reads, for the slow corner of the ECO database:
+
+.. code-block:: tcl
+
+   read_liberty sg13g2_stdcell_slow_1p08V_125C.lib     ;# and each SRAM's slow view
+   read_verilog scsi_engine.v
+   link_design scsi_engine
+   read_spef scsi_engine_slow.spef
+   read_sdc scsi_engine_slow.sdc
+
+The figures are those of the register that the sign-off takes as the
+reference of each clock, the one nearest the mean arrival. Its late arrival
+adds to the ``-max`` delays and its early arrival to the ``-min`` delays, as
+the sign-off counts them. They are the same in both modes, and on the base
+they read (ns, early / late):
+
+============ =================== =================== ===================
+Clock        Slow                Typical             Fast
+============ =================== =================== ===================
+``core_clk``   1.7852 / 1.9731     1.1344 / 1.2538     0.7616 / 0.8417
+``reg_clk``    0.5514 / 0.6095     0.3584 / 0.3961     0.2511 / 0.2776
+============ =================== =================== ===================
+
+``make check-handoff-sdc`` proves the files. For each corner and mode, ``sta``
+reads only the hand-off netlist, parasitics and constraints with the corner's
+Liberty, and any error or warning fails it, a name that matches nothing among
+them. Its worst setup and hold slack through each port bit must match, within
+2 ps, what OpenROAD reads with the signed-off constraints and the sign-off's
+own reference register. The figures carry 0.05 ps of rounding and both
+sessions run OpenSTA, so the 2 ps leave room only for the order of floating
+point sums.
+
+On both databases the two sessions agree within 0.1 ps at every corner, in
+both modes (1,456 port slacks a corner in ``func`` and 1,472 in ``shift``):
+
+========== ============== ============== ==============
+Database   Slow           Typical        Fast
+========== ============== ============== ==============
+Base       0.1 ps         0.1 ps         0.1 ps
+ECO        0.1 ps         0.1 ps         0.1 ps
+========== ============== ============== ==============
+
+Views against flat timing
+-------------------------
 
 ``make check-views`` compares each view with the flat layout. At every corner
 it takes the worst setup and hold slack through each port bit twice, once from
 the final netlist with its parasitics and once from the view in a
-one-instance top, both with the ideal clock at the ports. On the base of the
-frozen RTL (run ``extraction_01``) the 4,368 slacks agree within 1.4 ps,
-except at the two reset inputs. Their ``set_max_delay -ignore_clock_latency``
-bound becomes a setup arc in the view that counts the clock tree's latency,
-so the view reads 0.23 to 0.63 ns more slack than the layout has. The chip
-should take the resets' bound from the flat figures below, which are slack
-against the 7.0 ns bound.
+one-instance top, both with the ideal clock at the ports, and the two must
+agree within 10 ps.
 
-============== ======== ======== ========
-Port           Slow     Typical  Fast
-============== ======== ======== ========
-``core_rst_n`` 6.128 ns 6.463 ns 6.643 ns
-``reg_rst_n``  6.540 ns 6.716 ns 6.808 ns
-============== ======== ======== ========
+The reset inputs are bounded by ``set_max_delay -ignore_clock_latency`` up to
+their synchronizers. The model writer subtracts the clock tree's latency from
+every setup arc, which that bound leaves out, so the plain view read 0.23 to
+0.63 ns more slack at ``core_rst_n`` and ``reg_rst_n`` than the layout has. The
+hand-off therefore writes a second model in the same session, with the clock
+pins of the four synchronizer flops at zero latency, and takes the arcs of the
+two resets from it (``scripts/reset_arcs.py``). These arcs hold the data path
+and the setup or recovery time alone, which is what the chip's
+``set_max_delay -ignore_clock_latency`` bound needs at the block's pins. Note
+that they do not suit a reset timed against a clock at the chip. The script
+fails if the two models differ anywhere else than the reset pins and the
+shortest clock tree path, which the zero latency lowers.
+
+With these arcs, the views of both databases agree with flat timing within
+1.4 ps on all 4,368 port slacks, the resets included, and the check waives
+nothing. The resets' setup and recovery slack against the 7.0 ns bound, flat
+and in the view, is the same on both databases:
+
+============== ============== ============== ==============
+Port           Slow           Typical        Fast
+============== ============== ============== ==============
+``core_rst_n`` 6.128 ns       6.463 ns       6.643 ns
+``reg_rst_n``  6.540 ns       6.716 ns       6.808 ns
+============== ============== ============== ==============
+
+Largest gap between view and flat timing, over every port:
+
+========== ============== ============== ==============
+Database   Slow           Typical        Fast
+========== ============== ============== ==============
+Base       1.4 ps         1.2 ps         1.0 ps
+ECO        1.4 ps         1.2 ps         1.0 ps
+========== ============== ============== ==============
 
 Clocks and resets
 -----------------

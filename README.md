@@ -77,11 +77,6 @@ of the kit's deck). The base signs off at 7.3 ns, and the ECO database at
 
 Open:
 
-- The timing views overstate the reset inputs' slack by 0.23 to 0.63 ns,
-  because their `set_max_delay -ignore_clock_latency` bound becomes a setup
-  arc that counts the clock tree's latency. `make check-views` lists them as
-  waived (`flow/views_waived.txt`), and the integration notes give the flat
-  figures that the chip should use.
 - The flow reads the platform's Liberty of the 256x64 SRAM, whose output
   capacitance limit is off by a factor of 1000, so timing repair skips the
   buffers behind those outputs. The sign-off corrects the limit in its own
@@ -117,6 +112,7 @@ Open:
     make route       # layout to GDS
     make eco         # the timing ECO round on the routed base
     make handoff     # views for the chip; make check-views compares them with flat timing
+    make handoff-all # views of both databases, their checks and a manifest of the files
     make abstract-trial  # the abstract in a one-instance chip: pins routed, TopMetal2 straps joined
     make fill-timing # the block's timing with and without the chip's metal fill
     make signoff     # layout, own checks, and the whole sign-off of both databases
