@@ -27,3 +27,6 @@ release_01,2026-12-26,8442c66,sign-off (ECO),,,0.352,0.050,0,0,55287,2022770,ECO
 placement_05,2026-12-26,da10101,final,0.543,0.000,,0.079,0,0,,,trial: the kit's SRAM Liberty; placed -0.887/-1.614 at 7.3 and -1.187/-2.214 at 7.0; 43935 cells; core two sites narrower than the frozen outline; not kept; see placement_05.rst
 placement_05,2026-12-26,421bb62,eco round 1,0.198,0.000,0.111,0.081,0,0,,,trial: the kit's SRAM Liberty on the frozen outline; placed -0.036 at 7.3 and -0.336 at 7.0; base -0.104 ns at 7.0 with the sign-off's parasitics; ECO changed 1721 of 55031 cells; not kept; see placement_05.rst
 abstract_trial_01,2026-12-26,fcdab56,abstract trial,,,,,,0,,,base views in a one-instance chip; 747 of 747 signal pins routed to the die edge; 803 of 803 TopMetal2 crossings joined; no TopMetal2 obstruction; outline equals the die (2202.08 x 1573.58 um) after the floorplan fix; the views of b629788 failed it; 1.6 s; see abstract_trial_01.rst
+signoff_03,2026-12-26,7ada405,sign-off,0.581,0.000,,0.055,0,0,55601,2023175,make signoff in a clean clone; layout from the floorplan with the die at the origin; SIGNOFF PASS scsi_engine 30 passed; all own checks passed; see signoff_03.rst
+signoff_03,2026-12-26,7ada405,sign-off (ECO),,,0.380,0.055,0,0,55601,2023186,same run; ECO round 1 from +0.280 at 7.0 ns resized 3 of 55614 cells; SIGNOFF PASS scsi_engine_eco 31 passed; period goal 7 (at most 7); see signoff_03.rst
+layout_probes_02,2026-12-26,76dd375,density and fill timing,0.555,0.000,0.345,0.059,,,,,density below the kit's minimum as before (Activ 33.55%, Metal2 17.04%); fill by the platform's rules costs 84 ps (base) and 125 ps (ECO); see layout_probes_02.rst
