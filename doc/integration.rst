@@ -14,6 +14,7 @@ ECO database (timed at 7.0 ns) into ``build/handoff/eco/``. ``make handoff-all``
 builds both, runs the checks below on each, and writes
 ``build/handoff/manifest.txt`` with the size and SHA-256 checksum of every view
 and the commit they were built from (with a note if the tree held changes).
+The record of release 1.0 (run ``release_02``) lists each file of that build.
 The corners are ``slow`` (1.08 V, 125 C), ``typ`` (1.2 V, 25 C) and ``fast``
 (1.32 V, -40 C, and -55 C for the SRAMs).
 
@@ -38,6 +39,11 @@ corners. Vias carry the technology's resistance per cut. The crossings
 between ``core_clk`` and ``reg_clk`` lie inside the block and need nothing at
 the chip.
 
+The views and every figure here come from the cell Liberty of the place and
+route platform (revision 0.1.3), which the sign-off reads too. The kit's own
+copy in ``libs.ref`` is a later revision (0.1.4) with other tables, so a chip
+that times the block with it will read figures that differ from these.
+
 Constraints
 -----------
 
@@ -60,14 +66,14 @@ OpenSTA reads, for the slow corner of the ECO database:
 The figures are those of the register that the sign-off takes as the
 reference of each clock, the one nearest the mean arrival. Its late arrival
 adds to the ``-max`` delays and its early arrival to the ``-min`` delays, as
-the sign-off counts them. They are the same in both modes, and on the base
-they read (ns, early / late):
+the sign-off counts them. They are the same in both modes and in both
+databases, and read (ns, early / late, run ``release_02``):
 
 ============ =================== =================== ===================
 Clock        Slow                Typical             Fast
 ============ =================== =================== ===================
-``core_clk``   1.7852 / 1.9731     1.1344 / 1.2538     0.7616 / 0.8417
-``reg_clk``    0.5514 / 0.6095     0.3584 / 0.3961     0.2511 / 0.2776
+``core_clk``   1.7997 / 1.9891     1.1562 / 1.2779     0.7920 / 0.8754
+``reg_clk``    0.4867 / 0.5379     0.3167 / 0.3500     0.2256 / 0.2493
 ============ =================== =================== ===================
 
 ``make check-handoff-sdc`` proves the files. For each corner and mode, ``sta``
@@ -80,7 +86,8 @@ sessions run OpenSTA, so the 2 ps leave room only for the order of floating
 point sums.
 
 On both databases the two sessions agree within 0.1 ps at every corner, in
-both modes (1,456 port slacks a corner in ``func`` and 1,472 in ``shift``):
+both modes (1,456 port slacks a corner in ``func`` and 1,472 in ``shift``,
+run ``release_02``):
 
 ========== ============== ============== ==============
 Database   Slow           Typical        Fast
@@ -112,15 +119,15 @@ fails if the two models differ anywhere else than the reset pins and the
 shortest clock tree path, which the zero latency lowers.
 
 With these arcs, the views of both databases agree with flat timing within
-1.4 ps on all 4,368 port slacks, the resets included, and the check waives
-nothing. The resets' setup and recovery slack against the 7.0 ns bound, flat
-and in the view, is the same on both databases:
+2.6 ps on all 4,368 port slacks, the resets included, and the check waives
+nothing (run ``release_02``). The resets' setup and recovery slack against the
+7.0 ns bound, flat and in the view, is the same on both databases:
 
 ============== ============== ============== ==============
 Port           Slow           Typical        Fast
 ============== ============== ============== ==============
-``core_rst_n`` 6.128 ns       6.463 ns       6.643 ns
-``reg_rst_n``  6.540 ns       6.716 ns       6.808 ns
+``core_rst_n`` 5.809 ns       6.252 ns       6.508 ns
+``reg_rst_n``  6.452 ns       6.661 ns       6.770 ns
 ============== ============== ============== ==============
 
 Largest gap between view and flat timing, over every port:
@@ -128,18 +135,31 @@ Largest gap between view and flat timing, over every port:
 ========== ============== ============== ==============
 Database   Slow           Typical        Fast
 ========== ============== ============== ==============
-Base       1.4 ps         1.2 ps         1.0 ps
-ECO        1.4 ps         1.2 ps         1.0 ps
+Base       2.6 ps         1.8 ps         1.2 ps
+ECO        2.6 ps         1.7 ps         1.2 ps
 ========== ============== ============== ==============
 
 Clocks and resets
 -----------------
 
 ``core_clk`` enters at the centre of the north edge and is shared with the
-host bridge. Its insertion delay to the registers is reported with each
-database, and the bridge's flops should be balanced to it. ``reg_clk`` enters
-on the west edge and has no fixed phase to ``core_clk``. In scan shift both run
-at 40 ns.
+host bridge, whose flops should be balanced to the block's insertion delay.
+``reg_clk`` enters on the west edge and has no fixed phase to ``core_clk``. In
+scan shift both run at 40 ns. The mean insertion delay from each clock pin to
+the block's registers, as the sign-off measures it (run ``release_02``), is:
+
+============ ========== ========== ========== ==========
+Clock        Database   Slow       Typical    Fast
+============ ========== ========== ========== ==========
+``core_clk`` Base       1.886 ns   1.212 ns   0.831 ns
+``core_clk`` ECO        @ECO_CORE@
+``reg_clk``  Base       0.509 ns   0.331 ns   0.236 ns
+``reg_clk``  ECO        @ECO_REG@
+============ ========== ========== ========== ==========
+
+In the flow's clock report the register arrivals spread from 1.77 to 2.06 ns
+at the slow corner and from 0.78 to 0.94 ns at the fast one. The SRAM clock pins are fed earlier, which
+the chip does not see at the ports.
 
 Both resets are asserted low, asynchronous, and must be held low for at least
 200 ns with both clocks running. At power-up both must be asserted together.
@@ -173,26 +193,36 @@ Power
 The block's supply pins are its TopMetal1 straps (``VDD``, ``VSS``), which run
 north to south. TopMetal2 is free for the chip. The static IR drop within the
 block is held to 3% of the supply per rail, fed at the assumed crossings of
-the chip's TopMetal2 straps, every 150 um, with our TopMetal1 straps. Since the
-drops of the levels add, the chip's own grid must keep its share of the budget
-on top of that.
+the chip's TopMetal2 straps, every 150 um, with our TopMetal1 straps. The
+first feed line is the south core edge (11.34 um in the block's
+coordinates), and the straps cross 36 ``VDD`` and 37 ``VSS`` straps of the
+block, at 396 and 407 points. Since the drops of the levels add, the chip's
+own grid must keep its share of the budget on top of that.
+
+In the workload run at the typical corner (78.8 mW on the base, run
+``release_02``), the block draws 65.7 mA. Each ``VDD`` feed point carries
+0.166 mA on average and 0.424 mA at most, each ``VSS`` point 0.161 mA on
+average and 0.407 mA at most (``scripts/feed_currents.py`` on the sign-off's
+static IR analysis), and the drop within the block is 0.13% on ``VDD`` and
+0.05% on ``VSS``. The feed lines of the southmost row overlap the block's
+straps by only 3.2 um, where they join by a via of three cuts instead of nine.
 
 Fill and antennas
 -----------------
 
 The block has filler and decap cells in every free site, but no metal or
 active fill: density fill is the chip's, as the kit's fill generator works
-inside the seal ring. On the base's GDS (run ``layout_probes_01``), the kit's
+inside the seal ring. On the base's GDS (run ``layout_probes_02``), the kit's
 density deck reads, over the block's outline:
 
 ============ ========= ============
 Layer        Density   Kit's bounds
 ============ ========= ============
 Activ        33.6%     35 to 55%
-GatPoly      22.6%     15% or more
+GatPoly      22.5%     15% or more
 Metal1       27.5%     35 to 60%
-Metal2       17.1%     35 to 60%
-Metal3       19.8%     35 to 60%
+Metal2       17.0%     35 to 60%
+Metal3       19.7%     35 to 60%
 Metal4       20.4%     35 to 60%
 Metal5       18.6%     35 to 60%
 TopMetal1    19.7%     25 to 70%
@@ -204,19 +234,19 @@ TopMetal1; the routing leaves most of the area free for it. Fill changes the
 block's parasitics, so the chip's timing should read the extraction of the
 filled layout. ``make fill-timing`` (and ``FILL_TIMING_DATABASE=eco``) adds
 fill by the platform's fill rules over the core in memory, on Metal1 to
-TopMetal2, and times the block with and without it (run ``layout_probes_01``):
+TopMetal2, and times the block with and without it (run ``layout_probes_02``):
 
 ============================ ====================== ======================
 Flow's extraction            Base at 7.3 ns         ECO at 7.0 ns
 ============================ ====================== ======================
-Setup, slow, without fill    +0.290 ns              +0.379 ns
-Setup, slow, with fill       +0.227 ns              +0.300 ns
-Hold, fast, without / with   +0.051 / +0.052 ns     +0.051 / +0.052 ns
+Setup, slow, without fill    +0.555 ns              +0.345 ns
+Setup, slow, with fill       +0.471 ns              +0.220 ns
+Hold, fast, without / with   +0.059 / +0.057 ns     +0.059 / +0.057 ns
 ============================ ====================== ======================
 
-The flow's extraction reads the base's setup 34 ps below the sign-off's, so
-fill of that kind leaves the block with about 0.26 ns of setup slack at
-7.3 ns and 0.27 ns at 7.0 ns.
+The flow's extraction reads setup 26 ps (base) and 35 ps (ECO) below the
+sign-off, so fill of that kind leaves the block with about 0.50 ns of setup
+slack at 7.3 ns and 0.26 ns at 7.0 ns.
 
 In the abstract, every input that the block reads carries its gate area (the
 six unread register-port bits join nothing inside) and every output its
@@ -225,6 +255,31 @@ brings to the block. Within the block, the kit's antenna deck in a stricter
 form, which counts a protection diode only at the metal levels that already
 join it, finds no violation in the base and the ECO database
 (``make antenna-strict``, ``make antenna-strict-eco``).
+
+The abstract in a chip
+----------------------
+
+``make abstract-trial`` places the base's LEF in a one-instance chip 120 um
+larger on every side, puts one chip pin on the die edge facing each of the
+747 signal pins, on the pin's layer, and lets the router join them on Metal2
+to Metal5. TopMetal2 straps 6 um wide run east to west over the block on the
+eleven feed lines, and the grid generator joins them to the block's
+TopMetal1 pins. In run ``release_02`` every signal pin was reached with no
+design rule or antenna violation, all 396 ``VDD`` and 407 ``VSS`` crossings
+got a via, no obstruction of the abstract lies on TopMetal2 or TopVia2, and
+the outline is the die, 2202.08 by 1573.58 um from the origin
+(run ``abstract_trial_01`` gives the pin table). The pins stand on the die
+edge as the floorplan places them:
+
+================================= ====== ======== =====
+Ports                             Edge   Layer    Pins
+================================= ====== ======== =====
+``xcvr0_``, ``xcvr1_``            South  Metal2   246
+``host0_``, ``host1_``,           North  Metal2   402
+``core_clk``, ``core_rst_n``
+``csr_``, ``reg_clk``,            West   Metal3   99
+``reg_rst_n``, scan and test
+================================= ====== ======== =====
 
 Test
 ----

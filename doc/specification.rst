@@ -267,9 +267,9 @@ corner). At most one delay cell on each SRAM input covers the rest, about
 the port registers of each edge stay near their mean arrival. The branch is
 built on placement estimates, with which the registers read about 0.1 ns later
 than after routing, so it aims 0.8 ns ahead. The routed base of the frozen RTL
-has 0.749 ns at the slow corner and 0.315 ns at the fast one, extracted with
+has 0.850 ns at the slow corner and 0.360 ns at the fast one, extracted with
 each corner's wire capacitance as the sign-off takes it (run
-``extraction_01``).
+``signoff_03``).
 
 Clock gates are instantiated through one wrapper, ``clock_gate``, around
 ``sg13g2_slgcp_1``, with ``scan_en`` on its test enable. They gate the context
@@ -408,8 +408,10 @@ The RTL is frozen at commit 0918983. Its synthesized netlist has 44,082
 cells (the sign-off's count) of 752,773 um2, so the core is
 (1.043 + 0.753) / 0.53 = 3.39 mm2. The floorplan sets the core to 2,182.08 by
 1,553.58 um at (10.08, 11.34), inside a die of 2,202.08 by 1,573.58 um (1.40
-to 1). Scan, the clock tree, hold cells and repair bring the cells to
-979,638 um2 and the utilization to 59.7% in the routed layout.
+to 1) that starts at the origin, so the margin is 10.08 um on the west,
+11.34 um on the south and a little less on the other two sides. Scan, the
+clock tree, hold cells and repair bring the cells to 980,048 um2 and the
+utilization to 59.7% in the routed layout (run ``signoff_03``).
 
 Each channel owns one half of the die. Its six macros stand in a column 20 um
 inside the outer edge (west for channel 0, east for channel 1), with a 20 um

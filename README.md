@@ -10,28 +10,40 @@ routed base takes it to 7.0 ns.
 
 ![Routed layout](doc/routed_layout.png)
 
-## Targets and results
+## Status
 
-The RTL is frozen at commit 0918983. Figures are from whole sign-off runs
-with the release bars (`signoff run --release`) in clean clones of 8442c66,
-of the base and of the ECO round on it (`runs/release_01.rst`). The layout is
-that of 0061ed3, which adds only bench cases, checks, documents and a clock
-tree setting to the frozen RTL, and which the later commits rebuild
-unchanged; the runs of 0061ed3 without the release bars, which also ran the
-kit's extra DRC rules, are in `runs/signoff_02.rst` and `runs/eco_02.rst`.
-The placed figures are from `make place` on the same RTL
-(`runs/placement_04.rst`), the clock figures from `make route` in the clone
-of 8442c66 (`runs/extraction_01.rst`). The layout picture above is that of
-the base.
+Release 1.0 is commit 76dd375. In a clean clone of it with an empty build
+folder, `make signoff THREADS=8` gave SIGNOFF PASS for the base at 7.3 ns
+(30 checks) and for the ECO database at 7.0 ns (@ECO_CHECKS@ checks), with every
+own check passing, and `make handoff-all` built and checked the views of both
+databases (`runs/release_02.rst`). Every figure below comes from that run
+unless its row names another. The RTL is frozen at 0918983; the layout comes
+from the floorplan that starts the die at the origin (b5b0957). The same
+`make signoff` on 7ada405, before the hand-off checks were added, gave the
+same verdicts and figures (`runs/signoff_03.rst`).
+
+Closed: the specification, interface and review table (R1 to R17, S1 to S6);
+two protocol models (`make model`); RTL at full size; a testbench from the
+specification with twelve runs, and a unit bench of the data path with the
+cases of review finding R14; constraints for `func` and `shift`; the flow from
+synthesis to GDS with scan, clock trees and the early SRAM clock branch; the
+ECO round; the hand-off views of both databases, with constraints that read
+on their own and timing views that match flat timing at every port; the own
+checks (scan shift through all eight chains, four-state check, no TopMetal2,
+utilization, IR feed points, antenna ratios by a stricter form of the kit's
+deck, the timing views and the hand-off constraints against flat timing, and
+the abstract in a one-instance chip).
+
+## Targets and results
 
 | Target | Specification | Base (7.3 ns) | ECO (7.0 ns) |
 |---|---|---|---|
-| Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
-| Setup slack, slow corner | >= 0 | +0.324 ns | +0.352 ns |
-| Hold slack, all corners | >= 0 | +0.050 ns | +0.050 ns |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, @ECO_CHECKS@ checks |
+| Setup slack, slow corner | >= 0 | +0.581 ns | @ECO_SETUP@ ns |
+| Hold slack, all corners | >= 0 | +0.055 ns | @ECO_HOLD@ ns |
 | Setup TNS | 0 | 0 | 0 |
-| Instances added or changed by the ECO | <= 4% | | 4 of 55,300 (0.01%) |
-| Placed slack at the slow corner, 7.3 / 7.0 ns | >= -0.37 ns | +0.364 / +0.064 ns | |
+| Instances added or changed by the ECO | <= 4% | | 3 of 55,614 (0.01%) |
+| Placed slack at the slow corner, 7.3 / 7.0 ns (`make place`) | >= -0.37 ns | +0.356 / +0.056 ns | |
 | Placed TNS at the slow corner, 7.3 / 7.0 ns | | 0 / 0 | |
 | Gcell edges over capacity, placed / routed | 0 | 0 / 0 | 0 |
 | Stream rate (`bench_stream_permille`) | >= 1000 | 1000 | 1000 |
@@ -41,69 +53,75 @@ the base.
 | Context cache depth | 4 to 12 | 4 | 4 |
 | Starting utilization | 53% | 53.0% | 53.0% |
 | Final utilization | | 59.7% | same |
-| Die, 1.4:1 | | 2202.08 x 1573.58 um | same |
-| Core | | 2182.08 x 1553.58 um | same |
-| Static IR drop per rail | <= 3% | 0.11% | 0.11% |
-| Power at typical, workload, at the period | | 79.9 mW | 83.3 mW |
-| SRAM clock advance, slow / fast | about 0.7 / 0.3 ns | 0.749 / 0.315 ns | same tree |
-| Port register skew (sign-off's `port_skew_ns`) | within sign-off's bound | 89 ps | 89 ps |
-| Hold cells, of them on SRAM inputs | about 750 planned on SRAM inputs | 745, 201 | 745, 201 |
+| Die, 1.4:1, from the origin | | 2202.08 x 1573.58 um | same |
+| Core | | 2182.08 x 1553.58 um at (10.08, 11.34) | same |
+| Static IR drop, worst rail | <= 3% | 0.13% | @ECO_IR@ |
+| Power at typical, workload, at the period | | 78.8 mW | @ECO_POWER@ mW |
+| Clock insertion delay, slow / typical / fast | | 1.886 / 1.212 / 0.831 ns | @ECO_LAT@ |
+| SRAM clock advance, slow / fast (flow's clock report) | about 0.7 / 0.3 ns | 0.850 / 0.360 ns | same tree |
+| Port register skew (sign-off's `port_skew_ns`) | within sign-off's bound | 143 ps | @ECO_PSKEW@ ps |
+| Hold cells, of them on SRAM inputs | about 750 planned on SRAM inputs | 1,026, 155 | same |
 | Line and branch coverage | >= 90% | 97.5% / 96.6% | 97.5% / 96.6% |
 | Mutants caught, all / control | 85% / 70% | 96.7% / 90.0% | 96.7% / 90.0% |
-| Timing views against flat timing | | 4,368 port slacks within 1.4 ps, resets apart | same, ECO views |
+| Timing views against flat timing, 4,368 port slacks | within 10 ps | 2.6 ps at most | 2.6 ps at most |
+| Hand-off constraints in a plain session, 8,784 port slacks | within 2 ps | 0.1 ps at most | 0.1 ps at most |
+| Abstract in a one-instance chip | | 747 of 747 pins routed, 803 of 803 crossings joined | |
 | DRC, LVS, antennas | clean | clean | clean |
 | Antennas by a stricter form of the kit's deck | | no violation | no violation |
-| Metal and active density | | below the kit's minimum, fill is the chip's | same |
+| Metal and active density (`runs/layout_probes_02.rst`) | | below the kit's minimum, fill is the chip's | same |
 
-The ECO round started from +0.024 ns at 7.0 ns, timed with the sign-off's
-parasitics. It resized the gate behind one nexus table read and three cells
-of the setup repair. The cell count is above the plan's 32,000 even at the
-lowest context depth. The queue manager's two 256-bit tag bitmaps with their
-search, the queue of waiting L_Qs and the deframer's queue of ended IUs do not
-fit the plan's figures (see the specification, Units).
+The base meets 7.0 ns by itself, with +0.280 ns in the sign-off's parasitics.
+The ECO round resizes three cells on the worst paths at 7.0 ns and gains
+0.1 ns. The cell count is above the plan's 32,000 even at the lowest context
+depth: the queue manager's two 256-bit tag bitmaps with their search, the
+queue of waiting L_Qs and the deframer's queue of ended IUs do not fit the
+plan's figures (see the specification, Units).
 
-## Status
+## ECO rounds
 
-Closed: the specification, interface and review table (R1 to R15, S1 to S6);
-two protocol models (`make model`); RTL at full size, frozen at 0918983; a
-testbench from the specification with twelve runs; a unit bench of the data
-path, with the cases of review finding R14 (`make unit`); constraints for
-`func` and `shift`; the flow from synthesis to GDS with scan, clock trees and the early
-SRAM clock branch; the ECO round; the own checks (scan shift through all eight
-chains, four-state check, no TopMetal2, utilization, IR feed points, the
-timing views against the flat layout, and antenna ratios by a stricter form
-of the kit's deck). The base signs off at 7.3 ns, and the ECO database at
-7.0 ns, both also with the release bars.
+| Round | Run | Setup WNS / TNS, slow, start | Setup WNS / TNS, slow, end | Hold WNS, fast, end | Instances added or changed (allowance 4%) |
+|---|---|---|---|---|---|
+| 1 | `release_02` | +0.280 ns / 0 | @ECO_SETUP@ ns / 0 | @ECO_HOLD@ ns | 3 resized of 55,614 (0.01%) |
 
-Open:
+The start is timed with the sign-off's parasitics of the base, the end is the
+whole sign-off of the ECO database.
+
+## Open
 
 - The flow reads the platform's Liberty of the 256x64 SRAM, whose output
   capacitance limit is off by a factor of 1000, so timing repair skips the
   buffers behind those outputs. The sign-off corrects the limit in its own
   copy. The ECO round resizes those buffers by a step of its own where a path
-  needs it. The kit's view in the flow was tried: on the frozen outline its
-  base missed 7.0 ns by 0.104 ns and the ECO round changed 3.13% of the cells,
-  so it was not kept (`runs/placement_05.rst`).
+  needs it (none in this release). The kit's view in the flow was tried: on the
+  earlier layout its base missed 7.0 ns by 0.104 ns and the ECO round changed
+  3.13% of the cells, so it was not kept (`runs/placement_05.rst`).
 - At offsets above 51 the L_Q limit cannot keep a target from sending more
   short IUs than the L_Q queue holds, and the engine then ends the connection
   with a protocol error (review finding R15). The specification states it.
 - The layout's estimates keep the platform's nominal wire values, while the
-  sign-off times the slow corner at 1.12 times the wire capacitance, so the
-  layout's repair left a weak gate on the base's worst path (a nexus table
-  capture) that only the ECO round resized. The flow's extractions now take
-  the sign-off's scale and read within 34 ps of it; the same scale in the
-  estimates gave a worse base and was not kept (`runs/extraction_01.rst`).
+  sign-off times the slow corner at 1.12 times the wire capacitance. The
+  flow's extractions take the sign-off's scale and read the base 26 ps below
+  it; the same scale in the estimates gave a worse base on the earlier layout
+  and was not kept (`runs/extraction_01.rst`).
 - The block has no metal or active fill. Its densities lie below the kit's
   minimum on Activ and on Metal1 to TopMetal1 (17 to 34%), which the sign-off
   does not check; the chip's fill must reach into the outline, and its timing
   should read the filled layout. Fill by the platform's rules costs the worst
-  setup path 63 ps on the base and 79 ps on the ECO database in the flow's
-  timing, and leaves hold as it is (`make fill-timing`,
-  `runs/layout_probes_01.rst`, integration notes).
+  setup path 84 ps on the base and 125 ps on the ECO database in the flow's
+  timing, and hold 2 ps (`make fill-timing`, `runs/layout_probes_02.rst`,
+  integration notes).
 - Three mutants survive within the sign-off's bars; for none of them is there
   a case at the ports (`runs/signoff_02.rst`). One of them only delays a
   channel's bus reset after ENABLE by a cycle, a time that the interface leaves
   unspecified.
+- The reset inputs' arcs in the timing views hold the data path alone, for a
+  chip that bounds them by `set_max_delay -ignore_clock_latency` as the block
+  does. They do not suit a reset timed against a clock at the chip.
+- The views and figures use the platform's cell Liberty (revision 0.1.3), as
+  the sign-off does; the kit's own copy is revision 0.1.4 with other tables.
+- The whole sign-off leaves out, by its notes: metal density; the SRAMs'
+  insides in DRC and LVS (black boxes); equivalence with scan held off; 96 of
+  30,055 compare points of the RTL check, which rest on 20,000 random cycles.
 
 ## Use
 
