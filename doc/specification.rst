@@ -409,7 +409,7 @@ cells (the sign-off's count) of 752,773 um2, so the core is
 (1.043 + 0.753) / 0.53 = 3.39 mm2. The floorplan sets the core to 2,182.08 by
 1,553.58 um at (10.08, 11.34), inside a die of 2,202.08 by 1,573.58 um (1.40
 to 1) that starts at the origin, so the margin is 10.08 um on the west,
-11.34 um on the south and a little less on the other two sides. Scan, the
+11.34 um on the south, 9.92 um on the east and 8.66 um on the north. Scan, the
 clock tree, hold cells and repair bring the cells to 980,048 um2 and the
 utilization to 59.7% in the routed layout (run ``signoff_03``).
 
