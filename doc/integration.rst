@@ -152,9 +152,9 @@ the block's registers, as the sign-off measures it (run ``release_02``), is:
 Clock        Database   Slow       Typical    Fast
 ============ ========== ========== ========== ==========
 ``core_clk`` Base       1.886 ns   1.212 ns   0.831 ns
-``core_clk`` ECO        @ECO_CORE@
+``core_clk`` ECO        1.886 ns   1.212 ns   0.831 ns
 ``reg_clk``  Base       0.509 ns   0.331 ns   0.236 ns
-``reg_clk``  ECO        @ECO_REG@
+``reg_clk``  ECO        0.509 ns   0.331 ns   0.236 ns
 ============ ========== ========== ========== ==========
 
 In the flow's clock report the register arrivals spread from 1.77 to 2.06 ns

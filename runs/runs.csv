@@ -30,3 +30,5 @@ abstract_trial_01,2026-12-26,fcdab56,abstract trial,,,,,,0,,,base views in a one
 signoff_03,2026-12-26,7ada405,sign-off,0.581,0.000,,0.055,0,0,55601,2023175,make signoff in a clean clone; layout from the floorplan with the die at the origin; SIGNOFF PASS scsi_engine 30 passed; all own checks passed; see signoff_03.rst
 signoff_03,2026-12-26,7ada405,sign-off (ECO),,,0.380,0.055,0,0,55601,2023186,same run; ECO round 1 from +0.280 at 7.0 ns resized 3 of 55614 cells; SIGNOFF PASS scsi_engine_eco 31 passed; period goal 7 (at most 7); see signoff_03.rst
 layout_probes_02,2026-12-26,76dd375,density and fill timing,0.555,0.000,0.345,0.059,,,,,density below the kit's minimum as before (Activ 33.55%, Metal2 17.04%); fill by the platform's rules costs 84 ps (base) and 125 ps (ECO); see layout_probes_02.rst
+release_02,2026-12-26,76dd375,sign-off,0.581,0.000,,0.055,0,0,55601,2023175,release 1.0: make signoff in a clean clone; SIGNOFF PASS scsi_engine 30 passed; all own checks passed; placed +0.356/+0.056; see release_02.rst
+release_02,2026-12-26,76dd375,sign-off (ECO),,,0.380,0.055,0,0,55601,2023186,release 1.0: ECO round 1 from +0.280 resized 3 of 55614 cells; SIGNOFF PASS scsi_engine_eco 31 passed; make handoff-all: views within 2.6 ps of flat, hand-off SDC within 0.1 ps; see release_02.rst

@@ -14,7 +14,7 @@ routed base takes it to 7.0 ns.
 
 Release 1.0 is commit 76dd375. In a clean clone of it with an empty build
 folder, `make signoff THREADS=8` gave SIGNOFF PASS for the base at 7.3 ns
-(30 checks) and for the ECO database at 7.0 ns (@ECO_CHECKS@ checks), with every
+(30 checks) and for the ECO database at 7.0 ns (31 checks), with every
 own check passing, and `make handoff-all` built and checked the views of both
 databases (`runs/release_02.rst`). Every figure below comes from that run
 unless its row names another. The RTL is frozen at 0918983; the layout comes
@@ -34,59 +34,7 @@ utilization, IR feed points, antenna ratios by a stricter form of the kit's
 deck, the timing views and the hand-off constraints against flat timing, and
 the abstract in a one-instance chip).
 
-## Targets and results
-
-| Target | Specification | Base (7.3 ns) | ECO (7.0 ns) |
-|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, @ECO_CHECKS@ checks |
-| Setup slack, slow corner | >= 0 | +0.581 ns | @ECO_SETUP@ ns |
-| Hold slack, all corners | >= 0 | +0.055 ns | @ECO_HOLD@ ns |
-| Setup TNS | 0 | 0 | 0 |
-| Instances added or changed by the ECO | <= 4% | | 3 of 55,614 (0.01%) |
-| Placed slack at the slow corner, 7.3 / 7.0 ns (`make place`) | >= -0.37 ns | +0.356 / +0.056 ns | |
-| Placed TNS at the slow corner, 7.3 / 7.0 ns | | 0 / 0 | |
-| Gcell edges over capacity, placed / routed | 0 | 0 / 0 | 0 |
-| Stream rate (`bench_stream_permille`) | >= 1000 | 1000 | 1000 |
-| Credit loop (`bench_credit_loop_cycles`) | <= 4 cycles | 4 | 4 |
-| Cells after synthesis | about 32,000 (limit 96,000) | 44,082 | 44,082 |
-| Cell area after synthesis | | 752,773 um2 | same |
-| Context cache depth | 4 to 12 | 4 | 4 |
-| Starting utilization | 53% | 53.0% | 53.0% |
-| Final utilization | | 59.7% | same |
-| Die, 1.4:1, from the origin | | 2202.08 x 1573.58 um | same |
-| Core | | 2182.08 x 1553.58 um at (10.08, 11.34) | same |
-| Static IR drop, worst rail | <= 3% | 0.13% | @ECO_IR@ |
-| Power at typical, workload, at the period | | 78.8 mW | @ECO_POWER@ mW |
-| Clock insertion delay, slow / typical / fast | | 1.886 / 1.212 / 0.831 ns | @ECO_LAT@ |
-| SRAM clock advance, slow / fast (flow's clock report) | about 0.7 / 0.3 ns | 0.850 / 0.360 ns | same tree |
-| Port register skew (sign-off's `port_skew_ns`) | within sign-off's bound | 143 ps | @ECO_PSKEW@ ps |
-| Hold cells, of them on SRAM inputs | about 750 planned on SRAM inputs | 1,026, 155 | same |
-| Line and branch coverage | >= 90% | 97.5% / 96.6% | 97.5% / 96.6% |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 90.0% | 96.7% / 90.0% |
-| Timing views against flat timing, 4,368 port slacks | within 10 ps | 2.6 ps at most | 2.6 ps at most |
-| Hand-off constraints in a plain session, 8,784 port slacks | within 2 ps | 0.1 ps at most | 0.1 ps at most |
-| Abstract in a one-instance chip | | 747 of 747 pins routed, 803 of 803 crossings joined | |
-| DRC, LVS, antennas | clean | clean | clean |
-| Antennas by a stricter form of the kit's deck | | no violation | no violation |
-| Metal and active density (`runs/layout_probes_02.rst`) | | below the kit's minimum, fill is the chip's | same |
-
-The base meets 7.0 ns by itself, with +0.280 ns in the sign-off's parasitics.
-The ECO round resizes three cells on the worst paths at 7.0 ns and gains
-0.1 ns. The cell count is above the plan's 32,000 even at the lowest context
-depth: the queue manager's two 256-bit tag bitmaps with their search, the
-queue of waiting L_Qs and the deframer's queue of ended IUs do not fit the
-plan's figures (see the specification, Units).
-
-## ECO rounds
-
-| Round | Run | Setup WNS / TNS, slow, start | Setup WNS / TNS, slow, end | Hold WNS, fast, end | Instances added or changed (allowance 4%) |
-|---|---|---|---|---|---|
-| 1 | `release_02` | +0.280 ns / 0 | @ECO_SETUP@ ns / 0 | @ECO_HOLD@ ns | 3 resized of 55,614 (0.01%) |
-
-The start is timed with the sign-off's parasitics of the base, the end is the
-whole sign-off of the ECO database.
-
-## Open
+Open:
 
 - The flow reads the platform's Liberty of the 256x64 SRAM, whose output
   capacitance limit is off by a factor of 1000, so timing repair skips the
@@ -119,9 +67,65 @@ whole sign-off of the ECO database.
   does. They do not suit a reset timed against a clock at the chip.
 - The views and figures use the platform's cell Liberty (revision 0.1.3), as
   the sign-off does; the kit's own copy is revision 0.1.4 with other tables.
+- The cell count, 44,082 after synthesis, is 38% above the plan's 32,000 at
+  the lowest context depth (see the specification, Units). The locked
+  `cells = 64000` is twice the plan's figure; the size check passes against
+  either, so no item is pending for it.
 - The whole sign-off leaves out, by its notes: metal density; the SRAMs'
   insides in DRC and LVS (black boxes); equivalence with scan held off; 96 of
   30,055 compare points of the RTL check, which rest on 20,000 random cycles.
+
+## Targets and results
+
+| Target | Specification | Base (7.3 ns) | ECO (7.0 ns) |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+| Setup slack, slow corner | >= 0 | +0.581 ns | +0.380 ns |
+| Hold slack, all corners | >= 0 | +0.055 ns | +0.055 ns |
+| Setup TNS | 0 | 0 | 0 |
+| Instances added or changed by the ECO | <= 4% | | 3 of 55,614 (0.01%) |
+| Placed slack at the slow corner, 7.3 / 7.0 ns | >= -0.37 ns | +0.356 / +0.056 ns | |
+| Placed TNS at the slow corner, 7.3 / 7.0 ns | | 0 / 0 | |
+| Gcell edges over capacity, placed / routed | 0 | 0 / 0 | 0 |
+| Stream rate (`bench_stream_permille`) | >= 1000 | 1000 | 1000 |
+| Credit loop (`bench_credit_loop_cycles`) | <= 4 cycles | 4 | 4 |
+| Cells after synthesis | about 32,000 (limit 96,000) | 44,082 | 44,082 |
+| Cell area after synthesis | | 752,773 um2 | same |
+| Context cache depth | 4 to 12 | 4 | 4 |
+| Starting utilization | 53% | 53.0% | 53.0% |
+| Final utilization | | 59.7% | same |
+| Die, 1.4:1, from the origin | | 2202.08 x 1573.58 um | same |
+| Core | | 2182.08 x 1553.58 um at (10.08, 11.34) | same |
+| Static IR drop, worst rail | <= 3% | 0.13% | 0.14% |
+| Power at typical, workload, at the period | | 78.8 mW | 82.2 mW |
+| Clock insertion delay, slow / typical / fast | | 1.886 / 1.212 / 0.831 ns | 1.886 / 1.212 / 0.831 ns |
+| SRAM clock advance, slow / fast (flow's clock report) | about 0.7 / 0.3 ns | 0.850 / 0.360 ns | same tree |
+| Port register skew (sign-off's `port_skew_ns`) | within sign-off's bound | 143 ps | 143 ps |
+| Hold cells, of them on SRAM inputs | about 750 planned on SRAM inputs | 1,026, 155 | same |
+| Line and branch coverage | >= 90% | 97.5% / 96.6% | 97.5% / 96.6% |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 90.0% | 96.7% / 90.0% |
+| Timing views against flat timing, 4,368 port slacks | within 10 ps | 2.6 ps at most | 2.6 ps at most |
+| Hand-off constraints in a plain session, 8,784 port slacks | within 2 ps | 0.1 ps at most | 0.1 ps at most |
+| Abstract in a one-instance chip | | 747 of 747 pins routed, 803 of 803 crossings joined | |
+| DRC, LVS, antennas | clean | clean | clean |
+| Antennas by a stricter form of the kit's deck | | no violation | no violation |
+| Metal and active density (`runs/layout_probes_02.rst`) | | below the kit's minimum, fill is the chip's | same |
+
+The base meets 7.0 ns by itself, with +0.280 ns in the sign-off's parasitics.
+The ECO round resizes three cells on the worst paths at 7.0 ns and gains
+0.1 ns. The cell count is above the plan's 32,000 even at the lowest context
+depth: the queue manager's two 256-bit tag bitmaps with their search, the
+queue of waiting L_Qs and the deframer's queue of ended IUs do not fit the
+plan's figures (see the specification, Units).
+
+## ECO rounds
+
+| Round | Run | Setup WNS / TNS, slow, start | Setup WNS / TNS, slow, end | Hold WNS, fast, end | Instances added or changed (allowance 4%) |
+|---|---|---|---|---|---|
+| 1 | `release_02` | +0.280 ns / 0 | +0.380 ns / 0 | +0.055 ns | 3 resized of 55,614 (0.01%) |
+
+The start is timed with the sign-off's parasitics of the base, the end is the
+whole sign-off of the ECO database.
 
 ## Use
 
