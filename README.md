@@ -140,7 +140,11 @@ whole sign-off of the ECO database.
     make signoff     # layout, own checks, and the whole sign-off of both databases
     make bench       # the bench runs in the four-state simulator
     make unit        # the data path's unit bench; make unit-fails runs it without the R14 fix
+    make unit-cells  # cells per unit from a synthesis that keeps the units apart
     make model       # the two protocol models (outside CI)
+
+A release runs `make signoff` and then `make handoff-all` in a clean clone
+with an empty build folder, at a fixed `THREADS`.
 
 `.ci/run` installs what the checks need and runs `make ci`. `build/` may be a
 link to a folder outside the checkout.
@@ -149,7 +153,9 @@ The project needs the machine's `signoff` command, which is its sign-off;
 only SIGNOFF PASS counts as signed off. Synthesis, place and route,
 simulation and equivalence checking run on the tools that `tools/README.rst`
 lists, with their versions and which tool runs each step. OpenROAD draws the
-layout pictures, KLayout streams the GDS, Verilator runs the bench as the
+layout pictures and measures the clock arrival for the hand-off constraints,
+OpenSTA's `sta` reads those constraints as a chip would, KLayout streams the
+GDS and runs the stricter antenna deck, Verilator runs the bench as the
 sign-off does, and rumur checks the protocol models.
 
 ## Contents
