@@ -26,7 +26,7 @@ if {$signed_off} {
 }
 
 # Clock arrival that the port delays count from
-# The sign-off's helper names the register of each clock nearest its mean arrival. The -max delays count
+# The sign-off's SDC procedures name the register of each clock nearest its mean arrival. The -max delays count
 # from that register's late arrival and the -min delays from its early one.
 if {$signed_off} {
     set figures [open $::env(ARRIVAL) w]

@@ -105,7 +105,7 @@ if not clocks:
     fail(f"{args.sdc}: no at_mean_arrival reference found")
 left = [line for line in out if re.search(r"at_mean_arrival|_outside|/opt/|^\s*source ", line)]
 if left:
-    fail(f"lines still depend on the sign-off's helper: {left[:3]}")
+    fail(f"lines still depend on the sign-off's SDC procedures: {left[:3]}")
 
 with open(args.out, "w") as target:
     target.write("\n".join(out) + "\n")
