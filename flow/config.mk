@@ -15,14 +15,12 @@ FAST_LIBS     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                  $(foreach macro,$(MACROS),$(call kit_file,lib,$(macro)_fast_1p32V_m55C.lib,sg13g2_sram))
 RC_SETTINGS   := $(PLATFORM_DIR)/setRC.tcl
 RC_RULES      := $(PLATFORM_DIR)/rcx_patterns.rules
-# Metal fill rules of the platform, for the timing of the chip's fill over the block (flow/fill_timing.tcl)
-FILL_RULES    := $(PLATFORM_DIR)/fill.json
 # Extracted wire capacitance of each corner over the rules' nominal, as the sign-off times them (flow/wire_rc.tcl)
 WIRE_CAP_SCALE := slow=1.12 typ=1.00 fast=0.88
 CELL_GDS      := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 MACRO_GDS     := $(foreach macro,$(MACROS),$(call kit_file,gds,$(macro).gds,sg13g2_sram))
 LAYER_MAP     := $(PLATFORM_DIR)/sg13g2.lyt
-export TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC_SETTINGS RC_RULES WIRE_CAP_SCALE FILL_RULES CELL_GDS MACRO_GDS LAYER_MAP
+export TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC_SETTINGS RC_RULES WIRE_CAP_SCALE CELL_GDS MACRO_GDS LAYER_MAP
 
 # Constraints
 SDC_FILE      := constraints/scsi_engine.sdc
@@ -85,3 +83,10 @@ export FILL_CELLS        := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fil
 export ANTENNA_CELL      := sg13g2_antennanp
 export MIN_ROUTING_LAYER := Metal2
 export MAX_ROUTING_LAYER := Metal5
+
+# Fill, the last stage of each database (flow/fill.tcl, and Activ in flow/stream_gds.py)
+# Metal fill keeps FILL_SPACE from every other shape of its layer and FILL_CLOCK_SPACE from clock
+# wires and SRAM pins, in um; the rules give the shapes' sizes and their distance to the outline.
+export FILL_RULES        := flow/fill_rules.json
+export FILL_SPACE        := 0.5
+export FILL_CLOCK_SPACE  := 1.5

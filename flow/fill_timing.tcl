@@ -1,8 +1,7 @@
-# Timing of a final database with and without the metal fill that the chip may add over it
+# Cost of the fill: timing of a final database with its fill and with the fill taken out
 #
-# The block is delivered without metal fill. This session extracts the layout as it is, then adds
-# fill by the platform's fill rules (FILL_RULES) over the core, in memory only, extracts again and
-# reports both, so that the chip team knows what fill costs the block's paths.
+# Both extractions are the flow's, at each corner's wire capacitance; the fill is removed in memory
+# only.
 
 source flow/load.tcl
 set out [open $::env(OUT) w]
@@ -16,21 +15,21 @@ proc slack_line {out label} {
     }
 }
 
+set block [ord::get_db_block]
+set fills [$block getFills]
+if {![llength $fills]} {
+    error "fill_timing: $::env(IN) holds no fill"
+}
+puts $out "fill_shapes [llength $fills]"
 set work [file rootname $::env(OUT)]
-extract_corners $work.unfilled
-slack_line $out unfilled
-
-density_fill -rules $::env(FILL_RULES)
-set count 0
-foreach fill [[ord::get_db_block] getFills] {
-    incr count
-}
-if {$count == 0} {
-    error "fill_timing: the fill rules added no shape"
-}
-puts $out "fill_shapes $count"
 extract_corners $work.filled
 slack_line $out filled
+
+foreach fill $fills {
+    odb::dbFill_destroy $fill
+}
+extract_corners $work.unfilled
+slack_line $out unfilled
 close $out
 foreach corner {slow fast} {
     file delete $work.unfilled_$corner.spef $work.filled_$corner.spef

@@ -58,7 +58,9 @@ $(STAMPS)/groute: $(RUN)/6_cts.odb flow/global_route.tcl $(SDC_FILE) $(SCRIPTS) 
 	$(update_stamp)
 $(STAMPS)/route: $(RUN)/7_groute.odb flow/detail_route.tcl $(SCRIPTS) FORCE
 	$(update_stamp)
-$(STAMPS)/final: $(RUN)/8_route.odb flow/final.tcl $(SDC_FILE) $(SCRIPTS) FORCE
+$(STAMPS)/fill: $(RUN)/8_route.odb flow/fill.tcl $(FILL_RULES) $(SCRIPTS) FORCE
+	$(update_stamp)
+$(STAMPS)/final: $(RUN)/8_fill.odb flow/final.tcl $(SDC_FILE) $(SCRIPTS) FORCE
 	$(update_stamp)
 
 run_stage = @mkdir -p $(LOGS); echo "$(1): $(2)"; start=$$(date +%s); \
@@ -86,11 +88,14 @@ $(RUN)/7_groute.odb: $(STAMPS)/groute
 $(RUN)/8_route.odb: $(STAMPS)/route
 	$(call run_stage,route,flow/detail_route.tcl,$(RUN)/7_groute.odb)
 	@grep -h "Number of violations" $(LOGS)/route.log | tail -1
+$(RUN)/8_fill.odb: $(STAMPS)/fill
+	$(call run_stage,fill,flow/fill.tcl,$(RUN)/8_route.odb)
+	@grep -h "fill_shapes" $(RUN)/8_fill.fill.rpt
 $(RUN)/9_final.odb: $(STAMPS)/final
-	$(call run_stage,final,flow/final.tcl,$(RUN)/8_route.odb)
+	$(call run_stage,final,flow/final.tcl,$(RUN)/8_fill.odb)
 	@grep -h "_wns_ns" $(RUN)/9_final.timing.rpt
 
-# GDS of the final layout, with the cells' and SRAMs' own layouts
+# GDS of the final layout, with the cells' and SRAMs' own layouts and the Activ fill
 # KLayout streams it from the DEF, by a script of our own.
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 $(RUN)/9_final.gds: $(RUN)/9_final.odb flow/stream_gds.py
@@ -117,7 +122,7 @@ $(REPORTS)/what_if_7p0.rpt: $(RUN)/9_final.odb flow/what_if.tcl $(SDC_FILE) $(SC
 	    $(LAYOUT) flow/what_if.tcl > $(LOGS)/what_if_7p0.log 2>&1 || (tail $(LOGS)/what_if_7p0.log; exit 1)
 	@cat $@
 
-# Cost of the chip's metal fill: timing of a final database with and without it
+# Cost of the fill: timing of a final database with its fill and without it
 # make fill-timing, or make fill-timing FILL_TIMING_DATABASE=eco
 FILL_TIMING_DATABASE ?= base
 fill_timing_base = $(RUN)/9_final.odb 7.3
@@ -133,6 +138,19 @@ $(REPORTS)/fill_timing_$(FILL_TIMING_DATABASE).rpt: $(fill_timing_in) flow/fill_
 	@cat $@
 
 fill-timing: $(REPORTS)/fill_timing_$(FILL_TIMING_DATABASE).rpt
+
+# The fill stage must refuse rules that fill TopMetal2 and rules whose spacing to non-fill is not
+# FILL_SPACE, before it draws anything.
+fill_session = IN=$(RUN)/8_route.odb OUT=$(RUN)/cases/fill_$(1) FILL_RULES=$(RUN)/cases/fill_$(1).json \
+    $(LAYOUT) flow/fill.tcl > $(LOGS)/fill_$(1).log 2>&1
+
+fill-fails: $(RUN)/8_route.odb flow/fill.tcl $(FILL_RULES)
+	@mkdir -p $(RUN)/cases $(LOGS)
+	@sed -e 's/"TopMetal1": {/"TopMetal2": {"layer": 134, "datatype": 0, "name": "TopMetal2", "space_to_outline": 3.0, "non-opc": {"datatype": 22, "width": [5.0], "height": [5.0], "space_to_fill": 3.0, "space_to_non_fill": 3.5}},\n        &/' \
+	    $(FILL_RULES) > $(RUN)/cases/fill_topmetal2.json
+	@sed -e '0,/"space_to_non_fill": $(FILL_SPACE)/s//"space_to_non_fill": 0.3/' $(FILL_RULES) > $(RUN)/cases/fill_spacing.json
+	@$(call expect_failure,fill-fails,$(call fill_session,topmetal2),$(LOGS)/fill_topmetal2.log,the rules fill TopMetal2)
+	@$(call expect_failure,fill-fails,$(call fill_session,spacing),$(LOGS)/fill_spacing.log,space_to_non_fill of Metal1)
 
 # Flow checks after global placement
 # Unconstrained endpoints, constraints that match nothing, illegal or overlapping macros and open supply
@@ -174,15 +192,7 @@ floorplan: $(RUN)/3_grid.odb
 place: $(RUN)/5_place.odb $(REPORTS)/timing_7p3.rpt $(REPORTS)/timing_7p0.rpt $(REPORTS)/congestion.rpt
 image: $(REPORTS)/placed.png
 route: $(RUN)/9_final.gds $(REPORTS)/clocks_9_final.rpt
-routed-image: $(REPORTS)/routed.png
 what-if: $(REPORTS)/what_if_7p0.rpt
-
-# The routed picture goes into the documents, so it is drawn small and with few colours.
-$(REPORTS)/routed.png: $(RUN)/9_final.odb flow/image.tcl
-	@mkdir -p $(@D)
-	@QT_QPA_PLATFORM=offscreen DEF=$(RUN)/9_final.def OUT=$(REPORTS)/routed_full.png WIDTH=480 $(OPENROAD) -no_splash -exit flow/image.tcl \
-	    > $(LOGS)/routed_image.log 2>&1
-	@convert $(REPORTS)/routed_full.png -colors 32 PNG8:$@
 
 # Own check of the floorplan and scan targets
 check-floorplan: $(RUN)/5_place.odb
@@ -225,5 +235,5 @@ early: $(RUN)/5_place.odb
 # What CI runs on every landing, after the flow through placement
 layout-checks: place check-floorplan check-floorplan-fails check-flow-fails early equivalence
 
-.PHONY: unit-cells synth floorplan place image route routed-image what-if fill-timing check-floorplan check-floorplan-fails check-flow-fails early layout-checks FORCE
+.PHONY: unit-cells synth floorplan place image route what-if fill-timing fill-fails check-floorplan check-floorplan-fails check-flow-fails early layout-checks FORCE
 FORCE:

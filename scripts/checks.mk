@@ -5,7 +5,7 @@ FINAL   := $(BUILD)/$(TOP)/9_final
 PYTHON  ?= $(or $(PYTHON_EXE),python3)
 
 OWN_CHECKS := scan-shift scan-shift-fails no-topmetal2 no-topmetal2-fails utilization utilization-fails \
-              power-sources power-sources-fails antenna-strict antenna-strict-fails
+              power-sources power-sources-fails antenna-strict antenna-strict-fails fill-fails
 
 own-checks: $(OWN_CHECKS)
 
