@@ -12,7 +12,7 @@ PDK_ROOT  ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 
-.PHONY: all ci check-function check-early signoff clean
+.PHONY: all ci check-function check-early signoff signoff-base signoff-eco density clean
 
 all: place
 
@@ -37,10 +37,29 @@ check-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 # Whole sign-off of both databases and the project's own checks
+# The base's sign-off runs beside the ECO round and its sign-off, then both databases are timed
+# with their fill by the sign-off's own extraction (fill-signoff-timing).
 signoff: route own-checks
+	$(MAKE) --no-print-directory -j 2 signoff-base signoff-eco
+	$(MAKE) --no-print-directory fill-signoff-timing
+
+signoff-base:
 	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full
-	$(MAKE) eco designs/$(TOP)_eco.json antenna-strict-eco
+
+signoff-eco:
+	$(MAKE) --no-print-directory eco designs/$(TOP)_eco.json antenna-strict-eco
 	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco_full
+
+# Density of both filled GDS by the kit's density rules, in configurations of their own whose
+# pending row holds TopMetal2's minimum alone, and each layer's figures
+DENSITY_REPORTS := $(BUILD)/signoff/density_figures
+
+density: route eco
+	signoff run signoff/$(TOP)_density.toml --only drc -j $(THREADS) --out $(BUILD)/signoff/density_base
+	signoff run signoff/$(TOP)_eco_density.toml --only drc -j $(THREADS) --out $(BUILD)/signoff/density_eco
+	@mkdir -p $(DENSITY_REPORTS)
+	$(PYTHON) scripts/density_report.py $(RUN)/9_final.gds > $(DENSITY_REPORTS)/base.txt && cat $(DENSITY_REPORTS)/base.txt
+	$(PYTHON) scripts/density_report.py $(ECO_RUN)/final.gds > $(DENSITY_REPORTS)/eco.txt && cat $(DENSITY_REPORTS)/eco.txt
 
 clean:
 	rm -rf $(BUILD)/*

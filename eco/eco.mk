@@ -10,38 +10,52 @@ ECO_LAST          := round_$(lastword $(ECO_ROUNDS))
 ECO_SCRIPTS        = eco/count_changes.tcl $(SDC_FILE) flow/load.tcl flow/config.mk tools/tools.mk eco/eco.mk
 
 # Parasitics of a layout, extracted by the sign-off
-# Round 1 reads those of the base, every later round those of the round before it.
-# One run writes the files of every corner.
+# Round 1 reads those of the base, every later round those of the round before it. Each is
+# extracted from the DEF that carries the layout's fill as ground wires (flow/fill_as_ground.tcl),
+# since the sign-off's extraction passes over a fill section; the round thus repairs against
+# parasitics that count the fill, as grounded metal. One run writes the files of every corner.
 ECO_SIGNOFF := $(BUILD)/signoff/eco_rounds
 
-$(ECO_SIGNOFF)/base/parasitics/slow_1p08V_125C.spef: $(RUN)/9_final.odb $(RUN)/9_final.gds
+$(ECO_SIGNOFF)/base/parasitics/slow_1p08V_125C.spef: $(RUN)/9_final_fill_grounded.def $(RUN)/9_final.gds
 	@mkdir -p $(ECO_LOGS)
-	@echo "eco: sign-off parasitics of the base"
-	@signoff run $(CONFIG) --only parasitics -j $(THREADS) --out $(ECO_SIGNOFF)/base > $(ECO_LOGS)/parasitics_base.log 2>&1 \
-	    || (tail -5 $(ECO_LOGS)/parasitics_base.log; exit 1)
+	@echo "eco: sign-off parasitics of the base, with its fill"
+	@signoff run $(CONFIG) -D layout=9_final_fill_grounded --only parasitics -j $(THREADS) --out $(ECO_SIGNOFF)/base \
+	    > $(ECO_LOGS)/parasitics_base.log 2>&1 || (tail -5 $(ECO_LOGS)/parasitics_base.log; exit 1)
 
-$(ECO_SIGNOFF)/round_%/parasitics/slow_1p08V_125C.spef: $(ECO_RUN)/round_%.odb $(ECO_RUN)/round_%.gds
+$(ECO_SIGNOFF)/round_%/parasitics/slow_1p08V_125C.spef: $(ECO_RUN)/round_%_fill_grounded.def $(ECO_RUN)/round_%.gds
 	@mkdir -p $(ECO_LOGS)
-	@echo "eco: sign-off parasitics of round $*"
-	@signoff run $(ECO_CONFIG) -D round=round_$* --only parasitics -j $(THREADS) --out $(ECO_SIGNOFF)/round_$* \
-	    > $(ECO_LOGS)/parasitics_round_$*.log 2>&1 || (tail -5 $(ECO_LOGS)/parasitics_round_$*.log; exit 1)
+	@echo "eco: sign-off parasitics of round $*, with its fill"
+	@signoff run $(ECO_CONFIG) -D round=round_$* -D form=_fill_grounded --only parasitics -j $(THREADS) \
+	    --out $(ECO_SIGNOFF)/round_$* > $(ECO_LOGS)/parasitics_round_$*.log 2>&1 \
+	    || (tail -5 $(ECO_LOGS)/parasitics_round_$*.log; exit 1)
 
 # Rounds
 # Rounds are numbered from 1 up, and each reads the database of the one before, the base for the first.
+# A round takes the fill out, edits and routes (round_N_routed), fills again (round_N_filled, by the
+# base's fill stage) and writes its final database, timed with the fill, as round_N.
 eco_previous = $(word $(1),0 $(ECO_ROUNDS))
 eco_source   = $(if $(filter 0,$(call eco_previous,$(1))),base,round_$(call eco_previous,$(1)))
 eco_input    = $(if $(filter 0,$(call eco_previous,$(1))),$(RUN)/9_final,$(ECO_RUN)/round_$(call eco_previous,$(1)))
 eco_spef     = $(ECO_SIGNOFF)/$(call eco_source,$(1))/parasitics/$(2).spef
 
 define eco_round
-$(ECO_RUN)/round_$(1).odb: eco/round_$(1).tcl $(call eco_input,$(1)).odb $(call eco_spef,$(1),slow_1p08V_125C) $(ECO_SCRIPTS)
+$(ECO_RUN)/round_$(1).odb: eco/round_$(1).tcl $(call eco_input,$(1)).odb $(call eco_spef,$(1),slow_1p08V_125C) $(ECO_SCRIPTS) \
+    flow/fill.tcl $(FILL_RULES) flow/final.tcl
 	@mkdir -p $(ECO_LOGS)
 	@echo "eco: round $(1)"; start=$$$$(date +%s); \
-	if IN=$(call eco_input,$(1)).odb OUT=$(ECO_RUN)/round_$(1) CORNERS="slow fast" CLOCK_TREE_BUILT=1 CORE_PERIOD=$(ECO_PERIOD) \
+	if IN=$(call eco_input,$(1)).odb OUT=$(ECO_RUN)/round_$(1)_routed CORNERS="slow fast" CLOCK_TREE_BUILT=1 CORE_PERIOD=$(ECO_PERIOD) \
 	    SPEF_SLOW=$(call eco_spef,$(1),slow_1p08V_125C) SPEF_FAST=$(call eco_spef,$(1),fast_1p32V_m40C) \
 	    $(LAYOUT) eco/round_$(1).tcl > $(ECO_LOGS)/round_$(1).log 2>&1; \
 	then echo "eco: round $(1), $$$$(( $$$$(date +%s) - start )) s"; else tail -20 $(ECO_LOGS)/round_$(1).log; exit 1; fi
-	@grep -h "^routed\|cells_changed_by_repair" $(ECO_RUN)/round_$(1).timing.rpt
+	@grep -h "^routed\|cells_changed_by_repair" $(ECO_RUN)/round_$(1)_routed.timing.rpt
+	@echo "eco: fill of round $(1)"; \
+	IN=$(ECO_RUN)/round_$(1)_routed.odb OUT=$(ECO_RUN)/round_$(1)_filled $(LAYOUT) flow/fill.tcl > $(ECO_LOGS)/fill_round_$(1).log 2>&1 \
+	    || (tail -20 $(ECO_LOGS)/fill_round_$(1).log; exit 1)
+	@grep -h "fill_shapes" $(ECO_RUN)/round_$(1)_filled.fill.rpt
+	@echo "eco: final database of round $(1)"; \
+	IN=$(ECO_RUN)/round_$(1)_filled.odb OUT=$(ECO_RUN)/round_$(1) CORNERS="slow fast" CLOCK_TREE_BUILT=1 CORE_PERIOD=$(ECO_PERIOD) \
+	    $(LAYOUT) flow/final.tcl > $(ECO_LOGS)/final_round_$(1).log 2>&1 || (tail -20 $(ECO_LOGS)/final_round_$(1).log; exit 1)
+	@grep -h "_wns_ns" $(ECO_RUN)/round_$(1).timing.rpt
 	@BASE_DEF=$(RUN)/9_final.def ECO_DEF=$(ECO_RUN)/round_$(1).def OUT=$(ECO_RUN)/round_$(1).changes.rpt \
 	    ECO_ALLOWANCE_PCT=$(ECO_ALLOWANCE_PCT) $(LAYOUT) eco/count_changes.tcl > $(ECO_LOGS)/changes_round_$(1).log 2>&1 \
 	    || (tail -3 $(ECO_LOGS)/changes_round_$(1).log; rm -f $$@; exit 1)
@@ -51,6 +65,11 @@ $(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round))))
 
 # A later round's parasitics need the GDS of the round before, which make would delete.
 .PRECIOUS: $(ECO_RUN)/round_%.gds
+
+# DEF of a final database with its fill as ground wires, for the sign-off's extraction alone
+%_fill_grounded.def: %.odb flow/fill_as_ground.tcl
+	@echo "fill as ground wires: $@"
+	@IN=$< OUT=$@ $(LAYOUT) flow/fill_as_ground.tcl > $(@:.def=.log) 2>&1 || (tail -5 $(@:.def=.log); rm -f $@; exit 1)
 
 # Final database, netlist and GDS: those of the last round
 $(ECO_RUN)/final.odb: $(ECO_RUN)/$(ECO_LAST).odb
@@ -89,9 +108,11 @@ eco-signoff-full: eco
 eco-report:
 	@for round in $(ECO_ROUNDS); do \
 	    report=$(ECO_RUN)/round_$$round; \
-	    if [ ! -f $$report.timing.rpt ] || [ ! -f $$report.changes.rpt ]; then echo "eco-report: round $$round has not run"; exit 1; fi; \
+	    if [ ! -f $${report}_routed.timing.rpt ] || [ ! -f $$report.timing.rpt ] || [ ! -f $$report.changes.rpt ]; then \
+	        echo "eco-report: round $$round has not run"; exit 1; fi; \
 	    echo "round $$round"; \
-	    grep -h "setup_wns_ns\|cells_changed_by_repair\|nets_rerouted" $$report.timing.rpt | sed 's/^/  /'; \
+	    grep -h "setup_wns_ns\|cells_changed_by_repair\|nets_rerouted" $${report}_routed.timing.rpt | sed 's/^/  /'; \
+	    grep -h "^slow\|^fast" $$report.timing.rpt | sed 's/^/  filled /'; \
 	    sed 's/^/  /' $$report.changes.rpt; \
 	done
 
@@ -100,3 +121,34 @@ eco-report:
 # The ECO's design description follows design.json
 designs/$(TOP)_eco.json: design.json scripts/eco_design.py
 	python3 scripts/eco_design.py $< $@
+
+# The DEFs with the fill as ground wires are kept for the fill's timing runs.
+.PRECIOUS: %_fill_grounded.def
+
+# Timing of both databases with their fill, by the sign-off's own extraction
+# The sign-off's runs of record read the DEFs, whose fill section its extraction passes over. These
+# two runs time the DEFs that carry the same fill as ground wires, and fail as the sign-off's
+# slack check fails. Grounded fill loads each wire at least as much as floating fill does.
+FILL_SIGNOFF := $(BUILD)/signoff/fill_grounded
+
+fill-signoff-timing: $(RUN)/9_final_fill_grounded.def $(ECO_RUN)/final_fill_grounded.def $(RUN)/9_final.gds $(ECO_RUN)/final.gds
+	signoff run $(CONFIG) -D layout=9_final_fill_grounded --only slack -j $(THREADS) --out $(FILL_SIGNOFF)/base
+	signoff run $(ECO_CONFIG) -D form=_fill_grounded --only slack -j $(THREADS) --out $(FILL_SIGNOFF)/eco
+
+.PHONY: fill-signoff-timing
+
+# Pictures for the documents, drawn by KLayout from the GDS (flow/layout_image.py)
+# The whole base die at 1,800 pixels, and the channel between the macro columns at the ECO database's
+# worst setup path, as its sign-off run of record timed it, with the fill. Both are written into
+# doc/ in 64 colours.
+ECO_PATHS := $(BUILD)/signoff/eco_full/timing/func/slow_1p08V_125C/setup.rpt
+
+pictures: $(RUN)/9_final.gds $(ECO_RUN)/final.gds flow/layout_image.py
+	@test -f $(ECO_PATHS) || (echo "pictures: no sign-off run of the ECO database ($(ECO_PATHS))"; exit 1)
+	@GDS=$(RUN)/9_final.gds OUT=$(REPORTS)/routed_layout.png WIDTH=1800 $(PYTHON) flow/layout_image.py
+	@GDS=$(ECO_RUN)/final.gds DEF=$(ECO_RUN)/final.def PATHS=$(ECO_PATHS) OUT=$(REPORTS)/eco_worst_path.png \
+	    WIDTH=1600 SPAN=200 $(PYTHON) flow/layout_image.py
+	@convert $(REPORTS)/routed_layout.png -colors 64 PNG8:doc/routed_layout.png
+	@convert $(REPORTS)/eco_worst_path.png -colors 64 PNG8:doc/eco_worst_path.png
+
+.PHONY: pictures

@@ -21,6 +21,12 @@ foreach inst [$block getInsts] {
         odb::dbInst_destroy $inst
     }
 }
+
+# Fill out
+# The fill stage draws it again once the round has routed, so new wires meet no old fill.
+foreach fill [$block getFills] {
+    odb::dbFill_destroy $fill
+}
 global_route -start_incremental
 
 # Parasitics

@@ -1,9 +1,14 @@
 include = ["signoff/scsi_engine.limits.toml", "signoff/scsi_engine.common.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# The layout's DEF. The fill's timing runs name the DEF that carries the fill as ground wires
+# (-D layout=9_final_fill_grounded, --only parasitics or slack); every other run reads the final DEF.
+[vars]
+layout = "9_final"
+
 [files]
 synth = "build/scsi_engine/synth/scsi_engine.v"
-def = "build/scsi_engine/9_final.def"
+def = "build/scsi_engine/$layout.def"
 gds = "build/scsi_engine/9_final.gds"
 
 [[mode]]

@@ -1,14 +1,15 @@
 include = ["signoff/scsi_engine.limits.toml", "signoff/scsi_engine.common.toml", "signoff/power_sources.toml"]
-name = "scsi_engine_eco"
 design = "designs/scsi_engine_eco.json"
 
-# A round other than the last is judged with -D round=round_N.
+# A round other than the last is judged with -D round=round_N. The fill's timing runs name the DEF
+# that carries the fill as ground wires (-D form=_fill_grounded, --only parasitics or slack).
 [vars]
 round = "final"
+form = ""
 
 [files]
 synth = "build/scsi_engine/synth/scsi_engine.v"
-def = "build/scsi_engine_eco/$round.def"
+def = "build/scsi_engine_eco/$round$form.def"
 gds = "build/scsi_engine_eco/$round.gds"
 
 [[mode]]
