@@ -10,9 +10,9 @@ Environment:
 
 The whole die shows the drawn metal of Metal1 to TopMetal1 over the macros' outlines, without fill,
 so that the routing can be seen. The zoom is a window of SPAN um in the channel between the two
-macro columns, at the worst setup path's cells there; it shows the drawn metal of Metal2 to Metal4
+macro columns, centred on the worst setup path's cell there whose window holds most of the path; it shows the drawn metal of Metal2 to Metal4
 solid and their fill hatched, the Activ fill in grey, and the worst setup path as a white line
-through its cells, in the order of the path.
+through its cells (white squares at their origins), in the order of the path.
 """
 
 import os
@@ -124,6 +124,8 @@ else:
     points = [db.DPoint(*places[name]) for name in names]
     path_layer = layout.layer(*PATH_LAYER)
     top.shapes(path_layer).insert(db.DPath(points, 0.8))
+    for point in points:
+        top.shapes(path_layer).insert(db.DBox(point.x - 2, point.y - 2, point.x + 2, point.y + 2))
     add_layer(*PATH_LAYER, "#ffffff", 0, False)
     # The channel: between the inner edges of the macros left and right of the die's middle
     middle = die.center().x
@@ -132,10 +134,12 @@ else:
     right = min(macro.left for macro in macros if macro.center().x > middle)
     inside = [point for point in points if left < point.x < right] or points
     span = float(environment.get("SPAN", "160"))
-    xs = sorted(point.x for point in inside)
-    ys = sorted(point.y for point in inside)
-    centre_x = min(max(xs[len(xs) // 2], left + span / 2), right - span / 2)
-    centre_y = ys[len(ys) // 2]
+    # Of the windows centred on the path's cells in the channel, the one that holds most of them
+    def window(point):
+        x = min(max(point.x, left + span / 2), right - span / 2)
+        return db.DBox(x - span / 2, point.y - span * 0.375, x + span / 2, point.y + span * 0.375)
+    best = max(inside, key=lambda point: sum(window(point).contains(other) for other in points))
+    centre_x, centre_y = window(best).center().x, window(best).center().y
     box = db.DBox(centre_x - span / 2, centre_y - span * 0.375, centre_x + span / 2, centre_y + span * 0.375)
     print(f"image: channel from x {left:.1f} to {right:.1f} um, {len(inside)} of the path's cells in it")
     print(f"image: worst setup path, slack {slack:.3f} ns, {len(names)} cells, window {box}")
