@@ -14,18 +14,20 @@ ECO database (timed at 7.0 ns) into ``build/handoff/eco/``. ``make handoff-all``
 builds both, runs the checks below on each, and writes
 ``build/handoff/manifest.txt`` with the size and SHA-256 checksum of every view
 and the commit they were built from (with a note if the tree held changes).
-The record of release 1.0 (run ``release_02``) lists each file of that build.
+The record of release 1.1 (run ``release_03``) lists each file of that build;
+a second build of the same scripts wrote the same bytes for every view, the
+GDS included.
 The corners are ``slow`` (1.08 V, 125 C), ``typ`` (1.2 V, 25 C) and ``fast``
 (1.32 V, -40 C, and -55 C for the SRAMs).
 
 ============================= =========================================================
 View                          Content
 ============================= =========================================================
-``scsi_engine.gds``           Layout, cells and SRAM macros merged
+``scsi_engine.gds``           Layout, cells and SRAM macros merged, with the fill
 ``scsi_engine.lef``           Abstract: outline, pins, and obstructions up to TopMetal1
 ``scsi_engine_<corner>.lib``  Timing views at the slow, typical and fast corners
 ``scsi_engine.v``             Final netlist, with scan, without fill cells
-``scsi_engine_<corner>.spef`` Parasitics
+``scsi_engine_<corner>.spef`` Parasitics, with the fill
 ``scsi_engine_<corner>.sdc``  Constraints of both modes, as signed off, for one corner
 ============================= =========================================================
 
@@ -66,15 +68,19 @@ OpenSTA reads, for the slow corner of the ECO database:
 The figures are those of the register that the sign-off takes as the
 reference of each clock, the one nearest the mean arrival. Its late arrival
 adds to the ``-max`` delays and its early arrival to the ``-min`` delays, as
-the sign-off counts them. They are the same in both modes and in both
-databases, and read (ns, early / late, run ``release_02``):
+the sign-off counts them. They are measured on the filled layout, the same in
+both modes, and read (ns, early / late, run ``release_03``):
 
-============ =================== =================== ===================
-Clock        Slow                Typical             Fast
-============ =================== =================== ===================
-``core_clk``   1.7997 / 1.9891     1.1562 / 1.2779     0.7920 / 0.8754
-``reg_clk``    0.4867 / 0.5379     0.3167 / 0.3500     0.2256 / 0.2493
-============ =================== =================== ===================
+============ ======== =================== =================== ===================
+Clock        Database Slow                Typical             Fast
+============ ======== =================== =================== ===================
+``core_clk`` Base     1.8599 / 2.0557     1.1937 / 1.3193     0.8160 / 0.9019
+``core_clk`` ECO      1.8602 / 2.0560     1.1940 / 1.3196     0.8162 / 0.9021
+``reg_clk``  Both     0.4979 / 0.5503     0.3230 / 0.3570     0.2294 / 0.2536
+============ ======== =================== =================== ===================
+
+The fill's capacitance puts them about 60 ps later at the slow corner than the
+unfilled layout of release 1.0 (1.7997 / 1.9891 ns for ``core_clk``).
 
 ``make check-handoff-sdc`` proves the files. For each corner and mode, ``sta``
 reads only the hand-off netlist, parasitics and constraints with the corner's
@@ -87,7 +93,7 @@ point sums.
 
 On both databases the two sessions agree within 0.1 ps at every corner, in
 both modes (1,456 port slacks a corner in ``func`` and 1,472 in ``shift``,
-run ``release_02``):
+run ``release_03``):
 
 ========== ============== ============== ==============
 Database   Slow           Typical        Fast
@@ -120,14 +126,15 @@ shortest clock tree path, which the zero latency lowers.
 
 With these arcs, the views of both databases agree with flat timing within
 2.6 ps on all 4,368 port slacks, the resets included, and the check waives
-nothing (run ``release_02``). The resets' setup and recovery slack against the
-7.0 ns bound, flat and in the view, is the same on both databases:
+nothing (run ``release_03``). The resets' setup and recovery slack against the
+7.0 ns bound, flat and in the view, with the fill, is the same on both
+databases:
 
 ============== ============== ============== ==============
 Port           Slow           Typical        Fast
 ============== ============== ============== ==============
-``core_rst_n`` 5.809 ns       6.252 ns       6.508 ns
-``reg_rst_n``  6.452 ns       6.661 ns       6.770 ns
+``core_rst_n`` 5.788 ns       6.241 ns       6.501 ns
+``reg_rst_n``  6.442 ns       6.654 ns       6.766 ns
 ============== ============== ============== ==============
 
 Largest gap between view and flat timing, over every port:
@@ -135,8 +142,8 @@ Largest gap between view and flat timing, over every port:
 ========== ============== ============== ==============
 Database   Slow           Typical        Fast
 ========== ============== ============== ==============
-Base       2.6 ps         1.8 ps         1.2 ps
-ECO        2.6 ps         1.7 ps         1.2 ps
+Base       2.6 ps         1.8 ps         1.1 ps
+ECO        2.6 ps         1.8 ps         1.2 ps
 ========== ============== ============== ==============
 
 Clocks and resets
@@ -146,19 +153,22 @@ Clocks and resets
 host bridge, whose flops should be balanced to the block's insertion delay.
 ``reg_clk`` enters on the west edge and has no fixed phase to ``core_clk``. In
 scan shift both run at 40 ns. The mean insertion delay from each clock pin to
-the block's registers, as the sign-off measures it (run ``release_02``), is:
+the block's registers, as the sign-off measures it (run ``release_03``), is:
 
 ============ ========== ========== ========== ==========
 Clock        Database   Slow       Typical    Fast
 ============ ========== ========== ========== ==========
 ``core_clk`` Base       1.886 ns   1.212 ns   0.831 ns
-``core_clk`` ECO        1.886 ns   1.212 ns   0.831 ns
+``core_clk`` ECO        1.886 ns   1.213 ns   0.831 ns
 ``reg_clk``  Base       0.509 ns   0.331 ns   0.236 ns
 ``reg_clk``  ECO        0.509 ns   0.331 ns   0.236 ns
 ============ ========== ========== ========== ==========
 
-In the flow's clock report the register arrivals spread from 1.77 to 2.06 ns
-at the slow corner and from 0.78 to 0.94 ns at the fast one. The SRAM clock pins are fed earlier, which
+The sign-off's runs of record time the layout without its fill (see Fill and
+antennas), so these are the unfilled layout's; the constraints above hold the
+arrivals with the fill. In the flow's clock report, with the fill, the register
+arrivals spread from 1.83 to 2.14 ns at the slow corner (mean 1.958 ns) and
+from 0.80 to 0.98 ns at the fast one (mean 0.859 ns). The SRAM clock pins are fed earlier, which
 the chip does not see at the ports.
 
 Both resets are asserted low, asynchronous, and must be held low for at least
@@ -200,7 +210,7 @@ block, at 396 and 407 points. Since the drops of the levels add, the chip's
 own grid must keep its share of the budget on top of that.
 
 In the workload run at the typical corner (78.8 mW on the base, run
-``release_02``), the block draws 65.7 mA. Each ``VDD`` feed point carries
+``release_03``), the block draws 65.7 mA. Each ``VDD`` feed point carries
 0.166 mA on average and 0.424 mA at most, each ``VSS`` point 0.161 mA on
 average and 0.407 mA at most (``scripts/feed_currents.py`` on the sign-off's
 static IR analysis), and the drop within the block is 0.13% on ``VDD`` and
@@ -210,43 +220,94 @@ straps by only 3.2 um, where they join by a via of three cuts instead of nine.
 Fill and antennas
 -----------------
 
-The block has filler and decap cells in every free site, but no metal or
-active fill: density fill is the chip's, as the kit's fill generator works
-inside the seal ring. On the base's GDS (run ``layout_probes_02``), the kit's
-density deck reads, over the block's outline:
+Both databases are handed over filled: the GDS holds the block's fill, and the
+SPEF of the views reads it, so the chip's fill stops at the block's outline.
+The fill is the last layout stage of each database (``flow/fill.tcl``, after
+routing for the base and after the ECO round for the ECO database), and the
+GDS stream adds the Activ fill (``flow/stream_gds.py``).
 
-============ ========= ============
-Layer        Density   Kit's bounds
-============ ========= ============
-Activ        33.6%     35 to 55%
-GatPoly      22.5%     15% or more
-Metal1       27.5%     35 to 60%
-Metal2       17.0%     35 to 60%
-Metal3       19.7%     35 to 60%
-Metal4       20.4%     35 to 60%
-Metal5       18.6%     35 to 60%
-TopMetal1    19.7%     25 to 70%
-============ ========= ============
+============ =============================================== ====================================
+Layer        Fill                                            Spacing kept
+============ =============================================== ====================================
+Metal1 to 5  Squares of 5, 3, 2 and 1 um and 5 x 1 um strips 0.5 um to every other shape of the
+             along the layer's routing direction, on the     layer (signal and supply wires, pins,
+             kit's fill datatype (22)                        cell and SRAM obstructions), 1.5 um
+                                                             to clock wires and SRAM signal pins,
+                                                             0.5 um between shapes, 1.0 um inside
+                                                             the outline
+TopMetal1    Squares of 10 and 5 um, datatype 22             3.5 um to the straps and pins, 3.0 um
+                                                             between shapes and inside the outline
+Activ        Squares of 5 down to 1 um, datatype 22, only    1.1 um to every cell's and SRAM's
+             where no cell or SRAM stands (the die's         drawn extent, 0.6 um between squares,
+             margin, the SRAM halos)                         0.5 um inside the outline
+GatPoly      None: the cells alone give 22.5%, over the
+             kit's 15%
+TopMetal2    None: the chip's layer, as TopVia2 is
+============ =============================================== ====================================
 
-and its 800 um windows on Metal1 to Metal5 lie between 10 and 24%. The
-chip's fill must therefore reach into the block's outline on every layer up to
-TopMetal1; the routing leaves most of the area free for it. Fill changes the
-block's parasitics, so the chip's timing should read the extraction of the
-filled layout. ``make fill-timing`` (and ``FILL_TIMING_DATABASE=eco``) adds
-fill by the platform's fill rules over the core in memory, on Metal1 to
-TopMetal2, and times the block with and without it (run ``layout_probes_02``):
+The fill floats. It joins no net, so it needs no via, leaves the supply grid
+as it was drawn, and loads each wire less than fill tied to a supply would.
+The 0.5 um to other shapes is over twice the kit's 0.18 to 0.21 um metal spacing, and
+the 1.5 um to clock wires and SRAM pins keeps the clock tree's insertion delay
+and skew, and the SRAMs' setup and hold, close to the unfilled layout's; with
+0.6 and 2.0 um Metal2 stayed below its 35% minimum (run ``fill_01``).
 
-============================ ====================== ======================
-Flow's extraction            Base at 7.3 ns         ECO at 7.0 ns
-============================ ====================== ======================
-Setup, slow, without fill    +0.555 ns              +0.345 ns
-Setup, slow, with fill       +0.471 ns              +0.220 ns
-Hold, fast, without / with   +0.059 / +0.057 ns     +0.059 / +0.057 ns
-============================ ====================== ======================
+The chip's fill may come up to the outline on every layer. The block's own
+fill keeps inside it by more than the kit's fill spacing, but the block's pins
+and supply straps reach the outline, so the chip's fill keeps its own spacing
+to drawn shapes from the outline itself: 0.42 um on Metal1 to Metal5 and on
+Activ, 3.0 um on TopMetal1. Over the block, TopMetal2 and its fill are the
+chip's, and the chip's TopMetal2 must bring that layer to its 25% minimum.
 
-The flow's extraction reads setup 26 ps (base) and 35 ps (ECO) below the
-sign-off, so fill of that kind leaves the block with about 0.50 ns of setup
-slack at 7.3 ns and 0.26 ns at 7.0 ns.
+Densities of each database's GDS by ``scripts/density_report.py``, with
+windows of 800 um stepped by 400 um, in the release run (``release_03``):
+
+========== =========== ============== ============== ====================
+Layer      Bounds      Base           ECO            Least window, base
+========== =========== ============== ============== ====================
+Activ      35 to 55%   36.24%         36.24%         34.45%
+GatPoly    15% or more 22.54%         22.54%         18.96%
+Metal1     35 to 60%   44.17%         44.17%         42.09%
+Metal2     35 to 60%   39.34%         39.33%         32.36%
+Metal3     35 to 60%   40.77%         40.78%         34.82%
+Metal4     35 to 60%   46.16%         46.16%         37.10%
+Metal5     35 to 60%   54.28%         54.27%         47.25%
+TopMetal1  25 to 70%   44.61%         44.61%         44.31%
+TopMetal2  25 to 70%   0              0              0
+========== =========== ============== ============== ====================
+
+The windows' bounds are 25 to 65% on Activ and 25 to 75% on Metal1 to Metal5;
+the densest window is Metal5's, at 59.3%. The least dense windows of Metal2 to
+Metal5 are the one in the middle of the die (800 to 1,600 um by 400 to
+1,200 um), over the spine between the macro columns, whose routing leaves the
+fill least room.
+
+The kit's density rules pass on both GDS but for TopMetal2's minimum (TM2.c),
+which is the chip's (``make density``, with configurations of their own whose
+pending row holds that rule alone).
+
+The sign-off's extraction passes over the DEF's fill section, so its runs of
+record time each database without its fill. The same extraction does count
+fill drawn as wires of a ground net, and ``make fill-signoff-timing`` times a
+DEF that carries the fill so (``flow/fill_as_ground.tcl``); grounded fill loads
+each wire at least as much as floating fill does. The ECO round repairs
+against those parasitics. The flow's extraction, which writes the views' SPEF,
+reads the fill section as it stands (``make fill-timing``):
+
+=============================================== ==================== ====================
+Setup at the slow corner / hold at the fast one  Base at 7.3 ns       ECO at 7.0 ns
+=============================================== ==================== ====================
+Sign-off, runs of record (fill passed over)     +0.581 / +0.055 ns   +0.426 / +0.056 ns
+Sign-off, fill as ground wires                  +0.250 / +0.059 ns   +0.267 / +0.058 ns
+Flow's extraction, with the fill                +0.378 / +0.059 ns   +0.281 / +0.058 ns
+Flow's extraction, fill taken out               +0.555 / +0.059 ns   +0.354 / +0.059 ns
+=============================================== ==================== ====================
+
+All from run ``release_03``. The chip's timing of the block should read the
+views' SPEF, which holds the fill. Release 1.0 estimated the cost of the
+chip's fill by the platform's rules at 84 ps (base) and 125 ps (ECO) in the
+flow's extraction; the block's own, denser fill costs 177 ps on the base, and
+73 ps on the ECO database, whose round repaired against the fill.
 
 In the abstract, every input that the block reads carries its gate area (the
 six unread register-port bits join nothing inside) and every output its
@@ -264,7 +325,7 @@ larger on every side, puts one chip pin on the die edge facing each of the
 747 signal pins, on the pin's layer, and lets the router join them on Metal2
 to Metal5. TopMetal2 straps 6 um wide run east to west over the block on the
 eleven feed lines, and the grid generator joins them to the block's
-TopMetal1 pins. In run ``release_02`` every signal pin was reached with no
+TopMetal1 pins. In run ``release_03`` every signal pin was reached with no
 design rule or antenna violation, all 396 ``VDD`` and 407 ``VSS`` crossings
 got a via, no obstruction of the abstract lies on TopMetal2 or TopVia2, and
 the outline is the die, 2202.08 by 1573.58 um from the origin

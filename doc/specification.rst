@@ -452,6 +452,23 @@ north to south and are the block's supply pins (``VDD``, ``VSS``). TopMetal2
 is left to the chip. Static IR drop is held under 3% on each rail, fed where
 the chip's TopMetal2 straps, assumed every 150 um, cross the TopMetal1 straps.
 
+Fill
+----
+
+Each database is handed over filled to the kit's density bounds on every layer
+up to TopMetal1, so that the chip's fill stops at the block's outline. Fill is
+the last layout stage: after routing for the base, and after the ECO round,
+which takes the fill out before its edits and has it drawn again, for the ECO
+database. Metal1 to Metal5 and TopMetal1 get floating fill shapes in the
+database, Activ gets fill squares in the GDS, where no cell or macro stands;
+GatPoly reaches its bound from the cells alone, and TopMetal2 is the chip's.
+The fill keeps 0.5 um from every other shape of its layer on Metal1 to Metal5,
+1.5 um from clock wires and SRAM signal pins, and 3.5 um on TopMetal1. The
+sign-off's extraction passes over the fill in the runs of record; a second
+timing run of each database by the sign-off counts the fill as grounded metal,
+and both must pass (the integration notes, Fill and antennas, give the forms
+and figures).
+
 Test
 ----
 

@@ -32,3 +32,6 @@ signoff_03,2026-12-26,7ada405,sign-off (ECO),,,0.380,0.055,0,0,55601,2023186,sam
 layout_probes_02,2026-12-26,76dd375,density and fill timing,0.555,0.000,0.345,0.059,,,,,density below the kit's minimum as before (Activ 33.55%, Metal2 17.04%); fill by the platform's rules costs 84 ps (base) and 125 ps (ECO); see layout_probes_02.rst
 release_02,2026-12-26,76dd375,sign-off,0.581,0.000,,0.055,0,0,55601,2023175,release 1.0: make signoff in a clean clone; SIGNOFF PASS scsi_engine 30 passed; all own checks passed; placed +0.356/+0.056; see release_02.rst
 release_02,2026-12-26,76dd375,sign-off (ECO),,,0.380,0.055,0,0,55601,2023186,release 1.0: ECO round 1 from +0.280 resized 3 of 55614 cells; SIGNOFF PASS scsi_engine_eco 31 passed; make handoff-all: views within 2.6 ps of flat, hand-off SDC within 0.1 ps; see release_02.rst
+fill_01,2026-12-26,784b434,fill probes,0.250,0.000,0.267,0.058,,0,,,the sign-off's extraction passes over a DEF's fill section and counts ground wires; slacks here are the grounded-fill timing; fill as ground wires breaks placement and lvs; rules and densities tried; see fill_01.rst
+release_03,2026-12-26,784b434,sign-off,0.581,0.000,,0.055,0,0,55601,2023175,release 1.1: filled base; make signoff and --release in a clean clone; SIGNOFF PASS scsi_engine 30 passed; with the fill as ground wires +0.250/+0.059; density rules pass but TM2.c (pending; the chip's); see release_03.rst
+release_03,2026-12-26,784b434,sign-off (ECO),,,0.426,0.056,0,0,55601,2023238,release 1.1: ECO round 1 from -0.050 at 7.0 ns with grounded-fill parasitics resized 27 of 55614 cells; refilled; SIGNOFF PASS scsi_engine_eco 31 passed; with the fill as ground wires +0.267/+0.058; make handoff-all: views within 2.6 ps of flat, hand-off SDC within 0.1 ps; see release_03.rst

@@ -10,28 +10,49 @@ routed base takes it to 7.0 ns.
 
 ![Routed layout](doc/routed_layout.png)
 
+The base's whole die, drawn metal of Metal1 to TopMetal1 without the fill, and
+below, the channel between the two macro columns at the ECO database's worst
+setup path (white), with Metal2 to Metal4 solid, their fill hatched and the
+Activ fill in grey. Both come from the GDS of run `release_03`
+(`make pictures`, `flow/layout_image.py`).
+
+![Worst setup path of the ECO database](doc/eco_worst_path.png)
+
 ## Status
 
-Release 1.0 is commit 76dd375. In a clean clone of it with an empty build
-folder, `make signoff THREADS=8` gave SIGNOFF PASS for the base at 7.3 ns
-(30 checks) and for the ECO database at 7.0 ns (31 checks), with every
-own check passing, and `make handoff-all` built and checked the views of both
-databases (`runs/release_02.rst`). Every figure below comes from that run
-unless its row names another. The RTL is frozen at 0918983; the layout comes
-from the floorplan that starts the die at the origin (b5b0957). The same
-`make signoff` on 7ada405, before the hand-off checks were added, gave the
-same verdicts and figures (`runs/signoff_03.rst`).
+Release 1.1 is commit 784b434: both databases filled to the kit's density
+bounds, with the timing that reads the fill. In a clean clone of it with an
+empty build folder, `make signoff THREADS=8` gave SIGNOFF PASS for the base at
+7.3 ns (30 checks) and for the ECO database at 7.0 ns (31 checks), with every
+own check passing, and timed both with their fill by the sign-off's own
+extraction; on that build, `signoff run --release` passed for each database,
+`make density` passed every density rule but TopMetal2's, and `make
+handoff-all` built and checked the views of both (`runs/release_03.rst`).
+Every figure below comes from that run unless its row names another. The RTL
+is frozen at 0918983; the floorplan, pins and clock tree are release 1.0's.
+Later commits change records, documents and comments only.
+
+| Release | Commit | Base at 7.3 ns, setup / hold | ECO at 7.0 ns, setup / hold | ECO changes | Fill | Run |
+|---|---|---|---|---|---|---|
+| 1.1 | 784b434 | +0.581 / +0.055 ns; with the fill as ground, +0.250 / +0.059 ns | +0.426 / +0.056 ns; with the fill as ground, +0.267 / +0.058 ns | 27 of 55,614 (0.05%) | in the block, every density rule met but TopMetal2's | `release_03` |
+| 1.0 | 76dd375 | +0.581 / +0.055 ns | +0.380 / +0.055 ns | 3 of 55,614 (0.01%) | none, the chip's | `release_02` |
+
+Release 1.0's commit builds as it did.
 
 Closed: the specification, interface and review table (R1 to R17, S1 to S6);
 two protocol models (`make model`); RTL at full size; a testbench from the
 specification with twelve runs, and a unit bench of the data path with the
 cases of review finding R14; constraints for `func` and `shift`; the flow from
 synthesis to GDS with scan, clock trees and the early SRAM clock branch; the
-ECO round; the hand-off views of both databases, with constraints that read
-on their own and timing views that match flat timing at every port; the own
+ECO round, which repairs against parasitics that count the fill; fill of both
+databases to the kit's density bounds (metal fill in the database, Activ fill
+in the GDS), with density judged by the kit's density rules in
+configurations of their own; the hand-off views of both databases, from the
+filled layouts, with constraints that read on their own and timing views that
+match flat timing at every port; the own
 checks (scan shift through all eight chains, four-state check, no TopMetal2,
 utilization, IR feed points, antenna ratios by a stricter form of the kit's
-deck, the timing views and the hand-off constraints against flat timing, and
+deck, the fill stage's refusal of bad rules, the timing views and the hand-off constraints against flat timing, and
 the abstract in a one-instance chip).
 
 Open:
@@ -51,13 +72,29 @@ Open:
   flow's extractions take the sign-off's scale and read the base 26 ps below
   it; the same scale in the estimates gave a worse base on the earlier layout
   and was not kept (`runs/extraction_01.rst`).
-- The block has no metal or active fill. Its densities lie below the kit's
-  minimum on Activ and on Metal1 to TopMetal1 (17 to 34%), which the sign-off
-  does not check; the chip's fill must reach into the outline, and its timing
-  should read the filled layout. Fill by the platform's rules costs the worst
-  setup path 84 ps on the base and 125 ps on the ECO database in the flow's
-  timing, and hold 2 ps (`make fill-timing`, `runs/layout_probes_02.rst`,
-  integration notes).
+- The sign-off's extraction passes over the fill section of a DEF, so its runs
+  of record time both databases without their fill (a base with 628,765 fill
+  shapes read the same slack as without, `runs/fill_01.rst`). It does read
+  fill drawn as wires of a ground net, but in that form the sign-off's
+  placement check fails (Metal1 wires over 6,651 cells) and its GDS check
+  wants the wires on the drawing datatype, where they would no longer be fill.
+  The database of record therefore keeps its fill as fill, and the figure that
+  stands in is the sign-off's own timing of a second DEF that carries the same
+  fill as ground wires (`make fill-signoff-timing`): +0.250 ns setup at 7.3 ns
+  and +0.267 ns at 7.0 ns, hold +0.059 and +0.058 ns. Grounded fill loads
+  each wire at least as much as floating fill does, as the sign-off counts
+  coupling, to ground. That second DEF serves parasitics and timing alone; the
+  layout checks judge the DEF and GDS of record. The flow's extraction, which
+  writes the views' SPEF, reads the fill section and puts the fill's cost
+  between the two (177 ps on the base, against 331 ps grounded), by a model
+  that was not compared with a field solver.
+- TopMetal2's minimum density (TM2.c) can't be met by a block that must not
+  draw TopMetal2; the density configurations list it as pending, with that
+  reason, and the chip's TopMetal2 brings the layer up. The configurations of
+  record leave the density rules out and stay at SIGNOFF PASS.
+- Activ reaches 36.2% against the kit's 35%, from fill in the die's margin and
+  the SRAM halos alone: the rows are full of cells, and no fill may lie over a
+  cell.
 - Three mutants survive within the sign-off's bars; for none of them is there
   a case at the ports (`runs/signoff_02.rst`). One of them only delays a
   channel's bus reset after ENABLE by a cycle, a time that the interface leaves
@@ -71,19 +108,21 @@ Open:
   the lowest context depth (see the specification, Units). The locked
   `cells = 64000` is twice the plan's figure; the size check passes against
   either, so no item is pending for it.
-- The whole sign-off leaves out, by its notes: metal density; the SRAMs'
-  insides in DRC and LVS (black boxes); equivalence with scan held off; 96 of
-  30,055 compare points of the RTL check, which rest on 20,000 random cycles.
+- The whole sign-off leaves out, by its notes: density, which `make density`
+  judges apart; the SRAMs' insides in DRC and LVS (black boxes); equivalence
+  with scan held off; 96 of 30,055 compare points of the RTL check, which rest
+  on 20,000 random cycles.
 
 ## Targets and results
 
 | Target | Specification | Base (7.3 ns) | ECO (7.0 ns) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
-| Setup slack, slow corner | >= 0 | +0.581 ns | +0.380 ns |
-| Hold slack, all corners | >= 0 | +0.055 ns | +0.055 ns |
+| Sign-off verdict, `make signoff` and `--release` | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` PASS | SIGNOFF PASS, 31 checks; `--release` PASS |
+| Setup slack, slow corner | >= 0 | +0.581 ns | +0.426 ns |
+| Hold slack, all corners | >= 0 | +0.055 ns | +0.056 ns |
+| Setup / hold with the fill as ground wires (`make fill-signoff-timing`) | >= 0 | +0.250 / +0.059 ns | +0.267 / +0.058 ns |
 | Setup TNS | 0 | 0 | 0 |
-| Instances added or changed by the ECO | <= 4% | | 3 of 55,614 (0.01%) |
+| Instances added or changed by the ECO | <= 4% | | 27 resized of 55,614 (0.05%) |
 | Placed slack at the slow corner, 7.3 / 7.0 ns | >= -0.37 ns | +0.356 / +0.056 ns | |
 | Placed TNS at the slow corner, 7.3 / 7.0 ns | | 0 / 0 | |
 | Gcell edges over capacity, placed / routed | 0 | 0 / 0 | 0 |
@@ -98,9 +137,9 @@ Open:
 | Core | | 2182.08 x 1553.58 um at (10.08, 11.34) | same |
 | Static IR drop, worst rail | <= 3% | 0.13% | 0.14% |
 | Power at typical, workload, at the period | | 78.8 mW | 82.2 mW |
-| Clock insertion delay, slow / typical / fast | | 1.886 / 1.212 / 0.831 ns | 1.886 / 1.212 / 0.831 ns |
-| SRAM clock advance, slow / fast (flow's clock report) | about 0.7 / 0.3 ns | 0.850 / 0.360 ns | same tree |
-| Port register skew (sign-off's `port_skew_ns`) | within sign-off's bound | 143 ps | 143 ps |
+| Clock insertion delay, slow / typical / fast | | 1.886 / 1.212 / 0.831 ns | 1.886 / 1.213 / 0.831 ns |
+| SRAM clock advance, slow / fast (flow's clock report, with the fill) | about 0.7 / 0.3 ns | 0.864 / 0.364 ns | same tree |
+| Port register skew (sign-off's `port_skew_ns`) | within sign-off's bound | 143 ps | 142 ps |
 | Hold cells, of them on SRAM inputs | about 750 planned on SRAM inputs | 1,026, 155 | same |
 | Line and branch coverage | >= 90% | 97.5% / 96.6% | 97.5% / 96.6% |
 | Mutants caught, all / control | 85% / 70% | 96.7% / 90.0% | 96.7% / 90.0% |
@@ -109,23 +148,31 @@ Open:
 | Abstract in a one-instance chip | | 747 of 747 pins routed, 803 of 803 crossings joined | |
 | DRC, LVS, antennas | clean | clean | clean |
 | Antennas by a stricter form of the kit's deck | | no violation | no violation |
-| Metal and active density (`runs/layout_probes_02.rst`) | | below the kit's minimum, fill is the chip's | same |
+| Density by the kit's density rules (`make density`) | all rules | all but TopMetal2's (pending, the chip's) | same |
+| Global density, Activ / Metal1 to Metal5 / TopMetal1 | 35-55% / 35-60% / 25-70% | 36.2% / 39.3 to 54.3% / 44.6% | 36.2% / 39.3 to 54.3% / 44.6% |
+| Least 800 um window, Metal1 to Metal5 | >= 25% | 32.4% (Metal2) | 32.3% (Metal2) |
+| Fill shapes, metal (database) / Activ (GDS) | | 610,135 / 10,507 | 610,305 / 10,478 |
 
-The base meets 7.0 ns by itself, with +0.280 ns in the sign-off's parasitics.
-The ECO round resizes three cells on the worst paths at 7.0 ns and gains
-0.1 ns. The cell count is above the plan's 32,000 even at the lowest context
-depth: the queue manager's two 256-bit tag bitmaps with their search, the
-queue of waiting L_Qs and the deframer's queue of ended IUs do not fit the
-plan's figures (see the specification, Units).
+The sign-off of record passes over the fill, so its slacks are those of the
+layout without it; the row below them is the sign-off's own timing of the
+same fill drawn as ground wires. With the fill so counted the base misses
+7.0 ns by 0.050 ns, and the ECO round resizes 27 cells on the worst paths. The
+cell count is above the plan's 32,000 even at the lowest context depth: the
+queue manager's two 256-bit tag bitmaps with their search, the queue of
+waiting L_Qs and the deframer's queue of ended IUs do not fit the plan's
+figures (see the specification, Units).
 
 ## ECO rounds
 
 | Round | Run | Setup WNS / TNS, slow, start | Setup WNS / TNS, slow, end | Hold WNS, fast, end | Instances added or changed (allowance 4%) |
 |---|---|---|---|---|---|
-| 1 | `release_02` | +0.280 ns / 0 | +0.380 ns / 0 | +0.055 ns | 3 resized of 55,614 (0.01%) |
+| 1 | `release_03` | -0.050 ns / -0.050 ns | +0.267 ns / 0 with the fill as ground wires; +0.426 ns / 0 in the run of record | +0.058 / +0.056 ns | 27 resized of 55,614 (0.05%) |
+| 1 (release 1.0) | `release_02` | +0.280 ns / 0 | +0.380 ns / 0 | +0.055 ns | 3 resized of 55,614 (0.01%) |
 
-The start is timed with the sign-off's parasitics of the base, the end is the
-whole sign-off of the ECO database.
+The start is timed with the sign-off's parasitics of the base, in release 1.1
+extracted from the base's DEF with its fill as ground wires; the end is the
+sign-off's timing of the ECO database with its fill as ground wires, and its
+whole sign-off, which passes over the fill.
 
 ## Use
 
@@ -136,15 +183,20 @@ whole sign-off of the ECO database.
     make handoff     # views for the chip; make check-views compares them with flat timing
     make handoff-all # views of both databases, their checks and a manifest of the files
     make abstract-trial  # the abstract in a one-instance chip: pins routed, TopMetal2 straps joined
-    make fill-timing # the block's timing with and without the chip's metal fill
-    make signoff     # layout, own checks, and the whole sign-off of both databases
+    make fill-timing # the flow's timing of the base with and without its fill
+    make signoff     # layout, own checks, the whole sign-off of both databases, and their
+                     # timing with the fill as ground wires (make fill-signoff-timing)
+    make density     # the kit's density rules on both filled GDS, and each layer's figures
+    make pictures    # the layout pictures of doc/, after make signoff
     make bench       # the bench runs in the four-state simulator
     make unit        # the data path's unit bench; make unit-fails runs it without the R14 fix
     make unit-cells  # cells per unit from a synthesis that keeps the units apart
     make model       # the two protocol models (outside CI)
 
-A release runs `make signoff` and then `make handoff-all` in a clean clone
-with an empty build folder, at a fixed `THREADS`.
+A release runs `make signoff` in a clean clone with an empty build folder, at
+a fixed `THREADS`, then on that build `signoff run --release` of both
+configurations (each with its own `--out`), `make density` and
+`make handoff-all`.
 
 `.ci/run` installs what the checks need and runs `make ci`. `build/` may be a
 link to a folder outside the checkout.
@@ -153,7 +205,8 @@ The project needs the machine's `signoff` command, which is its sign-off;
 only SIGNOFF PASS counts as signed off. Synthesis, place and route,
 simulation and equivalence checking run on the tools that `tools/README.rst`
 lists, with their versions and which tool runs each step. OpenROAD draws the
-layout pictures and measures the clock arrival for the hand-off constraints,
+placed picture and measures the clock arrival for the hand-off constraints,
+KLayout draws the routed pictures,
 OpenSTA's `sta` reads those constraints as a chip would, KLayout streams the
 GDS and runs the stricter antenna deck, Verilator runs the bench as the
 sign-off does, and rumur checks the protocol models.
