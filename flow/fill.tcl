@@ -10,14 +10,14 @@
 #   FILL_SPACE         on Metal1 to Metal5, to every other shape of its layer: signal and supply
 #                      wires, pins, and the obstructions of cells and SRAMs (the rules' space to
 #                      non-fill); on TopMetal1 the rules give a wider one, above the kit's minimum
-#   FILL_CLOCK_SPACE   to the wires of clock nets and to the SRAMs' pins, by obstructions around
-#                      those shapes that live only while the fill is drawn
+#   FILL_CLOCK_SPACE   to the wires of clock nets and to the SRAMs' signal pins, by keep-outs
+#                      around those shapes that live only while the fill is drawn
 #   the rules' space to outline, inside the die
 # The rules hold FILL_SPACE again as space_to_non_fill; the stage stops if the two differ.
 # Activ fill is drawn in the GDS alone (flow/stream_gds.py): the technology LEF has no Activ.
 #
-# A database that already holds fill (an ECO round's source) loses it first, so every run draws
-# the whole fill afresh from the wires as they are.
+# Fill already in the database is taken out first, so every run draws the whole fill afresh from
+# the wires as they are. (The ECO round takes it out itself, before its edits.)
 
 read_db $::env(IN)
 set block [ord::get_db_block]
@@ -52,7 +52,7 @@ if {"TopMetal2" in $filled_layers} {
 }
 
 # Keep-outs around clock wires and SRAM pins
-# Each obstruction stands FILL_CLOCK_SPACE - FILL_SPACE beyond the shape, so that the fill's own
+# Each keep-out stands FILL_CLOCK_SPACE - FILL_SPACE beyond the shape, so that the fill's own
 # spacing to it makes up the wider distance.
 set grow [expr {round(($::env(FILL_CLOCK_SPACE) - $::env(FILL_SPACE)) * $dbu)}]
 if {$grow < 0} {
