@@ -16,16 +16,16 @@ scsi_engine,timed_endpoints,43004
 scsi_engine,wire_length_um,3.90606e+06
 scsi_engine_eco,bench_credit_loop_cycles,4
 scsi_engine_eco,bench_stream_permille,1000
-scsi_engine_eco,cell_area_um2,980059
+scsi_engine_eco,cell_area_um2,980112
 scsi_engine_eco,core_area_um2,3.39004e+06
 scsi_engine_eco,die_area_um2,3.46515e+06
 scsi_engine_eco,excepted_endpoints,5814
 scsi_engine_eco,exceptions,8
-scsi_engine_eco,hold_slack_ns,0.055158
+scsi_engine_eco,hold_slack_ns,0.055841
 scsi_engine_eco,max_delays_ns,7
 scsi_engine_eco,period_ns,7
-scsi_engine_eco,power_mw,82.2055
-scsi_engine_eco,setup_slack_ns,0.380396
+scsi_engine_eco,power_mw,82.2091
+scsi_engine_eco,setup_slack_ns,0.425667
 scsi_engine_eco,synth_cells,44082
 scsi_engine_eco,timed_endpoints,43004
-scsi_engine_eco,wire_length_um,3.90564e+06
+scsi_engine_eco,wire_length_um,3.90497e+06
