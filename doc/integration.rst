@@ -254,8 +254,8 @@ and skew, and the SRAMs' setup and hold, close to the unfilled layout's; with
 
 The chip's fill may come up to the outline on every layer. The block's own
 fill keeps inside it by more than the kit's fill spacing, but the block's pins
-and supply straps reach the outline, so the chip's fill keeps its own spacing
-to drawn shapes from the outline itself: 0.42 um on Metal1 to Metal5 and on
+reach the outline, so the chip's fill keeps its own spacing to drawn shapes
+from the outline itself: 0.42 um on Metal1 to Metal5 and on
 Activ, 3.0 um on TopMetal1. Over the block, TopMetal2 and its fill are the
 chip's, and the chip's TopMetal2 must bring that layer to its 25% minimum.
 
