@@ -77,6 +77,7 @@ module channel_data_path (
     input  logic         lq_reply_accept,
     input  logic         lq_reply_clear,
     input  logic [3:0]   lq_room,
+    input  logic [3:0]   connected_target,
     input  logic         in_release_valid,
     // The burst's word count comes with the release, so only the length's
     // two low bits are used here, for the pad bytes of the last word.
@@ -94,6 +95,9 @@ module channel_data_path (
     output logic [3:0]   lq_lun,
     output logic [23:0]  lq_length,
     output logic         lq_crc_ok,
+    output logic [3:0]   lq_target,
+    output logic         store_busy,
+    output logic         store_blocked,
     output logic         status_valid,
     output logic [7:0]   status_code,
     output logic         status_ok,
@@ -151,6 +155,14 @@ module channel_data_path (
     logic        out_read;
     logic        out_write;
     logic [31:0] out_write_data;
+    logic [31:0] out_read_word;
+
+    // L_Qs kept in the outbound FIFO
+    logic        store_free;
+    logic        store_write;
+    logic [31:0] store_write_data;
+    logic        store_read;
+    logic        store_clear;
 
     // inbound FIFO
     logic        in_write;
@@ -163,6 +175,8 @@ module channel_data_path (
     logic        in_rollback;
     logic        in_cut_now;
     logic        in_cut_mark;
+    logic [8:0]  in_mark_value;
+    logic [8:0]  in_write_end;
     logic [8:0]  in_used;
     logic        in_read;
     logic        in_cut_clear;
@@ -287,6 +301,7 @@ module channel_data_path (
         .out_count        (out_count),
         .out_read         (out_read),
         .out_read_data    (fifo_out_rd_data),
+        .out_read_word    (out_read_word),
         .pop              (out_grant),
         .push             (push),
         .push_word        (push_word),
@@ -296,6 +311,9 @@ module channel_data_path (
     );
 
     assign phase_in = (link_phase == 3'b001) & ~link_bus_free;
+
+    // no write burst holds the outbound FIFO
+    assign store_free = out_burst_idle & (out_count == 9'd0);
 
     iu_deframer u_iu_deframer (
         .clk                  (clk),
@@ -331,7 +349,21 @@ module channel_data_path (
         .in_mark_count        (in_mark_count),
         .in_rollback          (in_rollback),
         .in_cut_now           (in_cut_now),
-        .in_cut_mark          (in_cut_mark)
+        .in_cut_mark          (in_cut_mark),
+        .in_mark_value        (in_mark_value),
+        .lq_room              (lq_room),
+        .connected_target     (connected_target),
+        .lq_target            (lq_target),
+        .in_write_end         (in_write_end),
+        .bus_reset            (link_bus_reset_in),
+        .store_free           (store_free),
+        .store_busy           (store_busy),
+        .store_blocked        (store_blocked),
+        .store_write          (store_write),
+        .store_write_data     (store_write_data),
+        .store_read           (store_read),
+        .store_read_data      (out_read_word),
+        .store_clear          (store_clear)
     );
 
     fifo_control u_fifo_control (
@@ -341,6 +373,10 @@ module channel_data_path (
         .out_write_data   (out_write_data),
         .out_read         (out_read),
         .out_count        (out_count),
+        .store_write      (store_write),
+        .store_write_data (store_write_data),
+        .store_read       (store_read),
+        .store_clear      (store_clear),
         .fifo_out_wr_en   (fifo_out_wr_en),
         .fifo_out_wr_addr (fifo_out_wr_addr),
         .fifo_out_wr_data (fifo_out_wr_data),
@@ -356,6 +392,8 @@ module channel_data_path (
         .in_rollback      (in_rollback),
         .in_cut_now       (in_cut_now),
         .in_cut_mark      (in_cut_mark),
+        .in_mark_value    (in_mark_value),
+        .in_write_end     (in_write_end),
         .in_used          (in_used),
         .in_read          (in_read),
         .in_cut_clear     (in_cut_clear),

@@ -6,7 +6,8 @@
 // L_Q: they sit between the commit and write pointers, where the read side
 // cannot see them, and a rejected IU is removed by moving the write pointer
 // back. Each IU that ended before its answer leaves a mark at its end, and a
-// cut marks the point where an IU that ended early stops.
+// cut marks the point where an IU that ended early stops. In DATA IN the
+// outbound FIFO can also hold the deframer's stored L_Qs.
 
 module fifo_control #(
     parameter int WAIT_DEPTH = 9
@@ -19,6 +20,12 @@ module fifo_control #(
     input  logic [31:0] out_write_data,
     input  logic        out_read,
     output logic [8:0]  out_count,
+
+    // stored L_Qs
+    input  logic        store_write,
+    input  logic [31:0] store_write_data,
+    input  logic        store_read,
+    input  logic        store_clear,
 
     output logic        fifo_out_wr_en,
     output logic [7:0]  fifo_out_wr_addr,
@@ -37,6 +44,8 @@ module fifo_control #(
     input  logic        in_rollback,
     input  logic        in_cut_now,
     input  logic        in_cut_mark,
+    input  logic [8:0]  in_mark_value,
+    output logic [8:0]  in_write_end,
     output logic [8:0]  in_used,
 
     // inbound reads
@@ -70,13 +79,19 @@ module fifo_control #(
     logic [8:0] in_used_base;
     logic [8:0] in_available_base;
 
+    logic       out_push;
+    logic       out_pop;
+
+    assign out_push = out_write | store_write;
+    assign out_pop  = out_read | store_read;
+
     // outbound macro inputs
     always_ff @(posedge clk) begin
-        if (out_write) begin
+        if (out_push) begin
             fifo_out_wr_addr <= out_write_pointer;
-            fifo_out_wr_data <= out_write_data;
+            fifo_out_wr_data <= store_write ? store_write_data : out_write_data;
         end
-        if (out_read) begin
+        if (out_pop) begin
             fifo_out_rd_addr <= out_read_pointer;
         end
     end
@@ -90,16 +105,22 @@ module fifo_control #(
             out_read_pointer  <= 8'd0;
             out_count         <= 9'd0;
         end else begin
-            fifo_out_wr_en    <= out_write;
-            fifo_out_rd_en    <= out_read;
-            out_write_pointer <= out_write_pointer + {7'd0, out_write};
-            out_read_pointer  <= out_read_pointer + {7'd0, out_read};
-            out_count         <= out_count + {8'd0, out_write} - {8'd0, out_read};
+            fifo_out_wr_en    <= out_push;
+            fifo_out_rd_en    <= out_pop;
+            out_write_pointer <= out_write_pointer + {7'd0, out_push};
+            if (store_clear) begin
+                out_read_pointer <= out_write_pointer;
+                out_count        <= 9'd0;
+            end else begin
+                out_read_pointer <= out_read_pointer + {7'd0, out_pop};
+                out_count        <= out_count + {8'd0, out_push} - {8'd0, out_pop};
+            end
         end
     end
 
     // inbound next pointers
     assign in_write_next = in_rollback ? in_commit_pointer : in_write_pointer + {8'd0, in_write};
+    assign in_write_end  = in_write_next;
 
     always_comb begin
         in_commit_next = in_commit_pointer;
@@ -173,7 +194,7 @@ module fifo_control #(
                 in_mark[i] <= in_mark[i + 1];
             end
             if (in_set_mark && in_mark_kept == 4'(i)) begin
-                in_mark[i] <= in_write_next;
+                in_mark[i] <= in_mark_value;
             end
         end
     end

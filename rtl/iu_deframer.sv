@@ -7,7 +7,9 @@
 // side until the answer, and removed if it is 0. Data IUs that end before
 // their answer wait in a queue of WAIT_DEPTH entries, which covers every L_Q
 // the control can hold. An IU whose words end early leaves a cut in the FIFO,
-// and the host data port sends zero words for the rest of its burst.
+// and the host data port sends zero words for the rest of its burst. L_Qs that
+// find the control's queue nearly full are kept as records in the outbound
+// FIFO, which DATA IN leaves idle, and are replayed to the control in order.
 
 module iu_deframer #(
     parameter int WAIT_DEPTH = 9
@@ -49,7 +51,22 @@ module iu_deframer #(
     output logic [3:0]  in_mark_count,
     output logic        in_rollback,
     output logic        in_cut_now,
-    output logic        in_cut_mark
+    output logic        in_cut_mark,
+    output logic [8:0]  in_mark_value,
+
+    input  logic [3:0]  lq_room,
+    input  logic [3:0]  connected_target,
+    output logic [3:0]  lq_target,
+    input  logic [8:0]  in_write_end,
+    input  logic        bus_reset,
+    input  logic        store_free,
+    output logic        store_busy,
+    output logic        store_blocked,
+    output logic        store_write,
+    output logic [31:0] store_write_data,
+    output logic        store_read,
+    input  logic [31:0] store_read_data,
+    output logic        store_clear
 );
 
     typedef enum logic [1:0] {
@@ -57,6 +74,12 @@ module iu_deframer #(
         EXPECT_STATUS,
         EXPECT_DATA
     } parse_t;
+
+    // kinds of stored L_Q records
+    localparam logic [1:0] RECORD_DATA      = 2'd0;
+    localparam logic [1:0] RECORD_STATUS    = 2'd1;
+    localparam logic [1:0] RECORD_BAD       = 2'd2;
+    localparam logic [1:0] RECORD_NO_STATUS = 2'd3;
 
     // Answer state of the data IU being received: written before the answer,
     // kept, dropped, or held back after its words were lost to a rollback.
@@ -120,6 +143,40 @@ module iu_deframer #(
     logic        wait_push;
     logic        wait_push_cut;
 
+    // parsed fields, presented unless a stored L_Q is replayed
+    logic [7:0]  parsed_type;
+    logic [7:0]  parsed_tag;
+    logic [23:0] parsed_length;
+    logic        parsed_crc_ok;
+    logic [7:0]  parsed_code;
+    logic        parsed_ok;
+    logic [3:0]  parsed_target;
+
+    // L_Qs kept in the outbound FIFO
+    logic        lq_end;
+    logic        status_end;
+    logic        to_store;
+    logic        spill_data;
+    logic        spill_status;
+    logic [3:0]  spill_target;
+    logic [5:0]  store_records;
+    logic        second_pending;
+    logic        record_first;
+    logic        record_second;
+    logic [31:0] record_word;
+    logic        data_record_end;
+    logic        status_record_end;
+
+    // replay of the oldest record
+    logic [2:0]  replay_step;
+    logic        replay_start;
+    logic        replay_present;
+    logic        replay_valid;
+    logic        replay_status;
+    logic [31:0] replay_record;
+    logic [1:0]  replay_kind;
+    logic        replay_push;
+
     // received word
     always_ff @(posedge clk) begin
         word     <= rx_word;
@@ -165,7 +222,7 @@ module iu_deframer #(
     assign head_wait = wait_count != 4'd0;
     assign reply_old = reply_valid & ~reply_clear & head_wait;
     assign reply_cur = reply_valid & ~reply_clear & ~head_wait & ~lq_valid & (parse == EXPECT_DATA)
-                     & ((mode == WAIT) | (mode == HOLD));
+                     & ((mode == WAIT) | (mode == HOLD)) & ~spill_data;
     assign head_drop = reply_old & ~reply_accept & wait_written[0];
     assign clear_rollback = reply_clear & ~((parse == EXPECT_DATA) & (mode == KEEP));
 
@@ -180,6 +237,10 @@ module iu_deframer #(
         if (reply_cur) begin
             mode_now = (reply_accept & (mode == WAIT)) ? KEEP : DROP;
         end
+        // A rollback empties the store, so the rest of a stored IU is dropped.
+        if ((parse == EXPECT_DATA) & spill_data & store_clear) begin
+            mode_now = DROP;
+        end
     end
 
     // word kinds
@@ -192,7 +253,7 @@ module iu_deframer #(
     assign end_crc_error = ~data_word | ~crc_match;
 
     assign lq_good  = crc_match & ~parity_seen;
-    assign body_words = {1'b0, lq_length[15:2]} + {14'd0, lq_length[1:0] != 2'd0};
+    assign body_words = {1'b0, parsed_length[15:2]} + {14'd0, parsed_length[1:0] != 2'd0};
 
     // FIFO writes and pointer moves
     // Every rollback takes the current IU out of WAIT, so a word is never
@@ -223,7 +284,9 @@ module iu_deframer #(
         if (reply_cur & reply_accept & (mode == HOLD)) begin
             in_cut_now = 1'b1;
         end
-        if (iu_end) begin
+        if (spill_data) begin
+            // a stored IU ends into its record
+        end else if (iu_end) begin
             case (mode_now)
                 KEEP: done_now = 1'b1;
                 WAIT: wait_push = 1'b1;
@@ -243,8 +306,13 @@ module iu_deframer #(
                 default: ;
             endcase
         end
+        if (replay_push) begin
+            wait_push     = 1'b1;
+            wait_push_cut = store_read_data[9];
+        end
         in_set_mark = wait_push;
     end
+    assign in_mark_value = replay_push ? store_read_data[8:0] : in_write_end;
 
     // parse state
     assign last_word = ((parse == EXPECT_LQ) & (index == 3'd4))
@@ -260,11 +328,11 @@ module iu_deframer #(
             if (last_word) begin
                 parse_next = EXPECT_LQ;
             end
-            if ((parse == EXPECT_LQ) & (index == 3'd4) & lq_good & (lq_type == 8'h02)) begin
+            if ((parse == EXPECT_LQ) & (index == 3'd4) & lq_good & (parsed_type == 8'h02)) begin
                 parse_next = EXPECT_DATA;
                 mode_next  = WAIT;
             end
-            if ((parse == EXPECT_LQ) & (index == 3'd4) & lq_good & (lq_type == 8'h03)) begin
+            if ((parse == EXPECT_LQ) & (index == 3'd4) & lq_good & (parsed_type == 8'h03)) begin
                 parse_next = EXPECT_STATUS;
             end
         end else if (~phase_in) begin
@@ -337,29 +405,153 @@ module iu_deframer #(
                 wait_parity_error[i] <= wait_parity_error[i + 1];
             end
             if (wait_push && wait_count_kept == 4'(i)) begin
-                wait_written[i]      <= (written | in_write) & (mode_now == WAIT);
-                wait_cut[i]          <= wait_push_cut;
-                wait_crc_error[i]    <= end_crc_error;
-                wait_parity_error[i] <= parity_seen;
+                wait_written[i]      <= replay_push ? store_read_data[12] : (written | in_write) & (mode_now == WAIT);
+                wait_cut[i]          <= replay_push ? store_read_data[9] : wait_push_cut;
+                wait_crc_error[i]    <= replay_push ? store_read_data[10] : end_crc_error;
+                wait_parity_error[i] <= replay_push ? store_read_data[11] : parity_seen;
             end
         end
     end
+
+    // stored L_Qs
+    // An L_Q goes to the store while the store holds any, or when the control's
+    // queue has fewer than three free entries, since the room seen here is a
+    // cycle or two old. A record is two words: the L_Q (type, target, tag,
+    // length, or the status IU's code) and, for data, where its IU ended in the
+    // inbound FIFO with its error flags. The store takes the outbound FIFO only
+    // while no write burst holds it, and the control opens no write burst
+    // while the store is busy.
+    assign lq_end     = word_valid & ~flush & (parse == EXPECT_LQ) & (index == 3'd4);
+    assign status_end = word_valid & ~flush & (parse == EXPECT_STATUS) & (index == 3'd2);
+    assign store_busy = (store_records != 6'd0) | spill_data | spill_status | second_pending | (replay_step != 3'd0);
+    assign to_store   = lq_end & (store_busy | ((lq_room < 4'd3) & store_free));
+    assign store_clear = store_busy & (in_rollback | reply_clear | bus_reset);
+
+    assign data_record_end   = spill_data & (iu_end | ((parse == EXPECT_DATA) & abandon));
+    assign status_record_end = spill_status & (status_end | ((parse == EXPECT_STATUS) & abandon));
+
+    always_comb begin
+        record_first  = 1'b0;
+        record_second = 1'b0;
+        record_word   = {RECORD_BAD, connected_target, parsed_tag, 18'd0};
+        if (to_store & lq_good & (parsed_type == 8'h02)) begin
+            record_first = 1'b1;
+            record_word  = {RECORD_DATA, connected_target, parsed_tag, parsed_length[23:16] != 8'd0, 1'b0,
+                            parsed_length[15:0]};
+        end else if (to_store & ~(lq_good & (parsed_type == 8'h03))) begin
+            record_first = 1'b1;
+        end else if (status_record_end) begin
+            record_first = 1'b1;
+            record_word  = {status_end ? RECORD_STATUS : RECORD_NO_STATUS, spill_target, parsed_tag, 9'd0,
+                            lq_good, parsed_code};
+        end else if (data_record_end) begin
+            record_second = 1'b1;
+            record_word   = {19'd0, written | in_write, parity_seen, end_crc_error, ~iu_end, in_write_end};
+        end else if (second_pending) begin
+            record_second = 1'b1;
+            record_word   = 32'd0;
+        end
+    end
+
+    assign store_write      = (record_first | record_second) & ~store_clear;
+    assign store_write_data = record_word;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            spill_data     <= 1'b0;
+            spill_status   <= 1'b0;
+            second_pending <= 1'b0;
+            store_records  <= 6'd0;
+        end else if (store_clear) begin
+            spill_data     <= 1'b0;
+            spill_status   <= 1'b0;
+            second_pending <= 1'b0;
+            store_records  <= 6'd0;
+        end else begin
+            if (to_store & lq_good & (parsed_type == 8'h02)) begin
+                spill_data <= 1'b1;
+            end else if (data_record_end) begin
+                spill_data <= 1'b0;
+            end
+            if (to_store & lq_good & (parsed_type == 8'h03)) begin
+                spill_status <= 1'b1;
+            end else if (status_record_end) begin
+                spill_status <= 1'b0;
+            end
+            second_pending <= record_first & ~(to_store & lq_good & (parsed_type == 8'h02));
+            store_records  <= store_records + {5'd0, record_second} - {5'd0, replay_start};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (to_store) begin
+            spill_target <= connected_target;
+        end
+    end
+
+    // replay
+    // The two words come back three and four cycles after their reads. The L_Q
+    // is presented with the second, and a data IU's wait entry and mark are
+    // pushed in the same cycle, well ahead of the control's answer.
+    assign replay_start   = (replay_step == 3'd0) & (store_records != 6'd0) & (lq_room > 4'd2)
+                          & (wait_count < 4'd7) & ~store_clear;
+    assign store_read     = replay_start | (replay_step == 3'd1);
+    assign replay_kind    = replay_record[31:30];
+    assign store_blocked  = (store_records != 6'd0) & (replay_step == 3'd0) & (lq_room < 4'd3);
+    assign replay_present = (replay_step == 3'd4) & ~store_clear;
+    assign replay_push    = replay_present & (replay_kind == RECORD_DATA);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            replay_step <= 3'd0;
+        end else if (store_clear) begin
+            replay_step <= 3'd0;
+        end else if (replay_start | (replay_step != 3'd0)) begin
+            replay_step <= (replay_step == 3'd4) ? 3'd0 : replay_step + 3'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (replay_step == 3'd3) begin
+            replay_record <= store_read_data;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            replay_valid  <= 1'b0;
+            replay_status <= 1'b0;
+        end else begin
+            replay_valid  <= replay_present;
+            replay_status <= replay_valid & (replay_kind == RECORD_STATUS) & ~store_clear;
+        end
+    end
+
+    // fields to the control
+    assign lq_type    = replay_valid ? ((replay_kind == RECORD_DATA) ? 8'h02 :
+                                        (replay_kind == RECORD_BAD) ? 8'h00 : 8'h03) : parsed_type;
+    assign lq_tag     = replay_valid ? replay_record[25:18] : parsed_tag;
+    assign lq_length  = replay_valid ? {7'd0, replay_record[17], replay_record[15:0]} : parsed_length;
+    assign lq_crc_ok  = replay_valid ? (replay_kind != RECORD_BAD) : parsed_crc_ok;
+    assign lq_target  = replay_valid ? replay_record[29:26] : parsed_target;
+    assign status_code = replay_status ? replay_record[7:0] : parsed_code;
+    assign status_ok   = replay_status ? replay_record[8] : parsed_ok;
 
     // L_Q fields
     always_ff @(posedge clk) begin
         if (word_valid & (parse == EXPECT_LQ)) begin
             case (index)
                 3'd0: begin
-                    lq_type <= word[7:0];
-                    lq_tag  <= word[31:24];
+                    parsed_type <= word[7:0];
+                    parsed_tag  <= word[31:24];
                 end
                 3'd1: lq_lun <= word[11:8];
-                3'd3: lq_length <= {word[15:8], word[23:16], word[31:24]};
+                3'd3: parsed_length <= {word[15:8], word[23:16], word[31:24]};
                 default: ;
             endcase
         end
         if (word_valid & (parse == EXPECT_STATUS) & (index == 3'd0)) begin
-            status_code <= word[31:24];
+            parsed_code <= word[31:24];
         end
     end
 
@@ -367,25 +559,27 @@ module iu_deframer #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lq_valid             <= 1'b0;
-            lq_crc_ok            <= 1'b0;
+            parsed_crc_ok        <= 1'b0;
+            parsed_target        <= 4'd0;
             status_valid         <= 1'b0;
-            status_ok            <= 1'b0;
+            parsed_ok            <= 1'b0;
             data_in_done         <= 1'b0;
             data_in_crc_error    <= 1'b0;
             data_in_parity_error <= 1'b0;
             parity_error_event   <= 1'b0;
             crc_error_event      <= 1'b0;
         end else begin
-            lq_valid           <= word_valid & ~flush & (parse == EXPECT_LQ) & (index == 3'd4);
-            status_valid       <= word_valid & ~flush & (parse == EXPECT_STATUS) & (index == 3'd2);
+            lq_valid           <= (lq_end & ~to_store) | replay_present;
+            status_valid       <= (status_end & ~spill_status) | (replay_valid & (replay_kind == RECORD_STATUS) & ~store_clear);
             data_in_done       <= done_now;
             parity_error_event <= word_valid & word_bad;
             crc_error_event    <= data_word & ~body_more & ~crc_match;
             if (word_valid & (parse == EXPECT_LQ) & (index == 3'd4)) begin
-                lq_crc_ok <= lq_good;
+                parsed_crc_ok <= lq_good;
+                parsed_target <= connected_target;
             end
             if (word_valid & (parse == EXPECT_STATUS) & (index == 3'd2)) begin
-                status_ok <= lq_good;
+                parsed_ok <= lq_good;
             end
             if (done_now) begin
                 data_in_crc_error    <= done_crc_error;

@@ -34,6 +34,7 @@ module iu_framer (
     input  logic [8:0]   out_count,
     output logic         out_read,
     input  logic [31:0]  out_read_data,
+    output logic [31:0]  out_read_word,
 
     input  logic         pop,
     output logic         push,
@@ -317,6 +318,7 @@ module iu_framer (
     always_ff @(posedge clk) begin
         host_word <= out_read_data;
     end
+    assign out_read_word = host_word;
 
     // slots
     always_ff @(posedge clk or negedge rst_n) begin

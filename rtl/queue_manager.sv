@@ -70,6 +70,9 @@ module queue_manager (
     input  logic [7:0]   lq_tag,
     input  logic [23:0]  lq_length,
     input  logic         lq_crc_ok,
+    input  logic [3:0]   lq_target,
+    input  logic         store_busy,
+    input  logic         store_blocked,
     output logic         lq_reply_valid,
     output logic         lq_reply_accept,
     output logic         lq_reply_clear,
@@ -855,11 +858,10 @@ module queue_manager (
     // L_Q queue
     // The target may send further L_Qs, each with its status IU, while the
     // task engine waits on one, so they wait here in order of arrival with
-    // the head in entry 0. The credit loop stops the ACKs before the target
-    // could send more L_Qs than there is room for, and an L_Q that still finds
-    // the queue full (after malformed L_Qs of 5 words, or at offsets above 51)
-    // is dropped. Its IU would be taken for the next L_Q's, so every L_Q after
-    // it is refused as malformed until the bus reset.
+    // the head in entry 0. The deframer keeps those that find fewer than three
+    // free entries in its store and replays them as room frees. An L_Q that
+    // still finds the queue full is dropped, and every L_Q after it is refused
+    // as malformed until the bus reset.
     assign lq_pending = lq_count != '0;
     assign lq_count_kept = events_clear ? 4'd0 : lq_count - {3'd0, lq_take};
     assign lq_count_next = lq_count_kept + {3'd0, lq_valid && lq_count_kept != 4'(LQ_DEPTH)};
@@ -893,7 +895,7 @@ module queue_manager (
                 lq_queue_status[i] <= lq_type == LQ_STATUS;
                 lq_queue_malformed[i] <= lq_arrival_malformed;
                 lq_queue_tag[i] <= lq_tag;
-                lq_queue_target[i] <= connected_target;
+                lq_queue_target[i] <= lq_target;
                 lq_queue_bytes[i] <= lq_length[15:0];
                 status_queue_pending[i] <= 1'b0;
             end
@@ -1106,6 +1108,9 @@ module queue_manager (
                         end
                         task_next = TASK_LQ_LOOKUP;
                     end
+                end else if (store_busy) begin
+                    // L_Qs still in the store come before a disconnect's
+                    // write-back and before any new selection
                 end else if (disconnect_pending) begin
                     task_c_writeback = active_valid;
                     task_c_addr = active_tag;
@@ -1211,7 +1216,12 @@ module queue_manager (
                     task_next = TASK_ERROR;
                 end else if (bus_reset_pending) begin
                     task_next = TASK_IDLE;
-                end else if (out_burst_idle) begin
+                end else if (store_blocked) begin
+                    // The store keeps L_Qs that came after this write's L_Q
+                    // and can't move them, so the target never sent the data.
+                    protocol_fault = 1'b1;
+                    task_next = TASK_ERROR;
+                end else if (out_burst_idle && !store_busy) begin
                     out_iu_start = 1'b1;
                     task_next = TASK_OUT_HANDSHAKE;
                 end
@@ -1471,7 +1481,7 @@ module queue_manager (
             end
             if (event_disconnect) begin
                 disconnect_pending <= 1'b1;
-            end else if ((task_state == TASK_IDLE && !bus_reset_pending && !lq_pending) || events_clear) begin
+            end else if ((task_state == TASK_IDLE && !bus_reset_pending && !lq_pending && !store_busy) || events_clear) begin
                 disconnect_pending <= 1'b0;
             end
             if (event_bus_reset) begin

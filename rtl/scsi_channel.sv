@@ -126,6 +126,7 @@ module scsi_channel #(
     logic         lq_reply_accept;
     logic         lq_reply_clear;
     logic [3:0]   lq_room;
+    logic [3:0]   connected_target;
     logic         in_release_valid;
     logic [15:0]  in_release_length;
     logic [1:0]   in_release_align;
@@ -138,6 +139,9 @@ module scsi_channel #(
     logic [7:0]   lq_tag;
     logic [23:0]  lq_length;
     logic         lq_crc_ok;
+    logic [3:0]   lq_target;
+    logic         store_busy;
+    logic         store_blocked;
     logic         status_valid;
     logic [7:0]   status_code;
     logic         status_ok;
@@ -242,6 +246,7 @@ module scsi_channel #(
         .lq_reply_accept      (lq_reply_accept),
         .lq_reply_clear       (lq_reply_clear),
         .lq_room              (lq_room),
+        .connected_target     (connected_target),
         .in_release_valid     (in_release_valid),
         .in_release_length    (in_release_length),
         .in_release_align     (in_release_align),
@@ -254,6 +259,9 @@ module scsi_channel #(
         .lq_lun               (lq_lun),
         .lq_length            (lq_length),
         .lq_crc_ok            (lq_crc_ok),
+        .lq_target            (lq_target),
+        .store_busy           (store_busy),
+        .store_blocked        (store_blocked),
         .status_valid         (status_valid),
         .status_code          (status_code),
         .status_ok            (status_ok),
@@ -304,7 +312,6 @@ module scsi_channel #(
     // sequencer to queue manager
     logic       bus_ready;
     logic       frame_allowed;
-    logic [3:0] connected_target;
     logic       select_request;
     logic [3:0] select_target;
     logic       task_protocol_error;
@@ -535,6 +542,9 @@ module scsi_channel #(
         .lq_tag                  (lq_tag),
         .lq_length               (lq_length),
         .lq_crc_ok               (lq_crc_ok),
+        .lq_target               (lq_target),
+        .store_busy              (store_busy),
+        .store_blocked           (store_blocked),
         .lq_reply_valid          (lq_reply_valid),
         .lq_reply_accept         (lq_reply_accept),
         .lq_reply_clear          (lq_reply_clear),
