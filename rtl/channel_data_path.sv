@@ -163,6 +163,7 @@ module channel_data_path (
     logic [31:0] store_write_data;
     logic        store_read;
     logic        store_clear;
+    logic [5:0]  lq_places;
 
     // inbound FIFO
     logic        in_write;
@@ -251,7 +252,7 @@ module channel_data_path (
         .in_used        (in_used),
         .in_hold        (in_hold),
         .out_push       (push),
-        .lq_room        (lq_room),
+        .lq_places      (lq_places),
         .ack_step       (ack_step),
         .out_grant      (out_grant),
         .out_pop        (out_pop),
@@ -357,6 +358,8 @@ module channel_data_path (
         .in_write_end         (in_write_end),
         .bus_reset            (link_bus_reset_in),
         .store_free           (store_free),
+        .store_level          (out_count),
+        .lq_places            (lq_places),
         .store_busy           (store_busy),
         .store_blocked        (store_blocked),
         .store_write          (store_write),

@@ -2,8 +2,8 @@
 //
 // The REQ count arrives registered at the port, and in the next cycle each
 // outstanding REQ is granted an ACK if its data is there: a framed word not yet
-// promised in DATA OUT, or room in the inbound FIFO and in the control's L_Q
-// queue in DATA IN. The grant is registered, becomes the ACK count at the port
+// promised in DATA OUT, or room in the inbound FIFO and free L_Q places in
+// DATA IN. The grant is registered, becomes the ACK count at the port
 // in the cycle after, and also takes the head of the ready buffer into the
 // transmit register. Both space thresholds are computed a cycle ahead, so the
 // grant needs one subtract and one compare.
@@ -24,7 +24,7 @@ module credit_counter (
     input  logic [8:0] in_used,
     input  logic       in_hold,
     input  logic       out_push,
-    input  logic [3:0] lq_room,
+    input  logic [5:0] lq_places,
 
     output logic       ack_step,
     output logic       out_grant,
@@ -96,13 +96,11 @@ module credit_counter (
     // An L_Q and the IU after it take at least 7 words, so after this ACK the
     // target can complete at most W / 7 + 1 more L_Qs. W is the offset less the
     // outstanding REQs plus one, and 4 words more for those already received
-    // that the room, a cycle old here, may not count yet. They fit into the
-    // room while the outstanding count exceeds offset + 5 - 7 * room.
-    // The limit is off while the queue is empty, because at offsets above 51
-    // it would hold back the last ACKs of a connection for good.
-    assign lq_threshold_next = (lq_room == 4'd8) ? -10'sd1
-                             : $signed({2'b00, offset_q}) + 10'sd5
-                               - $signed({3'd0, lq_room, 3'd0}) + $signed({6'd0, lq_room});
+    // that the free places, a cycle old here, may not count yet. They fit into
+    // the places (the control's queue and the deframer's store, at most 63
+    // counted) while the outstanding count exceeds offset + 5 - 7 * places.
+    assign lq_threshold_next = $signed({2'b00, offset_q}) + 10'sd5
+                             - $signed({1'b0, lq_places, 3'd0}) + $signed({4'd0, lq_places});
 
     // framed words not yet promised
     assign out_words_plus = {1'b0, out_words} + {4'd0, out_push};

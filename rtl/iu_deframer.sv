@@ -60,6 +60,8 @@ module iu_deframer #(
     input  logic [8:0]  in_write_end,
     input  logic        bus_reset,
     input  logic        store_free,
+    input  logic [8:0]  store_level,
+    output logic [5:0]  lq_places,
     output logic        store_busy,
     output logic        store_blocked,
     output logic        store_write,
@@ -159,13 +161,15 @@ module iu_deframer #(
     logic        spill_data;
     logic        spill_status;
     logic [3:0]  spill_target;
-    logic [5:0]  store_records;
+    logic [6:0]  store_records;
     logic        second_pending;
     logic        record_first;
     logic        record_second;
     logic [31:0] record_word;
     logic        data_record_end;
     logic        status_record_end;
+    logic [7:0]  store_places;
+    logic [8:0]  lq_places_all;
 
     // replay of the oldest record
     logic [2:0]  replay_step;
@@ -423,9 +427,21 @@ module iu_deframer #(
     // while the store is busy.
     assign lq_end     = word_valid & ~flush & (parse == EXPECT_LQ) & (index == 3'd4);
     assign status_end = word_valid & ~flush & (parse == EXPECT_STATUS) & (index == 3'd2);
-    assign store_busy = (store_records != 6'd0) | spill_data | spill_status | second_pending | (replay_step != 3'd0);
+    assign store_busy = (store_records != 7'd0) | spill_data | spill_status | second_pending | (replay_step != 3'd0);
     assign to_store   = lq_end & (store_busy | ((lq_room < 4'd3) & store_free));
     assign store_clear = store_busy & (in_rollback | reply_clear | bus_reset);
+
+    // Free L_Q places for the credit loop's limit: the queue's and the store's.
+    // A status L_Q's record is written only after its status IU, so it is
+    // counted apart until then.
+    always_comb begin
+        store_places = 8'd0;
+        if ((store_busy | store_free) & ~store_level[8]) begin
+            store_places = {1'b0, ~store_level[7:1]} - {7'd0, spill_status};
+        end
+    end
+    assign lq_places_all = {5'd0, lq_room} + {1'b0, store_places};
+    assign lq_places     = (lq_places_all > 9'd63) ? 6'd63 : lq_places_all[5:0];
 
     assign data_record_end   = spill_data & (iu_end | ((parse == EXPECT_DATA) & abandon));
     assign status_record_end = spill_status & (status_end | ((parse == EXPECT_STATUS) & abandon));
@@ -461,12 +477,12 @@ module iu_deframer #(
             spill_data     <= 1'b0;
             spill_status   <= 1'b0;
             second_pending <= 1'b0;
-            store_records  <= 6'd0;
+            store_records  <= 7'd0;
         end else if (store_clear) begin
             spill_data     <= 1'b0;
             spill_status   <= 1'b0;
             second_pending <= 1'b0;
-            store_records  <= 6'd0;
+            store_records  <= 7'd0;
         end else begin
             if (to_store & lq_good & (parsed_type == 8'h02)) begin
                 spill_data <= 1'b1;
@@ -479,7 +495,7 @@ module iu_deframer #(
                 spill_status <= 1'b0;
             end
             second_pending <= record_first & ~(to_store & lq_good & (parsed_type == 8'h02));
-            store_records  <= store_records + {5'd0, record_second} - {5'd0, replay_start};
+            store_records  <= store_records + {6'd0, record_second} - {6'd0, replay_start};
         end
     end
 
@@ -493,11 +509,11 @@ module iu_deframer #(
     // The two words come back three and four cycles after their reads. The L_Q
     // is presented with the second, and a data IU's wait entry and mark are
     // pushed in the same cycle, well ahead of the control's answer.
-    assign replay_start   = (replay_step == 3'd0) & (store_records != 6'd0) & (lq_room > 4'd2)
+    assign replay_start   = (replay_step == 3'd0) & (store_records != 7'd0) & (lq_room > 4'd2)
                           & (wait_count < 4'd7) & ~store_clear;
     assign store_read     = replay_start | (replay_step == 3'd1);
     assign replay_kind    = replay_record[31:30];
-    assign store_blocked  = (store_records != 6'd0) & (replay_step == 3'd0) & (lq_room < 4'd3);
+    assign store_blocked  = (store_records != 7'd0) & (replay_step == 3'd0) & (lq_room < 4'd3);
     assign replay_present = (replay_step == 3'd4) & ~store_clear;
     assign replay_push    = replay_present & (replay_kind == RECORD_DATA);
 
