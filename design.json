@@ -77,8 +77,8 @@
       "+test=reg_sweep +seed=8",
       "+test=resets +seed=9",
       "+test=min_reset +seed=10",
-      "+test=unaligned +seed=11",
-      "+test=findings +seed=13"
+      "+test=findings +seed=13",
+      "+test=lq_burst +seed=14"
     ],
     "timescale": "1ns/1ps"
   },

@@ -83,7 +83,6 @@ package channel_model_pkg;
     bit         parity_every_word;
     int         cut = 0;
     bit         droppable = 0;
-    bit         overflow = 0;
     int         pause = 0;
     bit         release_completions = 0;
   endclass
@@ -158,6 +157,7 @@ package channel_model_pkg;
     // state of the models, for waits
     bit bus_busy = 0;
     int unacknowledged = 0;
+    int words_in = 0;
     int host_backlog = 0;
     int bus_resets = 0;
 

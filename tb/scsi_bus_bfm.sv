@@ -69,6 +69,7 @@ module scsi_bus_bfm #(
   bit       bus_reset_out_last = 0;
   bit       in_reset = 0;
   bit       interrupt = 0;
+  bit       resetting = 0;
 
   // stream figures
   int       stream_direction = -1;
@@ -170,7 +171,13 @@ module scsi_bus_bfm #(
     // acknowledges
     ack_pin = ack_count;
     if (ack_pin != ack_last) begin
-      if (!connected || ghost) begin
+      if (resetting && !ghost && ack_pin == ack_last + 8'd1) begin
+        // the engine may still acknowledge words that it was given until it sees bus_reset_in
+        ack_total++;
+        if (ack_total > req_total)
+          bench_error($sformatf("channel %0d: ack_count passed req_count in a bus reset (%0d acks, %0d reqs)",
+                                CHANNEL, ack_total, req_total));
+      end else if (!connected || ghost) begin
         if (ghost)
           bench_error($sformatf("channel %0d: ack_count moved on a reselection before the bus reset", CHANNEL));
         else if (ack_pin != 0 || cycle - free_tick > 4)
@@ -205,9 +212,10 @@ module scsi_bus_bfm #(
           end
         end
       end
-    end else if (!connected && ack_pin != 0 && cycle - free_tick > 4) begin
+    end else if (!connected && !resetting && ack_pin != 0 && cycle - free_tick > 4) begin
       bench_error($sformatf("channel %0d: ack_count %0d while the bus is free", CHANNEL, ack_pin));
     end
+    if (ack_pin == 0) resetting = 0;
     if (trace_words && connected)
       $display("%0d channel %0d phase %0d req %0d ack %0d", cycle, CHANNEL, phase_now, req_total, ack_total);
     ack_last = ack_pin;
@@ -242,7 +250,10 @@ module scsi_bus_bfm #(
     req_ticks.push_back(cycle);
     // in DATA OUT only a REQ that finds the engine idle is sure to find its word framed
     req_timed.push_back(phase_now == PHASE_DATA_IN || ack_total == req_total - 1);
-    if (phase_now == PHASE_DATA_IN) count_word(1);
+    if (phase_now == PHASE_DATA_IN) begin
+      count_word(1);
+      model.words_in++;
+    end
   endtask
 
   task automatic wait_settled();
@@ -364,12 +375,6 @@ module scsi_bus_bfm #(
         if (step.cut != 0 || step.droppable) record.cut = 1;
         model.data_announced(record, step.length, step.crc_error, step.parity_error,
                              step.cut != 0 || step.droppable);
-
-        // from this L_Q on the L_Q queue may be full, and the engine then resets the bus
-        if (step.overflow && !model.bus_reset_expected) begin
-          model.protocol_errors++;
-          model.bus_reset_expected = 1;
-        end
       end
       STEP_WRITE: begin
         word_t pointer = record.pointer + word_t'(record.moved);
@@ -589,6 +594,7 @@ module scsi_bus_bfm #(
   task automatic bus_reset();
     if (trace) $display("%0.1f ns channel %0d bus reset, bus_reset_out %b", $realtime, CHANNEL, bus_reset_out);
     if (connected) close_stream();
+    resetting = connected;
     connected = 0;
     ghost = 0;
     free_tick = cycle;
@@ -620,6 +626,9 @@ module scsi_bus_bfm #(
     interrupt = 0;
     if (bus_reset_out)
       bench_error($sformatf("channel %0d: bus_reset_out still 1 after bus_reset_in", CHANNEL));
+    if (ack_count != 0)
+      bench_error($sformatf("channel %0d: ack_count %0d after bus_reset_in", CHANNEL, ack_count));
+    resetting = 0;
     bus_reset_in <= 0;
     free_tick = cycle;
     tick();
@@ -661,6 +670,7 @@ module scsi_bus_bfm #(
   task automatic core_reset();
     close_stream();
     connected = 0;
+    resetting = 0;
     ghost = 0;
     arbitration_pending = 0;
     selection_pending = 0;

@@ -1319,17 +1319,21 @@ module scsi_engine_tests (
     foreach (channels[channel]) check_quiet_registers(channel);
   endtask
 
+  // Both channels see 52, 53, 254 and 255, and between them offsets of their own.
   task automatic large_offsets(int channel);
-    int offsets[4] = '{52, 64, 128, 255};
+    int offsets[2][18] = '{'{52, 53, 54, 57, 60, 64, 71, 85, 100, 113, 128, 150, 175, 200, 227, 250, 254, 255},
+                           '{52, 53, 55, 58, 63, 65, 77, 92, 107, 127, 129, 140, 163, 188, 213, 240, 254, 255}};
     int read_lengths[8] = '{1, 16, 7, 4, 13, 9, 2, 12};
     int write_lengths[8] = '{16, 1, 5, 11, 3, 8, 14, 1};
-    foreach (offsets[index]) begin
-      add_plain_target(channel, 3 + index, offsets[index]);
-      short_ius_at_offset(channel, 3 + index, read_lengths[4 * channel + index],
-                          write_lengths[4 * channel + index]);
+    foreach (offsets[channel][index]) begin
+      add_plain_target(channel, 3, offsets[channel][index]);
+      short_ius_at_offset(channel, 3, read_lengths[(index + channel) % 8], write_lengths[(index + 3 * channel) % 8]);
+      held_short_reads(channel, 3, 1 + (index + channel) % 3);
     end
+    add_plain_target(channel, 6, 255);
     long_read_with_read_stalls(channel, 6, 3000 + 1111 * channel);
-    queue_overflow(channel, 5, channel + 1);
+    add_plain_target(channel, 5, 128);
+    held_short_reads(channel, 5, channel + 1);
   endtask
 
   // the target has reselected for the last plan, and the connection has ended
@@ -1411,20 +1415,20 @@ module scsi_engine_tests (
   endtask
 
   // Eighteen one-word read IUs in one connection with the completion stream held, dealt to "count"
-  // tasks of the target, while a task of another target is held. Three messages fill the path to the
-  // host, one holds the task engine and eight L_Qs fill the queue, and an offset of 128 lets the target
-  // send all eighteen, so an L_Q finds the queue full. Which IUs reach the host before the bus reset is
-  // open, so every TRANSFER IN is optional and its words may be zero.
-  // The engine acts on the overflow only once the task engine moves again, so the bus reset is
-  // expected after the stream is let go, 600 cycles after the reselection.
-  task automatic queue_overflow(int channel, int target, int count);
+  // tasks of the target, while a write task of another target waits. From offset 61 on the target can
+  // send a ninth L_Q before the engine gives any ACK, and at 126 and above it sends all eighteen. The
+  // stream is let go 600 cycles after the reselection. Every IU must then reach the host, and the
+  // connection must end with every word acknowledged.
+  task automatic held_short_reads(int channel, int target, int count);
     channel_model model = channels[channel];
     task_record records[$];
     task_record bystander, next;
     iu_step steps[$];
     int lengths[$];
-    int resets = model.bus_resets;
-    int waited = 0;
+    int offset = model.offset[target];
+    int first;
+    int sent;
+    string where = $sformatf("18 one-word read IUs of target %0d at offset %0d", target, offset);
 
     for (int index = 0; index < count; index++) lengths.push_back(10 * index);
     for (int index = 0; index < 18; index++) lengths[index % count] += 1 + index % 4;
@@ -1435,43 +1439,215 @@ module scsi_engine_tests (
     end
     bystander = model.make_task(1, 0, 0, 64, 2);
     model.submit(bystander);
-    records.push_back(bystander);
     wait_delivered(records);
+    wait_delivered('{bystander});
     wait_idle_bus(channel);
 
     model.completion_stall_permille = 1000;
-    for (int index = 0; index < 18; index++) begin
-      iu_step step = model.step(STEP_READ, records[index % count], 1 + index % 4);
-      step.droppable = 1;
-      step.overflow = index >= 8;
-      steps.push_back(step);
-    end
+    for (int index = 0; index < 18; index++)
+      steps.push_back(model.step(STEP_READ, records[index % count], 1 + index % 4));
+    first = model.words_in;
     model.add_plan(target, steps);
     wait_plans_taken(channel);
     core_cycles(600);
+    sent = model.words_in - first;
+    if (sent < (offset < 126 ? offset : 126))
+      bench_error($sformatf("channel %0d: the target sent only %0d words of %s before the completion stream was let go",
+                            channel, sent, where));
+    if ($test$plusargs("trace"))
+      $display("%0.1f ns channel %0d: %0d words of %s sent, %0d of them unacknowledged, as the completion stream is let go",
+               $realtime, channel, sent, where, model.unacknowledged);
     model.completion_stall_permille = 0;
-    while (model.bus_resets == resets && waited < 4000) begin
-      core_cycles(8);
-      waited += 8;
-    end
-    if (model.bus_resets == resets)
-      bench_error($sformatf("channel %0d: no bus reset after 18 short read IUs at offset %0d and the completion stream let go",
-                            channel, model.offset[target]));
+    wait_bus_free(channel, where);
+
+    steps.delete();
+    foreach (records[index]) steps.push_back(model.step(STEP_STATUS, records[index], 0, status_value(index)));
+    model.add_plan(target, steps);
+    model.add_plan(1, '{model.step(STEP_WRITE, bystander, 64), model.step(STEP_STATUS, bystander, 0, 8'h00)});
+    records.push_back(bystander);
     wait_completed(records, 8000);
     end_open_tasks(channel, records);
     wait_idle_channel(channel, 20000);
     check_quiet_registers(channel);
 
-    // the channel works again
+    // the channel goes on
     next = model.make_task(target, 0, 1, 300, 3);
     model.submit(next);
     wait_delivered('{next});
     model.add_plan(target, '{model.step(STEP_READ, next, 299), model.step(STEP_READ, next, 1),
                              model.step(STEP_STATUS, next, 0, 8'h00)});
-    wait_bus_free(channel, $sformatf("a 300-byte read of target %0d after the bus reset", target));
+    wait_bus_free(channel, $sformatf("a 300-byte read of target %0d after %s", target, where));
     wait_completed('{next}, 4000);
     wait_idle_channel(channel, 20000);
     check_quiet_registers(channel);
+  endtask
+
+  // L_Q bursts
+
+  localparam int RESET_NONE = 0;
+  localparam int RESET_HELD = 1;
+  localparam int RESET_DRAINING = 2;
+
+  task automatic target_reset(int channel, string where);
+    channel_model model = channels[channel];
+    int resets = model.bus_resets;
+    int waited = 0;
+    model.bus_reset_request = 1;
+    while (model.bus_resets == resets && waited < 4000) begin
+      core_cycles(8);
+      waited += 8;
+    end
+    if (model.bus_resets == resets) bench_error($sformatf("channel %0d: no bus reset in %s", channel, where));
+  endtask
+
+  // One connection of the target with a run of "reads" one-word read IUs dealt to "count" read tasks in
+  // turn, while the completion stream is held and a write task of target 1 waits. Every "status_every"th
+  // task sends its status IU right after its last data IU (0 for none). A write task of the target may
+  // follow the run in the same connection, its L_Q in DATA IN and its data IU in DATA OUT, and the status
+  // IUs of the other tasks come last. The stream is let go "hold" cycles after the target has sent as
+  // much of the run as its offset allows without an ACK.
+  // The target may instead reset the bus, either once it has sent half the run (RESET_HELD) or 40 cycles
+  // after the stream is let go (RESET_DRAINING). Every task of the channel must then end with 04h, and
+  // any IU of the run may be dropped, so the connection carries the run alone.
+  task automatic held_burst(int channel, int target, int count, int reads, int status_every, bit write_after,
+                            int read_stall, int reset, int hold = 400);
+    channel_model model = channels[channel];
+    task_record records[$];
+    task_record writer, bystander;
+    iu_step steps[$];
+    bit with_status[$];
+    int lengths[$];
+    int offset = model.offset[target];
+    int run_words = 0;
+    int least;
+    int first;
+    int waited = 0;
+    string where = $sformatf("a run of %0d one-word read IUs of target %0d at offset %0d", reads, target, offset);
+
+    clear_errors(channel);
+    for (int index = 0; index < count; index++) begin
+      lengths.push_back(3 * (index % 5));
+      with_status.push_back(status_every > 0 && index % status_every == status_every - 1);
+    end
+    for (int index = 0; index < reads; index++) lengths[index % count] += 1 + index % 4;
+    for (int index = 0; index < count; index++) begin
+      task_record record = model.make_task(target, 0, 1, lengths[index], index % 4);
+      model.submit(record);
+      records.push_back(record);
+    end
+    if (write_after) begin
+      writer = model.make_task(target, 0, 0, 100 + 37 * channel, 1);
+      model.submit(writer);
+      records.push_back(writer);
+    end
+    bystander = model.make_task(1, 0, 0, 64, 2);
+    model.submit(bystander);
+    records.push_back(bystander);
+    wait_delivered(records);
+    wait_idle_bus(channel);
+
+    // the run, then the rest of the connection
+    for (int index = 0; index < reads; index++) begin
+      iu_step step = model.step(STEP_READ, records[index % count], 1 + index % 4);
+      step.droppable = reset != RESET_NONE;
+      steps.push_back(step);
+      run_words += 7;
+      if (index + count >= reads && with_status[index % count]) begin
+        steps.push_back(model.step(STEP_STATUS, records[index % count], 0, status_value(index)));
+        run_words += 8;
+      end
+    end
+    if (write_after) begin
+      steps.push_back(model.step(STEP_WRITE, writer, writer.length));
+      steps.push_back(model.step(STEP_STATUS, writer, 0, 8'h02));
+    end
+    if (reset == RESET_NONE)
+      for (int index = 0; index < count; index++)
+        if (!with_status[index]) steps.push_back(model.step(STEP_STATUS, records[index], 0, status_value(index + 1)));
+
+    model.read_stall_permille = read_stall;
+    model.completion_stall_permille = 1000;
+    first = model.words_in;
+    model.add_plan(target, steps);
+    wait_plans_taken(channel);
+    least = reset == RESET_HELD ? run_words / 2 : run_words < offset ? run_words : offset;
+    while (model.words_in - first < least && waited < 4000) begin
+      core_cycles(8);
+      waited += 8;
+    end
+    if (model.words_in - first < least)
+      bench_error($sformatf("channel %0d: the target sent only %0d words of %s with the completion stream held",
+                            channel, model.words_in - first, where));
+    if (reset == RESET_HELD) target_reset(channel, where);
+
+    core_cycles(hold);
+    if ($test$plusargs("trace"))
+      $display("%0.1f ns channel %0d: %0d words of %s sent, %0d of them unacknowledged, as the completion stream is let go",
+               $realtime, channel, model.words_in - first, where, model.unacknowledged);
+    model.completion_stall_permille = 0;
+    if (reset == RESET_DRAINING) begin
+      core_cycles(40);
+      target_reset(channel, where);
+    end
+    if (reset == RESET_NONE) begin
+      wait_bus_free(channel, where, 20000);
+      model.add_plan(1, '{model.step(STEP_WRITE, bystander, 64), model.step(STEP_STATUS, bystander, 0, 8'h00)});
+    end
+    wait_completed(records, 40000);
+    end_open_tasks(channel, records);
+    model.read_stall_permille = 0;
+    wait_idle_channel(channel, 20000);
+    check_quiet_registers(channel);
+  endtask
+
+  task automatic test_lq_burst();
+    power_up(250.0);
+    foreach (channels[channel]) begin
+      add_target(channel, 1, 32);
+      add_plain_target(channel, 2, 255);
+      add_plain_target(channel, 3, 52);
+      add_plain_target(channel, 4, 128);
+      set_control(channel, 4'd7, channel);
+      quiet_knobs(channel);
+    end
+    enable(1, 1);
+
+    // offset 255, one channel at a time
+    held_burst(0, 2, 36, 36, 0, 1, 0, RESET_NONE);
+    held_burst(1, 2, 36, 36, 3, 0, 0, RESET_NONE);
+
+    // both channels at once
+    fork
+      held_burst(0, 2, 36, 36, 4, 0, 0, RESET_NONE);
+      held_burst(1, 2, 40, 40, 0, 1, 0, RESET_NONE);
+    join
+
+    // offsets 52 and 128
+    fork
+      held_burst(0, 3, 36, 36, 0, 0, 0, RESET_NONE);
+      held_burst(1, 4, 36, 36, 5, 1, 0, RESET_NONE);
+    join
+    fork
+      held_burst(0, 4, 36, 36, 0, 1, 0, RESET_NONE);
+      held_burst(1, 3, 36, 36, 0, 0, 0, RESET_NONE);
+    join
+
+    // 130 IUs for 60 tasks, far beyond the offset, with the stream held for 1500 cycles
+    held_burst(0, 2, 60, 130, 0, 1, 0, RESET_NONE, 1500);
+
+    // read stream stalling at random
+    fork
+      held_burst(0, 2, 36, 36, 5, 1, 600, RESET_NONE);
+      held_burst(1, 2, 36, 36, 0, 0, 300, RESET_NONE);
+    join
+
+    // the target resets the bus in the middle of the run, and the channel goes on
+    held_burst(0, 2, 36, 36, 0, 0, 0, RESET_HELD);
+    held_burst(0, 2, 36, 36, 0, 1, 0, RESET_NONE);
+    held_burst(1, 2, 48, 48, 0, 0, 0, RESET_DRAINING);
+    held_burst(1, 2, 36, 36, 4, 1, 0, RESET_NONE);
+    wait_idle();
+    foreach (channels[channel]) check_quiet_registers(channel);
   endtask
 
   // register access crossed by resets
@@ -1794,6 +1970,7 @@ module scsi_engine_tests (
       "resets":    test_resets();
       "min_reset": test_min_reset();
       "findings":  test_findings();
+      "lq_burst":  test_lq_burst();
       default:     bench_error($sformatf("unknown test %s", test_name));
     endcase
     finish();
