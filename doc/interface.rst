@@ -187,19 +187,25 @@ stream. The four-cycle loop needs the FIFO to hold the offset plus the words
 in the pipeline, so offsets above about 250 words lengthen the loop, though
 no word is lost.
 
-L_Qs that arrive while the engine is still working on an earlier one wait in
-a queue of 8, each with its status IU. The engine also holds an ACK back when
-the L_Qs that the target could still send without another ACK might not fit
-into that queue, counting at least 7 words for each L_Q and the IU after it.
-At offsets up to 32 this never delays a run of long data IUs, and at larger
-offsets it slows only runs of short IUs that come faster than the host takes
-their messages. The engine holds an ACK back for this only while at least one
-L_Q waits in the queue, so every word of a connection is acknowledged once the
-queue is empty. At offsets above 51 the target can therefore still send more
-short IUs than the queue holds before the engine can stop it, and an L_Q that
-finds the queue full is a protocol error. The engine counts it, once, when it
-next takes an L_Q from the queue, so a held completion stream delays the bus
-reset until the engine can go on.
+L_Qs that arrive while the engine is still working on an earlier one are kept,
+each with its status IU, until the engine takes them in order. The engine has
+room for 135 of them, far more than the 38 that a target can complete on a
+whole offset of 255 words (an L_Q and the IU after it take at least 7 words).
+So every offset from 1 to 255 works with any mix of IU lengths while the host
+holds any of its streams, and every word is acknowledged by the end of a
+connection. The engine holds an ACK back only when the L_Qs that the target
+could still send without another ACK might not fit into the free room. That
+happens only after about 100 short IUs have arrived while the host held the
+completion stream, and the target then goes on as the host takes messages.
+
+A target sends a write's data IU (in DATA OUT) right after the write's L_Q.
+The engine keeps some waiting L_Qs in its outbound FIFO, so it opens the
+write's burst only after every L_Q before it has been taken, and if the target
+sent more than the engine can take meanwhile, that is a protocol error. While
+the host still supplies the rest of a TRANSFER OUT burst that a bus reset
+cut, the engine has room for only 8 waiting L_Qs, and an L_Q that finds no
+room is a protocol error. The engine counts it, once, when it next takes an
+L_Q.
 
 Information units
 -----------------
@@ -473,7 +479,9 @@ iuCRC error in a received L_Q or status   Protocol error
 Parity error in a received word           Data still moves, COMPLETE gets 02h,
                                           parity error count +1
 ``req_count - ack_count`` above offset    Protocol error
-L_Q while the L_Q queue is full           Protocol error
+L_Q with no room left to keep it          Protocol error
+More L_Qs after a write's L_Q than the    Protocol error
+engine can take before the write's data
 Phase other than DATA IN or DATA OUT      Protocol error
 L_Q type unknown, tag not in use, tag of  Protocol error
 another target, or data length above the

@@ -93,7 +93,9 @@ completion stream is held, so the deframer keeps a queue of the data IUs that
 ended before their answer (9 entries, one more than the control's L_Q queue,
 because the control answers the L_Q it has taken within a few cycles). Each
 entry holds the IU's end in the FIFO and whether it was cut and had iuCRC or
-parity errors. A refused IU without words moves no pointer, so the IUs behind
+parity errors. The IUs of L_Qs that wait in the deframer's store (see Credit
+loop) keep the same facts in their records and enter this queue when their
+L_Qs are replayed. A refused IU without words moves no pointer, so the IUs behind
 it stay. A refused IU with words also takes the words of every IU behind it,
 which are then delivered as cut IUs. Only a protocol error refuses such an IU,
 and the bus reset that follows drops every waiting L_Q together with its IU.
@@ -144,23 +146,72 @@ with the FIFO level and the words in flight as they will be in the next cycle
 (a threshold one cycle stale grants one ACK too many), so stage 2 is one adder
 and one compare.
 
-A second DATA IN limit keeps the control's L_Q queue (8 entries) from
-overflowing while the task engine waits. An L_Q and the IU after it take at
-least 7 words (an L_Q and a one-word data IU), so the target can complete at
-most (offset less outstanding REQs, plus words in flight) / 7 + 1 more L_Qs
-without another ACK. We count 4 words in flight, because the queue's free
-count reaches the credit counter a cycle late, and grant an ACK only while the
-outstanding count exceeds offset + 5 - 7 * free entries. This threshold is
-registered in the same way. With up to two L_Qs waiting it is below 1 for
-every offset up to 32, so long data IUs are never held, and at larger offsets
-only runs of short IUs wait for the queue. The limit is applied only while an
-L_Q waits. With the queue empty the threshold is offset - 51, which is above 0
-for offsets above 51, and holding ACKs there would leave the last words of a
-connection unacknowledged, so the target could never end its phase. Such
-offsets give the target more credit than the queue can cover. An L_Q that
-finds the queue full is dropped, and because its IU would then be taken for
-the next L_Q's, every L_Q after it is refused as malformed. The first refusal
-is the protocol error that ends the connection with a bus reset.
+L_Qs that arrive while the task engine waits, for example on a held
+completion stream, must be kept until it takes them. An L_Q and the IU after
+it take at least 7 words (an L_Q and a one-word data IU), and the target may
+send a whole offset of words before the first ACK of a phase. So with
+``W`` words of credit left (offset less outstanding REQs, plus up to 4 words
+already received but not yet counted) the target can complete at most
+``W / 7 + 1`` more L_Qs, which is 38 at offset 255. The control's L_Q queue
+holds 8, so the deframer keeps every L_Q that finds fewer than three free
+entries there (the free count it sees is a cycle or two old) in a store, and
+replays them to the control in order as entries free up. The store is the
+outbound FIFO, which DATA IN leaves idle. Each L_Q takes a record of two
+words there:
+
+====== =========================================================================
+Word   Content
+====== =========================================================================
+0      ``[31:30]`` kind (0 data, 1 status, 2 malformed, 3 status IU missing),
+       ``[29:26]`` target, ``[25:18]`` tag, ``[17]`` length above 16 bits,
+       ``[15:0]`` length of a data IU, or ``[8]`` iuCRC good and ``[7:0]`` SCSI
+       status of a status IU
+1      Data IU only: ``[12]`` words written, ``[11]`` parity error, ``[10]`` iuCRC
+       error, ``[9]`` cut, ``[8:0]`` end of the IU in the inbound FIFO
+====== =========================================================================
+
+A data L_Q's record is opened at the L_Q and closed at the end of its IU, whose
+words go into the inbound FIFO as usual. A replayed data IU enters the
+deframer's queue of ended IUs with the end and flags of its record, so that
+queue keeps its 9 entries. Replay takes 5 cycles a record and waits for
+three free entries in the control's queue and room in the deframer's.
+
+A second DATA IN limit in the credit loop keeps the L_Qs within the free
+places, the queue's free entries plus the store's free records (at most 127,
+and counted up to 63). We count 4 words in flight, because the free count
+reaches the credit counter a cycle late, and grant an ACK only while the
+outstanding count exceeds offset + 5 - 7 * free places. This threshold is
+registered in the same way. With the store empty there are at least 127 free
+places, so the limit never holds an ACK at any offset up to 255, and the last
+words of every connection are acknowledged. It holds ACKs only once the store
+has about 90 records, which takes a run of about 100 short IUs while the host
+holds the completion stream, and then lets the target go on as the control
+takes L_Qs. While a write burst holds the outbound FIFO the limit counts the
+queue alone.
+
+Three rules keep the store and the control in order. The control takes no
+action on a disconnect and starts no selection while the store holds L_Qs, so
+a disconnect's write-back still comes after every L_Q before it. It opens no
+write burst while the store is busy, because the burst's words would go into
+the same FIFO. A target sends a write's data IU right after its L_Q, so the
+store is empty by then, and if it still holds L_Qs that it cannot move, the
+control raises a protocol error. The store is used only while no write burst
+holds the outbound FIFO, which in DATA IN happens only while the host still
+supplies the rest of a TRANSFER OUT burst that a bus reset cut. An L_Q that
+then finds the queue full is dropped as before, and every L_Q after it is
+refused as malformed until the bus reset. A refusal, a bus reset or the end of
+every task after one empties the store.
+
+The store was chosen as the fix that adds least logic. With the units kept
+apart, synthesis gives 911 cells more for both channels (45,511 against
+44,600), 108 of them registers, and the flat netlist has 44,999 cells against
+44,094. Queues deep enough for the whole offset (38 L_Qs
+in the control and 39 ended IUs in the deframer, 53 bits an L_Q) gave 16,807
+cells more (61,407), which do not fit the die at the fixed outline. Records
+written into the inbound FIFO between the data IUs would add less logic
+still, but the host data port would have to skip them and share the FIFO's
+read port with them, which stalls the read stream, so they were not built.
+Lowering the offset that the engine accepts was not considered a fix.
 
 The ready buffer is refilled about six cycles after a word leaves it, so 8
 words keep the stream at one word per cycle. These registers and the buffer
@@ -221,7 +272,8 @@ u_queue_a  RM_IHPSG13_1P_256x64_c2_bm_bist    784.48 x 118.78  CDB bytes 0 to 7
 u_queue_b  RM_IHPSG13_1P_256x64_c2_bm_bist    784.48 x 118.78  CDB bytes 8 to 15
 u_queue_c  RM_IHPSG13_1P_256x64_c2_bm_bist    784.48 x 118.78  Task state, below
 u_nexus    RM_IHPSG13_1P_256x32_c2_bm_bist    416.64 x 118.78  Nexus entry
-u_fifo_out RM_IHPSG13_2P_256x32_c2_bm_bist    702.83 x 136.97  Outbound data words
+u_fifo_out RM_IHPSG13_2P_256x32_c2_bm_bist    702.83 x 136.97  Outbound data words, or
+                                                              waiting L_Qs in DATA IN
 u_fifo_in  RM_IHPSG13_2P_256x32_c2_bm_bist    702.83 x 136.97  Inbound data words
 ========== ================================== ================ ======================
 
