@@ -139,6 +139,17 @@ $(REPORTS)/fill_timing_$(FILL_TIMING_DATABASE).rpt: $(fill_timing_in) flow/fill_
 
 fill-timing: $(REPORTS)/fill_timing_$(FILL_TIMING_DATABASE).rpt
 
+# Where the fill costs setup slack: the 20 endpoints that lose most, their nets and the fill by layer
+$(REPORTS)/fill_cost_$(FILL_TIMING_DATABASE).rpt: $(fill_timing_in) flow/fill_cost.tcl $(SDC_FILE) $(SCRIPTS)
+	@mkdir -p $(@D) $(LOGS)
+	@echo "fill cost: $(FILL_TIMING_DATABASE)"; IN=$< OUT=$@ CORNERS=slow CLOCK_TREE_BUILT=1 \
+	    CORE_PERIOD=$(word 2,$(fill_timing_$(FILL_TIMING_DATABASE))) \
+	    $(LAYOUT) flow/fill_cost.tcl > $(LOGS)/fill_cost_$(FILL_TIMING_DATABASE).log 2>&1 \
+	    || (tail $(LOGS)/fill_cost_$(FILL_TIMING_DATABASE).log; rm -f $@; exit 1)
+	@head -5 $@
+
+fill-cost: $(REPORTS)/fill_cost_$(FILL_TIMING_DATABASE).rpt
+
 # The fill stage must refuse rules that fill TopMetal2 and rules whose spacing to non-fill is not
 # FILL_SPACE, before it draws anything.
 fill_session = IN=$(RUN)/8_route.odb OUT=$(RUN)/cases/fill_$(1) FILL_RULES=$(RUN)/cases/fill_$(1).json \
@@ -235,5 +246,5 @@ early: $(RUN)/5_place.odb
 # What CI runs on every landing, after the flow through placement
 layout-checks: place check-floorplan check-floorplan-fails check-flow-fails early equivalence
 
-.PHONY: unit-cells synth floorplan place image route what-if fill-timing fill-fails check-floorplan check-floorplan-fails check-flow-fails early layout-checks FORCE
+.PHONY: unit-cells synth floorplan place image route what-if fill-timing fill-cost fill-fails check-floorplan check-floorplan-fails check-flow-fails early layout-checks FORCE
 FORCE:
