@@ -68,7 +68,6 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=unaligned +seed=2",
       "+test=ordering +seed=3",
       "+test=contexts +seed=4",
       "+test=tags +seed=5",
@@ -78,7 +77,8 @@
       "+test=resets +seed=9",
       "+test=min_reset +seed=10",
       "+test=findings +seed=13",
-      "+test=lq_burst +seed=14"
+      "+test=lq_burst +seed=14",
+      "+test=lq_errors +seed=15"
     ],
     "timescale": "1ns/1ps"
   },

@@ -70,6 +70,9 @@ package channel_model_pkg;
   localparam int STEP_BAD_PHASE = 5;
   localparam int STEP_COMMAND = 6;
   localparam int STEP_TOO_LONG = 7;
+  localparam int STEP_WRITE_LQ = 8;
+  localparam int STEP_WRITE_DATA = 9;
+  localparam int STEP_MALFORMED = 10;
 
   localparam int ERROR_COUNT_MAX = 65535;
 
@@ -82,8 +85,13 @@ package channel_model_pkg;
     bit         parity_error;
     bit         parity_every_word;
     int         cut = 0;
+    int         reset_wait = 0;
     bit         droppable = 0;
+    bit         stray = 0;
+    bit         deferred = 0;
+    octet_t     lq_type = 0;
     int         pause = 0;
+    int         pause_word = 0;
     bit         release_completions = 0;
   endclass
 
@@ -549,13 +557,15 @@ package channel_model_pkg;
     endfunction
 
     // A data L_Q is about to go out. The L_Q of a read IU that a bus reset cuts may be dropped
-    // unanswered, so its TRANSFER IN is optional, and a COMPLETE without it keeps the length as residual.
-    function void data_announced(task_record record, int length, bit crc_error, bit parity_error, bit cut = 0);
+    // unanswered, so its TRANSFER message is optional, and a COMPLETE without it keeps the length as
+    // residual.
+    function void data_announced(task_record record, int length, bit crc_error, bit parity_error,
+                                 bit optional = 0);
       expected_message_t expected;
       expected.kind = record.read ? MESSAGE_TRANSFER_IN : MESSAGE_TRANSFER_OUT;
       expected.length = length;
       expected.pointer = record.pointer + word_t'(record.moved);
-      expected.optional = cut && record.read;
+      expected.optional = optional;
       expected.loose = 0;
       record.expected.push_back(expected);
       record.moved += length;

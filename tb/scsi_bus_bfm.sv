@@ -292,11 +292,11 @@ module scsi_bus_bfm #(
       if (cut != 0 && index + 1 == cut) return;
       tick();
 
-      // a pause after the first word, with the completion stream let go in the middle of it
-      if (index == 0 && step != null && step.pause > 0) begin
-        repeat (step.pause / 4) tick();
+      // a pause after one word, with the completion stream let go in the middle of it
+      if (step != null && step.pause > 0 && index == step.pause_word) begin
+        wait_ticks(step.pause / 4);
         if (step.release_completions) model.completion_stall_permille = 0;
-        repeat (step.pause - step.pause / 4) tick();
+        wait_ticks(step.pause - step.pause / 4);
       end
     end
   endtask
@@ -361,6 +361,12 @@ module scsi_bus_bfm #(
         for (int index = 0; index < step.length; index++)
           bytes.push_back(read_byte(model.seed, CHANNEL, record.serial, record.moved + index));
         more = frame_iu(bytes);
+
+        // the engine has already ended this task, so the host sees nothing of this IU
+        if (step.stray) begin
+          foreach (more[index]) words.push_back(more[index]);
+          return;
+        end
         if (step.crc_error) begin
           int position = random.range(0, 31);
           int last = more.size() - 1;
@@ -376,13 +382,13 @@ module scsi_bus_bfm #(
         model.data_announced(record, step.length, step.crc_error, step.parity_error,
                              step.cut != 0 || step.droppable);
       end
-      STEP_WRITE: begin
+      STEP_WRITE, STEP_WRITE_LQ: begin
         word_t pointer = record.pointer + word_t'(record.moved);
         for (int index = 0; index < step.length; index++)
           bytes.push_back(host_byte(model.seed, CHANNEL, pointer + word_t'(index)));
         if (step.cut != 0) record.cut = 1;
         out_name = $sformatf("data IU of %s at byte %0d", record.name(), record.moved);
-        model.data_announced(record, step.length, 0, 0);
+        model.data_announced(record, step.length, 0, 0, step.droppable);
         words = lq_words(LQ_DATA, octet_t'(record.bus_tag), record.lun, step.length);
         out_expected = frame_iu(bytes);
       end
@@ -403,7 +409,29 @@ module scsi_bus_bfm #(
         model.bus_reset_expected = 1;
       end
       STEP_TOO_LONG: begin
-        words = lq_words(LQ_DATA, octet_t'(record.bus_tag), record.lun, record.remaining() + step.length);
+        int length = record.remaining() + step.length;
+        words = lq_words(LQ_DATA, octet_t'(record.bus_tag), record.lun, length);
+        if (step.deferred) begin
+          for (int index = 0; index < length; index++)
+            bytes.push_back(read_byte(model.seed, CHANNEL, record.serial, record.moved + index));
+          more = frame_iu(bytes);
+          foreach (more[index]) words.push_back(more[index]);
+        end
+        model.protocol_errors++;
+        model.bus_reset_expected = 1;
+      end
+
+      // an L_Q with a bad iuCRC, then the one-word IU that it announces, or an L_Q of an unknown type
+      STEP_MALFORMED: begin
+        if (step.crc_error) begin
+          words = lq_words(LQ_DATA, octet_t'(record.bus_tag), record.lun, 1);
+          words[4] = words[4] ^ (word_t'(1) << random.range(0, 31));
+          bytes.push_back(read_byte(model.seed, CHANNEL, record.serial, record.moved));
+          more = frame_iu(bytes);
+          foreach (more[index]) words.push_back(more[index]);
+        end else begin
+          words = lq_words(step.lq_type, octet_t'(record.bus_tag), record.lun, 8);
+        end
         model.protocol_errors++;
         model.bus_reset_expected = 1;
       end
@@ -421,6 +449,7 @@ module scsi_bus_bfm #(
     prepare_step(step, words, parity_index);
     if (step.kind == STEP_COMMAND) out_count = 12;
     if (step.kind == STEP_WRITE) out_count = step.cut > 0 ? step.cut : out_expected.size();
+    if (step.kind == STEP_WRITE_DATA) out_count = out_expected.size();
 
     // DATA IN words
     if (step.kind == STEP_BAD_PHASE) begin
@@ -433,7 +462,7 @@ module scsi_bus_bfm #(
     end
     if (step.kind == STEP_READ && step.cut != 0) begin
       wait_settled();
-      wait_ticks(16);
+      wait_ticks(16 + step.reset_wait);
       model.bus_reset_request = 1;
       interrupt = 1;
       return;
@@ -446,9 +475,17 @@ module scsi_bus_bfm #(
         drive_req(random.next(), 4'hF);
         tick();
       end
-      wait_ticks(40);
+      wait_ticks(40 + step.reset_wait);
       model.bus_reset_request = 1;
       interrupt = 1;
+      return;
+    end
+
+    // The target enters DATA OUT after a write's L_Q, as it must, but goes back to DATA IN before
+    // its first REQ. The data IU comes in a later step.
+    if (step.kind == STEP_WRITE_LQ) begin
+      set_phase(PHASE_DATA_OUT);
+      wait_ticks(8);
       return;
     end
 
@@ -456,7 +493,7 @@ module scsi_bus_bfm #(
     if (out_count != 0) begin
       collected.delete();
       collecting = step.kind == STEP_COMMAND;
-      receive_out(out_count, step.kind == STEP_WRITE ? model.out_request_delay : 0);
+      receive_out(out_count, step.kind == STEP_COMMAND ? 0 : model.out_request_delay);
       collecting = 0;
     end
     if (interrupt) return;
@@ -466,7 +503,7 @@ module scsi_bus_bfm #(
           bench_error($sformatf("channel %0d: command phase gave %0d words", CHANNEL, collected.size()));
         else
           void'(model.command_received(target, collected));
-      STEP_WRITE: begin
+      STEP_WRITE, STEP_WRITE_DATA: begin
         if (step.cut != 0) begin
           out_expected.delete();
           model.bus_reset_request = 1;
@@ -479,9 +516,16 @@ module scsi_bus_bfm #(
       end
       STEP_STATUS: model.free_task(step.record);
       STEP_OVERRUN, STEP_BAD_PHASE, STEP_TOO_LONG: begin
-        for (int count = 0; count < 400 && !interrupt; count++) tick();
-        if (!interrupt)
+        for (int count = 0; count < 400 && !interrupt && !step.deferred; count++) tick();
+        if (!interrupt && !step.deferred)
           bench_error($sformatf("channel %0d: no bus_reset_out after a protocol error", CHANNEL));
+      end
+
+      // the engine reaches a malformed L_Q only once the host takes its messages again
+      STEP_MALFORMED: begin
+        for (int count = 0; count < 20000 && !interrupt; count++) tick();
+        if (!interrupt)
+          bench_error($sformatf("channel %0d: no bus_reset_out after a malformed L_Q", CHANNEL));
       end
       default: ;
     endcase

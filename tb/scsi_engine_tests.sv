@@ -1650,6 +1650,357 @@ module scsi_engine_tests (
     foreach (channels[channel]) check_quiet_registers(channel);
   endtask
 
+  // L_Q errors
+
+  // one read task for each IU of a run of one-word read IUs of the target, and the steps of the run
+  task automatic one_word_run(int channel, int target, int count, bit droppable, ref task_record records[$],
+                              ref iu_step steps[$]);
+    channel_model model = channels[channel];
+    for (int index = 0; index < count; index++) begin
+      task_record record = model.make_task(target, 0, 1, 1 + index % 4 + 3 * (index % 3), index % 4);
+      iu_step step = model.step(STEP_READ, record, 1 + index % 4);
+      step.droppable = droppable;
+      model.submit(record);
+      records.push_back(record);
+      steps.push_back(step);
+    end
+  endtask
+
+  task automatic wait_words_in(int channel, int first, int least, string where);
+    channel_model model = channels[channel];
+    int waited = 0;
+    while (model.words_in - first < least && waited < 8000) begin
+      core_cycles(8);
+      waited += 8;
+    end
+    if (model.words_in - first < least)
+      bench_error($sformatf("channel %0d: the target sent only %0d words of %s", channel, model.words_in - first,
+                            where));
+  endtask
+
+  // The engine can reach the faulty L_Q only once the host takes its messages again, so a bus reset
+  // before that is an error too. A missing reset is given by the target, so the run goes on.
+  task automatic release_into_error(int channel, int resets, string where);
+    channel_model model = channels[channel];
+    int waited = 0;
+    if (model.bus_resets != resets)
+      bench_error($sformatf("channel %0d: bus reset in %s while the completion stream was held", channel, where));
+    model.completion_stall_permille = 0;
+    while (model.bus_resets == resets && waited < 8000) begin
+      core_cycles(8);
+      waited += 8;
+    end
+    if (model.bus_resets == resets) begin
+      bench_error($sformatf("channel %0d: no protocol error in %s", channel, where));
+      target_reset(channel, where);
+    end
+  endtask
+
+  task automatic finish_case(int channel, task_record records[$]);
+    wait_completed(records, 20000);
+    end_open_tasks(channel, records);
+    wait_idle_channel(channel, 20000);
+    check_quiet_registers(channel);
+  endtask
+
+  // A read IU whose L_Q went to the store is cut by the target's bus reset while its words still come.
+  // At large offsets the engine holds back the last ACKs until the host takes the data, so the target
+  // resets the bus as soon as it has sent the words.
+  task automatic reset_in_stored_iu(int channel, int target);
+    channel_model model = channels[channel];
+    task_record records[$];
+    task_record cut;
+    iu_step steps[$];
+    iu_step step;
+    int first;
+    string where = $sformatf("a read IU cut after its L_Q was stored, target %0d at offset %0d", target,
+                             model.offset[target]);
+
+    clear_errors(channel);
+    one_word_run(channel, target, 14, 1, records, steps);
+    cut = model.make_task(target, 0, 1, 400, 2);
+    model.submit(cut);
+    records.push_back(cut);
+    wait_delivered(records);
+    wait_idle_bus(channel);
+
+    step = model.step(STEP_READ, cut, 400);
+    step.cut = 30;
+    step.reset_wait = 4000;
+    steps.push_back(step);
+    model.completion_stall_permille = 1000;
+    first = model.words_in;
+    model.add_plan(target, steps);
+    wait_plans_taken(channel);
+    wait_words_in(channel, first, 14 * 7 + 30, where);
+    core_cycles(20);
+    target_reset(channel, where);
+    core_cycles(100);
+    model.completion_stall_permille = 0;
+    finish_case(channel, records);
+  endtask
+
+  // A data L_Q longer than the rest of its task waits in the store with its whole IU, and a read IU
+  // follows it. The target pauses in the middle of that IU and lets the completion stream go, so that
+  // the engine refuses the long L_Q while the next IU still comes.
+  task automatic refusal_in_store(int channel, int target);
+    channel_model model = channels[channel];
+    task_record records[$];
+    task_record long_task, late;
+    iu_step steps[$];
+    iu_step step;
+    int resets = model.bus_resets;
+    int waited = 0;
+    string where = $sformatf("a stored data L_Q too long for its task, target %0d at offset %0d", target,
+                             model.offset[target]);
+
+    clear_errors(channel);
+    one_word_run(channel, target, 12, 0, records, steps);
+    long_task = model.make_task(target, 0, 1, 8, 1);
+    late = model.make_task(target, 0, 1, 60, 3);
+    model.submit(long_task);
+    model.submit(late);
+    records.push_back(long_task);
+    records.push_back(late);
+    wait_delivered(records);
+    wait_idle_bus(channel);
+
+    step = model.step(STEP_TOO_LONG, long_task, 4);
+    step.deferred = 1;
+    steps.push_back(step);
+    step = model.step(STEP_READ, late, 60);
+    step.droppable = 1;
+    step.pause_word = 8;
+    step.pause = 1200;
+    step.release_completions = 1;
+    steps.push_back(step);
+    model.completion_stall_permille = 1000;
+    model.add_plan(target, steps);
+    wait_plans_taken(channel);
+    while (model.completion_stall_permille != 0 && waited < 8000) begin
+      core_cycles(1);
+      waited++;
+    end
+    release_into_error(channel, resets, where);
+    finish_case(channel, records);
+  endtask
+
+  // A malformed L_Q (bad iuCRC, or type 07h) comes while L_Qs wait in the store, two of them status
+  // L_Qs that end their tasks before the engine reaches the malformed one.
+  task automatic malformed_in_store(int channel, int target, bit bad_crc);
+    channel_model model = channels[channel];
+    task_record records[$];
+    task_record bad;
+    iu_step steps[$];
+    iu_step step;
+    int resets = model.bus_resets;
+    int first;
+    string where = $sformatf("an L_Q with %s behind 12 read IUs, target %0d at offset %0d",
+                             bad_crc ? "a bad iuCRC" : "type 07h", target, model.offset[target]);
+
+    clear_errors(channel);
+    one_word_run(channel, target, 12, 0, records, steps);
+    bad = model.make_task(target, 0, 1, 4, 0);
+    model.submit(bad);
+    records.push_back(bad);
+    wait_delivered(records);
+    wait_idle_bus(channel);
+
+    for (int index = 10; index < 12; index++)
+      steps.push_back(model.step(STEP_STATUS, records[index], 0, status_value(index)));
+    step = model.step(STEP_MALFORMED, bad);
+    step.crc_error = bad_crc;
+    step.lq_type = 8'h07;
+    steps.push_back(step);
+    model.completion_stall_permille = 1000;
+    first = model.words_in;
+    model.add_plan(target, steps);
+    wait_plans_taken(channel);
+    wait_words_in(channel, first, 12 * 7 + 2 * 8 + 5, where);
+    core_cycles(300);
+    release_into_error(channel, resets, where);
+    finish_case(channel, records);
+  endtask
+
+  // A write's L_Q after 12 one-word read IUs with the completion stream held. The target enters DATA
+  // OUT after it but goes back to DATA IN for "after" more read IUs before it asks for the write's
+  // data. With three of them the engine must hold the write's burst back until they have left the
+  // store. The first of the three is longer, and the target lets the stream go in a pause in its
+  // middle, so that the store is still busy when the engine reaches the write. Every task must then end
+  // with its own status. Twenty-four are more than the engine can take before the write's data, which
+  // is a protocol error. The phase changes only once every word is acknowledged, and near offset 255
+  // the engine holds the last ACKs while the host holds the data, so this case runs at lower offsets.
+  task automatic reads_after_write_lq(int channel, int target, int after);
+    channel_model model = channels[channel];
+    task_record records[$];
+    task_record later[$];
+    task_record writer, paused;
+    iu_step steps[$];
+    iu_step later_steps[$];
+    iu_step step;
+    bit error = after > 8;
+    int resets = model.bus_resets;
+    int first;
+    string where = $sformatf("%0d read IUs after a write's L_Q, target %0d at offset %0d", after, target,
+                             model.offset[target]);
+
+    clear_errors(channel);
+    one_word_run(channel, target, 12, 0, records, steps);
+    writer = model.make_task(target, 0, 0, 100 + 21 * channel, 1);
+    model.submit(writer);
+    records.push_back(writer);
+    if (!error) begin
+      paused = model.make_task(target, 0, 1, 40, 2);
+      model.submit(paused);
+      later.push_back(paused);
+      step = model.step(STEP_READ, paused, 40);
+      step.pause_word = 8;
+      step.pause = 1200;
+      step.release_completions = 1;
+      later_steps.push_back(step);
+    end
+    one_word_run(channel, target, error ? after : after - 1, error, later, later_steps);
+    wait_delivered(records);
+    wait_delivered(later);
+    wait_idle_bus(channel);
+
+    step = model.step(STEP_WRITE_LQ, writer, writer.length);
+    step.droppable = error;
+    steps.push_back(step);
+    foreach (later_steps[index]) steps.push_back(later_steps[index]);
+    steps.push_back(model.step(STEP_WRITE_DATA, writer));
+    foreach (later[index]) records.push_back(later[index]);
+    if (!error)
+      foreach (records[index]) steps.push_back(model.step(STEP_STATUS, records[index], 0, status_value(index)));
+
+    model.completion_stall_permille = 1000;
+    if (error) begin
+      model.protocol_errors++;
+      model.bus_reset_expected = 1;
+    end
+    first = model.words_in;
+    model.add_plan(target, steps);
+    wait_plans_taken(channel);
+    if (error) begin
+      wait_words_in(channel, first, (12 + after) * 7 + 5, where);
+      core_cycles(300);
+      release_into_error(channel, resets, where);
+    end else begin
+      wait_bus_free(channel, where, 20000);
+    end
+    finish_case(channel, records);
+  endtask
+
+  // A write IU is cut by the target's bus reset while the host stalls its write stream, and the
+  // completion stream is held from then on. Before the host has supplied the rest of that burst, the
+  // target of five read tasks that the reset ended reselects at offset 255 and sends 14 one-word read
+  // IUs for them. The engine keeps only eight L_Qs then, so the ninth finds no room, and the engine
+  // must reset the bus once the host takes its messages again.
+  task automatic lq_without_room(int channel, int write_target, int target);
+    channel_model model = channels[channel];
+    task_record records[$];
+    task_record readers[$];
+    task_record writer;
+    iu_step steps[$];
+    iu_step step;
+    int resets;
+    int first;
+    int waited = 0;
+    string where = $sformatf("14 read IUs of target %0d while the host owes the rest of a cut write burst",
+                             target);
+
+    clear_errors(channel);
+    writer = model.make_task(write_target, 0, 0, 2000, 2);
+    model.submit(writer);
+    records.push_back(writer);
+    for (int index = 0; index < 5; index++) begin
+      task_record record = model.make_task(target, 0, 1, 16, index % 4);
+      model.submit(record);
+      readers.push_back(record);
+      records.push_back(record);
+    end
+    wait_delivered(records);
+    wait_idle_bus(channel);
+
+    // the host takes the TRANSFER OUT and stalls, the target waits for the first word
+    model.write_stall_permille = 1000;
+    step = model.step(STEP_WRITE, writer, 2000);
+    step.cut = -1;
+    step.reset_wait = 4000;
+    model.add_plan(write_target, '{step});
+    while (!(writer.moved != 0 && writer.expected.size() == 0 && model.unacknowledged == 2) && waited < 4000) begin
+      core_cycles(8);
+      waited += 8;
+    end
+    if (waited >= 4000) bench_error($sformatf("channel %0d: the cut write never reached its DATA OUT", channel));
+    model.completion_stall_permille = 1000;
+    core_cycles(20);
+    target_reset(channel, where);
+    resets = model.bus_resets;
+    core_cycles(40);
+
+    for (int index = 0; index < 14; index++) begin
+      step = model.step(STEP_READ, readers[index % 5], 1 + index % 4);
+      step.stray = 1;
+      steps.push_back(step);
+    end
+    model.protocol_errors++;
+    model.bus_reset_expected = 1;
+    first = model.words_in;
+    model.add_plan(target, steps);
+    wait_plans_taken(channel);
+    wait_words_in(channel, first, 14 * 7, where);
+    core_cycles(300);
+    if (model.host_backlog == 0)
+      bench_error($sformatf("channel %0d: the host has no words of the cut burst left in %s", channel, where));
+    release_into_error(channel, resets, where);
+    model.write_stall_permille = 0;
+    finish_case(channel, records);
+  endtask
+
+  // the channel goes on
+  task automatic plain_read(int channel, int target);
+    channel_model model = channels[channel];
+    task_record next = model.make_task(target, 0, 1, 300, 3);
+    model.submit(next);
+    wait_delivered('{next});
+    model.add_plan(target, '{model.step(STEP_READ, next, 299), model.step(STEP_READ, next, 1),
+                             model.step(STEP_STATUS, next, 0, 8'h00)});
+    wait_bus_free(channel, $sformatf("a 300-byte read of target %0d", target));
+    wait_completed('{next}, 4000);
+    wait_idle_channel(channel, 20000);
+    check_quiet_registers(channel);
+  endtask
+
+  task automatic lq_error_cases(int channel, int target);
+    reset_in_stored_iu(channel, target);
+    refusal_in_store(channel, target);
+    malformed_in_store(channel, target, channel == 0);
+    malformed_in_store(channel, target, channel != 0);
+    reads_after_write_lq(channel, 3, 3);
+    reads_after_write_lq(channel, 3, 24);
+    lq_without_room(channel, 1, 2);
+    plain_read(channel, target);
+  endtask
+
+  task automatic test_lq_errors();
+    power_up(250.0);
+    foreach (channels[channel]) begin
+      add_target(channel, 1, 32);
+      add_plain_target(channel, 2, 255);
+      add_plain_target(channel, 3, 128);
+      set_control(channel, 4'd7, channel);
+      quiet_knobs(channel);
+    end
+    enable(1, 1);
+    fork
+      lq_error_cases(0, 2);
+      lq_error_cases(1, 3);
+    join
+    wait_idle();
+    foreach (channels[channel]) check_quiet_registers(channel);
+  endtask
+
   // register access crossed by resets
 
   typedef struct {
@@ -1971,6 +2322,7 @@ module scsi_engine_tests (
       "min_reset": test_min_reset();
       "findings":  test_findings();
       "lq_burst":  test_lq_burst();
+      "lq_errors": test_lq_errors();
       default:     bench_error($sformatf("unknown test %s", test_name));
     endcase
     finish();
