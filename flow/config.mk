@@ -90,3 +90,18 @@ export MAX_ROUTING_LAYER := Metal5
 export FILL_RULES        := flow/fill_rules.json
 export FILL_SPACE        := 0.5
 export FILL_CLOCK_SPACE  := 1.5
+
+# Spares, placed after detailed placement when SPARES is 1 (eco/spares.tcl)
+# Per cluster: the gates that the synthesized cones use most (a22oi, o21ai, nand2, nor2, inv, xnor2,
+# a21oi), a mux and an xor for next-state selects and counters, a buffer of drive 2, and two flops
+# with reset. Clusters follow the registers of the units that late fixes touch, in each channel, the
+# south-edge port registers included; the queue manager, which spans the channel's height, gets five.
+export SPARE_PREFIX     := spare_
+export SPARE_MIX        := sg13g2_inv_1:2 sg13g2_buf_2:1 sg13g2_nand2_1:2 sg13g2_nor2_1:2 sg13g2_a21oi_1:1 \
+                           sg13g2_o21ai_1:2 sg13g2_a22oi_1:1 sg13g2_mux2_1:1 sg13g2_xor2_1:1 sg13g2_xnor2_1:1 \
+                           sg13g2_dfrbpq_1:2
+export SPARE_GROUPS     := u_channel*.u_data_path.u_iu_deframer.*:3 u_channel*.u_data_path.u_fifo_control.*:2 \
+                           u_channel*.u_queue_manager.*:5 u_channel*.u_data_path.u_xcvr_port.*:2
+export SPARE_TIE_FANOUT := 8
+export SPARE_WINDOW     := 50
+export SPARE_TIE_LOW    := sg13g2_tielo L_LO

@@ -12,6 +12,14 @@ repair_design
 repair_timing -setup
 
 detailed_placement
+
+# Spares
+# Clusters of spare gates and flops for later metal-only changes, each legalized into free sites
+# near the logic that late fixes touch while every other cell stays where it is
+if {$::env(SPARES)} {
+    source eco/patch_common.tcl
+    source eco/spares.tcl
+}
 optimize_mirroring
 check_placement -verbose
 report_design_area

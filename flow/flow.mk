@@ -3,18 +3,42 @@
 include flow/config.mk
 
 RTL_FILES   ?= rtl/files.f
-RUN         := $(BUILD)/$(TOP)
+RUN         ?= $(BUILD)/$(TOP)
+SPARES      ?= 1
 STAMPS      := $(RUN)/stamps
 LOGS        := $(RUN)/logs
 REPORTS     := $(RUN)/reports
-RTL_SOURCES  = $(shell sed -e 's/\#.*//' $(RTL_FILES) 2>/dev/null)
 SCRIPTS      = flow/config.mk tools/tools.mk flow/load.tcl flow/wire_rc.tcl flow/sram_clock_advance.tcl
+
+# Release 1.1's base
+# The frozen check and the functional patch (eco/patch.mk) start from release 1.1's routed base,
+# rebuilt in a folder of its own from that release's RTL, which is taken from the repository's
+# history, and with the release's flow settings (no spares).
+BASE_RTL_COMMIT := 784b434b82094fb9ea744f4d92e4bab23fc9845b
+BASE_RTL_DIR    := $(BUILD)/base_rtl/$(BASE_RTL_COMMIT)
+RELEASE_RUN     := $(BUILD)/$(TOP)_r11
+
+# The commit fixes the history's sources, so only a working tree's are hashed.
+RTL_SOURCES = $(if $(filter $(BASE_RTL_DIR)/%,$(RTL_FILES)),,$(shell sed -e 's/\#.*//' $(RTL_FILES) 2>/dev/null))
+
+$(BASE_RTL_DIR)/files.f:
+	@git cat-file -e $(BASE_RTL_COMMIT)^{commit} 2>/dev/null || (echo "release base: no commit $(BASE_RTL_COMMIT) in this clone"; exit 1)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@git archive $(BASE_RTL_COMMIT) rtl | tar -x -C $(@D)
+	@sed -e 's|^rtl/|$(@D)/rtl/|' $(@D)/rtl/files.f > $@.new && mv $@.new $@
+
+release-base: $(BASE_RTL_DIR)/files.f
+	@$(MAKE) --no-print-directory route RUN=$(RELEASE_RUN) RTL_FILES=$(BASE_RTL_DIR)/files.f SPARES=0
 
 # Content stamps
 # A stamp holds the hash of its stage's inputs and is rewritten only when that changes,
 # so a stage reruns on new content and not on a new date.
 update_stamp = @mkdir -p $(@D); cat $(filter-out FORCE,$^) | sha256sum > $@.new; \
     if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+export SPARES
+$(STAMPS)/spares.setting: FORCE
+	@mkdir -p $(@D); echo "SPARES=$(SPARES)" > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis
 $(STAMPS)/synth: $(RTL_FILES) $(RTL_SOURCES) tools/synth.tcl $(SDC_FILE) $(SCRIPTS) FORCE
@@ -49,7 +73,8 @@ $(STAMPS)/grid: $(RUN)/2_scan.odb flow/grid.tcl $(SCRIPTS) FORCE
 	$(update_stamp)
 $(STAMPS)/gplace: $(RUN)/3_grid.odb flow/global_place.tcl flow/scan_stitch.tcl flow/load.tcl $(SDC_FILE) $(SCRIPTS) FORCE
 	$(update_stamp)
-$(STAMPS)/place: $(RUN)/4_gplace.odb $(REPORTS)/flow_checks.rpt flow/detail_place.tcl flow/load.tcl $(SDC_FILE) $(SCRIPTS) FORCE
+$(STAMPS)/place: $(RUN)/4_gplace.odb $(REPORTS)/flow_checks.rpt flow/detail_place.tcl flow/load.tcl $(SDC_FILE) $(SCRIPTS) \
+    $(STAMPS)/spares.setting eco/spares.tcl eco/patch_common.tcl FORCE
 	$(update_stamp)
 
 $(STAMPS)/cts: $(RUN)/5_place.odb flow/clock_tree.tcl $(SDC_FILE) $(SCRIPTS) FORCE

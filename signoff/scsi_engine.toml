@@ -20,3 +20,9 @@ vars = { CORE_PERIOD = "7.3" }
 name = "shift"
 sdc = ["constraints/scsi_engine.sdc"]
 vars = { CORE_PERIOD = "7.3" }
+
+# Release 1.2 is built again from synthesis with the fixed RTL, on release 1.1's floorplan, pins,
+# outline and clock tree settings. It must keep that release's pins and outline (make release-base).
+[frozen]
+start = "build/scsi_engine_r11/9_final.def"
+keep = ["pins", "outline"]
