@@ -21,6 +21,7 @@ include tools/sim.mk
 -include flow/flow.mk
 include scripts/checks.mk
 -include eco/eco.mk
+-include eco/patch.mk
 -include flow/handoff.mk
 -include flow/abstract_trial/trial.mk
 -include model/model.mk
@@ -37,9 +38,10 @@ check-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 # Whole sign-off of both databases and the project's own checks
-# The base's sign-off runs beside the ECO round and its sign-off, then both databases are timed
-# with their fill by the sign-off's own extraction (fill-signoff-timing).
-signoff: route own-checks
+# Release 1.1's base is rebuilt beside the new one, for the frozen check of pins and outline. The
+# base's sign-off runs beside the ECO round and its sign-off, then both databases are timed with
+# their fill by the sign-off's own extraction (fill-signoff-timing).
+signoff: route release-base own-checks
 	$(MAKE) --no-print-directory -j 2 signoff-base signoff-eco
 	$(MAKE) --no-print-directory fill-signoff-timing
 
