@@ -180,6 +180,7 @@ module iu_deframer #(
     logic [31:0] replay_record;
     logic [1:0]  replay_kind;
     logic        replay_push;
+    logic        open_present;
 
     // received word
     always_ff @(posedge clk) begin
@@ -433,11 +434,16 @@ module iu_deframer #(
 
     // Free L_Q places for the credit loop's limit: the queue's and the store's.
     // A status L_Q's record is written only after its status IU, so it is
-    // counted apart until then.
+    // counted apart until then. While a write burst holds the outbound FIFO
+    // there is no store, and the limit is off with the queue empty, as it was
+    // before the store: held, it would keep the last ACKs of a connection for
+    // good, and the target needs them before it can change to DATA OUT.
     always_comb begin
         store_places = 8'd0;
         if ((store_busy | store_free) & ~store_level[8]) begin
             store_places = {1'b0, ~store_level[7:1]} - {7'd0, spill_status};
+        end else if (lq_room == 4'd8) begin
+            store_places = 8'd63;
         end
     end
     assign lq_places_all = {5'd0, lq_room} + {1'b0, store_places};
@@ -486,7 +492,7 @@ module iu_deframer #(
         end else begin
             if (to_store & lq_good & (parsed_type == 8'h02)) begin
                 spill_data <= 1'b1;
-            end else if (data_record_end) begin
+            end else if (data_record_end | open_present) begin
                 spill_data <= 1'b0;
             end
             if (to_store & lq_good & (parsed_type == 8'h03)) begin
@@ -511,10 +517,19 @@ module iu_deframer #(
     // pushed in the same cycle, well ahead of the control's answer.
     assign replay_start   = (replay_step == 3'd0) & (store_records != 7'd0) & (lq_room > 4'd2)
                           & (wait_count < 4'd7) & ~store_clear;
-    assign store_read     = replay_start | (replay_step == 3'd1);
+    assign store_read     = replay_start | (replay_step == 3'd1) | open_present;
     assign replay_kind    = replay_record[31:30];
     assign store_blocked  = (store_records != 7'd0) & (replay_step == 3'd0) & (lq_room < 4'd3);
     assign replay_present = (replay_step == 3'd4) & ~store_clear;
+
+    // A data IU longer than the inbound FIFO's room could never end while its L_Q
+    // waits in the store, since its words stay uncommitted. So once every record
+    // before it has gone, the L_Q leaves its open record: it is presented from
+    // the parsed fields, which the IU in progress still holds, its first word is
+    // read out of the store and dropped, and the IU goes on as one whose L_Q went
+    // straight to the control.
+    assign open_present = (replay_step == 3'd0) & (store_records == 7'd0) & ~second_pending & spill_data
+                        & ~data_record_end & (lq_room > 4'd2) & (wait_count < 4'd7) & ~store_clear;
     assign replay_push    = replay_present & (replay_kind == RECORD_DATA);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -585,7 +600,7 @@ module iu_deframer #(
             parity_error_event   <= 1'b0;
             crc_error_event      <= 1'b0;
         end else begin
-            lq_valid           <= (lq_end & ~to_store) | replay_present;
+            lq_valid           <= (lq_end & ~to_store) | replay_present | open_present;
             status_valid       <= (status_end & ~spill_status) | (replay_valid & (replay_kind == RECORD_STATUS) & ~store_clear);
             data_in_done       <= done_now;
             parity_error_event <= word_valid & word_bad;

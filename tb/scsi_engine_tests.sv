@@ -1646,8 +1646,45 @@ module scsi_engine_tests (
     held_burst(0, 2, 36, 36, 0, 1, 0, RESET_NONE);
     held_burst(1, 2, 48, 48, 0, 0, 0, RESET_DRAINING);
     held_burst(1, 2, 36, 36, 4, 1, 0, RESET_NONE);
+
+    // a long read IU behind stored L_Qs
+    fork
+      long_iu_behind_store(0, 2);
+      long_iu_behind_store(1, 4);
+    join
     wait_idle();
     foreach (channels[channel]) check_quiet_registers(channel);
+  endtask
+
+  // Twelve one-word read IUs and then a 3000-byte read IU in one connection, with the completion
+  // stream held until 600 cycles after the reselection. The long IU's L_Q finds the earlier ones
+  // still waiting, and its words fill the inbound FIFO long before it ends, so the engine must take
+  // that L_Q while the IU is still arriving.
+  task automatic long_iu_behind_store(int channel, int target);
+    channel_model model = channels[channel];
+    task_record records[$];
+    task_record long_read;
+    iu_step steps[$];
+
+    one_word_run(channel, target, 12, 0, records, steps);
+    long_read = model.make_task(target, 0, 1, 3000, 0);
+    model.submit(long_read);
+    records.push_back(long_read);
+    steps.push_back(model.step(STEP_READ, long_read, 3000));
+    foreach (records[index]) steps.push_back(model.step(STEP_STATUS, records[index], 0, 8'h00));
+    wait_delivered(records);
+    wait_idle_bus(channel);
+
+    model.completion_stall_permille = 1000;
+    model.add_plan(target, steps);
+    wait_plans_taken(channel);
+    core_cycles(600);
+    model.completion_stall_permille = 0;
+    wait_bus_free(channel, $sformatf("a 3000-byte read IU behind 12 held one-word IUs at offset %0d",
+                                     model.offset[target]), 40000);
+    wait_completed(records, 8000);
+    wait_idle_channel(channel, 20000);
+    check_quiet_registers(channel);
   endtask
 
   // L_Q errors
