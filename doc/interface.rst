@@ -203,8 +203,9 @@ The engine keeps some waiting L_Qs in its outbound FIFO, so it opens the
 write's burst only after every L_Q before it has been taken, and if the target
 sent more than the engine can take meanwhile, that is a protocol error. While
 the host still supplies the rest of a TRANSFER OUT burst that a bus reset
-cut, the engine has room for only 8 waiting L_Qs, and an L_Q that finds no
-room is a protocol error. The engine counts it, once, when it next takes an
+cut, or while a write's burst waits for its DATA OUT phase, the engine has
+room for only 8 waiting L_Qs, and an L_Q that finds no room is a protocol
+error. The engine counts it, once, when it next takes an
 L_Q.
 
 Information units

@@ -174,7 +174,13 @@ A data L_Q's record is opened at the L_Q and closed at the end of its IU, whose
 words go into the inbound FIFO as usual. A replayed data IU enters the
 deframer's queue of ended IUs with the end and flags of its record, so that
 queue keeps its 9 entries. Replay takes 5 cycles a record and waits for
-three free entries in the control's queue and room in the deframer's.
+three free entries in the control's queue and room in the deframer's. An open
+record does not wait for its IU to end: once every record before it has gone,
+its L_Q is presented from the fields that the deframer parsed, which the IU in
+progress still holds, its first word is dropped from the store, and the IU
+goes on as one whose L_Q went straight to the control. A data IU can be far
+longer than the inbound FIFO's room, and its words stay uncommitted until its
+L_Q is answered, so it could never end otherwise.
 
 A second DATA IN limit in the credit loop keeps the L_Qs within the free
 places, the queue's free entries plus the store's free records (at most 127,
@@ -186,8 +192,9 @@ places, so the limit never holds an ACK at any offset up to 255, and the last
 words of every connection are acknowledged. It holds ACKs only once the store
 has about 90 records, which takes a run of about 100 short IUs while the host
 holds the completion stream, and then lets the target go on as the control
-takes L_Qs. While a write burst holds the outbound FIFO the limit counts the
-queue alone.
+takes L_Qs. While a write burst holds the outbound FIFO there is no store,
+and the limit is off with the queue empty, as it was before the store, because
+held it would keep back the last words of a connection.
 
 Three rules keep the store and the control in order. The control takes no
 action on a disconnect and starts no selection while the store holds L_Qs, so
@@ -197,9 +204,10 @@ the same FIFO. A target sends a write's data IU right after its L_Q, so the
 store is empty by then, and if it still holds L_Qs that it cannot move, the
 control raises a protocol error. The store is used only while no write burst
 holds the outbound FIFO, which in DATA IN happens only while the host still
-supplies the rest of a TRANSFER OUT burst that a bus reset cut. An L_Q that
-then finds the queue full is dropped as before, and every L_Q after it is
-refused as malformed until the bus reset. A refusal, a bus reset or the end of
+supplies the rest of a TRANSFER OUT burst that a bus reset cut, or when a
+target sends read IUs between a write's L_Q and its data. An L_Q that then
+finds the queue full is dropped as before, and every L_Q after it is refused
+as malformed until the bus reset. A refusal, a bus reset or the end of
 every task after one empties the store.
 
 The store was chosen as the fix that adds least logic. With the units kept
