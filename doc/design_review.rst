@@ -92,10 +92,15 @@ R14       A refused IU with words while the first  Minor    The IU behind is cut
           word of the next IU is written in the             written before or in that cycle                  (``make unit``), seen failing on a copy
           same cycle: that word was dropped and                                                              of the deframer without the fix
           the IU kept as if whole                                                                            (``make unit-fails``)
-R15       At offsets above 51 the last words of    Serious  The L_Q limit applies only while an L_Q waits;   Bench run ``test=flow`` (offsets 52 to
-          a connection were never acknowledged,             an L_Q that finds the queue full is dropped and  255, and 18 one-word reads at offset
-          because the L_Q limit's threshold is              every L_Q after it refused, a protocol error     128)
-          offset - 51 with the L_Q queue empty
+R15       At offsets above 51 a target can         Serious  L_Qs that find the queue nearly full wait as     Bench runs ``test=flow`` (18 offsets from 52
+          complete more short IUs than the 8-entry          records in the outbound FIFO and are replayed    to 255, with 18 one-word reads held at each),
+          L_Q queue holds before its first ACK.             in order, an open data record as soon as those   ``test=lq_burst`` and ``test=lq_errors``, seen
+          With the completion stream held the               before it have gone. The L_Q limit counts the    failing on release 1.1's RTL, and the L_Q
+          queue overflowed, so the engine raised a          queue's and the store's free places, so it is    model (``make model``), seen failing without
+          protocol error and reset the bus                  off at every offset while the store is empty     the store
+          (release 1.1, after a first fix of the
+          limit had left the last words of a
+          connection unacknowledged)
 R16       The ECO configuration's 7.0 ns entry for Minor    A goal on the sign-off's period figure, at most  Whole sign-off of the ECO database, goals
           ``core_clk`` never bound: the limits'             7.0 ns, holds the ECO's period                   check (run ``signoff_03``)
           7.3 ns entry comes first and binds, so
