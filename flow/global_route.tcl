@@ -18,8 +18,10 @@ estimate_parasitics -global_routing
 slack_line "global route"
 
 # Repair on routed wires
+# The sign-off times the slow corner's wires at 1.12 times the capacitance estimated here, so
+# slews are repaired with 10% in hand.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
