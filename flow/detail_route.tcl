@@ -1,8 +1,73 @@
 # Detailed routing
 
 source flow/load.tcl
+set block [ord::get_db_block]
 
 detailed_route -output_drc $::env(OUT).drc.rpt -verbose 1
+
+# Slews on the routed wires
+# The global-route estimate can miss a detour: in release 1.2's first base an xnor2_1 that it left
+# alone drove 1,078 um of routed wire at 2.69 ns against the 2.51 ns limit. So the routed wires are
+# extracted, and where a pin is over its slew limit, repair_design mends its net, the changed cells
+# are legalized with every other cell held, and the router lays the touched nets again.
+extract_corners $::env(OUT).extracted
+set slew_misses [sta::max_slew_violation_count]
+puts "routed_slew_misses $slew_misses"
+if {$slew_misses > 0} {
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] >= 0} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    set start {}
+    foreach inst [$block getInsts] {
+        dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+
+    global_route -start_incremental
+    repair_design
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start [$inst getName]]
+            && [lindex [dict get $start [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start $name] && [dict get $start $name] eq
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "routed_slew_repair cells [expr {[llength [$block getInsts]] - [dict size $start]}] nets [dict size $touched]"
+    global_route -end_incremental
+    detailed_route -output_drc $::env(OUT).drc.rpt -verbose 1
+
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    extract_corners $::env(OUT).extracted
+    puts "routed_slew_misses_after [sta::max_slew_violation_count]"
+}
+file delete {*}[glob -nocomplain $::env(OUT).extracted_*.spef]
 check_antennas -report_file $::env(OUT).antenna.rpt
 
 write_db $::env(OUT).odb
