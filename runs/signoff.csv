@@ -1,31 +1,31 @@
 name,figure,value
 scsi_engine,bench_credit_loop_cycles,4
 scsi_engine,bench_stream_permille,1000
-scsi_engine,cell_area_um2,980048
+scsi_engine,cell_area_um2,995679
 scsi_engine,core_area_um2,3.39004e+06
 scsi_engine,die_area_um2,3.46515e+06
-scsi_engine,excepted_endpoints,5814
+scsi_engine,excepted_endpoints,5890
 scsi_engine,exceptions,8
-scsi_engine,hold_slack_ns,0.055188
+scsi_engine,hold_slack_ns,0.07236
 scsi_engine,max_delays_ns,7
 scsi_engine,period_ns,7.3
-scsi_engine,power_mw,78.8418
-scsi_engine,setup_slack_ns,0.581248
-scsi_engine,synth_cells,44082
-scsi_engine,timed_endpoints,43004
-scsi_engine,wire_length_um,3.90606e+06
+scsi_engine,power_mw,79.9188
+scsi_engine,setup_slack_ns,0.643714
+scsi_engine,synth_cells,44913
+scsi_engine,timed_endpoints,43512
+scsi_engine,wire_length_um,3.90428e+06
 scsi_engine_eco,bench_credit_loop_cycles,4
 scsi_engine_eco,bench_stream_permille,1000
-scsi_engine_eco,cell_area_um2,980112
+scsi_engine_eco,cell_area_um2,995739
 scsi_engine_eco,core_area_um2,3.39004e+06
 scsi_engine_eco,die_area_um2,3.46515e+06
-scsi_engine_eco,excepted_endpoints,5814
+scsi_engine_eco,excepted_endpoints,5890
 scsi_engine_eco,exceptions,8
-scsi_engine_eco,hold_slack_ns,0.055841
+scsi_engine_eco,hold_slack_ns,0.07246
 scsi_engine_eco,max_delays_ns,7
 scsi_engine_eco,period_ns,7
-scsi_engine_eco,power_mw,82.2091
-scsi_engine_eco,setup_slack_ns,0.425667
-scsi_engine_eco,synth_cells,44082
-scsi_engine_eco,timed_endpoints,43004
-scsi_engine_eco,wire_length_um,3.90497e+06
+scsi_engine_eco,power_mw,83.3363
+scsi_engine_eco,setup_slack_ns,0.438669
+scsi_engine_eco,synth_cells,44913
+scsi_engine_eco,timed_endpoints,43512
+scsi_engine_eco,wire_length_um,3.90217e+06
