@@ -168,6 +168,7 @@ module iu_deframer #(
     logic [31:0] record_word;
     logic        data_record_end;
     logic        status_record_end;
+    logic [3:0]  queue_places;
     logic [7:0]  store_places;
     logic [8:0]  lq_places_all;
 
@@ -433,20 +434,24 @@ module iu_deframer #(
     assign store_clear = store_busy & (in_rollback | reply_clear | bus_reset);
 
     // Free L_Q places for the credit loop's limit: the queue's and the store's.
-    // A status L_Q's record is written only after its status IU, so it is
-    // counted apart until then. While a write burst holds the outbound FIFO
-    // there is no store, and the limit is off with the queue empty, as it was
-    // before the store: held, it would keep the last ACKs of a connection for
-    // good, and the target needs them before it can change to DATA OUT.
+    // With the store in use an L_Q enters the queue only while three entries
+    // are free, so the last two entries are no place for one. A status L_Q's
+    // record is written only after its status IU, so it is counted apart until
+    // then. While a write burst holds the outbound FIFO there is no store, and
+    // the limit is off with the queue empty, as it was before the store: held,
+    // it would keep the last ACKs of a connection for good, and the target
+    // needs them before it can change to DATA OUT.
     always_comb begin
+        queue_places = lq_room;
         store_places = 8'd0;
         if ((store_busy | store_free) & ~store_level[8]) begin
+            queue_places = (lq_room > 4'd2) ? lq_room - 4'd2 : 4'd0;
             store_places = {1'b0, ~store_level[7:1]} - {7'd0, spill_status};
         end else if (lq_room == 4'd8) begin
             store_places = 8'd63;
         end
     end
-    assign lq_places_all = {5'd0, lq_room} + {1'b0, store_places};
+    assign lq_places_all = {5'd0, queue_places} + {1'b0, store_places};
     assign lq_places     = (lq_places_all > 9'd63) ? 6'd63 : lq_places_all[5:0];
 
     assign data_record_end   = spill_data & (iu_end | ((parse == EXPECT_DATA) & abandon));

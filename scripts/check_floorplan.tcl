@@ -264,16 +264,22 @@ proc fed_register {inst} {
     return $target
 }
 
+# Spare flops are held in reset with their clocks tied and join no chain until a fix uses them.
 set scan_flops 0
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[is_scan_flop $inst]} {
         incr scan_flops
     } elseif {[string match "sg13g2_df*" [[$inst getMaster] getName]]} {
-        incr plain_flops
+        if {[string match "$::env(SPARE_PREFIX)*" [$inst getName]]} {
+            incr spare_flops
+        } else {
+            incr plain_flops
+        }
     }
 }
-check [expr {$plain_flops == 0}] "every register has scan ($plain_flops without)"
+check [expr {$plain_flops == 0}] "every register has scan ($plain_flops without, $spare_flops spare flops apart)"
 
 set chained 0
 set core_chains 0

@@ -1632,8 +1632,10 @@ module scsi_engine_tests (
       held_burst(1, 3, 36, 36, 0, 0, 0, RESET_NONE);
     join
 
-    // 130 IUs for 60 tasks, far beyond the offset, with the stream held for 1500 cycles
+    // 130 IUs for 60 tasks, far beyond the offset, with the stream held for 1500 cycles, and 200 IUs for
+    // 60 tasks held for 4000 cycles, more than the queue and the store hold together
     held_burst(0, 2, 60, 130, 0, 1, 0, RESET_NONE, 1500);
+    held_burst(1, 2, 60, 200, 0, 1, 0, RESET_NONE, 4000);
 
     // read stream stalling at random
     fork

@@ -81,6 +81,9 @@ module channel_data_path_tb;
     logic [7:0]   status_code;
     logic         data_in_parity_error, data_out_done, cmd_out_done, protocol_error;
     logic         parity_error_event, crc_error_event, out_burst_idle;
+    logic [3:0]   connected_target = 4'd3;
+    logic [3:0]   lq_target;
+    logic         store_busy, store_blocked;
 
     logic         fifo_out_wr_en, fifo_out_rd_en, fifo_in_wr_en, fifo_in_rd_en;
     logic [7:0]   fifo_out_wr_addr, fifo_out_rd_addr, fifo_in_wr_addr, fifo_in_rd_addr;
