@@ -183,8 +183,9 @@ longer than the inbound FIFO's room, and its words stay uncommitted until its
 L_Q is answered, so it could never end otherwise.
 
 A second DATA IN limit in the credit loop keeps the L_Qs within the free
-places, the queue's free entries plus the store's free records (at most 127,
-and counted up to 63). We count 4 words in flight, because the free count
+places. These are the store's free records (at most 127) and the queue's free
+entries but two, since an L_Q enters the queue only while three are free, and
+at most 63 are counted. We count 4 words in flight, because the free count
 reaches the credit counter a cycle late, and grant an ACK only while the
 outstanding count exceeds offset + 5 - 7 * free places. This threshold is
 registered in the same way. With the store empty there are at least 127 free

@@ -74,8 +74,11 @@ export CTS_CLUSTER_SIZE       := 8
 export CTS_MAX_SKEW           := 0.1
 
 # Repair after the tree
-# Hold into the SRAMs needs a margin, and the rest gets it too.
-export SETUP_MARGIN      := 0.0
+# Hold into the SRAMs needs a margin, and the rest gets it too. Setup is repaired with 0.3 ns in
+# hand, because the estimates see neither the fill nor the sign-off's 1.12 times the wire
+# capacitance, which cost the base of release 1.1 between 0.18 and 0.33 ns.
+export SETUP_MARGIN      := 0.3
+export ROUTED_SETUP_MARGIN := 0.4
 export HOLD_MARGIN       := 0.1
 
 # Routing

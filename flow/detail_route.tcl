@@ -5,15 +5,19 @@ set block [ord::get_db_block]
 
 detailed_route -output_drc $::env(OUT).drc.rpt -verbose 1
 
-# Slews on the routed wires
+# Repair on the routed wires
 # The global-route estimate can miss a detour: in release 1.2's first base an xnor2_1 that it left
-# alone drove 1,078 um of routed wire at 2.69 ns against the 2.51 ns limit. So the routed wires are
-# extracted, and where a pin is over its slew limit, repair_design mends its net, the changed cells
-# are legalized with every other cell held, and the router lays the touched nets again.
+# alone drove 1,078 um of routed wire at 2.69 ns against the 2.51 ns limit, and the answer path
+# into lq_reply_accept read 0.8 ns worse routed than estimated. So the routed wires are extracted,
+# and where a pin is over its slew limit or setup is short of ROUTED_SETUP_MARGIN, which covers
+# what the fill drawn after this stage costs, repair_design and repair_timing mend the nets, the
+# changed cells are legalized with every other cell held, and the router lays the touched nets again.
 extract_corners $::env(OUT).extracted
 set slew_misses [sta::max_slew_violation_count]
+set routed_wns [sta::worst_slack -max -corner slow]
 puts "routed_slew_misses $slew_misses"
-if {$slew_misses > 0} {
+puts [format "routed_setup_wns_ns %.3f" $routed_wns]
+if {$slew_misses > 0 || $routed_wns < $::env(ROUTED_SETUP_MARGIN)} {
     foreach inst [$block getInsts] {
         if {[lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] >= 0} {
             odb::dbInst_destroy $inst
@@ -25,7 +29,15 @@ if {$slew_misses > 0} {
     }
 
     global_route -start_incremental
+    estimate_parasitics -global_routing
+    foreach corner [sta::corners] {
+        read_spef -corner [$corner name] $::env(OUT).extracted_[$corner name].spef
+    }
     repair_design
+    repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -sequence {size buffer swap} -skip_last_gasp
+    if {[sta::worst_slack -min] < 0} {
+        repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    }
 
     set locked {}
     foreach inst [$block getInsts] {
@@ -57,7 +69,7 @@ if {$slew_misses > 0} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "routed_slew_repair cells [expr {[llength [$block getInsts]] - [dict size $start]}] nets [dict size $touched]"
+    puts "routed_repair cells_added [expr {[llength [$block getInsts]] - [dict size $start]}] nets [dict size $touched]"
     global_route -end_incremental
     detailed_route -output_drc $::env(OUT).drc.rpt -verbose 1
 
@@ -66,6 +78,7 @@ if {$slew_misses > 0} {
     check_placement -verbose
     extract_corners $::env(OUT).extracted
     puts "routed_slew_misses_after [sta::max_slew_violation_count]"
+    puts [format "routed_setup_wns_ns_after %.3f" [sta::worst_slack -max -corner slow]]
 }
 file delete {*}[glob -nocomplain $::env(OUT).extracted_*.spef]
 check_antennas -report_file $::env(OUT).antenna.rpt
