@@ -1,12 +1,14 @@
 Protocol models
 ===============
 
-Two small Murphi models check the parts of a channel that read protocol state
+Three small Murphi models check the parts of a channel that read protocol state
 in one place and write it in another. ``model/packetized.m`` covers the
 message exchange between the host streams, the queue manager, the context cache
 and the targets. ``model/credit_loop.m`` follows the REQ/ACK credit loop cycle
-by cycle. Both are checked with rumur by ``make model``, which runs outside CI
-and fails if either model reports an error. The generated C is built with
+by cycle, and ``model/lq_queue.m`` adds to it the control's L_Q queue and the
+deframer's store. All are checked with rumur by ``make model``, which runs
+outside CI and fails if any model reports an error, and ``make model-fails``
+runs the L_Q model's failing variants. The generated C is built with
 ``-O2 -mcx16`` and the verifier runs on 8 threads.
 
 Packetized exchange
@@ -80,6 +82,48 @@ The model leaves out phase changes within a connection, data values, the
 wrap of the 8-bit counts, bus free, offsets of 0 and above 4, and the
 protocol error path.
 
+L_Q queue and store
+-------------------
+
+``model/lq_queue.m`` follows one channel's DATA IN credit loop cycle by cycle,
+as the credit loop model does, and adds the control's L_Q queue of ``D``
+entries, the store of ``S`` records and the inbound FIFO. The target sends any
+sequence of L_Qs, each followed by a data IU of at least one word and its CRC
+or by a status IU, or a write L_Q after which it changes to DATA OUT. It may
+pause between IUs and can make a data IU as long as it likes. A whole L_Q goes
+to the queue if the store is empty and the receiver, which sees the queue's
+count two cycles late, sees at least three free entries. Otherwise it goes to
+the store, which moves its oldest record under the same rule, one a cycle. A
+data record may move once its L_Q is whole, and a status record once its
+status IU has ended. The words of a data IU wait in the FIFO until the control
+takes their L_Q. In any cycle the host may hold the completion stream or the
+read stream. The L_Q limit counts as room the store's free records and the
+queue's free entries but two, as the design does.
+
+The checks are that no L_Q finds the queue or the store full, that no received
+word finds the FIFO full, and that once the target has ended an IU and the host
+lets go, the channel reaches ``req_count`` equal to ``ack_count`` with every
+L_Q taken (a deadlock otherwise, and in one scaling rumur's liveness property
+as well). The model leaves out errors and bus resets, data values, the wrap of
+the counts, the DATA OUT traffic, the control's lookup time and the store's
+SRAM latency.
+
+The full design (offset 255, ``D`` = 8, a 256-word FIFO and 127 records) is too
+large to search, so the model is checked at several scalings of the numbers
+that appear only in comparisons of counts: the offset, ``D``, the words ``K``
+of an L_Q with the shortest IU after it, the FIFO's size and ``S``. The timing
+is the design's in every scaling: the port register, the two deframer stages,
+the four-cycle loop, the limit's threshold from counts one cycle old, and a
+receiver that sees the queue two cycles late. The queue cannot overflow because
+an entry is added only while three are seen free and at most two can have been
+added since, which holds for any ``D``, ``K`` or offset, and the model fails
+with a margin of two. The store cannot overflow because the limit grants an ACK
+only while every L_Q that the target can still complete fits into the room
+left. The limit is off with the queue and the store empty once
+``K * (D - 2 + S) > offset + 5``, so that the target can send its whole offset
+and end its phase; each scaling keeps to that, and the design has
+7 * 63 = 441 against 260 at offset 255, since it counts at most 63 places.
+
 Results
 -------
 
@@ -88,12 +132,37 @@ Model                   States      Rules fired   Run time     State size
 ======================= =========== ============= ============ ===========
 ``packetized.m``        18,921,568  104,599,114   141 s        235 bits
 ``credit_loop.m``       2,299       7,130         below 1 s    50 bits
+``lq_queue.m``          39,143,512  164,398,854   342 s
+``lq_queue_words``      13,095,277  55,144,257    112 s
+``lq_queue_depth``      8,619,610   37,308,195    71 s
+``lq_queue_bus``        16,321,703  60,398,390    130 s
+``lq_queue_live``       622,986     2,371,890     31 s
 ======================= =========== ============= ============ ===========
 
-Both models report no error with the choices below. The packetized model
+All models report no error with the choices below. The packetized model
 has a boolean constant for each of its five findings, and setting one to
 false brings its counterexample back within a second. For the credit loop,
-``FRESH_THRESHOLD`` does the same.
+``FRESH_THRESHOLD`` does the same. The L_Q model's runs, on 4 threads, are
+its scalings:
+
+=================== ============================================================
+Run                 Scaling
+=================== ============================================================
+``lq_queue.m``      L_Q 1 word, ``K`` = 3, ``D`` = 4, offsets 1 to 9, FIFO 10,
+                    ``S`` = 3
+``lq_queue_words``  L_Q 2 words, ``K`` = 4, offsets 1 to 10, FIFO 11, ``S`` = 2
+``lq_queue_depth``  ``D`` = 5, offsets 1 to 9, FIFO 10, ``S`` = 2
+``lq_queue_bus``    the design's words (L_Q 5, status IU 3, ``K`` = 7), offsets 1
+                    to 8, FIFO 9, ``S`` = 2
+``lq_queue_live``   offsets 1 to 6, FIFO 7, ``S`` = 2, with the liveness property
+=================== ============================================================
+
+``make model-fails`` passes only if each of seven variants fails with its own
+message: no store (an L_Q finds the queue full), the limit on with the queue
+empty and no store (a deadlock, and the liveness property violated), the
+limit counting the queue alone (the bound), the queue's last two entries
+counted as room (the store full), a data record that waits for its IU's end
+(a deadlock), and a margin of two (the queue full).
 
 Findings
 --------
@@ -168,6 +237,34 @@ Loop length and FIFO size
 In DATA OUT the loop holds when the ready buffer has at least two words more
 than the framer's stages (4 words with two stages, 5 with three). The
 specification's 8 words against a refill of about six cycles is within that.
+
+L_Q store without the store's records in the limit
+  With the limit counting the queue alone, the queue settles two entries
+  below full, where the limit keeps granting ACKs to a target that holds its
+  offset full, and every new L_Q goes to the store until the store is full
+  (variant ``lq_queue_room``). The limit must count the store's free records
+  as its room.
+
+The queue's last two entries as room
+  With the store in use an L_Q enters the queue only while three entries are
+  free, so counting the last two as room let a target complete two L_Qs more
+  than the nearly full store could take (variant ``lq_margin_room``). The RTL
+  had that fault, and the bench run ``lq_burst`` now holds 200 one-word IUs to
+  show it.
+
+Open data record behind a full FIFO
+  A data record that waits in the store until its IU ends can never move when
+  the IU is longer than the FIFO's room: its words stay uncommitted until its
+  L_Q is answered, the space rule stops the ACKs and the IU never ends
+  (variant ``lq_whole_records``). A data L_Q must leave the store once the
+  records before it have gone, with its IU still arriving. The RTL had that
+  fault too, and the bench run ``lq_burst`` shows it with a 3000-byte IU
+  behind 12 held one-word IUs.
+
+Margin of three
+  An L_Q enters the queue only while the receiver sees three free entries,
+  since its view is two cycles old and at most one entry is added a cycle.
+  With a margin of two the queue overflows (variant ``lq_margin_2``).
 
 Decided without a counterexample
 --------------------------------
