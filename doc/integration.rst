@@ -348,3 +348,109 @@ Test
 Eight scan chains with mux-D flops, seven on ``core_clk`` and one on
 ``reg_clk``. ``scan_en`` at 1 shifts. ``test_mode`` at 1 bypasses the reset
 synchronizers. In functional operation both are 0.
+
+Release 1.2
+-----------
+
+Release 1.2 fixes the overflow of the L_Q queue at offsets above 51 (review
+finding R15). Release 1.1 raised a protocol error and reset the bus when a
+target sent a run of short IUs at such an offset while the host held the
+completion stream. Release 1.2 takes every word that the target sends within
+any offset from 1 to 255, loses no L_Q and acknowledges every word by the end
+of the connection, whatever the host does with its streams. The interface
+description (Flow control in DATA IN) gives the new rules. A chip sees one
+further change at the ports: the engine raises a protocol error if a target
+sends more L_Qs between a write's L_Q and its data IU than the engine can take
+meanwhile, which no target that keeps the protocol does.
+
+The fix could not go in as a metal and placement patch of release 1.1's
+layout (run ``patch_01``), so release 1.2 is built again from synthesis on
+release 1.1's floorplan, pins, outline and clock tree settings. The sign-off
+holds it to release 1.1's pins and outline (its frozen check), so the die,
+the pin shapes and their order are unchanged. The abstract differs from
+release 1.1's only in its pins' antenna figures, since the wires behind the
+pins are new: with its ``ANTENNA`` lines left out, the LEF has the SHA-256 of
+release 1.1's (``8124b403...``), while the whole file changes from
+``1e6d82ce...`` to ``9916da0e...``. A chip must read the new LEF for its
+antenna check.
+
+Every cell, net and wire of the block is new, on every layer from Metal1 to
+TopMetal1: the change list is the whole layout. The figures that a chip sees
+moved as follows (run ``release_04`` against ``release_03``):
+
+============================= ====================== ======================
+Figure                        Release 1.1            Release 1.2
+============================= ====================== ======================
+Instances of the base         55,614                 57,164, 504 of them
+                                                     spares
+Cell area                     980,048 um2            1,007,100 um2
+Power at typical, workload    78.8 mW                80.7 mW
+============================= ====================== ======================
+
+The least port slacks of the base's views, with the signed-off constraints,
+moved as below. Setup grew on the transceiver and host ports and fell on the
+register and scan ports, which keep far more. Hold at the fast corner fell by
+42 ps at most (``host0_``):
+
+========================== ================================ ================================
+Ports                      Setup, slow, least (1.1 to 1.2)  Hold, fast, least (1.1 to 1.2)
+========================== ================================ ================================
+``xcvr0_``                 0.750 to 1.025 ns                0.126 to 0.108 ns
+``xcvr1_``                 0.463 to 0.941 ns                0.113 to 0.127 ns
+``host0_``                 0.724 to 0.929 ns                0.127 to 0.085 ns
+``host1_``                 0.774 to 0.788 ns                0.113 to 0.100 ns
+``csr_``                   7.373 to 7.211 ns                0.176 to 0.141 ns
+``scan_in``, ``scan_out``  1.497 to 1.028 ns (shift ports   0.156 to 0.142 ns
+                           in the functional session)
+``core_rst_n``             5.765 to 6.095 ns
+``reg_rst_n``              6.402 to 6.482 ns
+========================== ================================ ================================
+
+Spare cells
+~~~~~~~~~~~
+
+For later metal-only fixes the base carries 24 clusters of spare cells, 504
+cells with 6,445 um2 in all, named ``spare_<cluster>_<cell>``. Each cluster
+holds 21 cells:
+
+========================== ====== =====================================================
+Cell                       Count  Use
+========================== ====== =====================================================
+``sg13g2_inv_1``           2      Inversions
+``sg13g2_buf_2``           1      A buffer for a long new wire
+``sg13g2_nand2_1``         2      The gates that the synthesized logic uses most
+``sg13g2_nor2_1``          2
+``sg13g2_a21oi_1``         1
+``sg13g2_o21ai_1``         2
+``sg13g2_a22oi_1``         1
+``sg13g2_mux2_1``          1      Next-state selects
+``sg13g2_xor2_1``          1      Counters and compares
+``sg13g2_xnor2_1``         1
+``sg13g2_dfrbpq_1``        2      Registers, with reset
+``sg13g2_tielo``           5      The ties that hold every spare input low
+========================== ====== =====================================================
+
+Every input of a spare is tied low, so the flops are held in reset, and
+their clock pins are tied too, off the clock tree. The gates and ties are
+marked dont_touch, and the flops are not, since the tree builder stops at a
+dont_touch flop. A fix that uses a spare flop must join its clock pin to a
+leaf of the tree. The clusters lie near the registers of the units that late
+fixes touch, in each channel: three by the deframer, two by the FIFO control,
+five over the queue manager, which spans the channel's height, and two by the
+south-edge port registers. The clusters' places, in um from the die's
+origin, are in ``5_place.spares.rpt`` of the build:
+
+======= ====================================================================
+Channel Clusters
+======= ====================================================================
+0       Deframer (369, 217), (452, 79), (585, 259); FIFO control (262, 266),
+        (472, 326); queue manager (869, 405), (244, 749), (605, 1163),
+        (812, 751), (1029, 1285); port (420, 34), (787, 210)
+1       Deframer (1461, 236), (1593, 294), (1674, 95); FIFO control
+        (1564, 200), (1728, 315); queue manager (1093, 680), (1248, 971),
+        (1268, 477), (1788, 704), (1729, 1115); port (1188, 391),
+        (1806, 45)
+======= ====================================================================
+
+A register of these units lies on average 58 um (deframer) to 139 um (queue
+manager) from its nearest cluster, and at most 391 um.
