@@ -69,7 +69,7 @@ The figures are those of the register that the sign-off takes as the
 reference of each clock, the one nearest the mean arrival. Its late arrival
 adds to the ``-max`` delays and its early arrival to the ``-min`` delays, as
 the sign-off counts them. They are measured on the filled layout, the same in
-both modes, and read (ns, early / late, run ``release_03``):
+both modes, and read (ns, early / late, run ``release_04``):
 
 ============ ======== =================== =================== ===================
 Clock        Database Slow                Typical             Fast
@@ -79,8 +79,8 @@ Clock        Database Slow                Typical             Fast
 ``reg_clk``  Both     0.4979 / 0.5503     0.3230 / 0.3570     0.2294 / 0.2536
 ============ ======== =================== =================== ===================
 
-The fill's capacitance puts them about 60 ps later at the slow corner than the
-unfilled layout of release 1.0 (1.7997 / 1.9891 ns for ``core_clk``).
+In release 1.1 the fill's capacitance put them about 60 ps later at the slow
+corner than the unfilled layout of release 1.0.
 
 ``make check-handoff-sdc`` proves the files. For each corner and mode, ``sta``
 reads only the hand-off netlist, parasitics and constraints with the corner's
@@ -153,22 +153,24 @@ Clocks and resets
 host bridge, whose flops should be balanced to the block's insertion delay.
 ``reg_clk`` enters on the west edge and has no fixed phase to ``core_clk``. In
 scan shift both run at 40 ns. The mean insertion delay from each clock pin to
-the block's registers, as the sign-off measures it (run ``release_03``), is:
+the block's registers, as the sign-off measures it (run ``release_04``), is:
 
 ============ ========== ========== ========== ==========
 Clock        Database   Slow       Typical    Fast
 ============ ========== ========== ========== ==========
-``core_clk`` Base       1.886 ns   1.212 ns   0.831 ns
-``core_clk`` ECO        1.886 ns   1.213 ns   0.831 ns
-``reg_clk``  Base       0.509 ns   0.331 ns   0.236 ns
-``reg_clk``  ECO        0.509 ns   0.331 ns   0.236 ns
+``core_clk`` Base       1.650 ns   1.054 ns   0.713 ns
+``core_clk`` ECO        1.651 ns   1.054 ns   0.713 ns
+``reg_clk``  Both       0.574 ns   0.363 ns   0.241 ns
 ============ ========== ========== ========== ==========
+
+Release 1.1's tree was 0.24 ns longer at the slow corner (1.886 ns for
+``core_clk``), so a host bridge balanced to it must be balanced again.
 
 The sign-off's runs of record time the layout without its fill (see Fill and
 antennas), so these are the unfilled layout's; the constraints above hold the
-arrivals with the fill. In the flow's clock report, with the fill, the register
-arrivals spread from 1.83 to 2.14 ns at the slow corner (mean 1.958 ns) and
-from 0.80 to 0.98 ns at the fast one (mean 0.859 ns). The SRAM clock pins are fed earlier, which
+arrivals with the fill. In the flow's clock report of release 1.2's base, with
+the fill, the register arrivals spread from 1.65 to 1.80 ns at the slow corner
+(mean 1.719 ns) and from 0.69 to 0.80 ns at the fast one (mean 0.740 ns). The SRAM clock pins are fed earlier, which
 the chip does not see at the ports.
 
 Both resets are asserted low, asynchronous, and must be held low for at least
@@ -209,11 +211,11 @@ coordinates), and the straps cross 36 ``VDD`` and 37 ``VSS`` straps of the
 block, at 396 and 407 points. Since the drops of the levels add, the chip's
 own grid must keep its share of the budget on top of that.
 
-In the workload run at the typical corner (78.8 mW on the base, run
-``release_03``), the block draws 65.7 mA. Each ``VDD`` feed point carries
-0.166 mA on average and 0.424 mA at most, each ``VSS`` point 0.161 mA on
-average and 0.407 mA at most (``scripts/feed_currents.py`` on the sign-off's
-static IR analysis), and the drop within the block is 0.13% on ``VDD`` and
+In the workload run at the typical corner (80.7 mW on the base, run
+``release_04``), the block draws 67.2 mA. Each ``VDD`` feed point carries
+0.170 mA on average and 0.389 mA at most, each ``VSS`` point 0.165 mA on
+average and 0.384 mA at most (``scripts/feed_currents.py`` on the sign-off's
+static IR analysis), and the drop within the block is 0.11% on ``VDD`` and
 0.05% on ``VSS``. The feed lines of the southmost row overlap the block's
 straps by only 3.2 um, where they join by a via of three cuts instead of nine.
 

@@ -35,3 +35,7 @@ release_02,2026-12-26,76dd375,sign-off (ECO),,,0.380,0.055,0,0,55601,2023186,rel
 fill_01,2026-12-26,784b434,fill probes,0.250,0.000,0.267,0.058,,0,,,the sign-off's extraction passes over a DEF's fill section and counts ground wires; slacks here are the grounded-fill timing; fill as ground wires breaks placement and lvs; rules and densities tried; see fill_01.rst
 release_03,2026-12-26,784b434,sign-off,0.581,0.000,,0.055,0,0,55601,2023175,release 1.1: filled base; make signoff and --release in a clean clone; SIGNOFF PASS scsi_engine 30 passed; with the fill as ground wires +0.250/+0.059; density rules pass but TM2.c (pending; the chip's); see release_03.rst
 release_03,2026-12-26,784b434,sign-off (ECO),,,0.426,0.056,0,0,55601,2023238,release 1.1: ECO round 1 from -0.050 at 7.0 ns with grounded-fill parasitics resized 27 of 55614 cells; refilled; SIGNOFF PASS scsi_engine_eco 31 passed; with the fill as ground wires +0.267/+0.058; make handoff-all: views within 2.6 ps of flat, hand-off SDC within 0.1 ps; see release_03.rst
+fill_02,2026-12-26,784b434,fill cost,0.378,0.000,,,,,,,release 1.1's base in the flow's extraction with and without fill (0.555 without); most of the cost is fill over and under long Metal4/Metal5 nets; a keep-out around 1008 critical nets left 20 ps (63 ps at sign-off); see fill_02.rst
+patch_01,2026-12-26,b09b93d,functional patch,-3.575,,,-0.014,,0,,,the L_Q store as a patch of release 1.1's base: 1670 registers changed 208 added 100 removed; 19498 cells changed (35% with spares) against 4%; two trial changes went in at 0.53% and 0.43%; see patch_01.rst
+release_04,2026-12-27,8539596,sign-off,0.377,0.000,,0.074,0,0,57151,2050202,release 1.2: the L_Q store built from synthesis on release 1.1's floorplan with 504 spares; make signoff in a clean clone; SIGNOFF PASS scsi_engine 31 passed (frozen: pins and outline of release 1.1 kept); with the fill as ground wires +0.295/+0.086; see release_04.rst
+release_04,2026-12-27,8539596,sign-off (ECO),,,0.360,0.074,0,0,57151,2050204,release 1.2: ECO round 1 from -0.004 at 7.0 ns with grounded-fill parasitics resized 1 of 57164 cells; SIGNOFF PASS scsi_engine_eco 31 passed; with the fill as ground wires +0.035/+0.086; see release_04.rst
