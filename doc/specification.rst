@@ -283,7 +283,7 @@ u_queue_b  RM_IHPSG13_1P_256x64_c2_bm_bist    784.48 x 118.78  CDB bytes 8 to 15
 u_queue_c  RM_IHPSG13_1P_256x64_c2_bm_bist    784.48 x 118.78  Task state, below
 u_nexus    RM_IHPSG13_1P_256x32_c2_bm_bist    416.64 x 118.78  Nexus entry
 u_fifo_out RM_IHPSG13_2P_256x32_c2_bm_bist    702.83 x 136.97  Outbound data words, or
-                                                              waiting L_Qs in DATA IN
+                                                               waiting L_Qs in DATA IN
 u_fifo_in  RM_IHPSG13_2P_256x32_c2_bm_bist    702.83 x 136.97  Inbound data words
 ========== ================================== ================ ======================
 
