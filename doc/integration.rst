@@ -14,9 +14,7 @@ ECO database (timed at 7.0 ns) into ``build/handoff/eco/``. ``make handoff-all``
 builds both, runs the checks below on each, and writes
 ``build/handoff/manifest.txt`` with the size and SHA-256 checksum of every view
 and the commit they were built from (with a note if the tree held changes).
-The record of release 1.1 (run ``release_03``) lists each file of that build;
-a second build of the same scripts wrote the same bytes for every view, the
-GDS included.
+The record of release 1.2 (run ``release_04``) lists each file of that build.
 The corners are ``slow`` (1.08 V, 125 C), ``typ`` (1.2 V, 25 C) and ``fast``
 (1.32 V, -40 C, and -55 C for the SRAMs).
 
@@ -74,9 +72,9 @@ both modes, and read (ns, early / late, run ``release_04``):
 ============ ======== =================== =================== ===================
 Clock        Database Slow                Typical             Fast
 ============ ======== =================== =================== ===================
-``core_clk`` Base     1.8599 / 2.0557     1.1937 / 1.3193     0.8160 / 0.9019
-``core_clk`` ECO      1.8602 / 2.0560     1.1940 / 1.3196     0.8162 / 0.9021
-``reg_clk``  Both     0.4979 / 0.5503     0.3230 / 0.3570     0.2294 / 0.2536
+``core_clk`` Base     1.6331 / 1.8050     1.0420 / 1.1516     0.7027 / 0.7767
+``core_clk`` ECO      1.6335 / 1.8054     1.0422 / 1.1519     0.7029 / 0.7769
+``reg_clk``  Both     0.5679 / 0.6277     0.3569 / 0.3945     0.2361 / 0.2609
 ============ ======== =================== =================== ===================
 
 In release 1.1 the fill's capacitance put them about 60 ps later at the slow
@@ -93,7 +91,7 @@ point sums.
 
 On both databases the two sessions agree within 0.1 ps at every corner, in
 both modes (1,456 port slacks a corner in ``func`` and 1,472 in ``shift``,
-run ``release_03``):
+run ``release_04``):
 
 ========== ============== ============== ==============
 Database   Slow           Typical        Fast
@@ -125,16 +123,16 @@ fails if the two models differ anywhere else than the reset pins and the
 shortest clock tree path, which the zero latency lowers.
 
 With these arcs, the views of both databases agree with flat timing within
-2.6 ps on all 4,368 port slacks, the resets included, and the check waives
-nothing (run ``release_03``). The resets' setup and recovery slack against the
+1.7 ps on all 4,368 port slacks, the resets included, and the check waives
+nothing (run ``release_04``). The resets' setup and recovery slack against the
 7.0 ns bound, flat and in the view, with the fill, is the same on both
 databases:
 
 ============== ============== ============== ==============
 Port           Slow           Typical        Fast
 ============== ============== ============== ==============
-``core_rst_n`` 5.788 ns       6.241 ns       6.501 ns
-``reg_rst_n``  6.442 ns       6.654 ns       6.766 ns
+``core_rst_n`` 6.125 ns       6.451 ns       6.644 ns
+``reg_rst_n``  6.521 ns       6.708 ns       6.807 ns
 ============== ============== ============== ==============
 
 Largest gap between view and flat timing, over every port:
@@ -142,8 +140,8 @@ Largest gap between view and flat timing, over every port:
 ========== ============== ============== ==============
 Database   Slow           Typical        Fast
 ========== ============== ============== ==============
-Base       2.6 ps         1.8 ps         1.1 ps
-ECO        2.6 ps         1.8 ps         1.2 ps
+Base       1.7 ps         1.3 ps         1.1 ps
+ECO        1.7 ps         1.3 ps         1.0 ps
 ========== ============== ============== ==============
 
 Clocks and resets
@@ -262,24 +260,24 @@ Activ, 3.0 um on TopMetal1. Over the block, TopMetal2 and its fill are the
 chip's, and the chip's TopMetal2 must bring that layer to its 25% minimum.
 
 Densities of each database's GDS by ``scripts/density_report.py``, with
-windows of 800 um stepped by 400 um, in the release run (``release_03``):
+windows of 800 um stepped by 400 um, in the release run (``release_04``):
 
 ========== =========== ============== ============== ====================
 Layer      Bounds      Base           ECO            Least window, base
 ========== =========== ============== ============== ====================
-Activ      35 to 55%   36.24%         36.24%         34.45%
-GatPoly    15% or more 22.54%         22.54%         18.96%
-Metal1     35 to 60%   44.17%         44.17%         42.09%
-Metal2     35 to 60%   39.34%         39.33%         32.36%
-Metal3     35 to 60%   40.77%         40.78%         34.82%
-Metal4     35 to 60%   46.16%         46.16%         37.10%
-Metal5     35 to 60%   54.28%         54.27%         47.25%
+Activ      35 to 55%   36.30%         36.30%         34.48%
+GatPoly    15% or more 22.39%         22.39%         19.07%
+Metal1     35 to 60%   44.08%         44.08%         42.13%
+Metal2     35 to 60%   39.17%         39.17%         31.86%
+Metal3     35 to 60%   40.65%         40.65%         34.71%
+Metal4     35 to 60%   46.24%         46.25%         37.26%
+Metal5     35 to 60%   54.85%         54.87%         49.39%
 TopMetal1  25 to 70%   44.61%         44.61%         44.31%
 TopMetal2  25 to 70%   0              0              0
 ========== =========== ============== ============== ====================
 
 The windows' bounds are 25 to 65% on Activ and 25 to 75% on Metal1 to Metal5;
-the densest window is Metal5's, at 59.3%. The least dense windows of Metal2 to
+the densest window is Metal5's, at 59.8%. The least dense windows of Metal2 to
 Metal5 are the one in the middle of the die (800 to 1,600 um by 400 to
 1,200 um), over the spine between the macro columns, whose routing leaves the
 fill least room.
@@ -299,17 +297,18 @@ reads the fill section as it stands (``make fill-timing``):
 =============================================== ==================== ====================
 Setup at the slow corner / hold at the fast one  Base at 7.3 ns       ECO at 7.0 ns
 =============================================== ==================== ====================
-Sign-off, runs of record (fill passed over)     +0.581 / +0.055 ns   +0.426 / +0.056 ns
-Sign-off, fill as ground wires                  +0.250 / +0.059 ns   +0.267 / +0.058 ns
-Flow's extraction, with the fill                +0.378 / +0.059 ns   +0.281 / +0.058 ns
-Flow's extraction, fill taken out               +0.555 / +0.059 ns   +0.354 / +0.059 ns
+Sign-off, runs of record (fill passed over)     +0.377 / +0.074 ns   +0.360 / +0.074 ns
+Sign-off, fill as ground wires                  +0.295 / +0.086 ns   +0.035 / +0.086 ns
+Flow's extraction, with the fill                +0.325 / +0.086 ns   +0.184 / +0.086 ns
 =============================================== ==================== ====================
 
-All from run ``release_03``. The chip's timing of the block should read the
-views' SPEF, which holds the fill. Release 1.0 estimated the cost of the
-chip's fill by the platform's rules at 84 ps (base) and 125 ps (ECO) in the
-flow's extraction; the block's own, denser fill costs 177 ps on the base, and
-73 ps on the ECO database, whose round repaired against the fill.
+All from run ``release_04``. The chip's timing of the block should read the
+views' SPEF, which holds the fill. In release 1.1 the fill cost the base 177
+ps of setup in the flow's extraction and 331 ps by the sign-off's with the
+fill grounded (``make fill-cost``, run ``fill_02``). Release 1.2's routing
+stage repairs setup up to 0.4 ns before the fill, so the fill costs its base
+50 ps in the flow's extraction (+0.375 ns routed, +0.325 ns filled) and 82 ps
+grounded.
 
 In the abstract, every input that the block reads carries its gate area (the
 six unread register-port bits join nothing inside) and every output its
@@ -327,7 +326,7 @@ larger on every side, puts one chip pin on the die edge facing each of the
 747 signal pins, on the pin's layer, and lets the router join them on Metal2
 to Metal5. TopMetal2 straps 6 um wide run east to west over the block on the
 eleven feed lines, and the grid generator joins them to the block's
-TopMetal1 pins. In run ``release_03`` every signal pin was reached with no
+TopMetal1 pins. In run ``release_04`` every signal pin was reached with no
 design rule or antenna violation, all 396 ``VDD`` and 407 ``VSS`` crossings
 got a via, no obstruction of the abstract lies on TopMetal2 or TopVia2, and
 the outline is the die, 2202.08 by 1573.58 um from the origin

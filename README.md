@@ -13,36 +13,52 @@ routed base takes it to 7.0 ns.
 The base's whole die, drawn metal of Metal1 to TopMetal1 without the fill, and
 below, the channel between the two macro columns at the ECO database's worst
 setup path (white), with Metal2 to Metal4 solid, their fill hatched and the
-Activ fill in grey. Both come from the GDS of run `release_03`
+Activ fill in grey. Both come from the GDS of run `release_04`
 (`make pictures`, `flow/layout_image.py`).
 
 ![Worst setup path of the ECO database](doc/eco_worst_path.png)
 
 ## Status
 
-Release 1.1 is commit 784b434: both databases filled to the kit's density
-bounds, with the timing that reads the fill. In a clean clone of it with an
+Release 1.2 is commit 8539596: release 1.1 with the fix of review finding
+R15, built again from synthesis on release 1.1's floorplan, pins, outline and
+clock tree settings, with 504 spare cells. At offsets above 51 release 1.1
+reset the bus when a target sent a run of short IUs while the host held the
+completion stream. Release 1.2 keeps every L_Q that finds the control's queue
+nearly full in a store in the outbound FIFO (see the specification, Credit
+loop). The fix changed too much of release 1.1's layout to go in as a
+functional patch (`runs/patch_01.rst`). In a clean clone of 8539596 with an
 empty build folder, `make signoff THREADS=8` gave SIGNOFF PASS for the base at
-7.3 ns (30 checks) and for the ECO database at 7.0 ns (31 checks), with every
-own check passing, and timed both with their fill by the sign-off's own
-extraction; on that build, `signoff run --release` passed for each database,
-`make density` passed every density rule but TopMetal2's, and `make
-handoff-all` built and checked the views of both (`runs/release_03.rst`).
-Every figure below comes from that run unless its row names another. The RTL
-is frozen at 0918983; the floorplan, pins and clock tree are release 1.0's.
-Later commits change records, documents and comments only.
+7.3 ns (31 checks, with release 1.1's pins and outline held by the
+frozen check) and for the ECO database at 7.0 ns (31 checks), with
+every own check passing. On that build `signoff run --release` passed for
+each database, `make density` passed every density rule but TopMetal2's, and
+`make handoff-all` built and checked the views of both (`runs/release_04.rst`).
+Every figure below comes from that run unless its row names another. Later
+commits change records, documents and models only.
+
+The sign-off's runs of record pass over the fill section of the DEF, so their
+slacks are those of the layout without its fill. The run that reads the fill
+is `make fill-signoff-timing`: the sign-off's own timing of a second DEF that
+carries the same fill as ground wires. Its figures stand beside the others
+below.
 
 | Release | Commit | Base at 7.3 ns, setup / hold | ECO at 7.0 ns, setup / hold | ECO changes | Fill | Run |
 |---|---|---|---|---|---|---|
+| 1.2 | 8539596 | +0.377 / +0.074 ns; with the fill as ground, +0.295 / +0.086 ns | +0.360 / +0.074 ns; with the fill as ground, +0.035 / +0.086 ns | 1 of 57,164 (0.002%) | in the block, every density rule met but TopMetal2's | `release_04` |
 | 1.1 | 784b434 | +0.581 / +0.055 ns; with the fill as ground, +0.250 / +0.059 ns | +0.426 / +0.056 ns; with the fill as ground, +0.267 / +0.058 ns | 27 of 55,614 (0.05%) | in the block, every density rule met but TopMetal2's | `release_03` |
 | 1.0 | 76dd375 | +0.581 / +0.055 ns | +0.380 / +0.055 ns | 3 of 55,614 (0.01%) | none, the chip's | `release_02` |
 
-Release 1.0's commit builds as it did.
+Release 1.1 is built by commit 784b434, and `make release-base` rebuilds its
+base in this tree from that commit's RTL, byte for byte. Release 1.0's commit
+builds as it did.
 
 Closed: the specification, interface and review table (R1 to R17, S1 to S6);
-two protocol models (`make model`); RTL at full size; a testbench from the
-specification with twelve runs, and a unit bench of the data path with the
-cases of review finding R14; constraints for `func` and `shift`; the flow from
+three protocol models (`make model`), the third a scaled proof of the L_Q
+queue and store with its failing variants (`make model-fails`); RTL at full
+size, with the L_Q store that fixes R15; a testbench from the specification
+with fourteen runs, of which the sign-off takes twelve, and a unit bench of
+the data path with the cases of review finding R14; constraints for `func` and `shift`; the flow from
 synthesis to GDS with scan, clock trees and the early SRAM clock branch; the
 ECO round, which repairs against parasitics that count the fill; fill of both
 databases to the kit's density bounds (metal fill in the database, Activ fill
@@ -53,7 +69,9 @@ match flat timing at every port; the own
 checks (scan shift through all eight chains, four-state check, no TopMetal2,
 utilization, IR feed points, antenna ratios by a stricter form of the kit's
 deck, the fill stage's refusal of bad rules, the timing views and the hand-off constraints against flat timing, and
-the abstract in a one-instance chip).
+the abstract in a one-instance chip); spare cells for later metal-only fixes;
+a functional patch stage (`make patch`) that builds a small RTL change into
+release 1.1's routed base.
 
 Open:
 
@@ -64,14 +82,26 @@ Open:
   needs it (none in this release). The kit's view in the flow was tried: on the
   earlier layout its base missed 7.0 ns by 0.104 ns and the ECO round changed
   3.13% of the cells, so it was not kept (`runs/placement_05.rst`).
-- At offsets above 51 the L_Q limit cannot keep a target from sending more
-  short IUs than the L_Q queue holds, and the engine then ends the connection
-  with a protocol error (review finding R15). The specification states it.
+- The L_Q store shares the outbound FIFO, so it is not used while a write
+  burst holds that FIFO: while the host still supplies the rest of a TRANSFER
+  OUT burst that a bus reset cut, or when a target sends read IUs between a
+  write's L_Q and its data. An L_Q that then finds the queue full is still a
+  protocol error (the specification, Credit loop, and bench run
+  `test=lq_errors`).
+- The functional patch stage places new cells beside their cones with every
+  base cell held, and repairs only the new cells. It served two trial changes
+  at 0.5% of the instances, but the L_Q store changed 1,670 registers' cones,
+  and its patch changed 35% of the cells and missed setup by 3.6 ns
+  (`runs/patch_01.rst`). A change of that size would need a timing-driven
+  incremental placement, and renamed registers must be listed by hand.
 - The layout's estimates keep the platform's nominal wire values, while the
   sign-off times the slow corner at 1.12 times the wire capacitance. The
-  flow's extractions take the sign-off's scale and read the base 26 ps below
-  it; the same scale in the estimates gave a worse base on the earlier layout
-  and was not kept (`runs/extraction_01.rst`).
+  flow's extractions take the sign-off's scale; the same scale in the
+  estimates gave a worse base on an earlier layout and was not kept
+  (`runs/extraction_01.rst`). In release 1.2's base the estimates read one
+  path 0.8 ns better than its routed wires did, so the flow now repairs setup
+  with 0.3 ns in hand on the estimates, and again on the extracted routed
+  wires, with slews, before the fill.
 - The sign-off's extraction passes over the fill section of a DEF, so its runs
   of record time both databases without their fill (a base with 628,765 fill
   shapes read the same slack as without, `runs/fill_01.rst`). It does read
@@ -80,32 +110,48 @@ Open:
   wants the wires on the drawing datatype, where they would no longer be fill.
   The database of record therefore keeps its fill as fill, and the figure that
   stands in is the sign-off's own timing of a second DEF that carries the same
-  fill as ground wires (`make fill-signoff-timing`): +0.250 ns setup at 7.3 ns
-  and +0.267 ns at 7.0 ns, hold +0.059 and +0.058 ns. Grounded fill loads
+  fill as ground wires (`make fill-signoff-timing`): +0.295 ns at 7.3 ns
+  and +0.035 ns at 7.0 ns. The sign-off's version 1.6d was tried
+  again on release 1.1's base, whose DEF with its fill section still read
+  +0.581 ns, as without the fill. Grounded fill loads
   each wire at least as much as floating fill does, as the sign-off counts
   coupling, to ground. That second DEF serves parasitics and timing alone; the
   layout checks judge the DEF and GDS of record. The flow's extraction, which
   writes the views' SPEF, reads the fill section and puts the fill's cost
-  between the two (177 ps on the base, against 331 ps grounded), by a model
-  that was not compared with a field solver.
+  between the two (50 ps on release 1.2's base, from +0.375 ns on its routed wires to +0.325 ns with the fill, against 82 ps grounded), by a model that was not compared with a field
+  solver.
+- The fill's timing cost can be cut by keeping fill off the critical nets
+  rather than by a wider spacing everywhere, which a later job should try
+  first. In release 1.1's base most of the cost came from fill right over and
+  under a few hundred long Metal4 and Metal5 nets, and little from the 0.5 um
+  beside them (`make fill-cost`, `runs/fill_02.rst`). A trial that kept fill
+  1.5 um off 1,008 critical nets on their own layer and 0.5 um off their
+  outline on the layers above and below left 20 ps of the 177 ps in the flow's
+  extraction and 63 ps of the 331 ps by the sign-off's, with Metal2's least
+  dense window at 31.1%. A uniform 1.0 um spacing took Metal2 under the 35%
+  minimum.
 - TopMetal2's minimum density (TM2.c) can't be met by a block that must not
   draw TopMetal2; the density configurations list it as pending, with that
   reason, and the chip's TopMetal2 brings the layer up. The configurations of
   record leave the density rules out and stay at SIGNOFF PASS.
-- Activ reaches 36.2% against the kit's 35%, from fill in the die's margin and
+- Activ reaches 36.3% against the kit's 35%, from fill in the die's margin and
   the SRAM halos alone: the rows are full of cells, and no fill may lie over a
   cell.
-- Three mutants survive within the sign-off's bars; for none of them is there
-  a case at the ports (`runs/signoff_02.rst`). One of them only delays a
-  channel's bus reset after ENABLE by a cycle, a time that the interface leaves
-  unspecified.
+- Four mutants survive within the sign-off's bars; for none of them is there
+  a case at the ports. Three are those of `runs/signoff_02.rst` (now numbered
+  15, 91 and 108). One of them only delays a channel's bus reset after ENABLE
+  by a cycle, a time that the interface leaves unspecified. The fourth, 94,
+  drops the reset of the deframer's `data_in_done`, whose input comes from
+  flops with a reset, so it is 0 from the first clock edge of every reset,
+  which lasts at least 100 ns with both clocks running; the sign-off had
+  proved it equivalent before the store was added.
 - The reset inputs' arcs in the timing views hold the data path alone, for a
   chip that bounds them by `set_max_delay -ignore_clock_latency` as the block
   does. They do not suit a reset timed against a clock at the chip.
 - The views and figures use the platform's cell Liberty (revision 0.1.3), as
   the sign-off does; the kit's own copy is revision 0.1.4 with other tables.
-- The cell count, 44,082 after synthesis, is 38% above the plan's 32,000 at
-  the lowest context depth (see the specification, Units). The locked
+- The cell count, 44,913 after synthesis (44,082 in release 1.1), is 40%
+  above the plan's 32,000 at the lowest context depth (see the specification, Units). The locked
   `cells = 64000` is twice the plan's figure; the size check passes against
   either, so no item is pending for it.
 - The whole sign-off leaves out, by its notes: density, which `make density`
@@ -117,48 +163,47 @@ Open:
 
 | Target | Specification | Base (7.3 ns) | ECO (7.0 ns) |
 |---|---|---|---|
-| Sign-off verdict, `make signoff` and `--release` | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` PASS | SIGNOFF PASS, 31 checks; `--release` PASS |
-| Setup slack, slow corner | >= 0 | +0.581 ns | +0.426 ns |
-| Hold slack, all corners | >= 0 | +0.055 ns | +0.056 ns |
-| Setup / hold with the fill as ground wires (`make fill-signoff-timing`) | >= 0 | +0.250 / +0.059 ns | +0.267 / +0.058 ns |
+| Sign-off verdict, `make signoff` and `--release` | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release` PASS | SIGNOFF PASS, 31 checks; `--release` PASS |
+| Setup slack, slow corner | >= 0 | +0.377 ns | +0.360 ns |
+| Hold slack, all corners | >= 0 | +0.074 ns | +0.074 ns |
+| Setup / hold with the fill as ground wires (`make fill-signoff-timing`) | >= 0 | +0.295 / +0.086 ns | +0.035 / +0.086 ns |
 | Setup TNS | 0 | 0 | 0 |
-| Instances added or changed by the ECO | <= 4% | | 27 resized of 55,614 (0.05%) |
-| Placed slack at the slow corner, 7.3 / 7.0 ns | >= -0.37 ns | +0.356 / +0.056 ns | |
-| Placed TNS at the slow corner, 7.3 / 7.0 ns | | 0 / 0 | |
-| Gcell edges over capacity, placed / routed | 0 | 0 / 0 | 0 |
+| Instances added or changed by the ECO | <= 4% | | 1 resized of 57,164 (0.002%) |
+| Frozen against release 1.1's base | pins and outline kept | kept; 42,023 cells added, 41,094 removed, 1,996 resized, 14,626 moved, 95,075 nets rerouted | as the base, and logic, pins, outline and clock tree kept against it |
+| Gcell edges over capacity, routed | 0 | 0 (780 over the adjusted capacity, all with free tracks) | 0 |
 | Stream rate (`bench_stream_permille`) | >= 1000 | 1000 | 1000 |
 | Credit loop (`bench_credit_loop_cycles`) | <= 4 cycles | 4 | 4 |
-| Cells after synthesis | about 32,000 (limit 96,000) | 44,082 | 44,082 |
-| Cell area after synthesis | | 752,773 um2 | same |
+| Cells after synthesis | about 32,000 (limit 96,000) | 44,944 | 44,944 |
 | Context cache depth | 4 to 12 | 4 | 4 |
-| Starting utilization | 53% | 53.0% | 53.0% |
-| Final utilization | | 59.7% | same |
+| Spare cells | | 504 in 24 clusters, 6,445 um2 | the same |
+| Starting utilization | 53% | 53.4% | 53.4% |
+| Final utilization | | 60.5% | same |
 | Die, 1.4:1, from the origin | | 2202.08 x 1573.58 um | same |
 | Core | | 2182.08 x 1553.58 um at (10.08, 11.34) | same |
-| Static IR drop, worst rail | <= 3% | 0.13% | 0.14% |
-| Power at typical, workload, at the period | | 78.8 mW | 82.2 mW |
-| Clock insertion delay, slow / typical / fast | | 1.886 / 1.212 / 0.831 ns | 1.886 / 1.213 / 0.831 ns |
-| SRAM clock advance, slow / fast (flow's clock report, with the fill) | about 0.7 / 0.3 ns | 0.864 / 0.364 ns | same tree |
-| Port register skew (sign-off's `port_skew_ns`) | within sign-off's bound | 143 ps | 142 ps |
-| Hold cells, of them on SRAM inputs | about 750 planned on SRAM inputs | 1,026, 155 | same |
-| Line and branch coverage | >= 90% | 97.5% / 96.6% | 97.5% / 96.6% |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 90.0% | 96.7% / 90.0% |
-| Timing views against flat timing, 4,368 port slacks | within 10 ps | 2.6 ps at most | 2.6 ps at most |
+| Static IR drop, worst rail | <= 3% | 0.11% | 0.11% |
+| Power at typical, workload, at the period | | 80.7 mW | 84.1 mW |
+| Clock insertion delay, slow / typical / fast | | 1.650 / 1.054 / 0.713 ns | 1.651 / 1.054 / 0.713 ns |
+| Port register skew (sign-off's `port_skew_ns`) | within sign-off's bound | 70 ps | 70 ps |
+| Line and branch coverage | >= 90% | 97.7% / 97.0% | 97.7% / 97.0% |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 85.0% | 96.7% / 85.0% |
+| Timing views against flat timing, 4,368 port slacks | within 10 ps | 1.7 ps at most | 1.7 ps at most |
 | Hand-off constraints in a plain session, 8,784 port slacks | within 2 ps | 0.1 ps at most | 0.1 ps at most |
 | Abstract in a one-instance chip | | 747 of 747 pins routed, 803 of 803 crossings joined | |
 | DRC, LVS, antennas | clean | clean | clean |
 | Antennas by a stricter form of the kit's deck | | no violation | no violation |
 | Density by the kit's density rules (`make density`) | all rules | all but TopMetal2's (pending, the chip's) | same |
-| Global density, Activ / Metal1 to Metal5 / TopMetal1 | 35-55% / 35-60% / 25-70% | 36.2% / 39.3 to 54.3% / 44.6% | 36.2% / 39.3 to 54.3% / 44.6% |
-| Least 800 um window, Metal1 to Metal5 | >= 25% | 32.4% (Metal2) | 32.3% (Metal2) |
-| Fill shapes, metal (database) / Activ (GDS) | | 610,135 / 10,507 | 610,305 / 10,478 |
+| Global density, Activ / Metal1 to Metal5 / TopMetal1 | 35-55% / 35-60% / 25-70% | 36.3% / 39.2 to 54.9% / 44.6% | 36.3% / 39.2 to 54.9% / 44.6% |
+| Least 800 um window, Metal1 to Metal5 | >= 25% | 31.9% (Metal2) | 31.8% (Metal2) |
+| Fill shapes, metal (database) / Activ (GDS) | | 607,656 / 9,886 | 607,824 / 9,922 |
 
 The sign-off of record passes over the fill, so its slacks are those of the
 layout without it; the row below them is the sign-off's own timing of the
-same fill drawn as ground wires. With the fill so counted the base misses
-7.0 ns by 0.050 ns, and the ECO round resizes 27 cells on the worst paths. The
-cell count is above the plan's 32,000 even at the lowest context depth: the
-queue manager's two 256-bit tag bitmaps with their search, the queue of
+same fill drawn as ground wires. With the fill so counted the base started
+the ECO round at -0.004 ns at 7.0 ns, and the round resized one buffer behind
+an SRAM output. The frozen row counts release 1.2's base against release
+1.1's: built again from synthesis, it keeps only the pins and the outline.
+The cell count is above the plan's 32,000 even at the lowest context depth:
+the queue manager's two 256-bit tag bitmaps with their search, the queue of
 waiting L_Qs and the deframer's queue of ended IUs do not fit the plan's
 figures (see the specification, Units).
 
@@ -166,11 +211,12 @@ figures (see the specification, Units).
 
 | Round | Run | Setup WNS / TNS, slow, start | Setup WNS / TNS, slow, end | Hold WNS, fast, end | Instances added or changed (allowance 4%) |
 |---|---|---|---|---|---|
-| 1 | `release_03` | -0.050 ns / -0.050 ns | +0.267 ns / 0 with the fill as ground wires; +0.426 ns / 0 in the run of record | +0.058 / +0.056 ns | 27 resized of 55,614 (0.05%) |
+| 1 | `release_04` | -0.004 ns / -0.004 ns | +0.035 ns / 0 with the fill as ground wires; +0.360 ns / 0 in the run of record | +0.086 / +0.074 ns | 1 resized of 57,164 (0.002%) |
+| 1 (release 1.1) | `release_03` | -0.050 ns / -0.050 ns | +0.267 ns / 0 with the fill as ground wires; +0.426 ns / 0 in the run of record | +0.058 / +0.056 ns | 27 resized of 55,614 (0.05%) |
 | 1 (release 1.0) | `release_02` | +0.280 ns / 0 | +0.380 ns / 0 | +0.055 ns | 3 resized of 55,614 (0.01%) |
 
-The start is timed with the sign-off's parasitics of the base, in release 1.1
-extracted from the base's DEF with its fill as ground wires; the end is the
+The start is timed with the sign-off's parasitics of the base, since release
+1.1 extracted from the base's DEF with its fill as ground wires; the end is the
 sign-off's timing of the ECO database with its fill as ground wires, and its
 whole sign-off, which passes over the fill.
 
@@ -179,11 +225,14 @@ whole sign-off, which passes over the fill.
     make ci          # the landing test: sources, bench, coverage, mutants, four-state check,
                      # unit bench, flow to placement with its checks, early sign-off, equivalence
     make route       # layout to GDS
+    make release-base  # release 1.1's base, from that release's RTL in the history
     make eco         # the timing ECO round on the routed base
+    make patch       # the working tree's RTL built into release 1.1's base as a functional patch
     make handoff     # views for the chip; make check-views compares them with flat timing
     make handoff-all # views of both databases, their checks and a manifest of the files
     make abstract-trial  # the abstract in a one-instance chip: pins routed, TopMetal2 straps joined
     make fill-timing # the flow's timing of the base with and without its fill
+    make fill-cost   # the endpoints and layers where the fill costs setup slack
     make signoff     # layout, own checks, the whole sign-off of both databases, and their
                      # timing with the fill as ground wires (make fill-signoff-timing)
     make density     # the kit's density rules on both filled GDS, and each layer's figures
@@ -191,7 +240,8 @@ whole sign-off, which passes over the fill.
     make bench       # the bench runs in the four-state simulator
     make unit        # the data path's unit bench; make unit-fails runs it without the R14 fix
     make unit-cells  # cells per unit from a synthesis that keeps the units apart
-    make model       # the two protocol models (outside CI)
+    make model       # the three protocol models; make model-fails runs their failing variants
+                     # (both outside CI)
 
 A release runs `make signoff` in a clean clone with an empty build folder, at
 a fixed `THREADS`, then on that build `signoff run --release` of both
@@ -218,10 +268,10 @@ sign-off does, and rumur checks the protocol models.
 | `doc/` | Specification, interface, integration notes, design review, protocol models |
 | `rtl/` | SystemVerilog, one module per file (`rtl/files.f`) |
 | `tb/` | Self-checking testbench and reference model |
-| `model/` | Murphi models of the message exchange and the credit loop |
+| `model/` | Murphi models of the message exchange, the credit loop, and the L_Q queue and store |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Floorplan, grid, scan, placement, clock tree and routing scripts |
-| `eco/` | Timing ECO round and its change count |
+| `eco/` | Timing ECO round, its change count, the functional patch stage and the spare cells |
 | `tools/` | Everything that names a tool: make includes, synthesis script, equivalence job |
 | `signoff/` | Sign-off configurations, locked limits, IR feed points |
 | `runs/` | Table of runs and a record of each run that decided something |
