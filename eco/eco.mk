@@ -138,17 +138,40 @@ fill-signoff-timing: $(RUN)/9_final_fill_grounded.def $(ECO_RUN)/final_fill_grou
 .PHONY: fill-signoff-timing
 
 # Pictures for the documents, drawn by KLayout from the GDS (flow/layout_image.py)
-# The whole base die at 1,800 pixels, and the channel between the macro columns at the ECO database's
-# worst setup path, as its sign-off run of record timed it, with the fill. Both are written into
-# doc/ in 64 colours.
+# The whole base die at 1,800 pixels, and a 200 um window at the ECO database's worst setup path, as
+# its sign-off run of record timed it, with the fill. The script reads the zoom back and refuses it
+# where the path or the Activ fill does not show. Both go into doc/ in 64 colours, and each copy must
+# match its drawing pixel for pixel.
 ECO_PATHS := $(BUILD)/signoff/eco_full/timing/func/slow_1p08V_125C/setup.rpt
 
+eco_picture = GDS=$(1) DEF=$(ECO_RUN)/final.def PATHS=$(ECO_PATHS) OUT=$(2) WIDTH=1600 SPAN=200 $(PYTHON) flow/layout_image.py
+doc_picture = convert $(1) -colors 64 -define png:exclude-chunks=date,time PNG8:$(2) && compare -metric AE $(1) $(2) null: 2>/dev/null \
+    || (echo "pictures: $(2) differs from the drawing $(1)"; exit 1)
+
 pictures: $(RUN)/9_final.gds $(ECO_RUN)/final.gds flow/layout_image.py
+	@mkdir -p $(REPORTS)
 	@test -f $(ECO_PATHS) || (echo "pictures: no sign-off run of the ECO database ($(ECO_PATHS))"; exit 1)
 	@GDS=$(RUN)/9_final.gds OUT=$(REPORTS)/routed_layout.png WIDTH=1800 $(PYTHON) flow/layout_image.py
-	@GDS=$(ECO_RUN)/final.gds DEF=$(ECO_RUN)/final.def PATHS=$(ECO_PATHS) OUT=$(REPORTS)/eco_worst_path.png \
-	    WIDTH=1600 SPAN=200 $(PYTHON) flow/layout_image.py
-	@convert $(REPORTS)/routed_layout.png -colors 64 PNG8:doc/routed_layout.png
-	@convert $(REPORTS)/eco_worst_path.png -colors 64 PNG8:doc/eco_worst_path.png
+	@$(call eco_picture,$(ECO_RUN)/final.gds,$(REPORTS)/eco_worst_path.png)
+	@$(call doc_picture,$(REPORTS)/routed_layout.png,doc/routed_layout.png)
+	@$(call doc_picture,$(REPORTS)/eco_worst_path.png,doc/eco_worst_path.png)
 
-.PHONY: pictures
+# The zoom must be refused for a window beside the die, which holds none of the path, and for the
+# ECO database's GDS without its Activ fill.
+PICTURE_CASES := $(ECO_RUN)/cases
+
+path_off_window = WINDOW="-300 0 -100 150" $(call eco_picture,$(ECO_RUN)/final.gds,$(PICTURE_CASES)/path_off_window.png) \
+    > $(PICTURE_CASES)/path_off_window.log 2>&1
+no_activ_fill = $(call eco_picture,$(PICTURE_CASES)/no_activ_fill.gds,$(PICTURE_CASES)/no_activ_fill.png) \
+    > $(PICTURE_CASES)/no_activ_fill.log 2>&1
+without_activ_fill = import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+    layout.delete_layer(layout.find_layer(1, 22)); layout.write(sys.argv[2])
+
+pictures-fails: $(ECO_RUN)/final.gds flow/layout_image.py
+	@test -f $(ECO_PATHS) || (echo "pictures-fails: no sign-off run of the ECO database ($(ECO_PATHS))"; exit 1)
+	@mkdir -p $(PICTURE_CASES)
+	@$(PYTHON) -c "$(without_activ_fill)" $(ECO_RUN)/final.gds $(PICTURE_CASES)/no_activ_fill.gds
+	@$(call expect_failure,pictures-fails,$(path_off_window),$(PICTURE_CASES)/path_off_window.log,shows [0-9]* pixels of the path)
+	@$(call expect_failure,pictures-fails,$(no_activ_fill),$(PICTURE_CASES)/no_activ_fill.log,shows [0-9]* pixels of the Activ fill)
+
+.PHONY: pictures pictures-fails
