@@ -38,8 +38,10 @@ foreach line [split [read [open $::env(SYNTH_FILE_LIST)]] "\n"] {
     if {$line ne "" && ![string match "#*" $line]} { lappend sources $line }
 }
 read_rtl -top $::env(SYNTH_TOP) {*}$sources
+set ::SYNTHESIS 1
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+set_clock_gating -cells sg13g2_slgcp_1
 synthesize -stages $out/stages
 
 report_results > $out/results.rpt
