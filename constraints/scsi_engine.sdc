@@ -86,9 +86,17 @@ set_output_delay {*}$reg_outside -min 0.0 [get_ports {scan_out[7]}]
 # Asynchronous resets
 set resets [get_ports {core_rst_n reg_rst_n}]
 # The resets assert at any time and release through two-flop synchronizers (directly in test mode), so they are bounded in delay instead of timed to a clock.
-set_max_delay $crossing_bound -ignore_clock_latency -from $resets
-# Reset assertion has no hold relation to either clock.
-set_false_path -hold -from $resets
+if {[sdc_setting SYNTHESIS 0]} {
+    # Synthesis times the resets and test_mode as inputs of their clocks instead. Every register's reset
+    # passes the test-mode bypass, and synthesis puts no clock gate on an enable whose register has a
+    # reset under an exception or untimed.
+    set_input_delay 0.0 -clock core_clk [get_ports {core_rst_n test_mode}]
+    set_input_delay 0.0 -clock reg_clk [get_ports reg_rst_n]
+} else {
+    set_max_delay $crossing_bound -ignore_clock_latency -from $resets
+    # Reset assertion has no hold relation to either clock.
+    set_false_path -hold -from $resets
+}
 
 # Crossings between core_clk and reg_clk
 # The clocks are asynchronous and every crossing goes through a synchronizer or carries data held by the handshake, so only the wire and logic delay is bounded.

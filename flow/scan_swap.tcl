@@ -27,6 +27,27 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# Clock gates from synthesis
+# Synthesis ties their test enable low. In shift every gate must pass the clock, so the test enable
+# joins scan_en, and tie cells left without a load go.
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set opened 0
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $gate_master} continue
+    set test_enable [$inst findITerm SCE]
+    set tie_net [$test_enable getNet]
+    if {$tie_net eq $scan_enable} continue
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr opened
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+        set tie [[lindex [$tie_net getITerms] 0] getInst]
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $tie_net
+    }
+}
+puts "Clock gates: $opened test enables joined to scan_en"
+
 set remaining 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
