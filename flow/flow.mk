@@ -10,25 +10,83 @@ LOGS        := $(RUN)/logs
 REPORTS     := $(RUN)/reports
 SCRIPTS      = flow/config.mk tools/tools.mk flow/load.tcl flow/wire_rc.tcl flow/sram_clock_advance.tcl
 
-# Release 1.1's base
-# The frozen check and the functional patch (eco/patch.mk) start from release 1.1's routed base,
-# rebuilt in a folder of its own from that release's RTL, which is taken from the repository's
-# history, and with the release's flow settings (no spares).
-BASE_RTL_COMMIT := 784b434b82094fb9ea744f4d92e4bab23fc9845b
-BASE_RTL_DIR    := $(BUILD)/base_rtl/$(BASE_RTL_COMMIT)
-RELEASE_RUN     := $(BUILD)/$(TOP)_r11
+# Releases' bases
+# The frozen check and the functional patch (eco/patch.mk) start from a release's routed base,
+# built again as that release built it: every file of its commit is taken from the history, and
+# that tree's own make runs the flow into a build folder of its own under ours. make release-base
+# builds the latest release of flow/releases.mk, or the one that RELEASE names.
+include flow/releases.mk
 
-# The commit fixes the history's sources, so only a working tree's are hashed.
-RTL_SOURCES = $(if $(filter $(BASE_RTL_DIR)/%,$(RTL_FILES)),,$(shell sed -e 's/\#.*//' $(RTL_FILES) 2>/dev/null))
+LATEST_RELEASE := $(firstword $(subst =, ,$(lastword $(RELEASES))))
+RELEASE        ?= $(LATEST_RELEASE)
+release_commit  = $(word 2,$(subst =, ,$(filter $(1)=%,$(RELEASES))))
+release_run     = $(BUILD)/release_$(1)/build/$(TOP)
+RELEASE_RUN    := $(call release_run,$(RELEASE))
+RELEASE_FILES  := synth/$(TOP).v 9_final.odb 9_final.def 9_final.v 9_final.gds
 
-$(BASE_RTL_DIR)/files.f:
-	@git cat-file -e $(BASE_RTL_COMMIT)^{commit} 2>/dev/null || (echo "release base: no commit $(BASE_RTL_COMMIT) in this clone"; exit 1)
-	@rm -rf $(@D) && mkdir -p $(@D)
-	@git archive $(BASE_RTL_COMMIT) rtl | tar -x -C $(@D)
-	@sed -e 's|^rtl/|$(@D)/rtl/|' $(@D)/rtl/files.f > $@.new && mv $@.new $@
+$(BUILD)/release_%/commit: FORCE
+	@commit=$(call release_commit,$*); \
+	if [ -z "$$commit" ]; then echo "release base: no release $* in flow/releases.mk"; exit 1; fi; \
+	if ! git cat-file -e "$$commit^{commit}" 2>/dev/null; then \
+	    echo "release base: release $*'s commit $$commit is not in this clone"; \
+	    if [ "$$(git rev-parse --is-shallow-repository)" = true ]; then \
+	        echo "release base: the clone is shallow, so fetch its history first (git fetch --unshallow)"; fi; \
+	    exit 1; fi; \
+	mkdir -p $(@D); echo "$$commit" > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-release-base: $(BASE_RTL_DIR)/files.f
-	@$(MAKE) --no-print-directory route RUN=$(RELEASE_RUN) RTL_FILES=$(BASE_RTL_DIR)/files.f SPARES=0
+$(BUILD)/release_%/source.commit: $(BUILD)/release_%/commit
+	@echo "release base $*: sources of $$(cut -c1-7 $<)"
+	@rm -rf $(@D)/source && mkdir -p $(@D)/source
+	@git archive $$(cat $<) | tar -x -C $(@D)/source
+	@cp $< $@
+
+# The release's make gets the caller's environment without the variables of this tree, which our
+# exports and make's own flags would otherwise hand to its scripts.
+release_environment = env -u MAKEFLAGS -u MFLAGS $(foreach name,$(filter-out .% MAKE%,$(.VARIABLES)), \
+    $(if $(filter file override command,$(firstword $(origin $(name)))),-u $(name)))
+
+# A file of the base whose SHA-256 is not the one that flow/releases.mk gives stops the build,
+# since the frozen check and the patch would then start from another layout than the release's.
+# $(1) release, $(2) run folder, $(3) file=SHA-256 pairs
+release_verify = if [ -z "$(strip $(3))" ]; then echo "release base $(1): no SHA-256 recorded"; exit 1; fi; \
+    for pair in $(3); do \
+        file=$${pair%%=*}; expected=$${pair\#*=}; actual=$$(sha256sum < $(2)/$$file | cut -d' ' -f1); \
+        if [ "$$actual" != "$$expected" ]; then \
+            echo "release base $(1): $$file is not the release's own (sha256 $$actual, recorded $$expected)"; exit 1; fi; \
+        echo "release base $(1): $$file $$actual"; \
+    done
+
+.PRECIOUS: $(BUILD)/release_%/commit $(BUILD)/release_%/source.commit $(addprefix $(BUILD)/release_%/build/$(TOP)/,$(RELEASE_FILES))
+
+$(addprefix $(BUILD)/release_%/build/$(TOP)/,$(RELEASE_FILES)): $(BUILD)/release_%/source.commit FORCE
+	@echo "release base $*: route"
+	@cd $(BUILD)/release_$*/source && $(release_environment) $(MAKE) --no-print-directory route \
+	    BUILD=$(abspath $(BUILD)/release_$*/build) THREADS=$(THREADS)
+	@$(call release_verify,$*,$(BUILD)/release_$*/build/$(TOP),$(release_sha256_$*))
+
+release-base: $(addprefix $(RELEASE_RUN)/,$(RELEASE_FILES))
+
+# make release-base must refuse a release whose commit a shallow clone lacks, a release that the
+# table does not hold, and a base whose files are not the release's own. The shallow clone holds
+# only the last commit, so it lacks release 1.1's.
+RELEASE_CASES := $(BUILD)/cases/release_base
+WRONG_SHA256  := 0000000000000000000000000000000000000000000000000000000000000000
+shallow_case   = GIT_DIR=$(RELEASE_CASES)/shallow.git $(MAKE) --no-print-directory release-base RELEASE=1.1 \
+    BUILD=$(RELEASE_CASES) > $(RELEASE_CASES)/shallow.log 2>&1
+unknown_case   = $(MAKE) --no-print-directory release-base RELEASE=0.9 BUILD=$(RELEASE_CASES) > $(RELEASE_CASES)/unknown.log 2>&1
+changed_case   = ($(call release_verify,$(RELEASE),$(RELEASE_RUN),9_final.def=$(WRONG_SHA256))) > $(RELEASE_CASES)/changed.log 2>&1
+
+release-base-fails: release-base
+	@rm -rf $(RELEASE_CASES) && mkdir -p $(RELEASE_CASES)
+	@git clone -q --bare --depth 1 file://$(CURDIR) $(RELEASE_CASES)/shallow.git
+	@$(call expect_failure,release-base-fails,$(shallow_case),$(RELEASE_CASES)/shallow.log,the clone is shallow)
+	@$(call expect_failure,release-base-fails,$(unknown_case),$(RELEASE_CASES)/unknown.log,no release 0.9 in)
+	@$(call expect_failure,release-base-fails,$(changed_case),$(RELEASE_CASES)/changed.log,is not the release's own)
+
+.PHONY: release-base release-base-fails
+
+# Sources that the synthesis stamp hashes
+RTL_SOURCES = $(shell sed -e 's/\#.*//' $(RTL_FILES) 2>/dev/null)
 
 # Content stamps
 # A stamp holds the hash of its stage's inputs and is rewritten only when that changes,

@@ -1,0 +1,16 @@
+# Releases of scsi_engine, the latest last
+
+RELEASES := \
+    1.1=784b434b82094fb9ea744f4d92e4bab23fc9845b \
+    1.2=85395968a3691448bc5ff06dc6ce91c50360c745
+
+# SHA-256 of each release's own base, from its build of record
+# Release 1.1's build kept only the records of its hand-off, whose GDS and netlist are the base's
+# 9_final.gds and 9_final.v.
+release_sha256_1.1 := \
+    9_final.gds=f3f439c69f494427f2cd0baf090de0bf3ed70dc77431f6e5acb32ba5df76fff6 \
+    9_final.v=33925e7f4e3a44046d74311d093685a6b97caed558dcc9fa98a9aa27d10a0c34
+release_sha256_1.2 := \
+    synth/scsi_engine.v=c95236117e180804669b84d7c027b78760bec768beded09cb8d50827bd88d3d2 \
+    9_final.def=23dd510bbcbdbddea18a3994a38adefb87447e35cd4a9ba15102c4e72bca7895 \
+    9_final.gds=4f02a83c4a10e6c905e0d6ace3bfb5e2ac179d8f7d3dd841fb344a8116fc5cb1
