@@ -21,8 +21,8 @@ name = "shift"
 sdc = ["constraints/scsi_engine.sdc"]
 vars = { CORE_PERIOD = "7.3" }
 
-# Release 1.2 is built again from synthesis with the fixed RTL, on release 1.1's floorplan, pins,
-# outline and clock tree settings. It must keep that release's pins and outline (make release-base).
+# The next release must keep release 1.2's pins and outline. Its base is rebuilt from commit
+# 8539596 by that release's own flow (make release-base), byte for byte the release's layout.
 [frozen]
-start = "build/scsi_engine_r11/9_final.def"
+start = "build/release_1.2/build/scsi_engine/9_final.def"
 keep = ["pins", "outline"]
