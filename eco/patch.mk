@@ -1,5 +1,10 @@
 # Functional patch of the routed base: a late RTL change built into its placement and metal
 
+# The base is the latest release's, rebuilt by that release's own flow (flow/flow.mk).
+PATCH_RELEASE := $(LATEST_RELEASE)
+PATCH_BASE    := $(call release_run,$(PATCH_RELEASE))
+PATCH_SOURCE  := $(BUILD)/release_$(PATCH_RELEASE)/source
+
 PATCH_RUN    := $(BUILD)/$(TOP)_patch
 PATCH_LOGS   := $(PATCH_RUN)/logs
 PATCH_STAMPS := $(PATCH_RUN)/stamps
@@ -32,27 +37,26 @@ export ANTENNA_ROUNDS      := 3
 export PATCH_ROUTED_ROUNDS := 3
 
 # RTL of the patch
-# The file list is design.json's, with rtl/ read from PATCH_RTL.
+# The file list is design.json's, with rtl/ read from PATCH_RTL, by whole paths, because the
+# release's tree synthesizes it.
 PATCH_RTL_FILES   := $(PATCH_RUN)/rtl_files.f
-PATCH_RTL_SOURCES := $(patsubst rtl/%,$(PATCH_RTL)/%,$(shell python3 -c \
-    'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+PATCH_RTL_SOURCES := $(abspath $(patsubst rtl/%,$(PATCH_RTL)/%,$(shell python3 -c \
+    'import json; print(" ".join(json.load(open("design.json"))["files"]))')))
 
 $(PATCH_RTL_FILES): design.json FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(PATCH_RTL_SOURCES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Synthesis of the patch's RTL, as the base's
-$(PATCH_STAMPS)/synth: $(PATCH_RTL_FILES) $(PATCH_RTL_SOURCES) tools/synth.tcl $(SDC_FILE) $(SCRIPTS) FORCE
-	$(update_stamp)
-
-$(PATCH_RUN)/synth/$(TOP).v: $(PATCH_STAMPS)/synth
-	@mkdir -p $(PATCH_LOGS); echo "patch synth: $(PATCH_RTL)"; start=$$(date +%s); \
-	SYNTH_TOP=$(TOP) SYNTH_FILE_LIST=$(PATCH_RTL_FILES) SYNTH_SDC=$(SDC_FILE) SYNTH_OUT=$(PATCH_RUN)/synth \
-	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" THREADS=$(THREADS) \
-	    $(SYNTHESIZE) > $(PATCH_LOGS)/synth.log 2>&1 || (tail -20 $(PATCH_LOGS)/synth.log; exit 1); \
-	echo "patch synth: $$(( $$(date +%s) - start )) s"
-	@$(call synth_summary,$(PATCH_LOGS)/synth.log)
+# Synthesis of the patch's RTL, by the release's own make
+# The cone comparison must see the RTL change alone, so the new netlist comes from the release's
+# synthesis script, constraints and settings, as the base's did, whatever this tree's are now. The
+# release's make keeps its stamp in the patch's folder.
+$(PATCH_RUN)/synth/$(TOP).v: $(PATCH_RTL_FILES) $(BUILD)/release_$(PATCH_RELEASE)/source.commit FORCE
+	@echo "patch synth: $(PATCH_RTL), by release $(PATCH_RELEASE)'s flow"
+	@cd $(PATCH_SOURCE) && $(release_environment) $(MAKE) --no-print-directory synth \
+	    BUILD=$(abspath $(BUILD)/release_$(PATCH_RELEASE)/build) RUN=$(abspath $(PATCH_RUN)) \
+	    RTL_FILES=$(abspath $(PATCH_RTL_FILES)) THREADS=$(THREADS)
 
 # Cones that differ
 # The base's synthesis against the patch's gives the RTL change. The patch itself is built against
@@ -69,13 +73,13 @@ $(PATCH_RUN)/renames.txt: FORCE
 	@printf '%s\n' $(PATCH_RENAMES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(PATCH_STAMPS)/cones: $(RELEASE_RUN)/synth/$(TOP).v $(PATCH_RUN)/synth/$(TOP).v $(RELEASE_RUN)/9_final.odb $(PATCH_RUN)/renames.txt \
+$(PATCH_STAMPS)/cones: $(PATCH_BASE)/synth/$(TOP).v $(PATCH_RUN)/synth/$(TOP).v $(PATCH_BASE)/9_final.odb $(PATCH_RUN)/renames.txt \
     eco/cone_diff.py FORCE
 	$(update_stamp)
 
 $(PATCH_RUN)/cones.patch: $(PATCH_STAMPS)/cones
 	@mkdir -p $(PATCH_LOGS); echo "patch cones"; start=$$(date +%s); \
-	BASE_NETLIST=$(RELEASE_RUN)/synth/$(TOP).v NEW_NETLIST=$(PATCH_RUN)/synth/$(TOP).v LAYOUT_NETLIST=$(RELEASE_RUN)/9_final.v \
+	BASE_NETLIST=$(PATCH_BASE)/synth/$(TOP).v NEW_NETLIST=$(PATCH_RUN)/synth/$(TOP).v LAYOUT_NETLIST=$(PATCH_BASE)/9_final.v \
 	OUT=$@ REPORT=$(PATCH_RUN)/cones.rpt $(PYTHON) eco/cone_diff.py > $(PATCH_LOGS)/cones.log 2>&1 \
 	    || (tail -20 $(PATCH_LOGS)/cones.log; rm -f $@; exit 1); \
 	echo "patch cones: $$(( $$(date +%s) - start )) s"
@@ -88,7 +92,7 @@ patch_step = @mkdir -p $(PATCH_LOGS); echo "patch $(1): $(2)"; start=$$(date +%s
     if $(3) OUT=$(basename $@) CORNERS="slow fast" CLOCK_TREE_BUILT=1 $(LAYOUT) $(2) > $(PATCH_LOGS)/$(1).log 2>&1; \
     then echo "patch $(1): $$(( $$(date +%s) - start )) s"; else tail -20 $(PATCH_LOGS)/$(1).log; exit 1; fi
 
-$(PATCH_STAMPS)/netlist: $(RELEASE_RUN)/9_final.odb $(PATCH_RUN)/cones.patch eco/patch_netlist.tcl $(PATCH_SCRIPTS) FORCE
+$(PATCH_STAMPS)/netlist: $(PATCH_BASE)/9_final.odb $(PATCH_RUN)/cones.patch eco/patch_netlist.tcl $(PATCH_SCRIPTS) FORCE
 	$(update_stamp)
 $(PATCH_STAMPS)/placed: $(PATCH_RUN)/patch_1_netlist.odb $(PATCH_RUN)/patch_1_netlist.nets $(PATCH_RUN)/cones.patch \
     eco/patch_place.tcl eco/spares.tcl $(PATCH_SCRIPTS) FORCE
@@ -102,7 +106,7 @@ $(PATCH_STAMPS)/final: $(PATCH_RUN)/patch_4_filled.odb flow/final.tcl $(PATCH_SC
 	$(update_stamp)
 
 $(PATCH_RUN)/patch_1_netlist.odb: $(PATCH_STAMPS)/netlist
-	$(call patch_step,netlist,eco/patch_netlist.tcl,IN=$(RELEASE_RUN)/9_final.odb PATCH=$(PATCH_RUN)/cones.patch)
+	$(call patch_step,netlist,eco/patch_netlist.tcl,IN=$(PATCH_BASE)/9_final.odb PATCH=$(PATCH_RUN)/cones.patch)
 	@cat $(basename $@).rpt | grep -v "^swept"
 $(PATCH_RUN)/patch_2_placed.odb: $(PATCH_STAMPS)/placed
 	$(call patch_step,placed,eco/patch_place.tcl,IN=$(PATCH_RUN)/patch_1_netlist.odb NETS=$(PATCH_RUN)/patch_1_netlist.nets \
@@ -131,13 +135,13 @@ $(PATCH_RUN)/final.gds: $(PATCH_RUN)/final.odb flow/stream_gds.py
 # Figures against the base
 # Cells by the ECO's own count, with the spares taken out of the added cells, and nets whose wires
 # differ from the base's. A patch that misses setup or hold at either corner stops here.
-$(PATCH_RUN)/final.changes.rpt: $(PATCH_RUN)/final.odb $(RELEASE_RUN)/9_final.odb eco/count_changes.tcl eco/rerouted_nets.py
+$(PATCH_RUN)/final.changes.rpt: $(PATCH_RUN)/final.odb $(PATCH_BASE)/9_final.odb eco/count_changes.tcl eco/rerouted_nets.py
 	@echo "patch figures"
 	@awk '/_wns_ns/ { if ($$3 < 0 || $$7 < 0) { print "patch: " $$0; bad = 1 } } END { exit bad }' $(PATCH_RUN)/final.timing.rpt
-	@BASE_DEF=$(RELEASE_RUN)/9_final.def ECO_DEF=$(PATCH_RUN)/final.def OUT=$@.count ECO_ALLOWANCE_PCT=$(ECO_ALLOWANCE_PCT) \
+	@BASE_DEF=$(PATCH_BASE)/9_final.def ECO_DEF=$(PATCH_RUN)/final.def OUT=$@.count ECO_ALLOWANCE_PCT=$(ECO_ALLOWANCE_PCT) \
 	    $(LAYOUT) eco/count_changes.tcl > $(PATCH_LOGS)/changes.log 2>&1 \
 	    || (tail -3 $(PATCH_LOGS)/changes.log; exit 1)
-	@BASE_DEF=$(RELEASE_RUN)/9_final.def ECO_DEF=$(PATCH_RUN)/final.def CELLS=$@.cells COUNT=$@.count \
+	@BASE_DEF=$(PATCH_BASE)/9_final.def ECO_DEF=$(PATCH_RUN)/final.def CELLS=$@.cells COUNT=$@.count \
 	    SPARE_PREFIX=$(SPARE_PREFIX) $(PYTHON) eco/rerouted_nets.py > $@.new && mv $@.new $@
 	@cat $@
 
@@ -167,8 +171,8 @@ $(PATCH_RUN)/design.json: design.json FORCE
 	    json.dump(design, sys.stdout, indent=2)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(PATCH_RUN)/base_9_final.def: $(RELEASE_RUN)/9_final.odb
-	@cp $(RELEASE_RUN)/9_final.def $@
+$(PATCH_RUN)/base_9_final.def: $(PATCH_BASE)/9_final.odb
+	@cp $(PATCH_BASE)/9_final.def $@
 
 $(PATCH_SIGNOFF): $(PATCH_RUN)/design.json $(PATCH_RUN)/base_9_final.def eco/patch.mk
 	@printf '%s\n' \

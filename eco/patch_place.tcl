@@ -192,9 +192,19 @@ aim $new
 take_nearest_copies $new
 set target [aim $new]
 
-# Spares
-# They are placed while the new cells hold their targets, so that no spare takes a new cell's place.
-source eco/spares.tcl
+# Spares, where the base has none
+# Release 1.1's base was built without spares, and a later base has its own. They are placed while
+# the new cells hold their targets, so that no spare takes a new cell's place.
+set spares {}
+set base_spares 0
+foreach inst [$block getInsts] {
+    if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+        incr base_spares
+    }
+}
+if {$base_spares == 0} {
+    source eco/spares.tcl
+}
 
 # Legal places for the new cells alone
 legalize $new
@@ -412,6 +422,7 @@ puts $report "clock_pins_without_room $full_leaves"
 puts $report "registers_stitched $stitched"
 puts $report $repair_line
 puts $report "spare_cells [llength $spares]"
+puts $report "base_spare_cells $base_spares"
 puts $report "nets_touched [dict size $touched]"
 close $report
 puts [read [open $::env(OUT).rpt]]
