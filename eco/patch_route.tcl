@@ -91,6 +91,9 @@ lassign [route_with_antennas] first_antennas rounds antennas
 # is repaired again on the flow's extraction and routed again, for at most PATCH_ROUTED_ROUNDS rounds.
 # The fill, drawn after this step, loads the new logic's long wires in a way that this extraction
 # cannot see, so these rounds aim PATCH_FILL_MARGIN higher.
+# The router runs after every round, even one that changed nothing: the repair takes the wires off
+# the nets that it tries, and leaves them unrouted where it then keeps the cells as they were. A base
+# whose own worst path lies under the margin (release 1.2's) runs such a round every time.
 set extracted_lines {}
 set margin [expr {$::env(PATCH_SETUP_MARGIN) + $::env(PATCH_FILL_MARGIN)}]
 for {set round 1} {$round <= $::env(PATCH_ROUTED_ROUNDS)} {incr round} {
@@ -100,18 +103,18 @@ for {set round 1} {$round <= $::env(PATCH_ROUTED_ROUNDS)} {incr round} {
     lassign [patch_repair $cells $touched repair_extracted_$round $margin] added resized line kept
     lappend extracted_lines $line
     set cells [concat $kept $added]
-    if {[llength $added] + [llength $resized] == 0} {
-        global_route -end_incremental
-        break
+    set changed {}
+    if {[llength $added] + [llength $resized] > 0} {
+        legalize [concat $added $resized]
+        set changed [signal_nets [concat $added $resized]]
+        foreach name $changed {
+            dict set touched $name 1
+        }
+        reroute $changed
     }
-    legalize [concat $added $resized]
-    set changed [signal_nets [concat $added $resized]]
-    foreach name $changed {
-        dict set touched $name 1
-    }
-    reroute $changed
     global_route -end_incremental
     lassign [route_with_antennas] first_antennas rounds antennas
+    if {[llength $changed] == 0} break
 }
 foreach corner [sta::corners] {
     file delete $::env(OUT).extracted_[$corner name].spef
