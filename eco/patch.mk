@@ -54,7 +54,7 @@ $(PATCH_RTL_FILES): design.json FORCE
 # release's make keeps its stamp in the patch's folder.
 $(PATCH_RUN)/synth/$(TOP).v: $(PATCH_RTL_FILES) $(BUILD)/release_$(PATCH_RELEASE)/source.commit FORCE
 	@echo "patch synth: $(PATCH_RTL), by release $(PATCH_RELEASE)'s flow"
-	@cd $(PATCH_SOURCE) && $(release_environment) $(MAKE) --no-print-directory synth \
+	@cd $(PATCH_SOURCE) && $(release_make) synth \
 	    BUILD=$(abspath $(BUILD)/release_$(PATCH_RELEASE)/build) RUN=$(abspath $(PATCH_RUN)) \
 	    RTL_FILES=$(abspath $(PATCH_RTL_FILES)) THREADS=$(THREADS)
 

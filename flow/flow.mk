@@ -41,9 +41,11 @@ $(BUILD)/release_%/source.commit: $(BUILD)/release_%/commit
 	@cp $< $@
 
 # The release's make gets the caller's environment without the variables of this tree, which our
-# exports and make's own flags would otherwise hand to its scripts.
-release_environment = env -u MAKEFLAGS -u MFLAGS $(foreach name,$(filter-out .% MAKE%,$(.VARIABLES)), \
-    $(if $(filter file override command,$(firstword $(origin $(name)))),-u $(name)))
+# exports and make's own flags would otherwise hand to its scripts. A dry run is passed on by hand,
+# since the flags no longer carry it.
+release_make = env -u MAKEFLAGS -u MFLAGS $(foreach name,$(filter-out .% MAKE%,$(.VARIABLES)), \
+    $(if $(filter file override command,$(firstword $(origin $(name)))),-u $(name))) \
+    $(MAKE) $(if $(findstring n,$(firstword -$(MAKEFLAGS))),--dry-run) --no-print-directory
 
 # A file of the base whose SHA-256 is not the one that flow/releases.mk gives stops the build,
 # since the frozen check and the patch would then start from another layout than the release's.
@@ -60,8 +62,7 @@ release_verify = if [ -z "$(strip $(3))" ]; then echo "release base $(1): no SHA
 
 $(addprefix $(BUILD)/release_%/build/$(TOP)/,$(RELEASE_FILES)): $(BUILD)/release_%/source.commit FORCE
 	@echo "release base $*: route"
-	@cd $(BUILD)/release_$*/source && $(release_environment) $(MAKE) --no-print-directory route \
-	    BUILD=$(abspath $(BUILD)/release_$*/build) THREADS=$(THREADS)
+	@cd $(BUILD)/release_$*/source && $(release_make) route BUILD=$(abspath $(BUILD)/release_$*/build) THREADS=$(THREADS)
 	@$(call release_verify,$*,$(BUILD)/release_$*/build/$(TOP),$(release_sha256_$*))
 
 release-base: $(addprefix $(RELEASE_RUN)/,$(RELEASE_FILES))
