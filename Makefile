@@ -38,7 +38,7 @@ check-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 # Whole sign-off of both databases and the project's own checks
-# Release 1.1's base is rebuilt beside the new one, for the frozen check of pins and outline. The
+# The latest release's base is rebuilt beside the new one, for the frozen check of pins and outline. The
 # base's sign-off runs beside the ECO round and its sign-off, then both databases are timed with
 # their fill by the sign-off's own extraction (fill-signoff-timing).
 signoff: route release-base own-checks

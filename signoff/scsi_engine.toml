@@ -23,8 +23,6 @@ vars = { CORE_PERIOD = "7.3" }
 
 # The next release must keep release 1.2's pins and outline. Its base is rebuilt from commit
 # 8539596 by that release's own flow (make release-base), byte for byte the release's layout.
-# While this tree's flow and RTL still build that same layout, the sign-off refuses the check
-# (frozen.start is the final layout itself), so it can only pass once the layout has changed.
 [frozen]
 start = "build/release_1.2/build/scsi_engine/9_final.def"
 keep = ["pins", "outline"]
