@@ -338,6 +338,16 @@ Clock gates are instantiated through one wrapper, ``clock_gate``, around
 entries, the free-tag and abort bitmaps, the configuration registers and a
 disabled channel.
 
+Synthesis adds gates of the same cell on the enables of the other registers,
+about five registers to a gate, and the layout joins their test enables to
+``scan_en``. A register that loads only on some cycles (a pipeline stage
+behind its valid bit, a counter, a skid or queue entry) then sees no clock edge
+while it holds. About two thirds of the registers sit behind such a gate, and
+the workload's power is dominated by the registers' clock pins and the clock
+tree where they are not gated (see the integration notes, Power). The
+function at the ports is unchanged, and the equivalence check proves the
+netlist against the RTL with the gates in place.
+
 Resets and the register crossing
 --------------------------------
 
