@@ -53,10 +53,12 @@ while {[gets $file line] >= 0} {
     }
 }
 close $file
+# The outline was fixed at UTILIZATION for the netlist of the RTL freeze. A later netlist may start
+# below it (the clock gates from synthesis took out the enable multiplexers), never above.
 set utilization [expr {$start_area / $core_area}]
-check [expr {abs($utilization - $::env(UTILIZATION)) < 0.005}] \
-    [format "starting utilization %.1f%% (cells and macros %.0f um2 over the core %.0f um2)" \
-        [expr {100.0 * $utilization}] $start_area $core_area]
+check [expr {$utilization < $::env(UTILIZATION) + 0.005}] \
+    [format "starting utilization %.1f%% at most %.1f%% (cells and macros %.0f um2 over the core %.0f um2)" \
+        [expr {100.0 * $utilization}] [expr {100.0 * $::env(UTILIZATION)}] $start_area $core_area]
 
 # Macro columns
 set column {
