@@ -94,6 +94,26 @@ export FILL_RULES        := flow/fill_rules.json
 export FILL_SPACE        := 0.5
 export FILL_CLOCK_SPACE  := 1.5
 
+# Critical nets
+# The stage times the routed wires without fill at the ECO's period, slow corner, since the ECO
+# round fills with this stage too and the tighter period marks the nets that bind in either
+# database. A net is critical when its driver lies on a setup path with less than
+# FILL_CRITICAL_SLACK, in ns, and the fill keeps FILL_CRITICAL_SPACE, in um, from its wires on their
+# own layer and the layers above and below (TopMetal1 keeps its rules' 3.5 um).
+# A path whose nets get no keep-out bears the whole cost of the fill. In the fill cost record the
+# framer's long Metal5 nets over Metal4 fill (net11904: 1,279 um of Metal5 and 496 um of Metal4,
+# 230 to 259 fF) made their data arrive 0.33 to 0.39 ns later, so a net can cost its path 0.33 ns.
+# The ECO round aims at 0.1 ns at the slow corner, and on release 1.2's base the flow's slack
+# without fill read up to 0.12 ns above the sign-off's. A path therefore needs keep-outs below
+# 0.33 + 0.1 + 0.12 = 0.55 ns, taken as 0.6 ns, which marks 2,258 nets and 149 mm of wire in
+# that base.
+# Most of the cost is the fill right over and under those wires. Metal2 to Metal5 lie 0.55 um
+# apart, and fill set back by about twice that from the wire's edge sees little of its fringe
+# field, so 1.0 um serves above, below and beside.
+export FILL_TIMING_PERIOD = $(ECO_PERIOD)
+export FILL_CRITICAL_SLACK := 0.6
+export FILL_CRITICAL_SPACE := 1.0
+
 # Spares, placed after detailed placement when SPARES is 1 (eco/spares.tcl)
 # Per cluster: the gates that the synthesized cones use most (a22oi, o21ai, nand2, nor2, inv, xnor2,
 # a21oi), a mux and an xor for next-state selects and counters, a buffer of drive 2, and two flops
