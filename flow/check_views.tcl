@@ -21,3 +21,30 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 source flow/port_table.tcl
+
+# Shortest period of each clock
+# The flat figure is the period less the worst setup slack between the clock's own registers and
+# SRAMs. The model writer gives the clock pin that figure as its minimum period.
+set periods [open $::env(PERIODS) w]
+puts $periods "clock min_period_ns"
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {$::env(VIEW) eq "flat"} {
+        set worst [find_timing_paths -from [all_registers -clock $name -clock_pins] -to [all_registers -clock $name -data_pins] \
+            -path_group $name -path_delay max -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $worst]} {
+            error "check_views: no path between registers of $name"
+        }
+        set figure [format %.4f [expr {[get_property $clock period] - [get_property [lindex $worst 0] slack]}]]
+    } else {
+        set port [get_full_name [lindex [get_property $clock sources] 0]]
+        with_output_to_variable text [list report_check_types -min_period -verbose -digits 4 -net $port]
+        if {![regexp {(-?\d+\.\d+)\s+min period} $text -> limit]} {
+            set figure none
+        } else {
+            set figure [format %.4f [expr {-$limit}]]
+        }
+    }
+    puts $periods "$name $figure"
+}
+close $periods

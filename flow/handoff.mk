@@ -49,16 +49,23 @@ RESET_PORTS := core_rst_n reg_rst_n
 $(HANDOFF_WORK)/timing.sdc: $(SDC_FILE)
 	@mkdir -p $(@D)
 	@grep -v "^ *set_driving_cell" $< > $@
+	@if grep -n "set_driving_cell" $@; then echo "handoff: a driving cell is left in $@"; rm -f $@; exit 1; fi
 
+# $(call view_session,corner,view folder,work folder,log,other settings)
+view_session = IN=$(HANDOFF_SOURCE).odb OUT=$(2) WORK=$(3) VIEW=$(1) LIBS="$(handoff_libs_$(1))" \
+    TIMING_SDC=$(HANDOFF_WORK)/timing.sdc RESET_PORTS="$(RESET_PORTS)" CORE_PERIOD=$(HANDOFF_PERIOD) $(5) \
+    $(LAYOUT) flow/handoff.tcl > $(4) 2>&1 \
+    && $(PYTHON) scripts/reset_arcs.py $(3)/$(TOP)_$(1).lib $(3)/$(TOP)_$(1)_resets.lib $(2)/$(TOP)_$(1).lib \
+        $(firstword $(handoff_libs_$(1))) $(RESET_PORTS) >> $(4) 2>&1
+
+# Each view's log must name its own corner alone.
 define handoff_corner
 $(HANDOFF_DIR)/$(TOP)_$(1).lib: $(HANDOFF_SOURCE).odb $(HANDOFF_WORK)/timing.sdc flow/handoff.tcl flow/wire_rc.tcl \
     flow/sram_clock_advance.tcl scripts/reset_arcs.py
 	@mkdir -p $$(@D) $(HANDOFF_WORK)
 	@echo "handoff $(HANDOFF_DATABASE): $(1) corner"; start=$$$$(date +%s); \
-	if IN=$$< OUT=$$(@D) WORK=$(HANDOFF_WORK) VIEW=$(1) LIBS="$(handoff_libs_$(1))" TIMING_SDC=$(HANDOFF_WORK)/timing.sdc \
-	    RESET_PORTS="$(RESET_PORTS)" CORE_PERIOD=$(HANDOFF_PERIOD) $(LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/$(1).log 2>&1 \
-	    && $(PYTHON) scripts/reset_arcs.py $(HANDOFF_WORK)/$(TOP)_$(1).lib $(HANDOFF_WORK)/$(TOP)_$(1)_resets.lib $$@ \
-	        $(firstword $(handoff_libs_$(1))) $(RESET_PORTS) >> $(HANDOFF_WORK)/$(1).log 2>&1; \
+	if $(call view_session,$(1),$(HANDOFF_DIR),$(HANDOFF_WORK),$(HANDOFF_WORK)/$(1).log) \
+	    && grep -qx "handoff: corners loaded: $(1)" $(HANDOFF_WORK)/$(1).log; \
 	then grep -h "^reset_arcs" $(HANDOFF_WORK)/$(1).log; \
 	    echo "handoff $(HANDOFF_DATABASE): $(1) corner, $$$$(( $$$$(date +%s) - start )) s"; \
 	else tail -20 $(HANDOFF_WORK)/$(1).log; rm -f $$@; exit 1; fi
@@ -114,6 +121,10 @@ handoff: $(HANDOFF_VIEWS)
 # because the view has no registers from which to take a mean arrival.
 VIEWS_DIR       = $(HANDOFF_WORK)/views
 VIEWS_TOLERANCE = 0.010
+# The model writer removes clock reconvergence pessimism a little differently from the flat session.
+# Its minimum periods lay between the flat figures with and without the removal, up to 9.5 ps above
+# the flat figure with it.
+VIEWS_PERIOD_TOLERANCE = 0.025
 VIEWS_WAIVED    = flow/views_waived.txt
 VIEWS_REPORTS   = $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_DIR)/flat_$(corner).txt $(VIEWS_DIR)/view_$(corner).txt)
 
@@ -127,30 +138,62 @@ $(VIEWS_DIR)/wrapper.v: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v script
 	@$(PYTHON) scripts/view_wrapper.py $(HANDOFF_DIR)/$(TOP).v $(TOP) $@
 
 # $(call views_session,corner,view,view's Liberty,report)
+# The session writes the report's port table and, beside it (_periods.txt), each clock's shortest period.
 views_session = CORNER=$(1) VIEW=$(2) LIBS="$(handoff_libs_$(1))" TOP=$(TOP) CORE_PERIOD=$(HANDOFF_PERIOD) \
     NETLIST=$(HANDOFF_DIR)/$(TOP).v SPEF=$(HANDOFF_DIR)/$(TOP)_$(1).spef MODEL_LIB=$(3) \
-    WRAPPER=$(VIEWS_DIR)/wrapper.v VIEW_SDC=$(VIEWS_DIR)/views.sdc OUT=$(4) \
-    $(LAYOUT) flow/check_views.tcl > $(4:.txt=.log) 2>&1 || (tail -5 $(4:.txt=.log); rm -f $(4); exit 1)
+    WRAPPER=$(VIEWS_DIR)/wrapper.v VIEW_SDC=$(VIEWS_DIR)/views.sdc OUT=$(4) PERIODS=$(4:.txt=_periods.txt) \
+    $(LAYOUT) flow/check_views.tcl > $(4:.txt=.log) 2>&1 || (tail -5 $(4:.txt=.log); rm -f $(4) $(4:.txt=_periods.txt); exit 1)
+
+# $(call compare_views,tables in pairs, the flat one first)
+compare_views = $(PYTHON) scripts/compare_views.py --waived $(VIEWS_WAIVED) --period-tolerance $(VIEWS_PERIOD_TOLERANCE) $(VIEWS_TOLERANCE) \
+    $(1) $(foreach table,$(1),$(table:.txt=_periods.txt))
 
 define views_corner
 $(VIEWS_DIR)/flat_$(1).txt: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_$(1).lib $(HANDOFF_DIR)/$(TOP).v \
-    $(HANDOFF_DIR)/$(TOP)_$(1).spef $(VIEWS_DIR)/views.sdc flow/check_views.tcl
-	@echo "views: flat $(1)"; $(call views_session,$(1),flat,,$$@)
-$(VIEWS_DIR)/view_$(1).txt: $(HANDOFF_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/wrapper.v $(VIEWS_DIR)/views.sdc flow/check_views.tcl
-	@echo "views: view $(1)"; $(call views_session,$(1),view,$$<,$$@)
+    $(HANDOFF_DIR)/$(TOP)_$(1).spef $(VIEWS_DIR)/views.sdc flow/check_views.tcl flow/port_table.tcl
+	@echo "views: flat $(1)"; $(call views_session,$(1),flat,,$(VIEWS_DIR)/flat_$(1).txt)
+$(VIEWS_DIR)/view_$(1).txt: $(HANDOFF_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/wrapper.v $(VIEWS_DIR)/views.sdc flow/check_views.tcl \
+    flow/port_table.tcl
+	@echo "views: view $(1)"; $(call views_session,$(1),view,$(HANDOFF_DIR)/$(TOP)_$(1).lib,$(VIEWS_DIR)/view_$(1).txt)
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call views_corner,$(corner))))
 
 check-views: $(VIEWS_REPORTS) scripts/compare_views.py $(VIEWS_WAIVED)
-	@$(PYTHON) scripts/compare_views.py --waived $(VIEWS_WAIVED) $(VIEWS_TOLERANCE) $(VIEWS_REPORTS)
+	@$(call compare_views,$(VIEWS_REPORTS))
 
 # The check must refuse the fast corner's view read as the slow one
 check-views-fails: $(VIEWS_DIR)/flat_slow.txt $(HANDOFF_DIR)/$(TOP)_fast.lib $(VIEWS_DIR)/wrapper.v scripts/compare_views.py
 	@$(call views_session,slow,view,$(HANDOFF_DIR)/$(TOP)_fast.lib,$(VIEWS_DIR)/wrong_corner.txt)
-	@$(call expect_failure,check-views-fails,$(PYTHON) scripts/compare_views.py --waived $(VIEWS_WAIVED) $(VIEWS_TOLERANCE) \
-	    $(VIEWS_DIR)/flat_slow.txt $(VIEWS_DIR)/wrong_corner.txt > $(VIEWS_DIR)/wrong_corner.compare 2>&1,$(VIEWS_DIR)/wrong_corner.compare,^FAIL)
+	@$(call expect_failure,check-views-fails,$(call compare_views,$(VIEWS_DIR)/flat_slow.txt $(VIEWS_DIR)/wrong_corner.txt) \
+	    > $(VIEWS_DIR)/wrong_corner.compare 2>&1,$(VIEWS_DIR)/wrong_corner.compare,^FAIL)
 
-.PHONY: check-views check-views-fails
+# The check must refuse a fast view that carries slow delays: one written with the slow corner
+# loaded too, whose minimum periods are the slow corner's, and one with the slow view's
+# clock-to-output arcs, which hides hold misses at the outputs.
+VIEWS_CASES = $(VIEWS_DIR)/cases
+
+$(VIEWS_CASES)/two_corners/$(TOP)_fast.lib: $(HANDOFF_SOURCE).odb $(HANDOFF_WORK)/timing.sdc flow/handoff.tcl flow/wire_rc.tcl \
+    scripts/reset_arcs.py
+	@mkdir -p $(@D)/work
+	@echo "views: fast view written with the slow corner loaded"
+	@$(call view_session,fast,$(@D),$(@D)/work,$(@D)/work/fast.log,OTHER_CORNER=slow OTHER_LIBS="$(handoff_libs_slow)") \
+	    || (tail -5 $(@D)/work/fast.log; rm -f $@; exit 1)
+	@grep -h "^handoff: corners loaded" $(@D)/work/fast.log
+
+$(VIEWS_CASES)/slow_outputs.lib: $(HANDOFF_DIR)/$(TOP)_fast.lib $(HANDOFF_DIR)/$(TOP)_slow.lib scripts/output_arcs.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/output_arcs.py $(HANDOFF_DIR)/$(TOP)_fast.lib $(HANDOFF_DIR)/$(TOP)_slow.lib $@
+
+check-views-slow-delays-fails: $(VIEWS_DIR)/flat_fast.txt $(VIEWS_CASES)/two_corners/$(TOP)_fast.lib $(VIEWS_CASES)/slow_outputs.lib \
+    $(VIEWS_DIR)/wrapper.v scripts/compare_views.py
+	@$(call views_session,fast,view,$(VIEWS_CASES)/two_corners/$(TOP)_fast.lib,$(VIEWS_CASES)/two_corners.txt)
+	@$(call expect_failure,check-views-slow-delays-fails,$(call compare_views,$(VIEWS_DIR)/flat_fast.txt \
+	    $(VIEWS_CASES)/two_corners.txt) > $(VIEWS_CASES)/two_corners.compare 2>&1,$(VIEWS_CASES)/two_corners.compare,^FAIL.* minimum period:)
+	@$(call views_session,fast,view,$(VIEWS_CASES)/slow_outputs.lib,$(VIEWS_CASES)/slow_outputs.txt)
+	@$(call expect_failure,check-views-slow-delays-fails,$(call compare_views,$(VIEWS_DIR)/flat_fast.txt \
+	    $(VIEWS_CASES)/slow_outputs.txt) > $(VIEWS_CASES)/slow_outputs.compare 2>&1,$(VIEWS_CASES)/slow_outputs.compare,^FAIL.* hold:)
+
+.PHONY: check-views check-views-fails check-views-slow-delays-fails
 
 # Hand-off constraints in a plain timing session
 # sta reads only the hand-off netlist, parasitics and constraints with the Liberty of the corner. Any error
@@ -209,4 +252,4 @@ handoff-all:
 
 .PHONY: handoff-all
 
-own-checks: check-views check-views-fails check-handoff-sdc check-handoff-sdc-fails
+own-checks: check-views check-views-fails check-views-slow-delays-fails check-handoff-sdc check-handoff-sdc-fails

@@ -10,12 +10,22 @@ if {$::env(VIEW) eq "abstract"} {
 }
 
 # One corner only
-# With several corners in the session the fast view would take the slow clock-to-output.
+# With the slow corner loaded as well, the fast model takes the slow corner's minimum period
+# (6.98 ns for 2.83 ns on core_clk), and in other flows the slow clock-to-output. OTHER_CORNER
+# loads such a corner ahead of the view's, only for the refusal case of the view check.
 set corner $::env(VIEW)
-define_corners $corner
+if {[info exists ::env(OTHER_CORNER)]} {
+    define_corners $::env(OTHER_CORNER) $corner
+    foreach lib $::env(OTHER_LIBS) {
+        read_liberty -corner $::env(OTHER_CORNER) $lib
+    }
+} else {
+    define_corners $corner
+}
 foreach lib $::env(LIBS) {
     read_liberty -corner $corner $lib
 }
+puts "handoff: corners loaded: [lmap scene [sta::corners] { $scene name }]"
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 source flow/sram_clock_advance.tcl
