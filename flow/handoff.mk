@@ -236,6 +236,30 @@ check-handoff-sdc-fails: $(HANDOFF_DIR)/$(TOP)_slow.sdc $(HANDOFF_DIR)/$(TOP)_fa
 
 .PHONY: check-handoff-sdc check-handoff-sdc-fails
 
+# Abstract against release 1.2's
+# The pins, outline and obstructions are held to release 1.2's, while the antenna figures of the pins
+# follow the wires behind them, so the ANTENNA lines are left out of the digest. The writer's version
+# line at the top stays in, so a new writer fails the check until its abstract has been compared.
+# Digest of release 1.2's abstract (commit 8539596, the same for both databases)
+HANDOFF_LEF_RELEASE := 1.2
+HANDOFF_LEF_SHA256  := 8124b40318cc088d1e389ef07c3eae3d8e4e6cd2c5682227ac3d45008711d3b9
+
+check-handoff-lef: $(HANDOFF_DIR)/$(TOP).lef scripts/handoff_lef.py
+	@$(PYTHON) scripts/handoff_lef.py $< $(HANDOFF_LEF_SHA256) $(HANDOFF_LEF_RELEASE)
+
+# The check must refuse an abstract with one pin moved by 5 nm
+LEF_CASES = $(HANDOFF_WORK)/lef_cases
+
+check-handoff-lef-fails: $(HANDOFF_DIR)/$(TOP).lef scripts/handoff_lef.py
+	@mkdir -p $(LEF_CASES)
+	@sed -e '/^  PIN core_clk$$/,/^  END core_clk$$/s/RECT  1101.1 1572.86 1101.3 1573.58/RECT  1101.105 1572.86 1101.305 1573.58/' \
+	    $< > $(LEF_CASES)/moved_pin.lef
+	@if cmp -s $< $(LEF_CASES)/moved_pin.lef; then echo "check-handoff-lef-fails: the case changed nothing"; exit 1; fi
+	@$(call expect_failure,check-handoff-lef-fails,$(PYTHON) scripts/handoff_lef.py $(LEF_CASES)/moved_pin.lef $(HANDOFF_LEF_SHA256) \
+	    $(HANDOFF_LEF_RELEASE) > $(LEF_CASES)/moved_pin.log 2>&1,$(LEF_CASES)/moved_pin.log,^FAIL.*release $(HANDOFF_LEF_RELEASE)'s is)
+
+.PHONY: check-handoff-lef check-handoff-lef-fails
+
 # Views and checks of both databases, with a manifest
 HANDOFF_MANIFEST = $(BUILD)/handoff/manifest.txt
 # Sessions of one database side by side, each with THREADS threads
@@ -244,7 +268,8 @@ HANDOFF_JOBS    ?= 3
 handoff-all:
 	@for database in base eco; do \
 	    start=$$(date +%s); \
-	    $(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff check-views check-handoff-sdc HANDOFF_DATABASE=$$database || exit 1; \
+	    $(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff check-views check-handoff-sdc check-handoff-lef \
+	        HANDOFF_DATABASE=$$database || exit 1; \
 	    echo "handoff-all: $$database, $$(( $$(date +%s) - start )) s"; \
 	done
 	@$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_MANIFEST) $(call handoff_views,base) $(call handoff_views,eco)
@@ -252,4 +277,5 @@ handoff-all:
 
 .PHONY: handoff-all
 
-own-checks: check-views check-views-fails check-views-slow-delays-fails check-handoff-sdc check-handoff-sdc-fails
+own-checks: check-views check-views-fails check-views-slow-delays-fails check-handoff-sdc check-handoff-sdc-fails \
+    check-handoff-lef check-handoff-lef-fails
