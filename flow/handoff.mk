@@ -121,9 +121,8 @@ handoff: $(HANDOFF_VIEWS)
 # because the view has no registers from which to take a mean arrival.
 VIEWS_DIR       = $(HANDOFF_WORK)/views
 VIEWS_TOLERANCE = 0.010
-# The model writer removes clock reconvergence pessimism a little differently from the flat session.
-# Its minimum periods lay between the flat figures with and without the removal, up to 9.5 ps above
-# the flat figure with it.
+# The model writer's minimum periods lay between the flat figures with and without clock
+# reconvergence pessimism removal, up to 9.5 ps above the flat figure with it.
 VIEWS_PERIOD_TOLERANCE = 0.025
 VIEWS_WAIVED    = flow/views_waived.txt
 VIEWS_REPORTS   = $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_DIR)/flat_$(corner).txt $(VIEWS_DIR)/view_$(corner).txt)
