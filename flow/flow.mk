@@ -234,8 +234,9 @@ $(REPORTS)/fill_cost_$(FILL_TIMING_DATABASE).rpt: $(fill_timing_in) flow/fill_co
 
 fill-cost: $(REPORTS)/fill_cost_$(FILL_TIMING_DATABASE).rpt
 
-# The fill stage must refuse rules that fill TopMetal2 and rules whose spacing to non-fill is not
-# FILL_SPACE, before it draws anything.
+# The fill stage must refuse rules that fill TopMetal2, rules whose spacing to non-fill is not
+# FILL_SPACE, a keep-out from critical nets below FILL_SPACE and a timing period that is not a
+# number, before it draws anything.
 fill_session = IN=$(RUN)/8_route.odb OUT=$(RUN)/cases/fill_$(1) FILL_RULES=$(RUN)/cases/fill_$(1).json \
     $(LAYOUT) flow/fill.tcl > $(LOGS)/fill_$(1).log 2>&1
 
@@ -246,6 +247,10 @@ fill-fails: $(RUN)/8_route.odb flow/fill.tcl $(FILL_RULES)
 	@sed -e '0,/"space_to_non_fill": $(FILL_SPACE)/s//"space_to_non_fill": 0.3/' $(FILL_RULES) > $(RUN)/cases/fill_spacing.json
 	@$(call expect_failure,fill-fails,$(call fill_session,topmetal2),$(LOGS)/fill_topmetal2.log,the rules fill TopMetal2)
 	@$(call expect_failure,fill-fails,$(call fill_session,spacing),$(LOGS)/fill_spacing.log,space_to_non_fill of Metal1)
+	@cp $(FILL_RULES) $(RUN)/cases/fill_critical_space.json
+	@$(call expect_failure,fill-fails,FILL_CRITICAL_SPACE=0.3 $(call fill_session,critical_space),$(LOGS)/fill_critical_space.log,FILL_CRITICAL_SPACE is below FILL_SPACE)
+	@cp $(FILL_RULES) $(RUN)/cases/fill_no_period.json
+	@$(call expect_failure,fill-fails,FILL_TIMING_PERIOD= $(call fill_session,no_period),$(LOGS)/fill_no_period.log,FILL_TIMING_PERIOD is not a number)
 
 # Flow checks after global placement
 # Unconstrained endpoints, constraints that match nothing, illegal or overlapping macros and open supply
