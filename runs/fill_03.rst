@@ -32,8 +32,9 @@ clock keep-outs, so that the fill stays ``FILL_CRITICAL_SPACE`` (1.0 um) from th
 TopMetal1 keeps its rules' own 3.5 um. Both values are derived in ``flow/config.mk``. The list
 of nets comes from each run's own timing, so it follows the netlist as it changes. The stage
 stops if the timing has no setup path, if a period or threshold is not a number, or if a keep-out
-distance is below ``FILL_SPACE``. Each of these refusals was seen once by hand. With no critical
-nets the stage writes release 1.2's ``8_fill.def`` byte for byte.
+distance is below ``FILL_SPACE``. ``make fill-fails`` sees the last two refused; the first was
+seen once on a session without clocks. With no critical nets the stage writes release 1.2's
+``8_fill.def`` byte for byte.
 
 On release 1.2's base the stage reports::
 
@@ -136,8 +137,7 @@ Not checked
   its own fill, and the kit's extra rules on either GDS.
 - The sign-off's other checks on the new databases. The base's DEF of record changed only in
   its fill section, and the ECO database has release 1.2's netlist.
-- The stage's refusals have no case in ``make fill-fails``, whose make include lies outside the
-  fill stage's files.
+- The refusal of a layout without a timed setup path has no case in ``make fill-fails``.
 - The threshold and width were chosen on release 1.2's base alone. A new netlist (clock gates
   from synthesis, say) gets its own list of nets from the stage, but the derivation's 0.33 ns of
   cost and 0.12 ns between the two extractions should be checked again on it.
