@@ -19,7 +19,12 @@ power_bench_args = $(shell grep -o '+test=[^ ]*\|+seed=[^ ]*\|+period_ns=[^ ]*' 
 power_inputs_present = for file in $(POWER_INPUTS) $(POWER_LIBS); do \
     [ -s $$file ] || { echo "power-breakdown: no $$file"; exit 1; }; done
 
-$(POWER_DIR)/split.tsv: flow/power_split.tcl $(wildcard $(POWER_INPUTS) $(POWER_LIBS))
+# Runs of the same folder name share POWER_DIR, so the run read last is kept beside the results.
+$(POWER_DIR)/run.setting: FORCE
+	@mkdir -p $(@D); echo "POWER_RUN=$(abspath $(POWER_RUN))" > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(POWER_DIR)/split.tsv: flow/power_split.tcl $(POWER_DIR)/run.setting $(wildcard $(POWER_INPUTS) $(POWER_LIBS))
 	@$(power_inputs_present)
 	@mkdir -p $(@D)
 	@echo "power split: $(POWER_RUN)"; start=$$(date +%s); \
@@ -33,7 +38,7 @@ $(POWER_DIR)/split.tsv: flow/power_split.tcl $(wildcard $(POWER_INPUTS) $(POWER_
 
 # Accesses of every memory port in the workload, counted by a probe bound into each channel
 $(POWER_DIR)/sram_accesses.log: scripts/sram_access_probe.sv $(RTL_FILES) $(RTL_SOURCES) $(wildcard tb/*) \
-    $(wildcard $(POWER_RUN)/activity/run.log.cmd)
+    $(POWER_DIR)/run.setting $(wildcard $(POWER_RUN)/activity/run.log.cmd)
 	@$(power_inputs_present)
 	@mkdir -p $(@D)
 	@args="$(power_bench_args)"; [ -n "$$args" ] || { echo "power-breakdown: no workload in $(POWER_RUN)/activity/run.log.cmd"; exit 1; }; \
