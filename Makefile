@@ -20,6 +20,7 @@ include tools/tools.mk
 include tools/sim.mk
 -include flow/flow.mk
 include scripts/checks.mk
+-include scripts/power.mk
 -include eco/eco.mk
 -include eco/patch.mk
 -include flow/handoff.mk
