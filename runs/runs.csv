@@ -39,3 +39,8 @@ fill_02,2026-12-26,784b434,fill cost,0.378,0.000,,,,,,,release 1.1's base in the
 patch_01,2026-12-26,b09b93d,functional patch,-3.575,,,-0.014,,0,,,the L_Q store as a patch of release 1.1's base: 1670 registers changed 208 added 100 removed; 19498 cells changed (35% with spares) against 4%; two trial changes went in at 0.53% and 0.43%; see patch_01.rst
 release_04,2026-12-27,8539596,sign-off,0.377,0.000,,0.074,0,0,57151,2050202,release 1.2: the L_Q store built from synthesis on release 1.1's floorplan with 504 spares; make signoff in a clean clone; SIGNOFF PASS scsi_engine 31 passed (frozen: pins and outline of release 1.1 kept); with the fill as ground wires +0.295/+0.086; see release_04.rst
 release_04,2026-12-27,8539596,sign-off (ECO),,,0.360,0.074,0,0,57151,2050204,release 1.2: ECO round 1 from -0.004 at 7.0 ns with grounded-fill parasitics resized 1 of 57164 cells; SIGNOFF PASS scsi_engine_eco 31 passed; with the fill as ground wires +0.035/+0.086; see release_04.rst
+fill_03,2026-12-27,4d0c145,fill kept off critical nets,0.324,0.000,0.313,0.081,,,,,release 1.2's layout refilled with 1.0 um keep-outs around 2258 nets under 0.6 ns of slack at 7.0 ns; slacks are the sign-off's with the fill as ground (before +0.295 and +0.035); density rules pass but TM2.c; see fill_03.rst
+patch_02,2026-12-27,4d0c145,functional patch,0.325,,,0.086,,0,,,release bases rebuilt from their commits' own trees byte for byte; two trial patches of release 1.2's base at 0.41% and 0.61% of the cells; patch-signoff passed; see patch_02.rst
+handoff_views_01,2026-12-27,4d0c145,hand-off views,,,,,,,,,release 1.2's views rebuilt one corner a session byte for byte; minimum periods now checked against flat timing; a fast view with slow delays refused; the LEF without ANTENNA lines matches release 1.2's; see handoff_views_01.rst
+power_01,2026-12-27,4d0c145,power breakdown,,,,,,,,,release 1.2's workload power (80.7 mW base; 84.1 mW ECO) by group unit and memory: registers' clock pins 39.4 mW; every FIFO read used; see power_01.rst
+power_02,2026-12-27,a60402b,power recovery,0.583,0.000,0.376,0.006,0,,34575,949376,clock gates from synthesis: 48.2 mW base and 50.3 mW ECO at typical (from 80.7 and 84.1); clock slew and sizing trials not kept; sign-off --only groups on the working build; see power_02.rst
