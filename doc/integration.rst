@@ -14,7 +14,7 @@ ECO database (timed at 7.0 ns) into ``build/handoff/eco/``. ``make handoff-all``
 builds both, runs the checks below on each, and writes
 ``build/handoff/manifest.txt`` with the size and SHA-256 checksum of every view
 and the commit they were built from (with a note if the tree held changes).
-The record of release 1.2 (run ``release_04``) lists each file of that build.
+The record of release 1.3 (run ``release_05``) lists each file of that build.
 The corners are ``slow`` (1.08 V, 125 C), ``typ`` (1.2 V, 25 C) and ``fast``
 (1.32 V, -40 C, and -55 C for the SRAMs).
 
@@ -67,14 +67,14 @@ The figures are those of the register that the sign-off takes as the
 reference of each clock, the one nearest the mean arrival. Its late arrival
 adds to the ``-max`` delays and its early arrival to the ``-min`` delays, as
 the sign-off counts them. They are measured on the filled layout, the same in
-both modes, and read (ns, early / late, run ``release_04``):
+both modes, and read (ns, early / late, run ``release_05``):
 
 ============ ======== =================== =================== ===================
 Clock        Database Slow                Typical             Fast
 ============ ======== =================== =================== ===================
-``core_clk`` Base     1.6331 / 1.8050     1.0420 / 1.1516     0.7027 / 0.7767
-``core_clk`` ECO      1.6335 / 1.8054     1.0422 / 1.1519     0.7029 / 0.7769
-``reg_clk``  Both     0.5679 / 0.6277     0.3569 / 0.3945     0.2361 / 0.2609
+``core_clk`` Base     1.8088 / 1.9992     1.1507 / 1.2719     0.7756 / 0.8572
+``core_clk`` ECO      1.8088 / 1.9992     1.1507 / 1.2719     0.7756 / 0.8572
+``reg_clk``  Both     0.6342 / 0.7009     0.3967 / 0.4385     0.2570 / 0.2840
 ============ ======== =================== =================== ===================
 
 In release 1.1 the fill's capacitance put them about 60 ps later at the slow
@@ -91,7 +91,7 @@ point sums.
 
 On both databases the two sessions agree within 0.1 ps at every corner, in
 both modes (1,456 port slacks a corner in ``func`` and 1,472 in ``shift``,
-run ``release_04``):
+run ``release_05``):
 
 ========== ============== ============== ==============
 Database   Slow           Typical        Fast
@@ -123,16 +123,19 @@ fails if the two models differ anywhere else than the reset pins and the
 shortest clock tree path, which the zero latency lowers.
 
 With these arcs, the views of both databases agree with flat timing within
-1.7 ps on all 4,368 port slacks, the resets included, and the check waives
-nothing (run ``release_04``). The resets' setup and recovery slack against the
+2.9 ps on all 4,368 port slacks, the resets included, and the check waives
+nothing (run ``release_05``). Each corner's view is written and timed in a
+session with that corner alone, and the check also compares each clock's
+minimum period in the view with flat timing (within 25 ps; 2.5 ps at most in
+release 1.3), so a fast view that carried slow delays would fail it. The resets' setup and recovery slack against the
 7.0 ns bound, flat and in the view, with the fill, is the same on both
 databases:
 
 ============== ============== ============== ==============
 Port           Slow           Typical        Fast
 ============== ============== ============== ==============
-``core_rst_n`` 6.125 ns       6.451 ns       6.644 ns
-``reg_rst_n``  6.521 ns       6.708 ns       6.807 ns
+``core_rst_n`` 6.278 ns       6.547 ns       6.708 ns
+``reg_rst_n``  6.509 ns       6.701 ns       6.803 ns
 ============== ============== ============== ==============
 
 Largest gap between view and flat timing, over every port:
@@ -140,8 +143,8 @@ Largest gap between view and flat timing, over every port:
 ========== ============== ============== ==============
 Database   Slow           Typical        Fast
 ========== ============== ============== ==============
-Base       1.7 ps         1.3 ps         1.1 ps
-ECO        1.7 ps         1.3 ps         1.0 ps
+Base       2.9 ps         2.0 ps         1.3 ps
+ECO        2.9 ps         2.0 ps         1.3 ps
 ========== ============== ============== ==============
 
 Clocks and resets
@@ -151,25 +154,26 @@ Clocks and resets
 host bridge, whose flops should be balanced to the block's insertion delay.
 ``reg_clk`` enters on the west edge and has no fixed phase to ``core_clk``. In
 scan shift both run at 40 ns. The mean insertion delay from each clock pin to
-the block's registers, as the sign-off measures it (run ``release_04``), is:
+the block's registers, as the sign-off measures it (run ``release_05``), is:
 
 ============ ========== ========== ========== ==========
 Clock        Database   Slow       Typical    Fast
 ============ ========== ========== ========== ==========
-``core_clk`` Base       1.650 ns   1.054 ns   0.713 ns
-``core_clk`` ECO        1.651 ns   1.054 ns   0.713 ns
-``reg_clk``  Both       0.574 ns   0.363 ns   0.241 ns
+``core_clk`` Both       1.850 ns   1.178 ns   0.796 ns
+``reg_clk``  Both       0.639 ns   0.402 ns   0.261 ns
 ============ ========== ========== ========== ==========
 
-Release 1.1's tree was 0.24 ns longer at the slow corner (1.886 ns for
-``core_clk``), so a host bridge balanced to it must be balanced again.
+Release 1.2's tree was 0.20 ns shorter at the slow corner (1.650 ns for
+``core_clk``), since the clock gates now stand between the tree and most
+registers, so a host bridge balanced to it must be balanced again.
 
 The sign-off's runs of record time the layout without its fill (see Fill and
 antennas), so these are the unfilled layout's; the constraints above hold the
-arrivals with the fill. In the flow's clock report of release 1.2's base, with
-the fill, the register arrivals spread from 1.65 to 1.80 ns at the slow corner
-(mean 1.719 ns) and from 0.69 to 0.80 ns at the fast one (mean 0.740 ns). The SRAM clock pins are fed earlier, which
-the chip does not see at the ports.
+arrivals with the fill. In the flow's clock report of release 1.3's base, with
+the fill, the register arrivals spread from 1.81 to 2.03 ns at the slow corner
+(mean 1.904 ns) and from 0.76 to 0.88 ns at the fast one (mean 0.817 ns). The
+SRAM clock pins are fed 0.83 ns earlier at the slow corner, which the chip
+does not see at the ports.
 
 Both resets are asserted low, asynchronous, and must be held low for at least
 200 ns with both clocks running. At power-up both must be asserted together.
@@ -209,13 +213,15 @@ coordinates), and the straps cross 36 ``VDD`` and 37 ``VSS`` straps of the
 block, at 396 and 407 points. Since the drops of the levels add, the chip's
 own grid must keep its share of the budget on top of that.
 
-In the workload run at the typical corner (80.7 mW on the base, run
-``release_04``), the block draws 67.2 mA. Each ``VDD`` feed point carries
-0.170 mA on average and 0.389 mA at most, each ``VSS`` point 0.165 mA on
-average and 0.384 mA at most (``scripts/feed_currents.py`` on the sign-off's
-static IR analysis), and the drop within the block is 0.11% on ``VDD`` and
-0.05% on ``VSS``. The feed lines of the southmost row overlap the block's
-straps by only 3.2 um, where they join by a via of three cuts instead of nine.
+In the workload run at the typical corner (48.2 mW on the base, run
+``release_05``), the block draws 40.2 mA. Each ``VDD`` feed point carries
+0.101 mA on average and 0.346 mA at most, each ``VSS`` point 0.099 mA on
+average and 0.325 mA at most (``scripts/feed_currents.py`` on the sign-off's
+static IR analysis), and the drop within the block is 0.10% on ``VDD`` and
+0.05% on ``VSS``. The ECO database draws 50.3 mW (41.9 mA) at 7.0 ns, with
+0.106 and 0.361 mA at the ``VDD`` points and a drop of 0.11%. The feed lines
+of the southmost row overlap the block's straps by only 3.2 um, where they join
+by a via of three cuts instead of nine.
 
 Fill and antennas
 -----------------
@@ -233,8 +239,10 @@ Metal1 to 5  Squares of 5, 3, 2 and 1 um and 5 x 1 um strips 0.5 um to every oth
              along the layer's routing direction, on the     layer (signal and supply wires, pins,
              kit's fill datatype (22)                        cell and SRAM obstructions), 1.5 um
                                                              to clock wires and SRAM signal pins,
-                                                             0.5 um between shapes, 1.0 um inside
-                                                             the outline
+                                                             1.0 um beside, above and below the
+                                                             wires of nets under 0.6 ns of setup
+                                                             slack at 7.0 ns, 0.5 um between
+                                                             shapes, 1.0 um inside the outline
 TopMetal1    Squares of 10 and 5 um, datatype 22             3.5 um to the straps and pins, 3.0 um
                                                              between shapes and inside the outline
 Activ        Squares of 5 down to 1 um, datatype 22, only    1.1 um to every cell's and SRAM's
@@ -260,24 +268,24 @@ Activ, 3.0 um on TopMetal1. Over the block, TopMetal2 and its fill are the
 chip's, and the chip's TopMetal2 must bring that layer to its 25% minimum.
 
 Densities of each database's GDS by ``scripts/density_report.py``, with
-windows of 800 um stepped by 400 um, in the release run (``release_04``):
+windows of 800 um stepped by 400 um, in the release run (``release_05``):
 
 ========== =========== ============== ============== ====================
 Layer      Bounds      Base           ECO            Least window, base
 ========== =========== ============== ============== ====================
-Activ      35 to 55%   36.30%         36.30%         34.48%
-GatPoly    15% or more 22.39%         22.39%         19.07%
-Metal1     35 to 60%   44.08%         44.08%         42.13%
-Metal2     35 to 60%   39.17%         39.17%         31.86%
-Metal3     35 to 60%   40.65%         40.65%         34.71%
-Metal4     35 to 60%   46.24%         46.25%         37.26%
-Metal5     35 to 60%   54.85%         54.87%         49.39%
-TopMetal1  25 to 70%   44.61%         44.61%         44.31%
+Activ      35 to 55%   36.01%         36.01%         34.78%
+GatPoly    15% or more 22.83%         22.83%         19.12%
+Metal1     35 to 60%   44.36%         44.36%         42.22%
+Metal2     35 to 60%   40.40%         40.40%         33.06%
+Metal3     35 to 60%   41.47%         41.47%         34.80%
+Metal4     35 to 60%   45.93%         45.94%         35.60%
+Metal5     35 to 60%   53.96%         53.96%         43.89%
+TopMetal1  25 to 70%   42.97%         42.98%         41.03%
 TopMetal2  25 to 70%   0              0              0
 ========== =========== ============== ============== ====================
 
 The windows' bounds are 25 to 65% on Activ and 25 to 75% on Metal1 to Metal5;
-the densest window is Metal5's, at 59.8%. The least dense windows of Metal2 to
+the densest window is Metal5's, at 60.0%. The least dense windows of Metal2 to
 Metal5 are the one in the middle of the die (800 to 1,600 um by 400 to
 1,200 um), over the spine between the macro columns, whose routing leaves the
 fill least room.
@@ -297,18 +305,19 @@ reads the fill section as it stands (``make fill-timing``):
 =============================================== ==================== ====================
 Setup at the slow corner / hold at the fast one  Base at 7.3 ns       ECO at 7.0 ns
 =============================================== ==================== ====================
-Sign-off, runs of record (fill passed over)     +0.377 / +0.074 ns   +0.360 / +0.074 ns
-Sign-off, fill as ground wires                  +0.295 / +0.086 ns   +0.035 / +0.086 ns
-Flow's extraction, with the fill                +0.325 / +0.086 ns   +0.184 / +0.086 ns
+Sign-off, runs of record (fill passed over)     +0.583 / +0.006 ns   +0.376 / +0.077 ns
+Sign-off, fill as ground wires                  +0.514 / +0.026 ns   +0.342 / +0.086 ns
+Flow's extraction, with the fill                +0.505 / +0.027 ns   +0.247 / +0.097 ns
 =============================================== ==================== ====================
 
-All from run ``release_04``. The chip's timing of the block should read the
+All from run ``release_05``. The chip's timing of the block should read the
 views' SPEF, which holds the fill. In release 1.1 the fill cost the base 177
 ps of setup in the flow's extraction and 331 ps by the sign-off's with the
-fill grounded (``make fill-cost``, run ``fill_02``). Release 1.2's routing
-stage repairs setup up to 0.4 ns before the fill, so the fill costs its base
-50 ps in the flow's extraction (+0.375 ns routed, +0.325 ns filled) and 82 ps
-grounded.
+fill grounded (``make fill-cost``, run ``fill_02``). Since release 1.3 the
+fill keeps 1.0 um from the wires of every net under 0.6 ns of slack at
+7.0 ns, on their layer and the layers above and below (``runs/fill_03.rst``),
+so it costs the base 33 ps in the flow's extraction (+0.538 ns routed,
++0.505 ns filled) and 69 ps grounded.
 
 In the abstract, every input that the block reads carries its gate area (the
 six unread register-port bits join nothing inside) and every output its
@@ -326,7 +335,7 @@ larger on every side, puts one chip pin on the die edge facing each of the
 747 signal pins, on the pin's layer, and lets the router join them on Metal2
 to Metal5. TopMetal2 straps 6 um wide run east to west over the block on the
 eleven feed lines, and the grid generator joins them to the block's
-TopMetal1 pins. In run ``release_04`` every signal pin was reached with no
+TopMetal1 pins. In run ``release_05`` every signal pin was reached with no
 design rule or antenna violation, all 396 ``VDD`` and 407 ``VSS`` crossings
 got a via, no obstruction of the abstract lies on TopMetal2 or TopVia2, and
 the outline is the die, 2202.08 by 1573.58 um from the origin
@@ -347,8 +356,76 @@ Test
 ----
 
 Eight scan chains with mux-D flops, seven on ``core_clk`` and one on
-``reg_clk``. ``scan_en`` at 1 shifts. ``test_mode`` at 1 bypasses the reset
+``reg_clk``. ``scan_en`` at 1 shifts, and it also opens every clock gate
+through the gate's test enable, so the chains shift through the gated
+registers as through the others. ``test_mode`` at 1 bypasses the reset
 synchronizers. In functional operation both are 0.
+
+Release 1.3
+-----------
+
+Release 1.3 keeps release 1.2's RTL, so nothing changes at the ports.
+Synthesis now puts clock gates on the registers' enables, which cuts the
+workload's power by two fifths, and the fill keeps off the nets that bind
+timing. The sign-off holds the block to release 1.2's pins and outline (its
+frozen check), so the die, the pin shapes and their order are unchanged, and
+the abstract differs from release 1.2's only in its pins' antenna figures,
+which follow the new wires behind them. With its ``ANTENNA`` lines left out,
+the LEF of each database has release 1.2's SHA-256 (``8124b403...``), which
+``make check-handoff-lef`` checks; the whole files change from ``9916da0e...``
+to ``f32dd049...`` (base) and ``a649aa1c...`` (ECO database), so a chip must
+read the new LEF for its antenna check.
+
+The figures that a chip sees moved as follows (run ``release_05`` against
+``release_04``):
+
+============================================ ======================== ========================
+Figure                                       Release 1.2              Release 1.3
+============================================ ======================== ========================
+Instances of the base                        57,164, 504 of them      47,292, 504 of them
+                                             spares                   spares
+Cell area                                    1,007,100 um2            949,376 um2
+Power at typical, workload, base at 7.3 ns   80.7 mW                  48.2 mW
+Power at typical, workload, ECO at 7.0 ns    84.1 mW                  50.3 mW
+Supply current at typical, base              67.2 mA                  40.2 mA
+Current of a ``VDD`` feed point, mean / most 0.170 / 0.389 mA         0.101 / 0.346 mA
+Current of a ``VSS`` feed point, mean / most 0.165 / 0.384 mA         0.099 / 0.325 mA
+Static IR drop, ``VDD`` / ``VSS``            0.11% / 0.05%            0.10% / 0.05%
+``core_clk`` insertion, slow / typ / fast    1.650 / 1.054 / 0.713 ns 1.850 / 1.178 / 0.796 ns
+``core_clk`` insertion, ECO database         1.651 / 1.054 / 0.713 ns 1.850 / 1.178 / 0.796 ns
+``reg_clk`` insertion, slow / typ / fast     0.574 / 0.363 / 0.241 ns 0.639 / 0.402 / 0.261 ns
+============================================ ======================== ========================
+
+The insertion delays are the sign-off's mean clock arrival at the block's
+registers. They grew by 0.20 ns at the slow corner (0.12 ns at the typical and
+0.08 ns at the fast one), because the clock gates, and behind most of them a
+leaf buffer, now stand between the tree and the registers. A host bridge that
+shares ``core_clk`` and was balanced against release 1.2's tree must be
+balanced again. The registers' arrivals also spread wider: the sign-off's
+clock skew is 240 ps against 157 ps, and its port register skew 112 ps
+against 70 ps, within its bounds.
+
+The least port slacks of the base's views, with the signed-off constraints,
+moved as below:
+
+========================== ================================ ================================
+Ports                      Setup, slow, least (1.2 to 1.3)  Hold, fast, least (1.2 to 1.3)
+========================== ================================ ================================
+``xcvr0_``                 1.025 to 0.960 ns                0.108 to 0.086 ns
+``xcvr1_``                 0.941 to 1.070 ns                0.127 to 0.078 ns
+``host0_``                 0.929 to 0.753 ns                0.085 to 0.090 ns
+``host1_``                 0.788 to 1.083 ns                0.100 to 0.088 ns
+``csr_``                   7.211 to 7.286 ns                0.141 to 0.200 ns
+``scan_in``, ``scan_out``  1.028 to 1.570 ns (shift ports   0.142 to 0.132 ns
+                           in the functional session)
+``core_rst_n``             6.095 to 6.248 ns
+``reg_rst_n``              6.482 to 6.470 ns
+========================== ================================ ================================
+
+Every port still meets its budget at every corner. Hold at the fast corner fell by 49 ps at
+most on a group's least port (``xcvr1_``), and single ports moved by up to 0.89 ns of setup
+and 0.20 ns of hold (``host0_cmd_data[44]``), since the layout was built again from the new
+netlist.
 
 Release 1.2
 -----------

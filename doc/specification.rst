@@ -62,7 +62,9 @@ is therefore set to 4, the lower bound.
 The planned size of the engine is restated as the measured size of the frozen
 RTL: 44,082 standard cells after flat synthesis at 4 contexts, with the 12
 SRAM macros apart. This is 38% above the first plan's 32,000. Release 1.2's
-RTL, with the L_Q store (see Credit loop), gives 44,944.
+RTL, with the L_Q store (see Credit loop), gives 44,944. Release 1.3
+synthesizes the same RTL with clock gates on the register enables (see
+Clocks), which take out the enable multiplexers: 34,575 cells.
 
 Data path
 ---------
@@ -485,7 +487,8 @@ to 1) that starts at the origin, so the margin is 10.08 um on the west,
 clock tree, hold cells and repair bring the cells to 980,048 um2 and the
 utilization to 59.7% in the routed layout (run ``signoff_03``). Release 1.2
 keeps this outline and floorplan; its RTL fills the core to 53.4% at the
-start and 60.5% routed, with 504 spare cells (run ``release_04``).
+start and 60.5% routed, with 504 spare cells (run ``release_04``). Release
+1.3's netlist starts at 51.4% and ends at 58.8% routed (run ``release_05``).
 
 Each channel owns one half of the die. Its six macros stand in a column 20 um
 inside the outer edge (west for channel 0, east for channel 1), with a 20 um

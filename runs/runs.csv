@@ -44,3 +44,5 @@ patch_02,2026-12-27,4d0c145,functional patch,0.325,,,0.086,,0,,,release bases re
 handoff_views_01,2026-12-27,4d0c145,hand-off views,,,,,,,,,release 1.2's views rebuilt one corner a session byte for byte; minimum periods now checked against flat timing; a fast view with slow delays refused; the LEF without ANTENNA lines matches release 1.2's; see handoff_views_01.rst
 power_01,2026-12-27,4d0c145,power breakdown,,,,,,,,,release 1.2's workload power (80.7 mW base; 84.1 mW ECO) by group unit and memory: registers' clock pins 39.4 mW; every FIFO read used; see power_01.rst
 power_02,2026-12-27,a60402b,power recovery,0.583,0.000,0.376,0.006,0,,34575,949376,clock gates from synthesis: 48.2 mW base and 50.3 mW ECO at typical (from 80.7 and 84.1); clock slew and sizing trials not kept; sign-off --only groups on the working build; see power_02.rst
+release_05,2026-12-27,444e878,sign-off,0.583,0.000,,0.006,0,0,47280,1992503,release 1.3: clock gates from synthesis and fill kept off critical nets; make signoff in a clean clone; SIGNOFF PASS scsi_engine 31 passed (frozen: pins and outline of release 1.2 kept); 48.2 mW at typical; with the fill as ground wires +0.514/+0.026; see release_05.rst
+release_05,2026-12-27,444e878,sign-off (ECO),,,0.376,0.077,0,0,47360,1993103,release 1.3: ECO round 1 from +0.214 at 7.0 ns added 80 and resized 15 of 47292 cells; SIGNOFF PASS scsi_engine_eco 31 passed; 50.3 mW at typical; with the fill as ground wires +0.342/+0.086; see release_05.rst

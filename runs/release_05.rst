@@ -1,0 +1,228 @@
+Release 1.3
+===========
+
+Release 1.3 is commit 444e878: release 1.2's RTL and floorplan, synthesized with clock gates on
+the register enables, with the fill kept off the nets that bind timing, and its ECO database at
+7.0 ns. In a clean clone of it, with ``build`` a link to a new, empty folder under
+``/var/cache``, on 15 cores, started 1 h 29 min into the working session::
+
+    make signoff THREADS=8                                                        # 131 min
+    # then, side by side on that build:
+    signoff run signoff/scsi_engine.toml --release -j 4 --out build/signoff/release_base
+    signoff run signoff/scsi_engine_eco.toml --release -j 4 --out build/signoff/release_eco
+    make density THREADS=4; make handoff-all THREADS=4; make pictures; make pictures-fails
+
+``make signoff`` rebuilt release 1.2's base from the whole tree of commit 8539596
+(``make release-base``, its synthesized netlist, DEF and GDS byte for byte as recorded in
+``flow/releases.mk``), built release 1.3's base, ran the own checks, then the base's sign-off
+beside the ECO round and the ECO database's sign-off, then ``make fill-signoff-timing``.
+The two ``--release`` runs took 38 and 36 minutes side by side with ``make density``, which
+took 44 minutes for both databases one after the other, then ``make handoff-all`` took
+7 minutes and ``make pictures`` and ``make pictures-fails`` under one each. A first start from
+commit a60402b, 11 minutes earlier, was stopped in its first minute: ``runs/signoff.csv``
+still held release 1.2's figures, which the record check would have failed. The record was
+renewed by ``--record --only`` runs on the working build and committed (444e878).
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF PASS scsi_engine: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS scsi_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS scsi_engine: 31 passed; not applicable: rebuilt, levels, faults       (--release)
+    SIGNOFF PASS scsi_engine_eco: 31 passed; not applicable: rebuilt, levels, faults   (--release)
+
+The fill's timing by the sign-off's extraction (``make fill-signoff-timing``, ``--only slack``
+on the DEFs that carry the fill as ground wires)::
+
+    scsi_engine      PASS  slack  39 of 39 items   setup_slack_ns=0.51405 hold_slack_ns=0.026198
+    scsi_engine_eco  PASS  slack  39 of 39 items   setup_slack_ns=0.34216 hold_slack_ns=0.086479
+
+The base's frozen check holds it to release 1.2's rebuilt base (``pins: 0 changes``,
+``outline: 0 changes``); the ECO database's holds logic, pins, outline and clock tree to the base.
+
+============================================ ====================== ======================
+Figure                                       Base, 7.3 ns           ECO, 7.0 ns
+============================================ ====================== ======================
+Setup slack, slow corner, ``func``           +0.583 ns              +0.376 ns
+Hold slack, fast corner                      +0.006 ns              +0.077 ns
+Setup / hold, fill as ground wires           +0.514 / +0.026 ns     +0.342 / +0.086 ns
+Setup TNS                                    0                      0
+Instances changed by the ECO round           --                     80 added, 15 resized
+                                                                    of 47,292 (0.20%)
+Cells after synthesis                        34,575                 34,575
+Cell area, utilization                       949,376 um2, 58.8%     949,976 um2
+Clock insertion delay, slow / typ / fast     1.850 / 1.178 /        1.850 / 1.178 / 0.796 ns
+                                             0.796 ns
+Clock skew, port register skew               240 ps, 112 ps         240 ps, 112 ps
+Power at typical, workload                   48.220 mW              50.268 mW
+Static IR drop, worst rail                   0.10%                  0.11%
+Lines and branches covered                   97.7%, 97.0%           97.7%, 97.0%
+Mutants caught, all and control              96.7%, 85.0%           96.7%, 85.0%
+============================================ ====================== ======================
+
+Against release 1.2 (``release_04``) the workload power fell by 40.2% on both databases
+(80.680 to 48.220 mW, and 84.122 to 50.268 mW). The base gained 206 ps of setup and lost 68 ps
+of hold in the run of record, and its tree is 0.20 ns longer at the slow corner. With the fill
+as ground wires the ECO database kept +0.342 ns against release 1.2's +0.035 ns.
+
+The ECO round read the sign-off's parasitics of the base's DEF with its fill as ground wires,
+which start at +0.214 ns at 7.0 ns in the flow's timing. It added 80 cells and resized 15
+(0.20% against the 4% allowance), filled the database again and ended at +0.247 ns in the flow's
+extraction with the fill.
+
+Power
+-----
+
+``make power-breakdown`` on the two sign-off runs of record (the tables of release 1.2 are in
+``runs/power_01.rst``):
+
+================================= =============== ===============
+Group, mW                         Base, 7.3 ns    ECO, 7.0 ns
+================================= =============== ===============
+Clock tree: buffers and inverters 12.210          12.727
+Clock tree: clock gates           3.166           3.302
+Clock tree: registers' clock pins 8.781           9.150
+Registers, the rest               5.224           5.447
+Combinational logic               3.565           3.718
+SRAM macros                       15.261          15.910
+Leakage                           0.014           0.014
+Total                             48.220          50.268
+================================= =============== ===============
+
+The FIFOs are now the largest single share (14.7 mW on the base), for accesses whose data are
+all used. The shares that a further change could cut, by the breakdown::
+
+    1  clock pins of registers that hold      4.895 mW  1016 of the 2240 registers on a free-running
+                                                       clock change their output in fewer than 1%
+                                                       of its cycles
+    2  upper clock tree behind no gate        3.155 mW
+    3  leaf clock buffers behind no gate      2.066 mW
+    4  SRAM clocks in cycles without access   0.588 mW
+
+The block draws 40.2 mA on the base (``scripts/feed_currents.py``): 0.101 mA on average and
+0.346 mA at most at a ``VDD`` feed point, 0.099 and 0.325 mA at a ``VSS`` point.
+
+The fill
+--------
+
+The fill stage kept its fill 1.0 um from the wires of 2,210 nets under 0.6 ns of setup slack at
+7.0 ns on the base (117,522 um of wire, 59,223 keep-outs), and of as many nets in the ECO round
+(117,517 um).
+
+============ =============================== ===============================
+Layer        Base: shapes, share of the die  ECO: shapes, share of the die
+============ =============================== ===============================
+Metal1       135,695, 17.08%                 135,627, 17.08%
+Metal2       121,093, 23.60%                 121,098, 23.59%
+Metal3       98,163, 22.28%                  98,132, 22.27%
+Metal4       97,738, 25.88%                  97,700, 25.88%
+Metal5       142,556, 35.97%                 142,567, 35.97%
+TopMetal1    8,607, 23.32%                   8,616, 23.33%
+Activ (GDS)  9,283 squares, 90,219 um2       9,262 squares, 90,215 um2
+============ =============================== ===============================
+
+Density
+-------
+
+``make density``: the kit's DRC with its density rules, in the configurations of their own::
+
+    OPEN  drc  3 of 4 items passed   fail rule/TM2.c [open: TopMetal2 is the chip's layer, ...]
+    SIGNOFF PARTIAL scsi_engine_density (not signed off): 0 passed; open: drc
+    OPEN  drc  3 of 4 items passed   fail rule/TM2.c [open: TopMetal2 is the chip's layer, ...]
+    SIGNOFF PARTIAL scsi_engine_eco_density (not signed off): 0 passed; open: drc
+
+The kit's density rules found one marker on each GDS, TM2.c (TopMetal2 at 0% against 25%),
+the configurations' only pending row. ``scripts/density_report.py``, windows of 800 um stepped
+by 400 um:
+
+========== ========== ============= ============= ============= =============
+Layer      Bounds     Base, global  Base, windows ECO, global   ECO, windows
+========== ========== ============= ============= ============= =============
+Activ      35-55      36.01         34.78-37.54   36.01         34.78-37.54
+GatPoly    >=15       22.83         19.12-25.28   22.83         19.12-25.27
+Metal1     35-60      44.36         42.22-46.24   44.36         42.22-46.24
+Metal2     35-60      40.40         33.06-41.97   40.40         33.06-41.97
+Metal3     35-60      41.47         34.80-42.69   41.47         34.80-42.69
+Metal4     35-60      45.93         35.60-49.46   45.94         35.60-49.46
+Metal5     35-60      53.96         43.89-59.98   53.96         43.89-59.98
+TopMetal1  25-70      42.97         41.03-44.54   42.98         41.03-44.58
+TopMetal2  25-70      0             0             0             0
+========== ========== ============= ============= ============= =============
+
+Against release 1.2 the global density fell by 0.3 points on Metal4, 0.9 on Metal5 and 1.6 on
+TopMetal1, where the keep-outs lie, and the least dense Metal2 window rose from 31.9 to 33.1%.
+
+Own checks and view checks
+--------------------------
+
+All passed, and each refused its bad input (``refused as it must`` in the log):
+
+================================ ==============================================================
+Check                            Result
+================================ ==============================================================
+Scan shift                       8,928 scan registers in eight chains through the clock gates,
+                                 SCAN SHIFT PASS; the 48 spare flops join no chain
+No TopMetal2                     no shape on layer 134, any datatype
+Utilization                      51.4% at the start, core as at the floorplan; 58.8% final
+IR feed points                   396 on 36 VDD straps, 407 on 37 VSS straps
+Antennas, stricter deck          no violation, base and ECO database
+Fill stage refusals              rules that fill TopMetal2, rules whose spacing to non-fill is
+                                 not ``FILL_SPACE``, a critical-net keep-out below it, a period
+                                 that is not a number
+Timing views against flat        4,368 port slacks, largest gap 2.9 ps (10 ps allowed); the six
+                                 minimum periods within 2.5 ps (25 ps allowed) (base, in
+                                 ``make signoff``); a fast view with slow delays refused
+Hand-off constraints, plain sta  8,784 port slacks, largest gap 0.1 ps (2 ps allowed), no error
+                                 or warning (base, in ``make signoff``)
+Abstract against release 1.2     SHA-256 without its 4,465 ``ANTENNA`` lines 8124b403...,
+                                 release 1.2's; a pin moved by 5 nm refused
+Abstract in a chip               747 of 747 pins routed, 396 and 407 TopMetal2 crossings joined,
+                                 nothing on TopMetal2 or TopVia2
+================================ ==============================================================
+
+Manifest
+--------
+
+``make handoff-all`` wrote ``build/handoff/manifest.txt`` (excerpt)::
+
+    commit 444e87818f5c6996145b954077c1d6fc2dd11411
+    tree clean
+
+           bytes  sha256                                                            file
+       107822912  31ddd16d1b66633e481c6067c07b5a27dd85e57a06ca76a5b2be8c7e7b1e90e8  base/scsi_engine.gds
+          343195  f32dd04979af3c2e5ed874c13b8550ac5898375eaa14092cebafbddce7dbd18d  base/scsi_engine.lef
+         7197772  f4b83270d8294234c81ea452b499411f5c2e0751108d7e9163dc7f9c0c50ac09  base/scsi_engine.v
+       107857440  59d9488c9c45e52ecdc96cc93f2e3e77e913403f5efd3573c3c3ab522ede31f9  eco/scsi_engine.gds
+          343048  a649aa1c05c2ad8e55817fbc5984e3d8acdcf8296a17d01f0647a228bd81c13f  eco/scsi_engine.lef
+         7203708  25c5ad32c520901df15b5019a2cfbc96822f7340552c38e7ec0575b7e589ec93  eco/scsi_engine.v
+
+The two LEFs differ from each other and from release 1.2's (``9916da0e...``) in their pins'
+antenna figures alone, which follow the wires behind the pins. With their ``ANTENNA`` lines left
+out (4,465 in the base's, 4,462 in the ECO database's), both have release 1.2's SHA-256,
+``8124b403...``, which ``make check-handoff-lef`` requires, so the outline, the pins and the
+obstructions are unchanged. The views of both databases agreed with flat timing within 2.9 ps on
+4,368 port slacks and within 2.5 ps on the six minimum periods, each corner written and timed
+in a session of its own, and the hand-off constraints with the signed-off ones within 0.1 ps on
+8,784. No view is committed.
+
+Pictures
+--------
+
+``make pictures`` drew ``doc/routed_layout.png`` (the base's whole die) and
+``doc/eco_worst_path.png`` (1,600 by 1,200 pixels, 200 by 150 um at (1172.76, 793.22) um, on the
+worst setup path at 7.0 ns, +0.376 ns, 21 of its 37 cells in the window) from this build's GDS
+and the ECO sign-off's setup report. The script counted 38,780 pixels of the path (at least
+9,991) and 6,006 of the Activ fill (at least 1,469), and ``make pictures-fails`` saw it refuse a
+window off the path and a GDS without its Activ fill.
+
+Not checked or left out
+-----------------------
+
+The sign-off's runs of record time the layouts without their fill, whose section of the DEF
+its extraction passes over; the grounded-fill runs above stand in. The sign-off's notes list
+what else it leaves out: density, judged by ``make density`` apart; the SRAMs' insides in DRC and
+LVS; equivalence with ``scan_en`` and ``test_mode`` at 0; and 93 of 30,379 compare points of
+the RTL check, which rest on random cycles. ``make patch`` was not run in this build
+(``runs/patch_02.rst`` has its runs on release 1.2's base).
