@@ -15,9 +15,15 @@ detailed_route -output_drc $::env(OUT).drc.rpt -verbose 1
 extract_corners $::env(OUT).extracted
 set slew_misses [sta::max_slew_violation_count]
 set routed_wns [sta::worst_slack -max -corner slow]
+set routed_hold [sta::worst_slack -min]
 puts "routed_slew_misses $slew_misses"
 puts [format "routed_setup_wns_ns %.3f" $routed_wns]
-if {$slew_misses > 0 || $routed_wns < $::env(ROUTED_SETUP_MARGIN)} {
+puts [format "routed_hold_wns_ns %.3f" $routed_hold]
+# Hold is repaired here too when it is short of HOLD_MARGIN, not only when it fails: in release 1.3's
+# base the global route's repair left +0.085 ns on estimates, the routed wires took it to +0.027 ns
+# at the fast corner on writes into a queue table's SRAM (whose library hold time there is 0.37 ns),
+# and the sign-off read +0.006 ns.
+if {$slew_misses > 0 || $routed_wns < $::env(ROUTED_SETUP_MARGIN) || $routed_hold < $::env(HOLD_MARGIN)} {
     foreach inst [$block getInsts] {
         if {[lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] >= 0} {
             odb::dbInst_destroy $inst
@@ -35,7 +41,7 @@ if {$slew_misses > 0 || $routed_wns < $::env(ROUTED_SETUP_MARGIN)} {
     }
     repair_design
     repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -sequence {size buffer swap} -skip_last_gasp
-    if {[sta::worst_slack -min] < 0} {
+    if {[sta::worst_slack -min] < $::env(HOLD_MARGIN)} {
         repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
     }
 
