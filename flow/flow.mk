@@ -136,7 +136,7 @@ $(STAMPS)/place: $(RUN)/4_gplace.odb $(REPORTS)/flow_checks.rpt flow/detail_plac
     $(STAMPS)/spares.setting eco/spares.tcl eco/patch_common.tcl FORCE
 	$(update_stamp)
 
-$(STAMPS)/cts: $(RUN)/5_place.odb flow/clock_tree.tcl $(SDC_FILE) $(SCRIPTS) FORCE
+$(STAMPS)/cts: $(RUN)/5_place.odb flow/clock_tree.tcl flow/clock_top.tcl $(SDC_FILE) $(SCRIPTS) FORCE
 	$(update_stamp)
 $(STAMPS)/groute: $(RUN)/6_cts.odb flow/global_route.tcl $(SDC_FILE) $(SCRIPTS) FORCE
 	$(update_stamp)
@@ -194,6 +194,22 @@ $(REPORTS)/clocks_%.rpt: $(RUN)/%.odb flow/report_clocks.tcl $(SCRIPTS)
 	    PARASITICS=$(if $(filter 6_cts,$*),placement,$(if $(filter 7_groute,$*),global_routing,extract)) \
 	    $(LAYOUT) flow/report_clocks.tcl > $(LOGS)/clocks_$*.log 2>&1 || (tail $(LOGS)/clocks_$*.log; exit 1)
 	@cat $@
+
+# Where the clock delay goes
+# The split of core_clk's path into trunk, upper levels, gates, buffers behind them and leaves, at
+# each corner, on a sign-off run's parasitics (CLOCK_SPLIT_RUN) of the final layout.
+CLOCK_SPLIT_RUN ?= $(BUILD)/signoff/full
+split_corner_slow := slow_1p08V_125C
+split_corner_typ  := typ_1p20V_25C
+split_corner_fast := fast_1p32V_m40C
+
+$(REPORTS)/clock_split_%.rpt: $(RUN)/9_final.odb flow/clock_split.tcl
+	@mkdir -p $(@D) $(LOGS)
+	@echo "clock split: $*"; IN=$< CORNER=$* LIBS="$(handoff_libs_$*)" SPEF=$(CLOCK_SPLIT_RUN)/parasitics/$(split_corner_$*).spef \
+	    OUT=$@ $(LAYOUT) flow/clock_split.tcl > $(LOGS)/clock_split_$*.log 2>&1 || (tail $(LOGS)/clock_split_$*.log; exit 1)
+	@head -8 $@
+
+clock-split: $(REPORTS)/clock_split_slow.rpt $(REPORTS)/clock_split_typ.rpt $(REPORTS)/clock_split_fast.rpt
 
 # Routed base timed at the ECO's period, with the cells that a trial setup repair would touch
 # SIGNOFF_PARASITICS names the parasitics folder of a sign-off run on this layout, whose files are
@@ -335,5 +351,5 @@ early: $(RUN)/5_place.odb
 # What CI runs on every landing, after the flow through placement
 layout-checks: place check-floorplan check-floorplan-fails check-flow-fails early equivalence
 
-.PHONY: unit-cells synth floorplan place image route what-if fill-timing fill-cost fill-fails check-floorplan check-floorplan-fails check-flow-fails early layout-checks FORCE
+.PHONY: unit-cells synth floorplan place image route clock-split what-if fill-timing fill-cost fill-fails check-floorplan check-floorplan-fails check-flow-fails early layout-checks FORCE
 FORCE:
