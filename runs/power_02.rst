@@ -42,10 +42,13 @@ ECO database at 7.0 ns                   84.1 mW        50.3 mW
 The cell count falls because the enable multiplexers go. The equivalence check proved the placed
 netlist against the RTL (exit 0, 45 s), scan shift passed all eight chains through the gates,
 and the sign-off's equiv, gatesim, rtl, structure, crossings, slack and clocks groups passed on
-the first routed base. Its setup slack at 7.3 ns was +0.583 ns and its hold slack +0.006 ns, on
-a write into ``u_queue_c`` at the fast corner whose capture clock reaches the macro 0.27 ns
-before the gated register's. The ECO round then changed 123 of 47,292 cells and ended at
-+0.395 / +0.077 ns at 7.0 ns. With the fill as ground wires the two read +0.289 / +0.028 and
+the first routed base. Its setup slack at 7.3 ns was +0.583 ns and its hold slack +0.006 ns at
+the fast corner, from channel 1's register ``queue_c_wdata[61]`` straight to ``A_DIN[61]`` of its
+``u_queue_c`` macro, whose library hold time there is 0.368 ns. The flow repairs hold on
+the estimates after global route, and the repair on the routed wires ran only on negative slack,
+so nothing padded the path once the routed wires had taken most of its margin
+(``runs/release_05.rst`` gives the release's figures). The ECO round then changed 123 of 47,292 cells and ended at +0.395 /
++0.077 ns at 7.0 ns. With the fill as ground wires the two read +0.289 / +0.028 and
 +0.292 / +0.087 ns, before the fill kept off the critical nets (``fill_03``) went in.
 
 The gates cost insertion delay. The registers' mean clock arrival at the slow corner went from

@@ -72,6 +72,34 @@ which start at +0.214 ns at 7.0 ns in the flow's timing. It added 80 cells and r
 (0.20% against the 4% allowance), filled the database again and ended at +0.247 ns in the flow's
 extraction with the fill.
 
+Hold at the fast corner
+-----------------------
+
+The base's hold slack of +0.006 ns is a write into a queue table. The path runs from channel 1's
+register ``queue_c_wdata[61]`` straight to a data pin of its queue C macro, with no cell between,
+in the sign-off's fast-corner hold report::
+
+    Startpoint: u_channel1.u_queue_manager.queue_c_wdata[61]$_DFFE_PP_
+    Endpoint: u_channel1.u_queue_c.u_macro
+       0.7680 ^ u_channel1.u_queue_manager.queue_c_wdata[61]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
+       0.9135 ^ u_channel1.u_queue_c.u_macro/A_DIN[61] (RM_IHPSG13_1P_256x64_c2_bm_bist)
+       0.5026 ^ u_channel1.u_queue_c.u_macro/A_CLK (RM_IHPSG13_1P_256x64_c2_bm_bist)
+       0.3683   library hold time
+       0.0057   slack (MET)
+
+The SRAM's library hold time at the fast corner, 0.368 ns, is what the path must cover. The
+macro's clock comes 0.27 ns before the register's, as the SRAM clock branch runs ahead by design,
+and an earlier capture clock eases hold on a write into the macro. The flow's hold repair after
+global route left its worst hold slack at +0.085 ns on the estimates
+(``after repair: setup WNS 0.618 TNS 0.000, hold WNS 0.085``), and on the routed and filled
+wires the flow's own fast-corner timing read +0.027 ns. The repair on the routed wires ran hold
+repair only on negative slack, so nothing padded the path, and the sign-off read +0.006 ns. In
+this build that repair did not run at all, since the routed setup stood at +0.538 ns against its
+0.4 ns margin and no pin was over its slew limit.
+
+The flow now repairs hold on the routed wires whenever it is short of the 0.1 ns margin
+(``flow/detail_route.tcl``). The clock record of the next release will give its effect.
+
 Power
 -----
 

@@ -187,9 +187,13 @@ Open:
   16% fewer buffers and 3% less power but no less delay, more skew and too
   little SRAM advance (`runs/power_02.rst`). A chip that balances the host
   bridge against `core_clk` must do so again (integration notes, Release 1.3).
-- The base's hold slack is +0.006 ns at the fast corner, on writes into the
-  queue tables, whose macro clock comes 0.27 ns before the gated registers'
-  (the SRAM clock branch runs ahead by design).
+- The base's hold slack is +0.006 ns at the fast corner, from a register
+  straight into an SRAM data pin with a 0.368 ns library hold time, which the
+  repair on the routed wires left alone as it ran only on negative slack
+  (`runs/release_05.rst`, Hold at the fast corner). The flow now repairs hold
+  on the routed wires whenever it is short of the 0.1 ns margin
+  (`flow/detail_route.tcl`), and the clock record of the next release will
+  give its effect.
 - Of the remaining workload power, the registers that hold behind no gate
   take 4.9 mW at their clock pins and the clock tree above them about
   5.2 mW more (`make power-breakdown` on the release's run). The
