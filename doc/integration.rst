@@ -290,17 +290,30 @@ Metal5 are the one in the middle of the die (800 to 1,600 um by 400 to
 1,200 um), over the spine between the macro columns, whose routing leaves the
 fill least room.
 
+Activ reaches 36.0% against the kit's 35% minimum with its fill in the die's
+margin and the SRAM halos alone, because the rows are full of cells and no
+fill may lie over a cell.
+
 The kit's density rules pass on both GDS but for TopMetal2's minimum (TM2.c),
 which is the chip's (``make density``, with configurations of their own whose
-pending row holds that rule alone).
+pending row holds that rule alone). A block that must not draw TopMetal2
+cannot meet it, and the chip's TopMetal2 brings the layer up. The sign-off's
+configurations of record leave the density rules out and stay at SIGNOFF PASS.
 
 The sign-off's extraction passes over the DEF's fill section, so its runs of
 record time each database without its fill. The same extraction does count
 fill drawn as wires of a ground net, and ``make fill-signoff-timing`` times a
-DEF that carries the fill so (``flow/fill_as_ground.tcl``); grounded fill loads
-each wire at least as much as floating fill does. The ECO round repairs
-against those parasitics. The flow's extraction, which writes the views' SPEF,
-reads the fill section as it stands (``make fill-timing``):
+DEF that carries the fill so (``flow/fill_as_ground.tcl``). Grounded fill loads
+each wire at least as much as floating fill does, as the sign-off counts
+coupling to ground. The ECO round repairs against those parasitics. That
+second DEF serves parasitics and timing alone, and the layout checks judge the
+DEF and GDS of record. The database of record cannot carry its fill as ground
+wires, because the sign-off's placement check then fails on the Metal1 wires
+over 6,651 cells and its GDS check wants the wires on the drawing datatype,
+where they would no longer be fill (``runs/fill_01.rst``). The flow's
+extraction, which writes the views' SPEF, reads the fill section as it stands
+(``make fill-timing``). Its model of the floating fill was not compared with a
+field solver.
 
 =============================================== ==================== ====================
 Setup at the slow corner / hold at the fast one  Base at 7.3 ns       ECO at 7.0 ns

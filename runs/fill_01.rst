@@ -6,7 +6,7 @@ the fill stage was written (21ffcca to 784b434). Every sign-off figure here come
 ``signoff run --only`` of the named checks; the runs of record are in ``release_03``.
 
 What the sign-off's extraction reads
------------------------------------
+------------------------------------
 
 The sign-off extracts its parasitics afresh from the DEF it is given.
 
@@ -123,3 +123,6 @@ grounded-fill DEF instead, the round resized 27 cells (0.05%) and the filled ECO
 +0.281 ns in the flow's extraction and +0.267 ns in the sign-off's extraction of grounded fill.
 
 Streaming the same DEF twice, under Python hash seeds 1 and 2, gave the same GDS bytes.
+
+Version 1.6d of the sign-off was tried again on release 1.1's base, whose DEF with its fill
+section still read +0.581 ns, as without the fill.

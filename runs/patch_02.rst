@@ -111,4 +111,7 @@ Not checked
   tree's, not release 1.2's. They are the same today. Once the flow's fill or constraints change,
   a patch of release 1.2 will be filled and timed by the new ones.
 - No timing ECO round at 7.0 ns was run on the patched databases.
+- Registers that a change renames must be listed by hand (``runs/patch_01.rst``).
+- A new tool version changes the rebuilt bases, which then stop ``make release-base``, the frozen
+  check and the patch until ``flow/releases.mk`` is renewed.
 - The trials are not those of ``runs/patch_01.rst``, so the two records compare only in kind.

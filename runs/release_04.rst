@@ -72,9 +72,11 @@ filled the database again and ended at +0.184 ns in the flow's extraction with t
 Layout stages
 -------------
 
-Two flow changes came with this release, both for the base's timing with its fill. Setup is
-repaired with 0.3 ns in hand on the placement and global-route estimates, and the routing stage
-extracts the routed wires and repairs slews and setup up to 0.4 ns before the fill. In this
+Two flow changes came with this release, both for the base's timing with its fill. In the
+release's first base the estimates read one path (into ``lq_reply_accept``) 0.8 ns better than
+its routed wires did, since the global-route estimate missed a detour. Setup is now repaired
+with 0.3 ns in hand on the placement and global-route estimates, and the routing stage extracts
+the routed wires and repairs slews and setup up to 0.4 ns before the fill. In this
 build the routed base read +0.067 ns, the repair sized cells on two nets, and it read +0.375
 ns after (``8_route`` log). The spares went in after detailed placement
 (``5_place.spares.rpt``): 24 clusters, 504 cells, 6,445 um2, a register of the chosen units 58

@@ -53,6 +53,11 @@ Instances changed by the ECO round           --                     80 added, 15
                                                                     of 47,292 (0.20%)
 Cells after synthesis                        34,575                 34,575
 Cell area, utilization                       949,376 um2, 58.8%     949,976 um2
+Core                                         2182.08 x 1553.58 um   the same
+                                             at (10.08, 11.34)
+Gcell edges over capacity, routed            0 (621 over the        0
+                                             adjusted capacity,
+                                             all with free tracks)
 Clock insertion delay, slow / typ / fast     1.850 / 1.178 /        1.850 / 1.178 / 0.796 ns
                                              0.796 ns
 Clock skew, port register skew               240 ps, 112 ps         240 ps, 112 ps
@@ -67,10 +72,17 @@ Against release 1.2 (``release_04``) the workload power fell by 40.2% on both da
 of hold in the run of record, and its tree is 0.20 ns longer at the slow corner. With the fill
 as ground wires the ECO database kept +0.342 ns against release 1.2's +0.035 ns.
 
+The 34,575 cells after synthesis (44,944 in release 1.2) are 8% above the plan's 32,000 at the
+lowest context depth, because the queue manager's two 256-bit tag bitmaps with their search, the
+queue of waiting L_Qs and the deframer's queue of ended IUs do not fit the plan's figures (see the
+specification, Units). The locked ``cells = 64000`` is twice the plan's figure. The size check
+passes against either, so no item is pending for it.
+
 The ECO round read the sign-off's parasitics of the base's DEF with its fill as ground wires,
 which start at +0.214 ns at 7.0 ns in the flow's timing. It added 80 cells and resized 15
-(0.20% against the 4% allowance), filled the database again and ended at +0.247 ns in the flow's
-extraction with the fill.
+(0.20% against the 4% allowance), which took the flow's fast-corner hold from +0.027 to
++0.098 ns, filled the database again and ended at +0.247 ns in the flow's extraction with the
+fill. Its SRAM step resized no buffer behind an SRAM output (``sram_cells_resized 0``).
 
 Hold at the fast corner
 -----------------------
@@ -103,21 +115,27 @@ The flow now repairs hold on the routed wires whenever it is short of the 0.1 ns
 Power
 -----
 
-``make power-breakdown`` on the two sign-off runs of record (the tables of release 1.2 are in
-``runs/power_01.rst``):
+``make power-breakdown`` on the two sign-off runs of record, with release 1.2's base beside them
+(the tables of release 1.2 are in ``runs/power_01.rst``). The clock tree counts its buffers, its
+gates and the registers' clock pins, and the registers' row is the rest of their power.
 
-================================= =============== ===============
-Group, mW                         Base, 7.3 ns    ECO, 7.0 ns
-================================= =============== ===============
-Clock tree: buffers and inverters 12.210          12.727
-Clock tree: clock gates           3.166           3.302
-Clock tree: registers' clock pins 8.781           9.150
-Registers, the rest               5.224           5.447
-Combinational logic               3.565           3.718
-SRAM macros                       15.261          15.910
-Leakage                           0.014           0.014
-Total                             48.220          50.268
-================================= =============== ===============
+================================= =============== =============== ===============
+Group, mW                         Release 1.2,    Base, 7.3 ns    ECO, 7.0 ns
+                                  base
+================================= =============== =============== ===============
+Clock tree: buffers and inverters 18.604          12.210          12.727
+Clock tree: clock gates           0.042           3.166           3.302
+Clock tree: registers' clock pins 39.417          8.781           9.150
+Registers, the rest               3.746           5.224           5.447
+Combinational logic               3.603           3.565           3.718
+SRAM macros                       15.253          15.261          15.910
+Leakage                           0.014           0.014           0.014
+Total                             80.680          48.220          50.268
+================================= =============== =============== ===============
+
+The gates cost 3.2 mW of their own and save 30.6 mW at the registers' clock pins and 6.4 mW in
+the tree's buffers. The registers' own power grows by 1.5 mW, since without the enable
+multiplexers new data reach their D pins whether or not they load.
 
 The FIFOs are now the largest single share (14.7 mW on the base), for accesses whose data are
 all used. The shares that a further change could cut, by the breakdown::
@@ -149,6 +167,7 @@ Metal4       97,738, 25.88%                  97,700, 25.88%
 Metal5       142,556, 35.97%                 142,567, 35.97%
 TopMetal1    8,607, 23.32%                   8,616, 23.33%
 Activ (GDS)  9,283 squares, 90,219 um2       9,262 squares, 90,215 um2
+Metal, all   603,852                         603,740
 ============ =============================== ===============================
 
 Density
@@ -245,6 +264,23 @@ and the ECO sign-off's setup report. The script counted 38,780 pixels of the pat
 9,991) and 6,006 of the Activ fill (at least 1,469), and ``make pictures-fails`` saw it refuse a
 window off the path and a GDS without its Activ fill.
 
+Surviving mutants
+-----------------
+
+Four mutants survive within the sign-off's bars, and for none of them is there a case at the
+ports::
+
+    survivor 15 (all): rtl/scsi_channel.sv:84: u_register_file.enable[0] inverted in 'enable || |enable_delay', in the logic of u_channel0.u_control_gate.enable
+    survivor 91 (control): rtl/queue_manager.sv:1081: the case match for 'if (bus_reset_pending) begin' stuck at 0, in the logic of u_channel1.u_queue_manager.reply
+    survivor 94 (control): rtl/iu_deframer.sv:595: u_channel1.u_data_path.u_iu_deframer.data_in_done is never reset
+    survivor 108 (control): rtl/iu_deframer.sv:212: u_channel0.u_data_path.u_iu_deframer.reply_clear is never reset
+
+Three are those of ``runs/signoff_02.rst`` (14, 91 and 107 there). Mutant 15 only delays a
+channel's bus reset after ENABLE by a cycle, a time that the interface leaves unspecified. Mutant
+94 drops the reset of the deframer's ``data_in_done``, whose input comes from flops with a reset,
+so it is 0 from the first clock edge of every reset, which lasts at least 100 ns with both clocks
+running. The sign-off had proved it equivalent before the store was added.
+
 Not checked or left out
 -----------------------
 
@@ -252,5 +288,6 @@ The sign-off's runs of record time the layouts without their fill, whose section
 its extraction passes over; the grounded-fill runs above stand in. The sign-off's notes list
 what else it leaves out: density, judged by ``make density`` apart; the SRAMs' insides in DRC and
 LVS; equivalence with ``scan_en`` and ``test_mode`` at 0; and 93 of 30,379 compare points of
-the RTL check, which rest on random cycles. ``make patch`` was not run in this build
+the RTL check, which rest on 20,000 random cycles. The registers' clocks, clock gates
+included, are all proved. ``make patch`` was not run in this build
 (``runs/patch_02.rst`` has its runs on release 1.2's base).
