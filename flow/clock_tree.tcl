@@ -32,9 +32,42 @@ foreach iterm $sram_pins {
     $iterm disconnect
 }
 
+# Clock gates beside their registers
+# Synthesis places a gate by its enable logic; the clock it drives runs to its registers, so each
+# gate from synthesis moves to the centre of the registers behind it before the tree is built.
+set moved 0
+foreach inst [expr {$::env(CLOCK_GATES_TO_REGISTERS) ? [$block getInsts] : {}}] {
+    if {![string match "*lgcp*" [[$inst getMaster] getName]] || [$inst getName] in $::env(CLOCK_CHANNEL_GATES)} continue
+    if {[$inst isFixed]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set x 0
+    set y 0
+    set n 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] lx ly
+        incr x $lx
+        incr y $ly
+        incr n
+    }
+    if {$n == 0} continue
+    $inst setLocation [expr {$x / $n}] [expr {$y / $n}]
+    incr moved
+}
+detailed_placement
+puts "clock gates moved to their registers: $moved"
+
 # Register trees
-# Leaves drive eight pins at most, the library's fanout limit.
+# The tree builder builds the whole tree, with leaves that drive eight pins at most, the library's
+# fanout limit; flow/clock_top.tcl then keeps its lower levels and builds the top of its own.
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+if {$::env(CLOCK_TOP)} {
+    source flow/clock_top.tcl
+    puts "clock top: [clock_top::build]"
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
