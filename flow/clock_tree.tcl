@@ -32,42 +32,45 @@ foreach iterm $sram_pins {
     $iterm disconnect
 }
 
-# Clock gates beside their registers
-# Synthesis places a gate by its enable logic; the clock it drives runs to its registers, so each
-# gate from synthesis moves to the centre of the registers behind it before the tree is built.
-set moved 0
-foreach inst [expr {$::env(CLOCK_GATES_TO_REGISTERS) ? [$block getInsts] : {}}] {
-    if {![string match "*lgcp*" [[$inst getMaster] getName]] || [$inst getName] in $::env(CLOCK_CHANNEL_GATES)} continue
-    if {[$inst isFixed]} continue
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} continue
-    set x 0
-    set y 0
-    set n 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [[$iterm getInst] getLocation] lx ly
-        incr x $lx
-        incr y $ly
-        incr n
+# Trunk
+# A root buffer at the pin drives a trunk down the block's centre line to a hub buffer, and the tree
+# builder builds the tree from the hub. Both are held while the tree is built. From a buffer root
+# the tree builder also takes inverters, and its inverter pairs behind the clock gates are faster
+# than the buffers that it otherwise keeps to (clock record).
+set port_net [[$block findBTerm core_clk] getNet]
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set trunk_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set trunk_loads {}
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend trunk_loads $iterm
+        $iterm disconnect
     }
-    if {$n == 0} continue
-    $inst setLocation [expr {$x / $n}] [expr {$y / $n}]
-    incr moved
+}
+set trunk_cells {}
+set trunk_input $port_net
+foreach {name y} [list clock_root [expr {[$pin_box yMin] - 10 * $dbu}] \
+                      clock_hub [expr {[$pin_box yMin] - round($::env(CLOCK_TRUNK_LENGTH) * $dbu)}]] {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $trunk_input
+    [$inst findITerm X] connect $net
+    $inst setLocation $trunk_x $y
+    $inst setPlacementStatus PLACED
+    lappend trunk_cells $name
+    set trunk_input $net
+}
+foreach iterm $trunk_loads {
+    $iterm connect $trunk_input
 }
 detailed_placement
-puts "clock gates moved to their registers: $moved"
+set_dont_touch [get_cells $trunk_cells]
 
 # Register trees
-# The tree builder builds the whole tree, with leaves that drive eight pins at most, the library's
-# fanout limit; flow/clock_top.tcl then keeps its lower levels and builds the top of its own.
+# Leaves drive eight pins at most, the library's fanout limit.
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-if {$::env(CLOCK_TOP)} {
-    source flow/clock_top.tcl
-    puts "clock top: [clock_top::build]"
-}
+unset_dont_touch [get_cells $trunk_cells]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -72,27 +72,12 @@ export SRAM_DELAY_BUFFER      := sg13g2_buf_2
 export SRAM_TAP_BUFFER        := sg13g2_buf_8
 export CTS_CLUSTER_SIZE       := 8
 export CTS_MAX_SKEW           := 0.1
-# Top of the register tree (flow/clock_top.tcl). The tree builder's subtrees whose own delay to
-# their registers is at most CLOCK_CUT_DELAY, in ns at the slow corner on placement estimates,
-# are kept. In release 1.3's tree the ninth level's subtrees took 0.43 ns (0.05 ns standard
-# deviation), the eighth level's 0.59 ns; a cut at 0.45 ns keeps 664 subtrees, which two levels of
-# fanout 8 below a head reach, where a cut at 0.35 ns keeps 1,391, which need a third level.
-# CLOCK_LEVELS gives the fanout of each level below a class's head: four branches, then taps of at
-# most CTS_CLUSTER_SIZE subtrees. Every cell of the top is a buffer of drive 16, the library's
-# largest, since each level drives a few long wires. Trials with inverters of drive 16 and taps of
-# drive 8 came out 0.02 to 0.17 ns later on placement estimates. The match buffer stands in the
-# channel gates' place above the rest of the registers; it has the gate's drive (buf_2 against
-# slgcp_1) and took 0.18 ns against the gate's 0.24 ns in the trial.
-export CLOCK_GATES_TO_REGISTERS ?= 1
-export CLOCK_TOP              ?= 1
-export CLOCK_CUT_DELAY        ?= 0.5
-export CLOCK_LEVELS           ?= 8 8
-export CLOCK_ROOT_BUFFER      := sg13g2_buf_16
-export CLOCK_MATCH_BUFFER     := sg13g2_buf_2
-export CLOCK_HEAD_BUFFER      := sg13g2_buf_16
-export CLOCK_BRANCH_BUFFER    := sg13g2_buf_16
-export CLOCK_TAP_BUFFER       := sg13g2_buf_16
-export CLOCK_CHANNEL_GATES     := u_channel0.u_control_gate.u_cell u_channel1.u_control_gate.u_cell
+# Trunk of core_clk, from the pin down the block's centre line to the hub that the tree is built from
+# The hub stands CLOCK_TRUNK_LENGTH um below the pin. Of the hubs tried on routed bases, 473, 573
+# and 673 um down, the sign-off read 262, 219 and 250 ps of skew and 1.631, 1.655 and 1.645 ns of
+# insertion delay; 573 um is the one within release 1.3's 240 ps.
+export CLOCK_TRUNK_BUFFER     := sg13g2_buf_16
+export CLOCK_TRUNK_LENGTH     := 573
 
 # Repair after the tree
 # Hold into the SRAMs needs a margin, and the rest gets it too. Setup is repaired with 0.3 ns in

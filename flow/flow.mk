@@ -136,7 +136,7 @@ $(STAMPS)/place: $(RUN)/4_gplace.odb $(REPORTS)/flow_checks.rpt flow/detail_plac
     $(STAMPS)/spares.setting eco/spares.tcl eco/patch_common.tcl FORCE
 	$(update_stamp)
 
-$(STAMPS)/cts: $(RUN)/5_place.odb flow/clock_tree.tcl flow/clock_top.tcl $(SDC_FILE) $(SCRIPTS) FORCE
+$(STAMPS)/cts: $(RUN)/5_place.odb flow/clock_tree.tcl $(SDC_FILE) $(SCRIPTS) FORCE
 	$(update_stamp)
 $(STAMPS)/groute: $(RUN)/6_cts.odb flow/global_route.tcl $(SDC_FILE) $(SCRIPTS) FORCE
 	$(update_stamp)
