@@ -52,6 +52,9 @@ Target                   Runs
 ``make density``         The kit's density rules on both filled GDS, and each layer's figures
 ``make pictures``        The layout pictures of ``doc/``, after ``make signoff``, and
                          ``make pictures-fails``
+``make clock-split``     ``core_clk``'s delay by stage and level at each corner, on a sign-off
+                         run's parasitics (``CLOCK_SPLIT_RUN``, by default the last
+                         ``make signoff``)
 ``make power-breakdown`` The workload power of a sign-off run by group, unit and memory
                          (``POWER_RUN=build/signoff/full`` by default), and
                          ``make power-breakdown-fails``

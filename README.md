@@ -56,6 +56,8 @@ section, so the fill is timed apart as ground wires (`make fill-signoff-timing`)
 
 Releases 1.1 to 1.3 fill the block and meet every density rule but TopMetal2's. Release 1.0 leaves the fill to the chip.
 
+The working tree after release 1.3 adds the clock delay split (`make clock-split`) and the routed hold repair, and no release has been built from it (`runs/clock_01.rst`).
+
 Release 1.3 keeps release 1.2's RTL, pins and outline. Synthesis now turns
 register enables into 1,315 clock gates, which cut the workload power by 40%,
 and the fill keeps off the nets that bind timing. Both databases passed
@@ -77,7 +79,8 @@ Open:
 - The views and figures use the platform's cell Liberty (revision 0.1.3), not the kit's 0.1.4 (integration notes, Views).
 - The 34,575 cells after synthesis are 8% above the plan's 32,000 (`runs/release_05.rst`, and the specification, Units).
 - The clock gates lengthen the tree from 1.650 to 1.850 ns at the slow corner, so a host bridge balanced to `core_clk` must be balanced again (integration notes, Release 1.3, and `runs/power_02.rst`).
-- The base's hold slack is +0.006 ns at the fast corner, from a register straight into an SRAM data pin with a 0.368 ns library hold time, which the repair on the routed wires left alone as it ran only on negative slack (`runs/release_05.rst`, Hold at the fast corner). The flow now repairs hold on the routed wires whenever it is short of the 0.1 ns margin (`flow/detail_route.tcl`), and the clock record of the next release will give its effect.
+- No tree yet meets the 1.50 ns target for `core_clk`'s insertion delay at the slow corner, against a floor of 1.10 ns for this floorplan. A top of our own above the tree builder's subtrees reached 1.636 ns but spread the registers over 0.86 ns and failed the sign-off's clocks check, and gates moved beside their registers reached 1.724 ns with 294 ps of skew, so the flow keeps release 1.3's tree (`runs/clock_01.rst`).
+- The base's hold slack is +0.006 ns at the fast corner, from a register straight into an SRAM data pin with a 0.368 ns library hold time, which the repair on the routed wires left alone as it ran only on negative slack (`runs/release_05.rst`, Hold at the fast corner). The flow now repairs hold on the routed wires whenever it is short of the 0.1 ns margin, which gave +0.127 to +0.130 ns at the sign-off on the trial layouts but is in no release yet (`runs/clock_01.rst`).
 - Registers that hold behind no gate still take 4.9 mW at their clock pins and 5.2 mW in the tree above them (`runs/release_05.rst`, Power).
 - The sign-off gives the registers' clock pins about twice the internal power that the router's timer does, for a cause not found (`runs/power_01.rst`).
 - The ECO round's routing changes with the thread count, so a release is rebuilt at its own (`doc/flow.rst`, Releases).
