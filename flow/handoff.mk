@@ -235,12 +235,12 @@ check-handoff-sdc-fails: $(HANDOFF_DIR)/$(TOP)_slow.sdc $(HANDOFF_DIR)/$(TOP)_fa
 
 .PHONY: check-handoff-sdc check-handoff-sdc-fails
 
-# Abstract against release 1.2's
-# The pins, outline and obstructions are held to release 1.2's, while the antenna figures of the pins
+# Abstract against the latest release's
+# The pins, outline and obstructions are held to the latest release's, while the antenna figures of the pins
 # follow the wires behind them, so the ANTENNA lines are left out of the digest. The writer's version
 # line at the top stays in, so a new writer fails the check until its abstract has been compared.
-# Digest of release 1.2's abstract (commit 8539596, the same for both databases)
-HANDOFF_LEF_RELEASE := 1.2
+# Digest of release 1.3's abstract (commit 444e878, the same for both databases and as release 1.2's)
+HANDOFF_LEF_RELEASE := 1.3
 HANDOFF_LEF_SHA256  := 8124b40318cc088d1e389ef07c3eae3d8e4e6cd2c5682227ac3d45008711d3b9
 
 check-handoff-lef: $(HANDOFF_DIR)/$(TOP).lef scripts/handoff_lef.py

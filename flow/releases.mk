@@ -2,7 +2,8 @@
 
 RELEASES := \
     1.1=784b434b82094fb9ea744f4d92e4bab23fc9845b \
-    1.2=85395968a3691448bc5ff06dc6ce91c50360c745
+    1.2=85395968a3691448bc5ff06dc6ce91c50360c745 \
+    1.3=444e87818f5c6996145b954077c1d6fc2dd11411
 
 # SHA-256 of each release's own base, from its build of record
 # Release 1.1's build kept only the records of its hand-off, whose GDS and netlist are the base's
@@ -14,3 +15,7 @@ release_sha256_1.2 := \
     synth/scsi_engine.v=c95236117e180804669b84d7c027b78760bec768beded09cb8d50827bd88d3d2 \
     9_final.def=23dd510bbcbdbddea18a3994a38adefb87447e35cd4a9ba15102c4e72bca7895 \
     9_final.gds=4f02a83c4a10e6c905e0d6ace3bfb5e2ac179d8f7d3dd841fb344a8116fc5cb1
+release_sha256_1.3 := \
+    synth/scsi_engine.v=95bad6d4fa89b5613968c7740fb72cf4f1686c25d5caaff8d8daa199ecb25b03 \
+    9_final.def=3a207f361f81932e40c08864e9a66233107e32b1c21f2ec0af05fd0637d67a08 \
+    9_final.gds=31ddd16d1b66633e481c6067c07b5a27dd85e57a06ca76a5b2be8c7e7b1e90e8
