@@ -1,31 +1,31 @@
 name,figure,value
 scsi_engine,bench_credit_loop_cycles,4
 scsi_engine,bench_stream_permille,1000
-scsi_engine,cell_area_um2,949376
+scsi_engine,cell_area_um2,968835
 scsi_engine,core_area_um2,3.39004e+06
 scsi_engine,die_area_um2,3.46515e+06
 scsi_engine,excepted_endpoints,5890
 scsi_engine,exceptions,8
-scsi_engine,hold_slack_ns,0.005717
+scsi_engine,hold_slack_ns,0.117576
 scsi_engine,max_delays_ns,7
 scsi_engine,period_ns,7.3
-scsi_engine,power_mw,48.2203
-scsi_engine,setup_slack_ns,0.583252
+scsi_engine,power_mw,48.6353
+scsi_engine,setup_slack_ns,0.459758
 scsi_engine,synth_cells,34575
 scsi_engine,timed_endpoints,46094
-scsi_engine,wire_length_um,3.64087e+06
+scsi_engine,wire_length_um,3.6632e+06
 scsi_engine_eco,bench_credit_loop_cycles,4
 scsi_engine_eco,bench_stream_permille,1000
-scsi_engine_eco,cell_area_um2,949976
+scsi_engine_eco,cell_area_um2,968851
 scsi_engine_eco,core_area_um2,3.39004e+06
 scsi_engine_eco,die_area_um2,3.46515e+06
 scsi_engine_eco,excepted_endpoints,5890
 scsi_engine_eco,exceptions,8
-scsi_engine_eco,hold_slack_ns,0.077177
+scsi_engine_eco,hold_slack_ns,0.117571
 scsi_engine_eco,max_delays_ns,7
 scsi_engine_eco,period_ns,7
-scsi_engine_eco,power_mw,50.2681
-scsi_engine_eco,setup_slack_ns,0.375831
+scsi_engine_eco,power_mw,50.7001
+scsi_engine_eco,setup_slack_ns,0.335703
 scsi_engine_eco,synth_cells,34575
 scsi_engine_eco,timed_endpoints,46094
-scsi_engine_eco,wire_length_um,3.64151e+06
+scsi_engine_eco,wire_length_um,3.66325e+06
