@@ -139,6 +139,30 @@ hubs, the one 573 um down kept the skew within release 1.3's 240 ps, and it is k
 The scripts of trials 3 and of the gate move stand in the history (``flow/clock_top.tcl`` and
 ``CLOCK_GATES_TO_REGISTERS`` at commit b62d95e). The flow now has the trunk alone.
 
+Power of the kept tree
+----------------------
+
+The trunk's tree drew 48.64 mW in the workload at the typical corner on its trial base, 0.42 mW
+over release 1.3's 48.22 mW: 0.32 mW more in the clock tree (15.70 against 15.38 mW), where the
+inverter pairs stand, and the rest mostly in the routed hold repair's 1,389 cells (release 1.3's
+tree with that repair alone drew 48.29 mW). Three changes were tried on top of the trunk, each on
+a routed base timed by the sign-off (``--only timing,power``):
+
+==================================  ========  ===============  ================  ===========
+Change                              Power     Insertion, slow  Skew / port skew  Hold, fast
+==================================  ========  ===============  ================  ===========
+Trunk as kept                       48.64 mW  1.655 ns         219 / 96 ps       +0.118 ns
+Routed hold repair to 0.05 ns       48.55 mW  1.655 ns         219 / 95 ps       +0.074 ns
+No ``inv_1`` or ``inv_2`` in tree   48.89 mW  1.817 ns         212 / 77 ps       +0.125 ns
+Leaf slew aim 0.13 ns               47.46 mW  1.774 ns         267 / 91 ps       +0.130 ns
+Leaf slew aim 0.11 ns               46.50 mW  1.904 ns         313 / 135 ps      +0.127 ns
+==================================  ========  ===============  ================  ===========
+
+Slower edges at the leaves take the power below release 1.3's, but the tree builder then keeps
+to buffers again, the tree grows longer and the skew passes 240 ps. None of the three meets the
+power bar with the skew and insertion delay kept, so the trunk stays as it is and the power bar
+is listed as missed.
+
 The gates from synthesis
 ------------------------
 

@@ -46,3 +46,4 @@ power_01,2026-12-27,4d0c145,power breakdown,,,,,,,,,release 1.2's workload power
 power_02,2026-12-27,a60402b,power recovery,0.583,0.000,0.376,0.006,0,,34575,949376,clock gates from synthesis: 48.2 mW base and 50.3 mW ECO at typical (from 80.7 and 84.1); clock slew and sizing trials not kept; sign-off --only groups on the working build; see power_02.rst
 release_05,2026-12-27,444e878,sign-off,0.583,0.000,,0.006,0,0,47280,1992503,release 1.3: clock gates from synthesis and fill kept off critical nets; make signoff in a clean clone; SIGNOFF PASS scsi_engine 31 passed (frozen: pins and outline of release 1.2 kept); 48.2 mW at typical; with the fill as ground wires +0.514/+0.026; see release_05.rst
 release_05,2026-12-27,444e878,sign-off (ECO),,,0.376,0.077,0,0,47360,1993103,release 1.3: ECO round 1 from +0.214 at 7.0 ns added 80 and resized 15 of 47292 cells; SIGNOFF PASS scsi_engine_eco 31 passed; 50.3 mW at typical; with the fill as ground wires +0.342/+0.086; see release_05.rst
+clock_01,2026-12-27,f4cc457,clock tree,0.460,0.000,,0.118,0,,34575,968835,trunk from the pin to a hub 573 um down with the routed hold repair: sign-off insertion 1.655 ns at slow (release 1.3: 1.850); skew 219 ps and port skew 96 ps; 48.64 mW at typical; own top above a cut and the gate move not kept (skew); sign-off --only timing and power on routed trial bases; see clock_01.rst
