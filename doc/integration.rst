@@ -374,6 +374,61 @@ through the gate's test enable, so the chains shift through the gated
 registers as through the others. ``test_mode`` at 1 bypasses the reset
 synchronizers. In functional operation both are 0.
 
+Release 1.4
+-----------
+
+Release 1.4 keeps release 1.3's RTL, so nothing changes at the ports. The clock tree of
+``core_clk`` now starts from a trunk: a root buffer at the pin drives a wire 573 um down the
+block's centre line to a hub, and the tree below the hub takes inverter pairs as well as
+buffers. The registers see the clock about 0.2 ns earlier at the slow corner, and the hold
+repair on the routed wires took the least hold slack from +0.006 to +0.118 ns. The sign-off
+holds the block to release 1.3's pins and outline (its frozen check), so the die, the pin
+shapes and their order are unchanged, and the abstract differs from release 1.3's only in its
+pins' antenna figures. With its ``ANTENNA`` lines left out, the LEF of each database still has
+the SHA-256 ``8124b403...``, which ``make check-handoff-lef`` checks; the whole files change
+from ``f32dd049...`` (base) and ``a649aa1c...`` (ECO database) to ``83b055e2...``, the same for
+both, so a chip must read the new LEF for its antenna check.
+
+The figures that a chip sees moved as follows (run ``release_06`` against ``release_05``):
+
+============================================ ======================== ========================
+Figure                                       Release 1.3              Release 1.4
+============================================ ======================== ========================
+``core_clk`` insertion, slow / typ / fast    1.850 / 1.178 / 0.796 ns 1.655 / 1.059 / 0.721 ns
+``core_clk`` insertion, ECO database         1.850 / 1.178 / 0.796 ns 1.655 / 1.059 / 0.721 ns
+``reg_clk`` insertion, slow / typ / fast     0.639 / 0.402 / 0.261 ns 0.520 / 0.333 / 0.230 ns
+Clock skew, port register skew               240 ps, 112 ps           219 ps, 96 ps
+Instances of the base                        47,280                   50,142
+Cell area                                    949,376 um2              968,835 um2
+Power at typical, workload, base at 7.3 ns   48.2 mW                  48.6 mW
+Power at typical, workload, ECO at 7.0 ns    50.3 mW                  50.7 mW
+Static IR drop, worst rail                   0.10%                    0.10%
+============================================ ======================== ========================
+
+The insertion delays are the sign-off's mean clock arrival at the block's registers. A host
+bridge that shares ``core_clk`` and was balanced against release 1.3's tree must be balanced
+again, by 0.195 ns at the slow corner, 0.120 ns at the typical and 0.075 ns at the fast one.
+``reg_clk``'s tree is built from the same settings and is 0.12 ns shorter at the slow corner.
+
+The least port slacks of the base's views, with the signed-off constraints, moved as below:
+
+========================== ================================ ================================
+Ports                      Setup, slow, least (1.3 to 1.4)  Hold, fast, least (1.3 to 1.4)
+========================== ================================ ================================
+``xcvr0_``                 0.960 to 1.006 ns                0.086 to 0.127 ns
+``xcvr1_``                 1.070 to 0.992 ns                0.078 to 0.124 ns
+``host0_``                 0.753 to 0.923 ns                0.090 to 0.144 ns
+``host1_``                 1.083 to 0.937 ns                0.088 to 0.135 ns
+``csr_``                   7.286 to 7.199 ns                0.200 to 0.217 ns
+``scan_in``, ``scan_out``  1.570 to 1.556 ns (shift ports   0.132 to 0.164 ns
+                           in the functional session)
+``core_rst_n``             6.248 to 6.167 ns
+``reg_rst_n``              6.470 to 6.478 ns
+========================== ================================ ================================
+
+Every port still meets its budget at every corner, and hold at the fast corner rose on every
+group's least port, since the routed hold repair now pads paths to 0.1 ns.
+
 Release 1.3
 -----------
 

@@ -47,3 +47,5 @@ power_02,2026-12-27,a60402b,power recovery,0.583,0.000,0.376,0.006,0,,34575,9493
 release_05,2026-12-27,444e878,sign-off,0.583,0.000,,0.006,0,0,47280,1992503,release 1.3: clock gates from synthesis and fill kept off critical nets; make signoff in a clean clone; SIGNOFF PASS scsi_engine 31 passed (frozen: pins and outline of release 1.2 kept); 48.2 mW at typical; with the fill as ground wires +0.514/+0.026; see release_05.rst
 release_05,2026-12-27,444e878,sign-off (ECO),,,0.376,0.077,0,0,47360,1993103,release 1.3: ECO round 1 from +0.214 at 7.0 ns added 80 and resized 15 of 47292 cells; SIGNOFF PASS scsi_engine_eco 31 passed; 50.3 mW at typical; with the fill as ground wires +0.342/+0.086; see release_05.rst
 clock_01,2026-12-27,f4cc457,clock tree,0.460,0.000,,0.118,0,,34575,968835,trunk from the pin to a hub 573 um down with the routed hold repair: sign-off insertion 1.655 ns at slow (release 1.3: 1.850); skew 219 ps and port skew 96 ps; 48.64 mW at typical; own top above a cut and the gate move not kept (skew); sign-off --only timing and power on routed trial bases; see clock_01.rst
+release_06,2026-12-27,4126cdd,sign-off,0.460,0.000,,0.118,0,0,50142,968835,release 1.4: clock trunk to a hub 573 um down with inverters in the tree and the routed hold repair; make signoff in a clean clone; SIGNOFF PASS scsi_engine 31 passed (frozen: pins and outline of release 1.3 kept); insertion 1.655 ns at slow (target 1.50 missed); 48.64 mW at typical (release 1.3: 48.22); with the fill as ground wires +0.397/+0.119; see release_06.rst
+release_06,2026-12-27,4126cdd,sign-off (ECO),,,0.336,0.118,0,0,50142,968851,release 1.4: ECO round 1 resized 4 of 50154 cells; SIGNOFF PASS scsi_engine_eco 31 passed; 50.70 mW at typical (release 1.3: 50.27); with the fill as ground wires +0.302/+0.119; see release_06.rst

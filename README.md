@@ -10,59 +10,70 @@ routed base takes it to 7.0 ns.
 
 ![Routed layout](doc/routed_layout.png)
 
-Release 1.3's base (`make pictures`).
+Release 1.4's base (`make pictures`).
 
 ## Targets and results
 
-Release 1.3 (`runs/release_05.rst`). The sign-off passes over the DEF's fill
+Release 1.4 (`runs/release_06.rst`). The sign-off passes over the DEF's fill
 section, so the fill is timed apart as ground wires (`make fill-signoff-timing`).
 
 | Target | Specification | Base (7.3 ns) | ECO (7.0 ns) |
 |---|---|---|---|
 | `make signoff`, `--release` | SIGNOFF PASS | PASS, 31 checks | PASS, 31 checks |
-| Setup slack, slow corner | >= 0 | +0.583 ns | +0.376 ns |
-| Hold slack, all corners | >= 0 | +0.006 ns | +0.077 ns |
-| Setup / hold, fill as ground wires | >= +0.10 / >= 0 | +0.514 / +0.026 ns | +0.342 / +0.086 ns |
+| Setup slack, slow corner | >= 0 | +0.460 ns | +0.336 ns |
+| Hold slack, all corners | >= 0 | +0.118 ns | +0.118 ns |
+| Setup / hold, fill as ground wires | >= +0.10 / >= 0 | +0.397 / +0.119 ns | +0.302 / +0.119 ns |
 | Setup TNS | 0 | 0 | 0 |
-| Instances changed by the ECO | <= 4% | | 95 of 47,292 (0.20%) |
-| Frozen against release 1.2's base | pins and outline kept | kept | kept |
+| Instances changed by the ECO | <= 4% | | 4 of 50,154 (0.008%) |
+| Frozen against release 1.3's base | pins and outline kept | kept | kept |
 | Gcell edges over capacity, routed | 0 | 0 | 0 |
-| Power at typical, workload | at most 68.6 / 71.5 mW (15% under release 1.2) | 48.2 mW | 50.3 mW |
+| Power at typical, workload | at most 68.6 / 71.5 mW (15% under release 1.2) | 48.6 mW | 50.7 mW |
 | Stream rate (`bench_stream_permille`) | >= 1000 | 1000 | 1000 |
 | Credit loop (`bench_credit_loop_cycles`) | <= 4 cycles | 4 | 4 |
 | Cells after synthesis | about 32,000 (limit 96,000) | 34,575 | 34,575 |
 | Context cache depth | 4 to 12 | 4 | 4 |
 | Starting utilization | at most 53% | 51.4% | 51.4% |
-| Static IR drop, worst rail | <= 3% | 0.10% | 0.11% |
-| Clock skew / port register skew | sign-off's bounds | 240 / 112 ps | 240 / 112 ps |
+| Static IR drop, worst rail | <= 3% | 0.10% | 0.10% |
+| Clock skew / port register skew | sign-off's bounds | 219 / 96 ps | 219 / 96 ps |
 | Line / branch coverage | >= 90% | 97.7% / 97.0% | the same |
 | Mutants caught, all / control | 85% / 70% | 96.7% / 85.0% | the same |
-| Views against flat timing, ports / periods | within 10 / 25 ps | 2.9 / 2.5 ps | the same |
+| Views against flat timing, ports / periods | within 10 / 25 ps | 2.9 / 0.0 ps | 2.9 / 0.2 ps |
 | Hand-off constraints, plain session | within 2 ps | 0.1 ps | 0.1 ps |
-| Abstract without its antenna lines | release 1.2's SHA-256 | equal | equal |
+| Abstract without its antenna lines | release 1.3's SHA-256 | equal | equal |
 | DRC, LVS, antennas | clean | clean | clean |
 | Kit's density rules (`make density`) | all rules | all but TopMetal2's | the same |
-| Global density, Activ / Metal1 to 5 / TopMetal1 | 35-55% / 35-60% / 25-70% | 36.0% / 40.4-54.0% / 43.0% | the same |
-| Least 800 um window, Metal1 to 5 | >= 25% | 33.1% (Metal2) | the same |
+| Global density, Activ / Metal1 to 5 / TopMetal1 | 35-55% / 35-60% / 25-70% | 36.0% / 40.2-54.6% / 43.5% | 36.0% / 40.2-54.6% / 43.6% |
+| Least 800 um window, Metal1 to 5 | >= 25% | 33.0% (Metal2) | the same |
 
 ## Status
 
 | Release | Commit | Base at 7.3 ns, setup / hold | ECO at 7.0 ns, setup / hold | ECO changes | Power, base / ECO | Run |
 |---|---|---|---|---|---|---|
+| 1.4 | 4126cdd | +0.460 / +0.118 ns; with the fill as ground, +0.397 / +0.119 ns | +0.336 / +0.118 ns; with the fill as ground, +0.302 / +0.119 ns | 4 of 50,154 (0.008%) | 48.6 / 50.7 mW | `release_06` |
 | 1.3 | 444e878 | +0.583 / +0.006 ns; with the fill as ground, +0.514 / +0.026 ns | +0.376 / +0.077 ns; with the fill as ground, +0.342 / +0.086 ns | 95 of 47,292 (0.20%) | 48.2 / 50.3 mW | `release_05` |
 | 1.2 | 8539596 | +0.377 / +0.074 ns; with the fill as ground, +0.295 / +0.086 ns | +0.360 / +0.074 ns; with the fill as ground, +0.035 / +0.086 ns | 1 of 57,164 (0.002%) | 80.7 / 84.1 mW | `release_04` |
 | 1.1 | 784b434 | +0.581 / +0.055 ns; with the fill as ground, +0.250 / +0.059 ns | +0.426 / +0.056 ns; with the fill as ground, +0.267 / +0.058 ns | 27 of 55,614 (0.05%) | 78.8 mW base | `release_03` |
 | 1.0 | 76dd375 | +0.581 / +0.055 ns | +0.380 / +0.055 ns | 3 of 55,614 (0.01%) | | `release_02` |
 
-Releases 1.1 to 1.3 fill the block and meet every density rule but TopMetal2's. Release 1.0 leaves the fill to the chip.
+Releases 1.1 to 1.4 fill the block and meet every density rule but TopMetal2's. Release 1.0 leaves the fill to the chip.
 
-The working tree after release 1.3 adds the clock delay split (`make clock-split`) and the routed hold repair, and no release has been built from it (`runs/clock_01.rst`).
+Release 1.4 keeps release 1.3's RTL, pins and outline. A trunk from the pin to
+a hub on the block's centre line, below which the tree builder now also uses
+inverters, takes `core_clk`'s insertion delay from 1.850 to 1.655 ns at the
+slow corner, and hold is now repaired on the routed wires whenever it is short
+of its 0.1 ns margin. Both databases passed `make signoff` and `--release` in
+a clean clone of 4126cdd. The integration notes (Release 1.4) give what
+changed for the chip, and `runs/clock_01.rst` the delay split and the trees
+tried. Every figure above comes from run `release_06`, and later commits
+change records and documents only.
 
-Release 1.3 keeps release 1.2's RTL, pins and outline. Synthesis now turns
-register enables into 1,315 clock gates, which cut the workload power by 40%,
-and the fill keeps off the nets that bind timing. Both databases passed
-`make signoff` and `--release` in a clean clone. The integration
-notes (Release 1.3) give what changed for the chip.
+| `core_clk` tree | Release 1.3 | Release 1.4 |
+|---|---|---|
+| Insertion delay, slow / typical / fast | 1.850 / 1.178 / 0.796 ns | 1.655 / 1.059 / 0.721 ns |
+| Cells from the pin to a register | 10 or 11 | 10 to 14 |
+| Buffers / inverters / clock gates | 2,212 / 0 / 1,332 | 621 / 2,979 / 1,332 |
+| Clock skew / port register skew | 240 / 112 ps | 219 / 96 ps |
+| Clock power (buffers, gates, clock pins), typical | 24.16 mW | 24.49 mW |
 
 Open:
 
@@ -78,9 +89,8 @@ Open:
 - The reset arcs of the timing views do not suit a reset timed against a clock at the chip (integration notes, Views against flat timing).
 - The views and figures use the platform's cell Liberty (revision 0.1.3), not the kit's 0.1.4 (integration notes, Views).
 - The 34,575 cells after synthesis are 8% above the plan's 32,000 (`runs/release_05.rst`, and the specification, Units).
-- The clock gates lengthen the tree from 1.650 to 1.850 ns at the slow corner, so a host bridge balanced to `core_clk` must be balanced again (integration notes, Release 1.3, and `runs/power_02.rst`).
-- No tree yet meets the 1.50 ns target for `core_clk`'s insertion delay at the slow corner, against a floor of 1.10 ns for this floorplan. A top of our own above the tree builder's subtrees reached 1.636 ns but spread the registers over 0.86 ns and failed the sign-off's clocks check, and gates moved beside their registers reached 1.724 ns with 294 ps of skew, so the flow keeps release 1.3's tree (`runs/clock_01.rst`).
-- The base's hold slack is +0.006 ns at the fast corner, from a register straight into an SRAM data pin with a 0.368 ns library hold time, which the repair on the routed wires left alone as it ran only on negative slack (`runs/release_05.rst`, Hold at the fast corner). The flow now repairs hold on the routed wires whenever it is short of the 0.1 ns margin, which gave +0.127 to +0.130 ns at the sign-off on the trial layouts but is in no release yet (`runs/clock_01.rst`).
+- `core_clk`'s insertion delay is 1.655 ns at the slow corner against the 1.50 ns target, over a floor of 1.10 ns for this floorplan. Four trees were tried, and the two that came nearer broke the skew (`runs/clock_01.rst`). A host bridge balanced to release 1.3's tree must be balanced again (integration notes, Release 1.4).
+- The workload power is 0.42 mW (0.9%) over release 1.3's on the base and 0.43 mW on the ECO database, for the new tree's inverter pairs and the routed hold repair's cells. Slower leaf edges saved power but broke the skew (`runs/clock_01.rst`, Power of the kept tree).
 - Registers that hold behind no gate still take 4.9 mW at their clock pins and 5.2 mW in the tree above them (`runs/release_05.rst`, Power).
 - The sign-off gives the registers' clock pins about twice the internal power that the router's timer does, for a cause not found (`runs/power_01.rst`).
 - The ECO round's routing changes with the thread count, so a release is rebuilt at its own (`doc/flow.rst`, Releases).
