@@ -74,7 +74,7 @@ A release runs ``make signoff`` in a clean clone with an empty build folder, at 
 own ``--out``), ``make density``, ``make handoff-all`` and ``make pictures``. It starts within the
 first two hours of a working session, so that its record lands in the same session. The ECO
 round's routing changes with the thread count, so a release is rebuilt at its own. Releases 1.0
-to 1.3 ran at ``THREADS=8``.
+to 1.4 ran at ``THREADS=8``.
 
 Release bases
 ~~~~~~~~~~~~~
@@ -84,9 +84,9 @@ taken from the history into ``build/release_N/source``, and that tree's own make
 ``build/release_N/build``. The releases and the SHA-256 of their bases are listed in
 ``flow/releases.mk``, and a base that does not match stops the build. Release 1.2's synthesized
 netlist, DEF and GDS and release 1.1's GDS and netlist come out byte for byte as their releases
-built them (``runs/patch_02.rst``). Release 1.0's commit builds as it did. The frozen check holds
-release 1.3 to release 1.2's rebuilt base, and the functional patch stage builds on the latest
-release's.
+built them (``runs/patch_02.rst``), and so do release 1.3's (``runs/release_06.rst``). Release
+1.0's commit builds as it did. The frozen check holds release 1.4 to release 1.3's rebuilt base,
+and the functional patch stage builds on the latest release's.
 
 A new tool version changes the rebuilt bases. They then stop ``make release-base``, the frozen
 check and the patch until ``flow/releases.mk`` is renewed.
@@ -102,7 +102,10 @@ ECO rounds
 Round                 Run              Setup WNS / TNS, Setup WNS / TNS, slow, end            Hold WNS, fast, Instances added or changed
                                        slow, start                                            end             (allowance 4%)
 ===================== ================ ================ ===================================== =============== ===========================
-1                     ``release_05``   +0.214 ns / 0    +0.342 ns / 0 with the fill as ground +0.086 /        80 added and 15 resized of
+1                     ``release_06``   +0.098 ns / 0    +0.302 ns / 0 with the fill as ground +0.119 /        4 resized of 50,154
+                                                        wires, +0.336 ns / 0 in the run of    +0.118 ns       (0.008%)
+                                                        record
+1 (release 1.3)       ``release_05``   +0.214 ns / 0    +0.342 ns / 0 with the fill as ground +0.086 /        80 added and 15 resized of
                                                         wires, +0.376 ns / 0 in the run of    +0.077 ns       47,292 (0.20%)
                                                         record
 1 (release 1.2)       ``release_04``   -0.004 ns /      +0.035 ns / 0 with the fill as ground +0.086 /        1 resized of 57,164
@@ -118,9 +121,10 @@ The start is timed with the sign-off's parasitics of the base, since release 1.1
 the base's DEF with its fill as ground wires. The end is the sign-off's timing of the ECO database
 with its fill as ground wires, and its whole sign-off, which passes over the fill.
 
-In release 1.3 the base, with its fill so counted, started the round at +0.214 ns at 7.0 ns. The
-round added 80 cells and resized 15, which took setup to +0.342 ns and the flow's fast-corner hold
-from +0.027 to +0.098 ns.
+In release 1.4 the base, with its fill so counted, started the round at +0.098 ns at 7.0 ns, and
+the round resized 4 cells, which took setup to +0.302 ns. In release 1.3 it started at
++0.214 ns, and the round added 80 cells and resized 15, which took setup to +0.342 ns and the
+flow's fast-corner hold from +0.027 to +0.098 ns.
 
 Layout pictures
 ~~~~~~~~~~~~~~~

@@ -87,7 +87,7 @@ database. The inverter pairs of the new tree cost 0.32 mW of it and the routed h
 broke the skew or saved under 0.1 mW (``runs/clock_01.rst``, Power of the kept tree).
 
 The ECO round read the sign-off's parasitics of the base's DEF with its fill as ground wires,
-resized 4 of 50,154 cells (0.008% against the 4% allowance) and ended at +0.346 ns at 7.0 ns in the flow's
+which start at +0.098 ns at 7.0 ns in the flow's timing (release 1.3: +0.214 ns), resized 4 of 50,154 cells (0.008% against the 4% allowance) and ended at +0.346 ns at 7.0 ns in the flow's
 extraction with the fill.
 
 The clock
