@@ -9,17 +9,23 @@ proc sdc_setting {name default} {
 set mode [sdc_setting SIGNOFF_MODE func]
 set core_period [sdc_setting CORE_PERIOD 7.3]
 set reg_period 20.0
-set crossing_bound 7.0
 if {$mode eq "shift"} {
     set core_period 40.0
     set reg_period 40.0
 }
 
+# Crossings between the clocks and the reset pins are bounded in delay to 7.0 ns, or to one
+# core_clk period where that is shorter: 6.25 ns in the 160 MHz grade, while scan shift keeps
+# 7.0 ns. A crossing's data is then taken at most one core_clk edge after it settles, so the
+# handshake's and the synchronizers' cycle counts hold as they do at 7.3 and 7.0 ns, and a reset
+# pin's release reaches every first stage within the cycle that the synchronizer samples it in.
+set crossing_bound [expr {min(7.0, $core_period)}]
+
 # Clocks
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
-# The ECO times the base at 7.0 ns, but keeps the uncertainty of the base
-# period (3% of 7.3 ns), which the limits hold for core_clk in both databases.
+# The ECO times the base at 7.0 ns and the 160 MHz grade runs at 6.25 ns, but both keep the
+# uncertainty of the base period (3% of 7.3 ns), which the limits hold for core_clk in every database.
 set_clock_uncertainty -setup [expr {0.03 * max($core_period, 7.3)}] [get_clocks core_clk]
 set_clock_uncertainty -setup [expr {0.03 * $reg_period}] [get_clocks reg_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk reg_clk}]
