@@ -8,7 +8,7 @@ SPARES      ?= 1
 STAMPS      := $(RUN)/stamps
 LOGS        := $(RUN)/logs
 REPORTS     := $(RUN)/reports
-SCRIPTS      = flow/config.mk tools/tools.mk flow/load.tcl flow/wire_rc.tcl flow/sram_clock_advance.tcl
+SCRIPTS      = flow/config.mk tools/tools.mk flow/load.tcl flow/wire_rc.tcl flow/sram_clock_advance.tcl $(STAMPS)/grade.setting
 
 # Releases' bases
 # The frozen check and the functional patch (eco/patch.mk) start from a release's routed base,
@@ -98,6 +98,13 @@ update_stamp = @mkdir -p $(@D); cat $(filter-out FORCE,$^) | sha256sum > $@.new;
 export SPARES
 $(STAMPS)/spares.setting: FORCE
 	@mkdir -p $(@D); echo "SPARES=$(SPARES)" > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Settings that a grade gives on make's command line (flow/grade_160.mk): the period that the
+# constraints take from the environment, and the margins of the repairs. Every stage's stamp holds
+# them, through SCRIPTS.
+$(STAMPS)/grade.setting: FORCE
+	@mkdir -p $(@D); echo "CORE_PERIOD=$(CORE_PERIOD) HOLD_MARGIN=$(HOLD_MARGIN) FILL_TIMING_PERIOD=$(FILL_TIMING_PERIOD)" > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis
 $(STAMPS)/synth: $(RTL_FILES) $(RTL_SOURCES) tools/synth.tcl $(SDC_FILE) $(SCRIPTS) FORCE
@@ -210,6 +217,26 @@ $(REPORTS)/clock_split_%.rpt: $(RUN)/9_final.odb flow/clock_split.tcl
 	@head -8 $@
 
 clock-split: $(REPORTS)/clock_split_slow.rpt $(REPORTS)/clock_split_typ.rpt $(REPORTS)/clock_split_fast.rpt
+
+# Worst setup endpoints at global route, each split into where its period goes (flow/path_classes.tcl)
+# The layout is timed at the period of the constraints, CORE_PERIOD where make is given one.
+$(REPORTS)/path_classes_%.rpt: $(RUN)/%.odb flow/path_classes.tcl $(SDC_FILE) $(SCRIPTS)
+	@mkdir -p $(@D) $(LOGS)
+	@echo "path classes: $*"; IN=$< OUT=$@ CORNERS="slow fast" CLOCK_TREE_BUILT=1 COUNT=20 SCAN_COUNT=2000 CLASS_COUNT=5 \
+	    PARASITICS=$(if $(filter 6_cts,$*),placement,$(if $(filter 7_groute,$*),global_routing,extract)) \
+	    $(LAYOUT) flow/path_classes.tcl > $(LOGS)/path_classes_$*.log 2>&1 || (tail $(LOGS)/path_classes_$*.log; rm -f $@; exit 1)
+	@sed -n '/^Classes/,/^Worst [0-9]* of each/p' $@
+
+path-classes: $(REPORTS)/path_classes_7_groute.rpt
+
+# Hold buffers of the final database, and those on paths within 0.3 ns of setup
+$(REPORTS)/hold_buffers.rpt: $(RUN)/9_final.odb flow/hold_buffers.tcl $(SDC_FILE) $(SCRIPTS)
+	@mkdir -p $(@D) $(LOGS)
+	@echo "hold buffers"; IN=$< OUT=$@ CORNERS="slow fast" CLOCK_TREE_BUILT=1 NEAR_NS=0.3 \
+	    $(LAYOUT) flow/hold_buffers.tcl > $(LOGS)/hold_buffers.log 2>&1 || (tail $(LOGS)/hold_buffers.log; rm -f $@; exit 1)
+	@cat $@
+
+hold-buffers: $(REPORTS)/hold_buffers.rpt
 
 # Routed base timed at the ECO's period, with the cells that a trial setup repair would touch
 # SIGNOFF_PARASITICS names the parasitics folder of a sign-off run on this layout, whose files are
@@ -351,5 +378,5 @@ early: $(RUN)/5_place.odb
 # What CI runs on every landing, after the flow through placement
 layout-checks: place check-floorplan check-floorplan-fails check-flow-fails early equivalence
 
-.PHONY: unit-cells synth floorplan place image route clock-split what-if fill-timing fill-cost fill-fails check-floorplan check-floorplan-fails check-flow-fails early layout-checks FORCE
+.PHONY: unit-cells synth floorplan place image route clock-split path-classes hold-buffers what-if fill-timing fill-cost fill-fails check-floorplan check-floorplan-fails check-flow-fails early layout-checks FORCE
 FORCE:
