@@ -3,7 +3,8 @@
 RELEASES := \
     1.1=784b434b82094fb9ea744f4d92e4bab23fc9845b \
     1.2=85395968a3691448bc5ff06dc6ce91c50360c745 \
-    1.3=444e87818f5c6996145b954077c1d6fc2dd11411
+    1.3=444e87818f5c6996145b954077c1d6fc2dd11411 \
+    1.4=4126cdddbf7bb54c2077e0b7e99dee47e7fe60bd
 
 # SHA-256 of each release's own base, from its build of record
 # Release 1.1's build kept only the records of its hand-off, whose GDS and netlist are the base's
@@ -19,3 +20,7 @@ release_sha256_1.3 := \
     synth/scsi_engine.v=95bad6d4fa89b5613968c7740fb72cf4f1686c25d5caaff8d8daa199ecb25b03 \
     9_final.def=3a207f361f81932e40c08864e9a66233107e32b1c21f2ec0af05fd0637d67a08 \
     9_final.gds=31ddd16d1b66633e481c6067c07b5a27dd85e57a06ca76a5b2be8c7e7b1e90e8
+release_sha256_1.4 := \
+    synth/scsi_engine.v=95bad6d4fa89b5613968c7740fb72cf4f1686c25d5caaff8d8daa199ecb25b03 \
+    9_final.def=50985ae0dcbabf3ab3e6fda3d6bbc14e6c7e088bedb2711edc040bbcfb474ee7 \
+    9_final.gds=4f1d4c8c531593da0838c784e5d66960009de30c2f7cf6b7662ecc0ba69ca9c5

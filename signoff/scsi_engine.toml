@@ -21,8 +21,8 @@ name = "shift"
 sdc = ["constraints/scsi_engine.sdc"]
 vars = { CORE_PERIOD = "7.3" }
 
-# The next release must keep release 1.3's pins and outline. Its base is rebuilt from commit
-# 444e878 by that release's own flow (make release-base), byte for byte the release's layout.
+# The next release must keep release 1.4's pins and outline. Its base is rebuilt from commit
+# 4126cdd by that release's own flow (make release-base), byte for byte the release's layout.
 [frozen]
-start = "build/release_1.3/build/scsi_engine/9_final.def"
+start = "build/release_1.4/build/scsi_engine/9_final.def"
 keep = ["pins", "outline"]
