@@ -12,7 +12,7 @@ PDK_ROOT  ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 
-.PHONY: all ci check-function check-early signoff signoff-base signoff-eco density clean
+.PHONY: all ci check-function check-early signoff signoff-base signoff-eco density density-base density-eco density-160 clean
 
 all: place
 
@@ -24,12 +24,13 @@ include scripts/checks.mk
 -include eco/eco.mk
 -include eco/patch.mk
 -include flow/handoff.mk
+-include flow/grade_160.mk
 -include flow/abstract_trial/trial.mk
 -include model/model.mk
 
 # Landing checks
 CI_CHECKS := check-function xcheck xcheck-fails unit unit-fails place check-floorplan check-floorplan-fails \
-             check-flow-fails early equivalence
+             check-flow-fails early equivalence early-160 equivalence-160
 
 ci:
 	@scripts/ci.sh $(CI_CHECKS)
@@ -38,12 +39,13 @@ ci:
 check-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
-# Whole sign-off of both databases and the project's own checks
+# Whole sign-off of the three databases and the project's own checks
 # The latest release's base is rebuilt beside the new one, for the frozen check of pins and outline. The
-# base's sign-off runs beside the ECO round and its sign-off, then both databases are timed with
-# their fill by the sign-off's own extraction (fill-signoff-timing).
-signoff: route release-base own-checks
-	$(MAKE) --no-print-directory -j 2 signoff-base signoff-eco
+# base's sign-off runs beside the ECO round and its sign-off and beside the 160 MHz grade's sign-off,
+# then the base and the ECO database are timed with their fill by the sign-off's own extraction
+# (fill-signoff-timing); the grade's run does that for the grade.
+signoff: route route-160 release-base own-checks
+	$(MAKE) --no-print-directory -j 3 signoff-base signoff-eco signoff-160
 	$(MAKE) --no-print-directory fill-signoff-timing
 
 signoff-base:
@@ -53,16 +55,23 @@ signoff-eco:
 	$(MAKE) --no-print-directory eco designs/$(TOP)_eco.json antenna-strict-eco
 	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco_full
 
-# Density of both filled GDS by the kit's density rules, in configurations of their own whose
-# pending row holds TopMetal2's minimum alone, and each layer's figures
+# Density of the three filled GDS by the kit's density rules, in configurations of their own whose
+# pending row holds TopMetal2's minimum alone, side by side, and each layer's figures
 DENSITY_REPORTS := $(BUILD)/signoff/density_figures
 
-density: route eco
-	signoff run signoff/$(TOP)_density.toml --only drc -j $(THREADS) --out $(BUILD)/signoff/density_base
-	signoff run signoff/$(TOP)_eco_density.toml --only drc -j $(THREADS) --out $(BUILD)/signoff/density_eco
+density: route eco route-160
+	$(MAKE) --no-print-directory -j 3 density-base density-eco density-160
 	@mkdir -p $(DENSITY_REPORTS)
 	$(PYTHON) scripts/density_report.py $(RUN)/9_final.gds > $(DENSITY_REPORTS)/base.txt && cat $(DENSITY_REPORTS)/base.txt
 	$(PYTHON) scripts/density_report.py $(ECO_RUN)/final.gds > $(DENSITY_REPORTS)/eco.txt && cat $(DENSITY_REPORTS)/eco.txt
+	$(PYTHON) scripts/density_report.py $(GRADE_RUN)/9_final.gds > $(DENSITY_REPORTS)/grade_160.txt && cat $(DENSITY_REPORTS)/grade_160.txt
+
+density-base:
+	signoff run signoff/$(TOP)_density.toml --only drc -j $(THREADS) --out $(BUILD)/signoff/density_base
+density-eco:
+	signoff run signoff/$(TOP)_eco_density.toml --only drc -j $(THREADS) --out $(BUILD)/signoff/density_eco
+density-160:
+	signoff run signoff/$(TOP)_160_density.toml --only drc -j $(THREADS) --out $(BUILD)/signoff/density_160
 
 clean:
 	rm -rf $(BUILD)/*

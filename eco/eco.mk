@@ -138,23 +138,29 @@ fill-signoff-timing: $(RUN)/9_final_fill_grounded.def $(ECO_RUN)/final_fill_grou
 .PHONY: fill-signoff-timing
 
 # Pictures for the documents, drawn by KLayout from the GDS (flow/layout_image.py)
-# The whole base die at 1,800 pixels, and a 200 um window at the ECO database's worst setup path, as
-# its sign-off run of record timed it, with the fill. The script reads the zoom back and refuses it
-# where the path or the Activ fill does not show. Both go into doc/ in 64 colours, and each copy must
-# match its drawing pixel for pixel.
-ECO_PATHS := $(BUILD)/signoff/eco_full/timing/func/slow_1p08V_125C/setup.rpt
+# The whole base die at 1,800 pixels, and a 200 um window at the worst setup path of the ECO database
+# and of the 160 MHz grade, as each one's sign-off run of record timed it, with the fill. The script
+# reads the zoom back and refuses it where the path or the Activ fill does not show. All go into doc/
+# in 64 colours, and each copy must match its drawing pixel for pixel.
+ECO_PATHS   := $(BUILD)/signoff/eco_full/timing/func/slow_1p08V_125C/setup.rpt
+GRADE_PATHS := $(BUILD)/signoff/full_160/timing/func/slow_1p08V_125C/setup.rpt
 
-eco_picture = GDS=$(1) DEF=$(ECO_RUN)/final.def PATHS=$(ECO_PATHS) OUT=$(2) WIDTH=1600 SPAN=200 $(PYTHON) flow/layout_image.py
+# $(call path_picture,GDS,DEF,sign-off setup report,picture)
+path_picture = GDS=$(1) DEF=$(2) PATHS=$(3) OUT=$(4) WIDTH=1600 SPAN=200 $(PYTHON) flow/layout_image.py
+eco_picture  = $(call path_picture,$(1),$(ECO_RUN)/final.def,$(ECO_PATHS),$(2))
 doc_picture = convert $(1) -colors 64 -define png:exclude-chunks=date,time PNG8:$(2) && compare -metric AE $(1) $(2) null: 2>/dev/null \
     || (echo "pictures: $(2) differs from the drawing $(1)"; exit 1)
 
-pictures: $(RUN)/9_final.gds $(ECO_RUN)/final.gds flow/layout_image.py
+pictures: $(RUN)/9_final.gds $(ECO_RUN)/final.gds $(GRADE_RUN)/9_final.gds flow/layout_image.py
 	@mkdir -p $(REPORTS)
 	@test -f $(ECO_PATHS) || (echo "pictures: no sign-off run of the ECO database ($(ECO_PATHS))"; exit 1)
+	@test -f $(GRADE_PATHS) || (echo "pictures: no sign-off run of the 160 MHz grade ($(GRADE_PATHS))"; exit 1)
 	@GDS=$(RUN)/9_final.gds OUT=$(REPORTS)/routed_layout.png WIDTH=1800 $(PYTHON) flow/layout_image.py
 	@$(call eco_picture,$(ECO_RUN)/final.gds,$(REPORTS)/eco_worst_path.png)
+	@$(call path_picture,$(GRADE_RUN)/9_final.gds,$(GRADE_RUN)/9_final.def,$(GRADE_PATHS),$(REPORTS)/grade_160_worst_path.png)
 	@$(call doc_picture,$(REPORTS)/routed_layout.png,doc/routed_layout.png)
 	@$(call doc_picture,$(REPORTS)/eco_worst_path.png,doc/eco_worst_path.png)
+	@$(call doc_picture,$(REPORTS)/grade_160_worst_path.png,doc/grade_160_worst_path.png)
 
 # The zoom must be refused for a window beside the die, which holds none of the path, and for the
 # ECO database's GDS without its Activ fill.

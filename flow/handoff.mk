@@ -1,4 +1,4 @@
-# Views for the chip team: make handoff, or make handoff HANDOFF_DATABASE=eco
+# Views for the chip team: make handoff, or make handoff HANDOFF_DATABASE=eco (or 160, the 160 MHz grade)
 
 HANDOFF_DATABASE ?= base
 HANDOFF_DIR       = $(BUILD)/handoff/$(HANDOFF_DATABASE)
@@ -8,8 +8,10 @@ HANDOFF_CORNERS  := slow typ fast
 # Final database of each
 handoff_source_base = $(RUN)/9_final
 handoff_source_eco  = $(ECO_RUN)/final
+handoff_source_160  = $(GRADE_RUN)/9_final
 handoff_period_base = 7.3
 handoff_period_eco  = $(ECO_PERIOD)
+handoff_period_160  = $(GRADE_PERIOD)
 HANDOFF_SOURCE      = $(handoff_source_$(HANDOFF_DATABASE))
 HANDOFF_PERIOD      = $(handoff_period_$(HANDOFF_DATABASE))
 
@@ -239,8 +241,9 @@ check-handoff-sdc-fails: $(HANDOFF_DIR)/$(TOP)_slow.sdc $(HANDOFF_DIR)/$(TOP)_fa
 # The pins, outline and obstructions are held to the latest release's, while the antenna figures of the pins
 # follow the wires behind them, so the ANTENNA lines are left out of the digest. The writer's version
 # line at the top stays in, so a new writer fails the check until its abstract has been compared.
-# Digest of release 1.3's abstract (commit 444e878, the same for both databases and as release 1.2's)
-HANDOFF_LEF_RELEASE := 1.3
+# Digest of release 1.4's abstract (commit 4126cdd, the same for both of its databases and as releases
+# 1.2's and 1.3's). The 160 MHz grade is held to it too.
+HANDOFF_LEF_RELEASE := 1.4
 HANDOFF_LEF_SHA256  := 8124b40318cc088d1e389ef07c3eae3d8e4e6cd2c5682227ac3d45008711d3b9
 
 check-handoff-lef: $(HANDOFF_DIR)/$(TOP).lef scripts/handoff_lef.py
@@ -259,19 +262,20 @@ check-handoff-lef-fails: $(HANDOFF_DIR)/$(TOP).lef scripts/handoff_lef.py
 
 .PHONY: check-handoff-lef check-handoff-lef-fails
 
-# Views and checks of both databases, with a manifest
+# Views and checks of the three databases, with a manifest
 HANDOFF_MANIFEST = $(BUILD)/handoff/manifest.txt
 # Sessions of one database side by side, each with THREADS threads
 HANDOFF_JOBS    ?= 3
 
 handoff-all:
-	@for database in base eco; do \
+	@for database in base eco 160; do \
 	    start=$$(date +%s); \
 	    $(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff check-views check-handoff-sdc check-handoff-lef \
 	        HANDOFF_DATABASE=$$database || exit 1; \
 	    echo "handoff-all: $$database, $$(( $$(date +%s) - start )) s"; \
 	done
-	@$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_MANIFEST) $(call handoff_views,base) $(call handoff_views,eco)
+	@$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_MANIFEST) $(call handoff_views,base) $(call handoff_views,eco) \
+	    $(call handoff_views,160)
 	@cat $(HANDOFF_MANIFEST)
 
 .PHONY: handoff-all
