@@ -1,4 +1,4 @@
-run,date,commit,stage,wns_7p3_ns,tns_7p3_ns,wns_7p0_ns,hold_ns,overflow,drc,cells,area_um2,note
+run,date,commit,stage,wns_7p3_ns,tns_7p3_ns,wns_7p0_ns,hold_ns,overflow,drc,cells,std_cell_and_sram_area_um2,note
 placement_01,2026-12-25,7dad70f,synthesis,,,,,,,40638,1750054,rtl/files.f of the working tree; area includes the 12 macros (1043127 um2)
 placement_01,2026-12-25,7dad70f,detailed placement,-0.397,-0.397,-0.688,-0.690,0,,49551,1935675,ideal clocks; hold before the tree; 996 gcell edges over the adjusted capacity by 2278 tracks and none over the full; see placement_01.rst
 placement_02,2026-12-25,dfd1543,detailed placement,0.371,0.000,0.080,-0.683,0,,,,40994 cells after synthesis; ideal clocks without the SRAM clock advance; see placement_02.rst
@@ -43,9 +43,9 @@ fill_03,2026-12-27,4d0c145,fill kept off critical nets,0.324,0.000,0.313,0.081,,
 patch_02,2026-12-27,4d0c145,functional patch,0.325,,,0.086,,0,,,release bases rebuilt from their commits' own trees byte for byte; two trial patches of release 1.2's base at 0.41% and 0.61% of the cells; patch-signoff passed; see patch_02.rst
 handoff_views_01,2026-12-27,4d0c145,hand-off views,,,,,,,,,release 1.2's views rebuilt one corner a session byte for byte; minimum periods now checked against flat timing; a fast view with slow delays refused; the LEF without ANTENNA lines matches release 1.2's; see handoff_views_01.rst
 power_01,2026-12-27,4d0c145,power breakdown,,,,,,,,,release 1.2's workload power (80.7 mW base; 84.1 mW ECO) by group unit and memory: registers' clock pins 39.4 mW; every FIFO read used; see power_01.rst
-power_02,2026-12-27,a60402b,power recovery,0.583,0.000,0.376,0.006,0,,34575,949376,clock gates from synthesis: 48.2 mW base and 50.3 mW ECO at typical (from 80.7 and 84.1); clock slew and sizing trials not kept; sign-off --only groups on the working build; see power_02.rst
+power_02,2026-12-27,a60402b,power recovery,0.583,0.000,0.376,0.006,0,,34575,1992503,clock gates from synthesis: 48.2 mW base and 50.3 mW ECO at typical (from 80.7 and 84.1); clock slew and sizing trials not kept; sign-off --only groups on the working build; see power_02.rst
 release_05,2026-12-27,444e878,sign-off,0.583,0.000,,0.006,0,0,47280,1992503,release 1.3: clock gates from synthesis and fill kept off critical nets; make signoff in a clean clone; SIGNOFF PASS scsi_engine 31 passed (frozen: pins and outline of release 1.2 kept); 48.2 mW at typical; with the fill as ground wires +0.514/+0.026; see release_05.rst
 release_05,2026-12-27,444e878,sign-off (ECO),,,0.376,0.077,0,0,47360,1993103,release 1.3: ECO round 1 from +0.214 at 7.0 ns added 80 and resized 15 of 47292 cells; SIGNOFF PASS scsi_engine_eco 31 passed; 50.3 mW at typical; with the fill as ground wires +0.342/+0.086; see release_05.rst
-clock_01,2026-12-27,f4cc457,clock tree,0.460,0.000,,0.118,0,,34575,968835,trunk from the pin to a hub 573 um down with the routed hold repair: sign-off insertion 1.655 ns at slow (release 1.3: 1.850); skew 219 ps and port skew 96 ps; 48.64 mW at typical; own top above a cut and the gate move not kept (skew); sign-off --only timing and power on routed trial bases; see clock_01.rst
-release_06,2026-12-27,4126cdd,sign-off,0.460,0.000,,0.118,0,0,50142,968835,release 1.4: clock trunk to a hub 573 um down with inverters in the tree and the routed hold repair; make signoff in a clean clone; SIGNOFF PASS scsi_engine 31 passed (frozen: pins and outline of release 1.3 kept); insertion 1.655 ns at slow (target 1.50 missed); 48.64 mW at typical (release 1.3: 48.22); with the fill as ground wires +0.397/+0.119; see release_06.rst
-release_06,2026-12-27,4126cdd,sign-off (ECO),,,0.336,0.118,0,0,50142,968851,release 1.4: ECO round 1 resized 4 of 50154 cells; SIGNOFF PASS scsi_engine_eco 31 passed; 50.70 mW at typical (release 1.3: 50.27); with the fill as ground wires +0.302/+0.119; see release_06.rst
+clock_01,2026-12-27,f4cc457,clock tree,0.460,0.000,,0.118,0,,34575,2011962,trunk from the pin to a hub 573 um down with the routed hold repair: sign-off insertion 1.655 ns at slow (release 1.3: 1.850); skew 219 ps and port skew 96 ps; 48.64 mW at typical; own top above a cut and the gate move not kept (skew); sign-off --only timing and power on routed trial bases; see clock_01.rst
+release_06,2026-12-27,4126cdd,sign-off,0.460,0.000,,0.118,0,0,50142,2011962,release 1.4: clock trunk to a hub 573 um down with inverters in the tree and the routed hold repair; make signoff in a clean clone; SIGNOFF PASS scsi_engine 31 passed (frozen: pins and outline of release 1.3 kept); insertion 1.655 ns at slow (target 1.50 missed); 48.64 mW at typical (release 1.3: 48.22); with the fill as ground wires +0.397/+0.119; see release_06.rst
+release_06,2026-12-27,4126cdd,sign-off (ECO),,,0.336,0.118,0,0,50142,2011978,release 1.4: ECO round 1 resized 4 of 50154 cells; SIGNOFF PASS scsi_engine_eco 31 passed; 50.70 mW at typical (release 1.3: 50.27); with the fill as ground wires +0.302/+0.119; see release_06.rst
