@@ -35,6 +35,8 @@ equivalence-160:
 	@$(grade_make) equivalence EQ_RUN=$(GRADE_RUN)
 path-classes-160:
 	@$(grade_make) path-classes
+hold-buffers-160:
+	@$(grade_make) hold-buffers
 
 # Constraints and taps of the grade's placed layout
 early-160: place-160 $(GRADE_DESIGN)
@@ -52,4 +54,4 @@ fill-signoff-timing-160: $(GRADE_RUN)/9_final_fill_grounded.def $(GRADE_RUN)/9_f
 antenna-strict-160: $(GRADE_RUN)/9_final.gds scripts/check_antenna.py
 	@$(call antenna_strict,$(GRADE_RUN)/9_final.gds,grade_160)
 
-.PHONY: place-160 route-160 equivalence-160 path-classes-160 early-160 signoff-160 fill-signoff-timing-160 antenna-strict-160
+.PHONY: place-160 route-160 equivalence-160 path-classes-160 hold-buffers-160 early-160 signoff-160 fill-signoff-timing-160 antenna-strict-160
