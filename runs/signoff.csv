@@ -14,6 +14,19 @@ scsi_engine,setup_slack_ns,0.459758
 scsi_engine,synth_cells,34575
 scsi_engine,timed_endpoints,46094
 scsi_engine,wire_length_um,3.6632e+06
+scsi_engine_160,cell_area_um2,961349
+scsi_engine_160,core_area_um2,3.39004e+06
+scsi_engine_160,die_area_um2,3.46515e+06
+scsi_engine_160,excepted_endpoints,5890
+scsi_engine_160,exceptions,8
+scsi_engine_160,hold_slack_ns,0.055354
+scsi_engine_160,max_delays_ns,13.25
+scsi_engine_160,period_ns,6.25
+scsi_engine_160,power_mw,55.8794
+scsi_engine_160,setup_slack_ns,0.356233
+scsi_engine_160,synth_cells,34781
+scsi_engine_160,timed_endpoints,46094
+scsi_engine_160,wire_length_um,3.638e+06
 scsi_engine_eco,bench_credit_loop_cycles,4
 scsi_engine_eco,bench_stream_permille,1000
 scsi_engine_eco,cell_area_um2,968851
