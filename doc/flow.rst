@@ -1,10 +1,12 @@
 Flow and releases
 =================
 
-The block is built from its RTL to two layout databases by one make flow. The base is
+The block is built from its RTL to three layout databases by one make flow. The base is
 synthesized, placed, routed and filled at 7.3 ns, and a timing ECO round on the routed base gives
-the ECO database at 7.0 ns. Both are judged by the project's own checks and by the machine's
-``signoff`` command, and only its SIGNOFF PASS counts as signed off. The Tools notes list the
+the ECO database at 7.0 ns. The 160 MHz grade is built by the same flow from synthesis on with
+``core_clk`` at 6.25 ns, in a build folder of its own, and has no ECO round. All three are judged
+by the project's own checks and by the machine's ``signoff`` command, and only its SIGNOFF PASS
+counts as signed off. The Tools notes list the
 synthesis, place and route, simulation and equivalence tools with their versions and the step
 that each runs.
 
@@ -33,8 +35,15 @@ folder outside the checkout.
 Target                   Runs
 ======================== ===========================================================================
 ``make ci``              The landing test: sources, bench, coverage, mutants, four-state check, unit
-                         bench, flow to placement with its checks, early sign-off and equivalence
+                         bench, flow to placement with its checks, early sign-off and equivalence,
+                         and the 160 MHz grade's early sign-off and equivalence
 ``make route``           Layout to GDS
+``make route-160``       The 160 MHz grade's layout to GDS (``flow/grade_160.mk``), and
+                         ``make place-160``, ``early-160``, ``equivalence-160``, ``signoff-160``
+``make path-classes``    The 20 worst setup endpoints at global route split into where their period
+                         goes, and the worst of each class (``path-classes-160`` for the grade)
+``make hold-buffers``    The final database's hold buffers, and those on paths within 0.3 ns of
+                         setup (``hold-buffers-160`` for the grade)
 ``make release-base``    The latest release's base, built by its own commit's tree (``RELEASE=1.1``
                          for an earlier one), and ``make release-base-fails``
 ``make eco``             The timing ECO round on the routed base
@@ -42,14 +51,15 @@ Target                   Runs
                          patch
 ``make handoff``         Views for the chip, and ``make check-views``, which compares them with flat
                          timing
-``make handoff-all``     Views of both databases, their checks and a manifest of the files
+``make handoff-all``     Views of the three databases, their checks and a manifest of the files
 ``make abstract-trial``  The abstract in a one-instance chip, with its pins routed and the TopMetal2
                          straps joined
 ``make fill-timing``     The flow's timing of the base with and without its fill
 ``make fill-cost``       The endpoints and layers where the fill costs setup slack
-``make signoff``         Layout, own checks, the whole sign-off of both databases, and their timing
-                         with the fill as ground wires (``make fill-signoff-timing``)
-``make density``         The kit's density rules on both filled GDS, and each layer's figures
+``make signoff``         Layout, own checks, the whole sign-off of the three databases side by side,
+                         and their timing with the fill as ground wires (``make fill-signoff-timing``
+                         and ``make fill-signoff-timing-160``)
+``make density``         The kit's density rules on the three filled GDS, and each layer's figures
 ``make pictures``        The layout pictures of ``doc/``, after ``make signoff``, and
                          ``make pictures-fails``
 ``make clock-split``     ``core_clk``'s delay by stage and level at each corner, on a sign-off
@@ -70,11 +80,11 @@ Releases
 --------
 
 A release runs ``make signoff`` in a clean clone with an empty build folder, at a fixed
-``THREADS``, then on that build ``signoff run --release`` of both configurations (each with its
+``THREADS``, then on that build ``signoff run --release`` of every configuration (each with its
 own ``--out``), ``make density``, ``make handoff-all`` and ``make pictures``. It starts within the
 first two hours of a working session, so that its record lands in the same session. The ECO
 round's routing changes with the thread count, so a release is rebuilt at its own. Releases 1.0
-to 1.4 ran at ``THREADS=8``.
+to 1.5 ran at ``THREADS=8``.
 
 Release bases
 ~~~~~~~~~~~~~
@@ -84,9 +94,10 @@ taken from the history into ``build/release_N/source``, and that tree's own make
 ``build/release_N/build``. The releases and the SHA-256 of their bases are listed in
 ``flow/releases.mk``, and a base that does not match stops the build. Release 1.2's synthesized
 netlist, DEF and GDS and release 1.1's GDS and netlist come out byte for byte as their releases
-built them (``runs/patch_02.rst``), and so do release 1.3's (``runs/release_06.rst``). Release
-1.0's commit builds as it did. The frozen check holds release 1.4 to release 1.3's rebuilt base,
-and the functional patch stage builds on the latest release's.
+built them (``runs/patch_02.rst``), and so do release 1.3's (``runs/release_06.rst``) and release
+1.4's (``runs/release_07.rst``). Release 1.0's commit builds as it did. The frozen check holds
+release 1.5's base and its 160 MHz grade to release 1.4's rebuilt base, and the functional patch
+stage builds on the latest release's.
 
 A new tool version changes the rebuilt bases. They then stop ``make release-base``, the frozen
 check and the patch until ``flow/releases.mk`` is renewed.
