@@ -30,7 +30,7 @@ include scripts/checks.mk
 
 # Landing checks
 CI_CHECKS := check-function xcheck xcheck-fails unit unit-fails place check-floorplan check-floorplan-fails \
-             check-flow-fails early equivalence early-160 equivalence-160
+             check-flow-fails early equivalence early-160 equivalence-160 check-floorplan-160
 
 ci:
 	@scripts/ci.sh $(CI_CHECKS)

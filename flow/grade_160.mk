@@ -37,6 +37,9 @@ path-classes-160:
 	@$(grade_make) path-classes
 hold-buffers-160:
 	@$(grade_make) hold-buffers
+# The floorplan check of the base (outline, macros, starting utilization and scan) on the grade
+check-floorplan-160:
+	@$(grade_make) check-floorplan
 
 # Constraints and taps of the grade's placed layout
 early-160: place-160 $(GRADE_DESIGN)
@@ -54,4 +57,4 @@ fill-signoff-timing-160: $(GRADE_RUN)/9_final_fill_grounded.def $(GRADE_RUN)/9_f
 antenna-strict-160: $(GRADE_RUN)/9_final.gds scripts/check_antenna.py
 	@$(call antenna_strict,$(GRADE_RUN)/9_final.gds,grade_160)
 
-.PHONY: place-160 route-160 equivalence-160 path-classes-160 hold-buffers-160 early-160 signoff-160 fill-signoff-timing-160 antenna-strict-160
+.PHONY: place-160 route-160 equivalence-160 path-classes-160 hold-buffers-160 check-floorplan-160 early-160 signoff-160 fill-signoff-timing-160 antenna-strict-160
