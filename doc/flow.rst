@@ -40,7 +40,7 @@ Target                   Runs
 ``make route``           Layout to GDS
 ``make route-160``       The 160 MHz grade's layout to GDS (``flow/grade_160.mk``), and
                          ``make place-160``, ``early-160``, ``equivalence-160``, ``check-floorplan-160``,
-                         ``signoff-160``
+                         ``own-checks-160`` (scan shift, no TopMetal2), ``signoff-160``
 ``make path-classes``    The 20 worst setup endpoints at global route split into where their period
                          goes, and the worst of each class (``path-classes-160`` for the grade)
 ``make hold-buffers``    The final database's hold buffers, and those on paths within 0.3 ns of

@@ -47,7 +47,7 @@ early-160: place-160 $(GRADE_DESIGN)
 
 # Whole sign-off of the grade, and its timing with the fill as ground wires
 signoff-160: route-160 $(GRADE_DESIGN) release-base
-	@$(MAKE) --no-print-directory antenna-strict-160
+	@$(MAKE) --no-print-directory antenna-strict-160 own-checks-160
 	signoff run $(GRADE_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full_160
 	@$(MAKE) --no-print-directory fill-signoff-timing-160
 
@@ -57,4 +57,9 @@ fill-signoff-timing-160: $(GRADE_RUN)/9_final_fill_grounded.def $(GRADE_RUN)/9_f
 antenna-strict-160: $(GRADE_RUN)/9_final.gds scripts/check_antenna.py
 	@$(call antenna_strict,$(GRADE_RUN)/9_final.gds,grade_160)
 
-.PHONY: place-160 route-160 equivalence-160 path-classes-160 hold-buffers-160 check-floorplan-160 early-160 signoff-160 fill-signoff-timing-160 antenna-strict-160
+# The base's own checks of the final layout that read the grade's layout alone: shift through every
+# scan chain of its netlist, and no TopMetal2 in its GDS
+own-checks-160: $(GRADE_RUN)/9_final.gds
+	@$(MAKE) --no-print-directory scan-shift no-topmetal2 FINAL=$(GRADE_RUN)/9_final OWN_DIR=$(BUILD)/ownchecks_160
+
+.PHONY: place-160 route-160 equivalence-160 path-classes-160 hold-buffers-160 check-floorplan-160 own-checks-160 early-160 signoff-160 fill-signoff-timing-160 antenna-strict-160
