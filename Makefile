@@ -19,12 +19,12 @@ all: place
 include tools/tools.mk
 include tools/sim.mk
 -include flow/flow.mk
+-include flow/grade_160.mk
 include scripts/checks.mk
 -include scripts/power.mk
 -include eco/eco.mk
 -include eco/patch.mk
 -include flow/handoff.mk
--include flow/grade_160.mk
 -include flow/abstract_trial/trial.mk
 -include model/model.mk
 
