@@ -41,11 +41,14 @@ check-function:
 
 # Whole sign-off of the three databases and the project's own checks
 # The latest release's base is rebuilt beside the new one, for the frozen check of pins and outline. The
-# base's sign-off runs beside the ECO round and its sign-off and beside the 160 MHz grade's sign-off,
-# then the base and the ECO database are timed with their fill by the sign-off's own extraction
-# (fill-signoff-timing); the grade's run does that for the grade.
+# base's sign-off runs beside the ECO round and its sign-off, and the 160 MHz grade's after them; then
+# the base and the ECO database are timed with their fill by the sign-off's own extraction
+# (fill-signoff-timing), and the grade's run does that for the grade. Three whole sign-offs side by
+# side overran the machine's 47 GB in release 1.5's run, where the kernel stopped the ECO database's
+# (its main process then held 9 GB, beside the DRC sessions of all three).
 signoff: route route-160 release-base own-checks
-	$(MAKE) --no-print-directory -j 3 signoff-base signoff-eco signoff-160
+	$(MAKE) --no-print-directory -j 2 signoff-base signoff-eco
+	$(MAKE) --no-print-directory signoff-160
 	$(MAKE) --no-print-directory fill-signoff-timing
 
 signoff-base:
