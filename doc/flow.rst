@@ -57,9 +57,9 @@ Target                   Runs
                          straps joined
 ``make fill-timing``     The flow's timing of the base with and without its fill
 ``make fill-cost``       The endpoints and layers where the fill costs setup slack
-``make signoff``         Layout, own checks, the whole sign-off of the three databases side by side,
-                         and their timing with the fill as ground wires (``make fill-signoff-timing``
-                         and ``make fill-signoff-timing-160``)
+``make signoff``         Layout, own checks, the whole sign-off of the base and the ECO database side
+                         by side and then of the 160 MHz grade, and their timing with the fill as
+                         ground wires (``make fill-signoff-timing`` and ``fill-signoff-timing-160``)
 ``make density``         The kit's density rules on the three filled GDS, and each layer's figures
 ``make pictures``        The layout pictures of ``doc/``, after ``make signoff``, and
                          ``make pictures-fails``
@@ -82,7 +82,8 @@ Releases
 
 A release runs ``make signoff`` in a clean clone with an empty build folder, at a fixed
 ``THREADS``, then on that build ``signoff run --release`` of every configuration (each with its
-own ``--out``), ``make density``, ``make handoff-all`` and ``make pictures``. It starts within the
+own ``--out``, at most two side by side for memory), ``make density``, ``make handoff-all`` and
+``make pictures``. It starts within the
 first two hours of a working session, so that its record lands in the same session. The ECO
 round's routing changes with the thread count, so a release is rebuilt at its own. Releases 1.0
 to 1.5 ran at ``THREADS=8``.
