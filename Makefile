@@ -40,13 +40,21 @@ check-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 # Whole sign-off of the three databases and the project's own checks
-# The latest release's base is rebuilt beside the new one, for the frozen check of pins and outline. The
-# base's sign-off runs beside the ECO round and its sign-off, and the 160 MHz grade's after them; then
-# the base and the ECO database are timed with their fill by the sign-off's own extraction
-# (fill-signoff-timing), and the grade's run does that for the grade. Three whole sign-offs side by
-# side overran the machine's 47 GB in release 1.5's run, where the kernel stopped the ECO database's
-# (its main process then held 9 GB, beside the DRC sessions of all three).
-signoff: route route-160 release-base own-checks
+# The bases that the frozen checks start from are rebuilt beside the new ones: the latest release's for the
+# 160 MHz grade, and release 1.3's for the base, since the base is release 1.4's layout byte for byte and
+# the sign-off refuses a start that is the final layout itself. The own checks of the three layouts run
+# side by side, each on about one core. Then the base's sign-off runs beside the ECO database's, and the
+# grade's after them; the base and the ECO database are timed with their fill by the sign-off's own
+# extraction (fill-signoff-timing), and the grade's run does that for the grade. Three whole sign-offs
+# side by side overran the machine's 47 GB in release 1.5's first run, where the kernel stopped the ECO
+# database's (its main process then held 9 GB, beside the DRC sessions of all three).
+FROZEN_BASES := $(addprefix $(call release_run,1.3)/,$(RELEASE_FILES))
+
+signoff: route route-160 release-base $(FROZEN_BASES) eco designs/$(TOP)_eco.json designs/$(TOP)_160.json
+	@$(MAKE) --no-print-directory own-checks & base=$$!; \
+	$(MAKE) --no-print-directory antenna-strict-eco & eco=$$!; \
+	$(MAKE) --no-print-directory antenna-strict-160 own-checks-160 & grade=$$!; \
+	status=0; for job in $$base $$eco $$grade; do wait $$job || status=1; done; exit $$status
 	$(MAKE) --no-print-directory -j 2 signoff-base signoff-eco
 	$(MAKE) --no-print-directory signoff-160
 	$(MAKE) --no-print-directory fill-signoff-timing
@@ -54,8 +62,9 @@ signoff: route route-160 release-base own-checks
 signoff-base:
 	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full
 
+# The ECO database's own antenna check is antenna-strict-eco, which make signoff runs beside the others.
 signoff-eco:
-	$(MAKE) --no-print-directory eco designs/$(TOP)_eco.json antenna-strict-eco
+	$(MAKE) --no-print-directory eco designs/$(TOP)_eco.json
 	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco_full
 
 # Density of the three filled GDS by the kit's density rules, in configurations of their own whose

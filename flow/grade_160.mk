@@ -46,8 +46,8 @@ early-160: place-160 $(GRADE_DESIGN)
 	signoff run $(GRADE_CONFIG) -j $(THREADS) --early $(GRADE_RUN)/5_place.def --out $(GRADE_RUN)/early
 
 # Whole sign-off of the grade, and its timing with the fill as ground wires
+# Its own checks are antenna-strict-160 and own-checks-160, which make signoff runs beside the base's.
 signoff-160: route-160 $(GRADE_DESIGN) release-base
-	@$(MAKE) --no-print-directory antenna-strict-160 own-checks-160
 	signoff run $(GRADE_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full_160
 	@$(MAKE) --no-print-directory fill-signoff-timing-160
 
