@@ -32,7 +32,7 @@ $(BUILD)/release_%/commit: FORCE
 	    if [ "$$(git rev-parse --is-shallow-repository)" = true ]; then \
 	        echo "release base: the clone is shallow, so fetch its history first (git fetch --unshallow)"; fi; \
 	    exit 1; fi; \
-	mkdir -p $(@D); echo "$$commit" > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	mkdir -p $(@D); echo "$$commit" > $@.new.$$$$; if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(BUILD)/release_%/source.commit: $(BUILD)/release_%/commit
 	@echo "release base $*: sources of $$(cut -c1-7 $<)"
@@ -92,19 +92,20 @@ RTL_SOURCES = $(shell sed -e 's/\#.*//' $(RTL_FILES) 2>/dev/null)
 # Content stamps
 # A stamp holds the hash of its stage's inputs and is rewritten only when that changes,
 # so a stage reruns on new content and not on a new date.
-update_stamp = @mkdir -p $(@D); cat $(filter-out FORCE,$^) | sha256sum > $@.new; \
-    if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# Each make writes its own temporary file, so that makes side by side do not take each other's.
+update_stamp = @mkdir -p $(@D); cat $(filter-out FORCE,$^) | sha256sum > $@.new.$$$$; \
+    if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 export SPARES
 $(STAMPS)/spares.setting: FORCE
-	@mkdir -p $(@D); echo "SPARES=$(SPARES)" > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(@D); echo "SPARES=$(SPARES)" > $@.new.$$$$; if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # Settings that a grade gives on make's command line (flow/grade_160.mk): the period that the
 # constraints take from the environment, and the margins of the repairs. Every stage's stamp holds
 # them, through SCRIPTS.
 $(STAMPS)/grade.setting: FORCE
-	@mkdir -p $(@D); echo "CORE_PERIOD=$(CORE_PERIOD) HOLD_MARGIN=$(HOLD_MARGIN) FILL_TIMING_PERIOD=$(FILL_TIMING_PERIOD)" > $@.new; \
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(@D); echo "CORE_PERIOD=$(CORE_PERIOD) HOLD_MARGIN=$(HOLD_MARGIN) FILL_TIMING_PERIOD=$(FILL_TIMING_PERIOD)" > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # Synthesis
 $(STAMPS)/synth: $(RTL_FILES) $(RTL_SOURCES) tools/synth.tcl $(SDC_FILE) $(SCRIPTS) FORCE
