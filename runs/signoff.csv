@@ -14,6 +14,8 @@ scsi_engine,setup_slack_ns,0.459758
 scsi_engine,synth_cells,34575
 scsi_engine,timed_endpoints,46094
 scsi_engine,wire_length_um,3.6632e+06
+scsi_engine_160,bench_credit_loop_cycles,4
+scsi_engine_160,bench_stream_permille,1000
 scsi_engine_160,cell_area_um2,961349
 scsi_engine_160,core_area_um2,3.39004e+06
 scsi_engine_160,die_area_um2,3.46515e+06
