@@ -41,8 +41,8 @@ check-function:
 
 # Whole sign-off of the three databases and the project's own checks
 # The bases that the frozen checks start from are rebuilt beside the new ones: the latest release's for the
-# 160 MHz grade, and release 1.3's for the base, since the base is release 1.4's layout byte for byte and
-# the sign-off refuses a start that is the final layout itself. The own checks of the three layouts run
+# 160 MHz grade, and release 1.3's for the base, since the base is release 1.4's and 1.5's layout byte for
+# byte and the sign-off refuses a start that is the final layout itself. The own checks of the three layouts run
 # side by side, each on about one core; only the base's make reads the layout stages' stamps, since
 # two makes that both walk the stages would race on them. Then the base's sign-off runs beside the ECO database's, and the
 # grade's after them; the base and the ECO database are timed with their fill by the sign-off's own

@@ -241,9 +241,9 @@ check-handoff-sdc-fails: $(HANDOFF_DIR)/$(TOP)_slow.sdc $(HANDOFF_DIR)/$(TOP)_fa
 # The pins, outline and obstructions are held to the latest release's, while the antenna figures of the pins
 # follow the wires behind them, so the ANTENNA lines are left out of the digest. The writer's version
 # line at the top stays in, so a new writer fails the check until its abstract has been compared.
-# Digest of release 1.4's abstract (commit 4126cdd, the same for both of its databases and as releases
-# 1.2's and 1.3's). The 160 MHz grade is held to it too.
-HANDOFF_LEF_RELEASE := 1.4
+# Digest of release 1.5's abstract (commit cc00660, the same for its three databases and as releases
+# 1.2's to 1.4's).
+HANDOFF_LEF_RELEASE := 1.5
 HANDOFF_LEF_SHA256  := 8124b40318cc088d1e389ef07c3eae3d8e4e6cd2c5682227ac3d45008711d3b9
 
 check-handoff-lef: $(HANDOFF_DIR)/$(TOP).lef scripts/handoff_lef.py

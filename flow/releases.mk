@@ -4,7 +4,8 @@ RELEASES := \
     1.1=784b434b82094fb9ea744f4d92e4bab23fc9845b \
     1.2=85395968a3691448bc5ff06dc6ce91c50360c745 \
     1.3=444e87818f5c6996145b954077c1d6fc2dd11411 \
-    1.4=4126cdddbf7bb54c2077e0b7e99dee47e7fe60bd
+    1.4=4126cdddbf7bb54c2077e0b7e99dee47e7fe60bd \
+    1.5=cc006609c76991eba535aeca323ce5244515ea24
 
 # SHA-256 of each release's own base, from its build of record
 # Release 1.1's build kept only the records of its hand-off, whose GDS and netlist are the base's
@@ -24,3 +25,5 @@ release_sha256_1.4 := \
     synth/scsi_engine.v=95bad6d4fa89b5613968c7740fb72cf4f1686c25d5caaff8d8daa199ecb25b03 \
     9_final.def=50985ae0dcbabf3ab3e6fda3d6bbc14e6c7e088bedb2711edc040bbcfb474ee7 \
     9_final.gds=4f1d4c8c531593da0838c784e5d66960009de30c2f7cf6b7662ecc0ba69ca9c5
+# Release 1.5's base is release 1.4's layout byte for byte (runs/release_07.rst).
+release_sha256_1.5 := $(release_sha256_1.4)
