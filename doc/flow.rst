@@ -97,9 +97,11 @@ taken from the history into ``build/release_N/source``, and that tree's own make
 ``flow/releases.mk``, and a base that does not match stops the build. Release 1.2's synthesized
 netlist, DEF and GDS and release 1.1's GDS and netlist come out byte for byte as their releases
 built them (``runs/patch_02.rst``), and so do release 1.3's (``runs/release_06.rst``) and release
-1.4's (``runs/release_07.rst``). Release 1.0's commit builds as it did. The frozen check holds
-release 1.5's base and its 160 MHz grade to release 1.4's rebuilt base, and the functional patch
-stage builds on the latest release's.
+1.4's and release 1.5's (``runs/release_07.rst``). Release 1.0's commit builds as it did. In
+release 1.5 the frozen check held the 160 MHz grade to release 1.4's rebuilt base and the base to
+release 1.3's, since the base is release 1.4's layout byte for byte and the sign-off refuses a
+start that is the final layout itself; the grade is now held to release 1.5's base. The
+functional patch stage builds on the latest release's.
 
 A new tool version changes the rebuilt bases. They then stop ``make release-base``, the frozen
 check and the patch until ``flow/releases.mk`` is renewed.
@@ -142,8 +144,8 @@ flow's fast-corner hold from +0.027 to +0.098 ns.
 Layout pictures
 ~~~~~~~~~~~~~~~
 
-``make pictures`` draws both pictures from the GDS of the release run (``flow/layout_image.py``,
-run ``release_05``). The first is the base's whole die, with the drawn metal of Metal1 to
+``make pictures`` draws the pictures from the GDS of the release run (``flow/layout_image.py``,
+run ``release_07``). The first is the base's whole die, with the drawn metal of Metal1 to
 TopMetal1 and without the fill.
 
 .. image:: routed_layout.png
@@ -155,9 +157,16 @@ Metal4 solid, their fill hatched and the Activ fill in grey. The window is the o
 most of the path where Activ fill shows, and the script refuses a picture in which the path or
 the Activ fill does not show.
 
+The third is the same kind of window on the 160 MHz grade's worst setup path at 6.25 ns, a read
+of channel 0's queue table C into the queue manager.
+
 .. image:: eco_worst_path.png
    :width: 640
    :alt: Worst setup path of the ECO database
+
+.. image:: grade_160_worst_path.png
+   :width: 640
+   :alt: Worst setup path of the 160 MHz grade
 
 Completed work
 --------------
@@ -188,3 +197,6 @@ The following are complete:
 - A functional patch stage (``make patch``) that builds a small RTL change into the latest
   release's routed base.
 - A breakdown of the workload power by group, unit and memory (``make power-breakdown``).
+- The 160 MHz grade, a third database built by the same flow at 6.25 ns from the same RTL, with
+  its own sign-off configuration, hold margin, density run and hand-off views, and the record of
+  the trial that found no path calling for an RTL change (``runs/speed_01.rst``).

@@ -374,6 +374,70 @@ through the gate's test enable, so the chains shift through the gated
 registers as through the others. ``test_mode`` at 1 bypasses the reset
 synchronizers. In functional operation both are 0.
 
+160 MHz grade
+-------------
+
+Release 1.5 adds a third database of the same block, for a chip that runs the host bridge and
+the engine at 160 MHz: ``core_clk`` at 6.25 ns, with ``reg_clk`` at 20 ns as before. It is built
+by the same flow from the same RTL (``make route-160``) and has no ECO round. Its pins and outline
+are release 1.4's, which the sign-off's frozen check holds, so it drops into the same slot of the
+chip; its abstract without the ``ANTENNA`` lines has the SHA-256 ``8124b403...`` as the other
+databases' have, while its antenna figures differ, so a chip reads the grade's own LEF. Its views
+are written and checked as the others' are (``make handoff HANDOFF_DATABASE=160``), into
+``build/handoff/160``, with constraints at 6.25 ns.
+
+The mean insertion delay from each clock pin to the grade's registers, as the sign-off measures
+it (run ``release_07``):
+
+============ ========== ========== ==========
+Clock        Slow       Typical    Fast
+============ ========== ========== ==========
+``core_clk`` 1.728 ns   1.117 ns   0.769 ns
+``reg_clk``  0.482 ns   0.316 ns   0.219 ns
+============ ========== ========== ==========
+
+The grade's tree is its own, so a host bridge that shares ``core_clk`` is balanced to these
+figures, not to the base's (1.655 / 1.059 / 0.721 ns).
+
+The least port slacks of the grade's views with its signed-off constraints, beside release 1.4's
+base at 7.3 ns:
+
+========================== ================================ ================================
+Ports                      Setup, slow, least (1.4 to 160)  Hold, fast, least (1.4 to 160)
+========================== ================================ ================================
+``xcvr0_``                 1.006 to 0.624 ns                0.127 to 0.070 ns
+``xcvr1_``                 0.992 to 0.840 ns                0.124 to 0.054 ns
+``host0_``                 0.923 to 0.614 ns                0.144 to 0.086 ns
+``host1_``                 0.937 to 0.549 ns                0.135 to 0.099 ns
+``csr_``                   7.199 to 7.377 ns                0.217 to 0.174 ns
+``scan_in``, ``scan_out``  1.556 to 0.962 ns (shift ports   0.164 to 0.117 ns
+                           in the functional session)
+``core_rst_n``             6.167 to 5.526 ns
+``reg_rst_n``              6.478 to 5.781 ns
+========================== ================================ ================================
+
+Every port meets its budget at every corner. Hold at the fast corner is lower on every group's
+least port than in the base, since the grade repairs hold to 0.041 ns instead of 0.1 ns; the
+least is +0.054 ns (``xcvr1_``). The budgets are the same shares of the period, so the chip's
+own share is smaller in time: 4.06 ns outside the block for the transceiver ports (65%) and
+2.81 ns for the host ports (45%), against 4.75 and 3.29 ns at 7.3 ns.
+
+Crossings and resets are bounded in delay to one ``core_clk`` period, 6.25 ns, in place of
+7.0 ns, so that a crossing's data is taken at most one edge after it settles and the
+synchronizers' cycle counts hold as at the slower periods; the constraints give the same reason. The bound lies inside
+the block, so the chip keeps its reset and clock wiring as for the base. Scan shift keeps its
+40 ns clock and the 7.0 ns bound.
+
+What the chip does differently for the grade:
+
+- Balance the host bridge to the grade's insertion delay above.
+- Read the grade's own views: its Liberty and constraints time ``core_clk`` at 6.25 ns.
+- Budget the port paths to the grade's shares of 6.25 ns.
+- Plan the supply for 55.9 mW at typical in the workload (the base: 48.6 mW), 46.6 mA: 0.118 mA
+  on average and 0.402 mA at most at each of the 396 ``VDD`` feed points (0.114 and 0.401 mA at
+  the 407 ``VSS`` points), with a static drop within the block of 0.10% on ``VDD`` and 0.05% on
+  ``VSS`` (``scripts/feed_currents.py`` on the grade's sign-off).
+
 Release 1.4
 -----------
 

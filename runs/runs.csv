@@ -52,3 +52,6 @@ release_06,2026-12-27,4126cdd,sign-off (ECO),,,0.336,,0.118,0,0,50142,2011978,re
 speed_01,2026-12-27,2aeb3f1,global route,,,,0.361,-0.121,,,34793,,release 1.4's flow and RTL with CORE_PERIOD 6.25 from synthesis on (cells after synthesis); before the stage's repair; 20 worst endpoints all SRAM reads at +0.370 to +0.428 (make path-classes); see speed_01.rst
 speed_01,2026-12-27,2aeb3f1,sign-off,,,,0.415,0.131,,,,,"trial: --only timing,power; 55.79 mW at typical; with the fill as ground wires +0.339/+0.130; 2265 hold buffers at a 0.1 ns margin; see speed_01.rst"
 speed_01,2026-12-27,52f77db,sign-off,,,,0.356,0.055,,,34781,2004476,160 MHz grade's first build with the 0.041 ns hold margin: 1305 hold buffers; 55.88 mW at typical; with the fill as ground wires +0.337/+0.050; insertion 1.728 ns and skew 363 ps; see speed_01.rst
+release_07,2026-12-27,cc00660,sign-off,0.460,0.000,,,0.118,0,0,50142,2011962,release 1.5: base is release 1.4's byte for byte; make signoff in a clean clone of bdb7cc1; SIGNOFF PASS scsi_engine 31 passed (frozen: pins and outline of release 1.3 kept) and --release PASS; with the fill as ground wires +0.397/+0.119; see release_07.rst
+release_07,2026-12-27,cc00660,sign-off (ECO),,,0.336,,0.118,0,0,50142,2011978,release 1.5: ECO database is release 1.4's byte for byte (4 resized of 50154); SIGNOFF PASS scsi_engine_eco 31 passed and --release PASS; with the fill as ground wires +0.302/+0.119; see release_07.rst
+release_07,2026-12-27,cc00660,sign-off (160 MHz grade),,,,0.356,0.055,0,0,49525,2004476,release 1.5: 160 MHz grade at 6.25 ns with a 0.041 ns hold margin and no ECO round; SIGNOFF PASS scsi_engine_160 31 passed (frozen: pins and outline of release 1.4 kept) and --release PASS; 55.88 mW at typical; with the fill as ground wires +0.337/+0.050; see release_07.rst

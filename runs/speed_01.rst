@@ -1,5 +1,5 @@
 Speed grade trial: release 1.4's flow at 6.25 ns, and what binds there
-=====================================================================
+======================================================================
 
 A 160 MHz grade runs ``core_clk`` at 6.25 ns, 0.75 ns under the ECO database's 7.0 ns. Before any
 change, release 1.4's RTL, constraints and flow were run with ``CORE_PERIOD`` at 6.25 ns, from
@@ -129,19 +129,19 @@ target of +0.030 ns that is 0.034 ns; with a fifth in hand the grade repairs hol
 The grade's first build with that margin (``make route-160``, commit 52f77db, the configuration's
 constraints with the crossing bound at one period):
 
-==============================================  ==============  ==============
-Figure                                          Trial (0.1 ns)  Grade (0.041)
-==============================================  ==============  ==============
-Hold buffers (``make hold-buffers``)            2,265           1,305
-Of them within 0.3 ns of setup                  0               0
-Least setup slack through a hold buffer         +0.651 ns       +0.894 ns
-Sign-off setup / hold                           +0.415 / +0.131 +0.356 / +0.055
-With the fill as ground wires, setup / hold     +0.339 / +0.130 +0.337 / +0.050
-Gap of the flow's fast hold over the sign-off's 0.003 ns        0.006 ns
-Workload power, typical                         55.79 mW        55.88 mW
-Insertion delay slow / typical / fast           1.581 ns        1.728 / 1.117 / 0.769 ns
-Skew / port skew                                199 / 85 ps     363 / 108 ps
-==============================================  ==============  ==============
+==============================================  ================  ==========================
+Figure                                          Trial (0.1 ns)    Grade (0.041 ns)
+==============================================  ================  ==========================
+Hold buffers (``make hold-buffers``)            2,265             1,305
+Of them within 0.3 ns of setup                  0                 0
+Least setup slack through a hold buffer         +0.651 ns         +0.894 ns
+Sign-off setup / hold                           +0.415 / +0.131   +0.356 / +0.055
+With the fill as ground wires, setup / hold     +0.339 / +0.130   +0.337 / +0.050
+Gap of the flow's fast hold over the sign-off   0.003 ns          0.006 ns
+Workload power, typical                         55.79 mW          55.88 mW
+Insertion delay slow / typical / fast           1.581 ns (slow)   1.728 / 1.117 / 0.769 ns
+Skew / port skew                                199 / 85 ps       363 / 108 ps
+==============================================  ================  ==========================
 
 The grade's netlist differs from the trial's (its constraints bound the crossings to 6.25 ns in
 synthesis too), so its tree differs. Its skew of 363 ps is larger than the trial's and release
