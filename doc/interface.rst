@@ -105,7 +105,10 @@ An access is a four-phase handshake. The host raises ``csr_req`` with
 ``csr_ack`` rises. It then drops ``csr_req``, and the engine drops ``csr_ack``.
 A new request may start only once ``csr_ack`` is 0. An access takes about
 three ``reg_clk`` and three ``core_clk`` cycles each way, plus up to
-eight ``core_clk`` cycles for a nexus table entry.
+eight ``core_clk`` cycles for a nexus table entry. An access to a nexus table
+entry that is pending across a core reset, or starts just after it, waits
+until the engine has cleared the outstanding counts (about 520 ``core_clk``
+cycles), and is acknowledged 3.3 to 3.9 us after ``core_rst_n`` rises.
 
 Transceiver protocol
 --------------------
@@ -127,9 +130,20 @@ until ``bus_free`` rises. ``bus_free`` is 0 from ``arb_won`` and from
 ``resel`` until the connection ends. ``xcvrN_qas`` is the channel's QAS bit and
 only tells the transceiver how to arbitrate.
 
-The engine arbitrates only while ``bus_free`` is 1 and ``bus_reset_in`` is 0,
-and waits at least 4 cycles after a ``sel_timeout`` or ``arb_lost`` before it
-arbitrates again.
+The engine arbitrates only while it sees ``bus_free`` at 1 and
+``bus_reset_in`` at 0, and waits at least 4 cycles after a ``sel_timeout`` or
+``arb_lost`` before it arbitrates again. Because the engine sees its inputs two
+cycles late, an ``arb_start`` can come in the two cycles after ``bus_free``
+falls, ``bus_reset_in`` rises or ``resel`` pulses. The transceiver answers it
+with ``arb_lost``, but one that follows such a ``resel``, or meets a bus reset,
+may go unanswered. The engine takes that ``resel`` as the answer (the
+arbitration counts as lost), and at a bus reset it drops the arbitration and
+ignores a late answer.
+
+``bus_free`` stays 1 for at least 4 cycles before a ``resel``, or before
+another initiator takes the bus. ``bus_reset_in`` stays 1 for at least 4
+cycles. An arbitration or selection under way when it rises ends with it and
+gets no answer.
 
 The bus needs far longer than 8 cycles to settle into its first phase, so the
 first advance of ``req_count`` in a connection comes no sooner than 8 cycles
@@ -159,7 +173,8 @@ In DATA IN, the cycle in which ``req_count`` advances carries one word on
 ``rx_data`` and ``rx_parity``. In DATA OUT, an advance of ``req_count`` asks for
 one word, and the cycle in which ``ack_count`` advances carries that word on
 ``tx_data`` and ``tx_parity``. In DATA IN an advance of ``ack_count`` tells the
-target that one more received word has been accepted.
+target that one more received word has been accepted. The first REQ of a phase
+comes at least one cycle after the phase lines change.
 
 The target keeps ``req_count - ack_count`` (modulo 256) at or below the
 negotiated offset of the target, and changes the phase only when
@@ -345,9 +360,11 @@ Beat  Bits        Field
 ===== =========== =============================================================
 
 Bits not listed are reserved and ignored. A NEW TASK is accepted when a tag is
-free, the LUN's queue depth is not reached and the channel's selection queue
-(16 tasks) has room. Until then ``cmd_ready`` stays 0 for this command and
-every command behind it. A command with another opcode is taken and dropped
+free, the LUN's queue depth is not reached, the channel's selection queue
+(16 tasks) has room and its ACCEPTED message can go out on the completion
+stream, so the engine takes at most two NEW TASKs while the host holds that
+stream. Until then ``cmd_ready`` stays 0 for this command and every command
+behind it. A command with another opcode is taken and dropped
 without a message. An ABORT is accepted when the
 channel's abort queue (4 entries) has room.
 
@@ -387,8 +404,15 @@ For each tag the order on the completion stream is ACCEPTED, any number of
 TRANSFER messages, and COMPLETE last. After COMPLETE the tag may be given to a
 new command. A TRANSFER IN is sent before any word of its burst. If an IU ends
 early (bus reset), the engine still sends the rest of a TRANSFER IN burst as
-zero words, and takes and discards the rest of a TRANSFER OUT burst. The residual length in COMPLETE is always the task's
-length less the sum of ``n`` over its TRANSFER messages.
+zero words, and takes and discards the rest of a TRANSFER OUT burst. The
+host still supplies the rest of a TRANSFER OUT burst that a bus reset cut, and
+the engine selects no target until it has taken it. The residual length in
+COMPLETE is always the task's length less the sum of ``n`` over its TRANSFER
+messages.
+
+COMPLETE can come before the last words of the task's TRANSFER IN bursts have
+gone out on the read stream, so a bridge ends a task only once it has written
+those words too.
 
 Tags
 ~~~~
@@ -418,15 +442,25 @@ Address    Name           Access Content (reset value)
 108h       CH0_CRC_ERR    RO     iuCRC errors, saturating at FFFFh (0)
 10Ch       CH0_PAR_ERR    RO     Parity errors, saturating at FFFFh (0)
 110h       CH0_PROT_ERR   RO     Protocol errors, saturating at FFFFh (0)
-114h       CH0_ERR_CLEAR  WO     Write any value: the three error counts return to 0
+114h       CH0_ERR_CLEAR  WO     Write any value to return the three error counts to 0,
+                                 reads 0
 200h-214h  CH1 registers         Same as 100h-114h for channel 1
 400h-7FCh  CH0_NEXUS      RW     Nexus table of channel 0, entry ``i`` at 400h + 4i
 800h-BFCh  CH1_NEXUS      RW     Nexus table of channel 1, entry ``i`` at 800h + 4i
 ========== ============== ====== =========================================================
 
+In CHn_STATUS, bit 0 (connected) is 1 from ``sel_done`` or ``resel`` until
+``bus_free`` rises, and bit 1 (bus reset active) from the rise of
+``bus_reset_out`` or ``bus_reset_in`` until ``bus_reset_in`` falls. Both follow
+the pins a few cycles late.
+
 A disabled channel accepts no command (``cmd_ready`` is 0), starts no
-arbitration and ignores reselections; its outputs rest at 0 but for the own ID
-and QAS levels. Clearing an enable bit while tasks are outstanding is not
+arbitration and ignores reselections. Every valid, ready and pulse output,
+``ack_count``, ``xfer_period``, ``xfer_wide`` and ``bus_reset_out`` rest at 0,
+and ``own_id`` and ``qas`` show the register. The data outputs (``tx_data``,
+``tx_parity``, ``sel_id``, ``cpl_data`` and ``rd_data``) keep their last
+values, because the channel's clock is gated, and no valid qualifies them
+meanwhile. Clearing an enable bit while tasks are outstanding is not
 supported.
 
 The time from the write that sets an enable bit to the channel's first action,
@@ -477,8 +511,10 @@ Event                                     Engine action
 iuCRC error in a received data IU         Data still moves, COMPLETE gets 01h,
                                           CRC error count +1
 iuCRC error in a received L_Q or status   Protocol error
-Parity error in a received word           Data still moves, COMPLETE gets 02h,
+Parity error in a received data word      Data still moves, COMPLETE gets 02h,
                                           parity error count +1
+Parity error in a received L_Q or status  Protocol error, parity error count +1
+IU
 ``req_count - ack_count`` above offset    Protocol error
 L_Q with no room left to keep it          Protocol error
 More L_Qs after a write's L_Q than the    Protocol error
@@ -492,6 +528,8 @@ task's remaining length
 ``bus_reset_in``                          Every task of the channel completes
                                           with code 04h
 ========================================= ======================================
+
+An IU cut by a bus reset counts no iuCRC error.
 
 On a protocol error the engine adds one to the protocol error count and holds
 ``bus_reset_out`` at 1 until it sees ``bus_reset_in``. Every task of the
@@ -528,7 +566,9 @@ in progress stays pending and is carried out after the reset ends. Once the
 register side has done that, the engine's own reset is asserted. It clears
 every task, tag, context, FIFO and register, but not the nexus table. After
 the reset each channel clears the outstanding count of all 256 nexus entries,
-which takes about 800 ``core_clk`` cycles, before it takes a command.
+which takes about 520 ``core_clk`` cycles, before it takes a command. A core
+reset drops a command whose beats were partly taken, and after it the host
+starts again with beat 0.
 
 When ``core_rst_n`` rises, the engine comes out of reset within three
 ``core_clk`` cycles and then, on each enabled channel, asserts
@@ -538,7 +578,10 @@ before that bus reset has ended. A channel that is enabled later does the same
 before its first command. The host may send the first command from the first
 cycle after ``core_rst_n`` rises; it is taken once the bus reset has ended.
 A register access pending across the reset is completed about six
-``reg_clk`` cycles after ``core_rst_n`` rises.
+``reg_clk`` cycles after ``core_rst_n`` rises. An access to the nexus table,
+pending across the reset or started just after it, waits until the counts
+have been cleared, and is acknowledged 3.3 to 3.9 us after ``core_rst_n``
+rises.
 
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~
