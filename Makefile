@@ -40,18 +40,14 @@ check-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 # Whole sign-off of the three databases and the project's own checks
-# The bases that the frozen checks start from are rebuilt beside the new ones: the latest release's for the
-# 160 MHz grade, and release 1.3's for the base, since the base is release 1.4's and 1.5's layout byte for
-# byte and the sign-off refuses a start that is the final layout itself. The own checks of the three layouts run
-# side by side, each on about one core; only the base's make reads the layout stages' stamps, since
-# two makes that both walk the stages would race on them. Then the base's sign-off runs beside the ECO database's, and the
-# grade's after them; the base and the ECO database are timed with their fill by the sign-off's own
-# extraction (fill-signoff-timing), and the grade's run does that for the grade. Three whole sign-offs
-# side by side overran the machine's 47 GB in release 1.5's first run, where the kernel stopped the ECO
-# database's (its main process then held 9 GB, beside the DRC sessions of all three).
-FROZEN_BASES := $(addprefix $(call release_run,1.3)/,$(RELEASE_FILES))
-
-signoff: route route-160 release-base $(FROZEN_BASES) eco designs/$(TOP)_eco.json designs/$(TOP)_160.json
+# The base that the frozen checks start from, the latest release's, is rebuilt beside the new
+# ones. The own checks of the three layouts run side by side, each on about one core; only the
+# base's make reads the layout stages' stamps, since two makes that both walk the stages would
+# race on them. Then the base's sign-off runs beside the ECO database's, and the grade's after
+# them; the base and the ECO database are timed with their fill by the sign-off's own extraction
+# (fill-signoff-timing), and the grade's run does that for the grade. Three whole sign-offs side
+# by side overran the machine's 47 GB, where the kernel stopped one of them.
+signoff: route route-160 release-base eco designs/$(TOP)_eco.json designs/$(TOP)_160.json
 	@mkdir -p $(ANTENNA_DIR); $(MAKE) --no-print-directory own-checks & base=$$!; \
 	$(call antenna_strict,$(ECO_RUN)/final.gds,eco) & eco=$$!; \
 	$(call antenna_strict,$(GRADE_RUN)/9_final.gds,grade_160) & grade=$$!; \

@@ -21,11 +21,9 @@ name = "shift"
 sdc = ["constraints/scsi_engine.sdc"]
 vars = { CORE_PERIOD = "7.3" }
 
-# The base keeps the pins and outline of the releases before it. Release 1.5's base is release
-# 1.4's layout byte for byte, and the sign-off refuses a start that is the final layout itself, so
-# the check starts from release 1.3's base, which release 1.4 was held to. That base is rebuilt
-# from commit 444e878 by that release's own flow (make signoff, or make release-base RELEASE=1.3),
-# byte for byte the release's layout. The 160 MHz grade is held to release 1.4's.
+# The base keeps the pins and outline of the release before it, whose base make release-base
+# rebuilds from that release's commit by its own flow, byte for byte. The 160 MHz grade is held
+# to the same base.
 [frozen]
-start = "build/release_1.3/build/scsi_engine/9_final.def"
+start = "build/release_1.5/build/scsi_engine/9_final.def"
 keep = ["pins", "outline"]
