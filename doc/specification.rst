@@ -242,8 +242,12 @@ A connection works on one task at a time, the active context. The context
 cache holds up to ``CONTEXTS`` contexts in flops: target, tag, LUN, direction,
 host pointer, remaining length and error flags. The target's offset, period
 and width are read from its LUN 0 nexus entry at each connection: while the
-command is framed ahead of a selection, and within about 5 cycles of a
-reselection, before the target's first REQ can come.
+command is framed ahead of a selection, and at a reselection. The read of a
+reselection takes the nexus port in any cycle that no register access and no
+write of an outstanding count needs, so it waits two cycles at most and goes
+ahead of the other jobs of the port. Its values go out from the row that
+captures them, and they reach the pins 6 to 8 cycles after ``resel``, by the
+target's first REQ.
 At each L_Q the cache compares target and tag against every entry in one
 cycle, registers the hit, and reads the entry in the next. On a miss the
 context is reloaded from queue table C and the nexus table a few cycles later.

@@ -7,7 +7,8 @@
 // messages and ends every task after a bus reset. A third machine owns the
 // nexus table port and runs the register accesses and the engine's
 // read-modify-write steps one at a time, after clearing every outstanding
-// count once after reset.
+// count once after reset. The read of a reselecting target's parameters
+// slips in between those steps instead of waiting for them.
 
 module queue_manager (
     input  logic         clk,
@@ -417,7 +418,6 @@ module queue_manager (
 
     nexus_state_t nexus_state;
     nexus_job_t   job_kind;
-    logic         job_link_active;
     logic [8:0]   sweep_index;
     logic         sweep_phase;
     logic         sweep_done;
@@ -425,11 +425,22 @@ module queue_manager (
 
     logic         link_pending;
     logic [3:0]   link_target;
-    logic         link_active;
     logic [7:0]   pending_offset;
     logic [7:0]   pending_period;
     logic         pending_wide;
     logic         pending_ready;
+
+    // parameters of the connected target
+    logic [7:0]   selected_offset;
+    logic [7:0]   selected_period;
+    logic         selected_wide;
+    logic         resel_wanted;
+    logic         resel_waiting;
+    logic         resel_port_free;
+    logic         resel_read;
+    logic [1:0]   resel_stage;
+    logic [16:0]  resel_row;
+    logic         resel_loaded;
 
     logic         decrement_pending;
     logic [7:0]   decrement_index;
@@ -444,6 +455,24 @@ module queue_manager (
     logic [5:0]   row_depth;
 
     assign register_grant = nexus_req && !nexus_ack;
+
+    // A reselection's read takes the port in any cycle that no register access
+    // or table write needs, so it waits two cycles at most and the target's
+    // values reach the pins before its first REQ can come. A job that it cuts
+    // into restores the address before its write.
+    assign resel_wanted = event_resel || resel_waiting;
+    assign resel_port_free = (nexus_state == NEXUS_IDLE && !register_grant)
+                             || nexus_state == NEXUS_READ
+                             || nexus_state == NEXUS_WAIT
+                             || (nexus_state == NEXUS_MODIFY && (job_kind == JOB_REGISTER || job_kind == JOB_LINK));
+    assign resel_read = resel_wanted && resel_port_free;
+
+    // The reselection's values go out from their capture row, which saves a
+    // cycle against copying them into the registers below.
+    assign offset = resel_loaded ? resel_row[16:9] : selected_offset;
+    assign xfer_period = resel_loaded ? resel_row[8:1] : selected_period;
+    assign xfer_wide = resel_loaded ? resel_row[0] : selected_wide;
+
     assign row_count = nexus_row[5:0];
     assign row_depth = nexus_row[13:8];
     assign sweep_done = nexus_state != NEXUS_SWEEP;
@@ -456,6 +485,9 @@ module queue_manager (
         if (nexus_state == NEXUS_WAIT || (nexus_state == NEXUS_SWEEP && !sweep_phase)) begin
             nexus_row <= nexus_mem_rdata;
         end
+        if (resel_stage[1]) begin
+            resel_row <= nexus_mem_rdata[31:15];
+        end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -464,21 +496,22 @@ module queue_manager (
             sweep_index <= '0;
             sweep_phase <= 1'b0;
             job_kind <= JOB_REGISTER;
-            job_link_active <= 1'b0;
             nexus_en <= 1'b0;
             nexus_write_en <= 1'b0;
             nexus_ack <= 1'b0;
             admit_ok <= 1'b0;
             admit_fail <= 1'b0;
             link_pending <= 1'b0;
-            link_active <= 1'b0;
             pending_ready <= 1'b0;
             decrement_pending <= 1'b0;
             admit_pending <= 1'b0;
             depth_blocked <= 1'b0;
-            offset <= '0;
-            xfer_period <= '0;
-            xfer_wide <= 1'b0;
+            selected_offset <= '0;
+            selected_period <= '0;
+            selected_wide <= 1'b0;
+            resel_waiting <= 1'b0;
+            resel_stage <= '0;
+            resel_loaded <= 1'b0;
             pending_offset <= '0;
             pending_period <= '0;
             pending_wide <= 1'b0;
@@ -491,13 +524,20 @@ module queue_manager (
 
             // connected target's parameters
             if (event_arb_won) begin
-                offset <= pending_offset;
-                xfer_period <= pending_period;
-                xfer_wide <= pending_wide;
+                selected_offset <= pending_offset;
+                selected_period <= pending_period;
+                selected_wide <= pending_wide;
+                resel_loaded <= 1'b0;
             end else if (event_drop || event_sel_timeout || event_disconnect || event_bus_reset) begin
-                offset <= '0;
-                xfer_period <= '0;
-                xfer_wide <= 1'b0;
+                selected_offset <= '0;
+                selected_period <= '0;
+                selected_wide <= 1'b0;
+                resel_loaded <= 1'b0;
+            end
+            resel_waiting <= resel_wanted && !resel_read;
+            resel_stage <= {resel_stage[0], resel_read};
+            if (resel_stage[1] && connected) begin
+                resel_loaded <= 1'b1;
             end
 
             case (nexus_state)
@@ -530,10 +570,11 @@ module queue_manager (
                         end else begin
                             nexus_state <= NEXUS_READ;
                         end
+                    end else if (resel_wanted) begin
+                        // the port goes to the reselection
                     end else if (link_pending) begin
                         nexus_en <= 1'b1;
                         job_kind <= JOB_LINK;
-                        job_link_active <= link_active;
                         link_pending <= 1'b0;
                         nexus_state <= NEXUS_READ;
                     end else if (decrement_pending) begin
@@ -562,16 +603,10 @@ module queue_manager (
                             nexus_ack <= 1'b1;
                         end
                         JOB_LINK: begin
-                            if (!job_link_active) begin
-                                pending_offset <= nexus_row[31:24];
-                                pending_period <= nexus_row[23:16];
-                                pending_wide <= nexus_row[15];
-                                pending_ready <= 1'b1;
-                            end else if (connected) begin
-                                offset <= nexus_row[31:24];
-                                xfer_period <= nexus_row[23:16];
-                                xfer_wide <= nexus_row[15];
-                            end
+                            pending_offset <= nexus_row[31:24];
+                            pending_period <= nexus_row[23:16];
+                            pending_wide <= nexus_row[15];
+                            pending_ready <= 1'b1;
                         end
                         JOB_DECREMENT: begin
                             nexus_en <= 1'b1;
@@ -598,13 +633,13 @@ module queue_manager (
                 end
             endcase
 
+            if (resel_read) begin
+                nexus_en <= 1'b1;
+            end
+
             // new requests
-            if (event_resel) begin
+            if (task_link_request) begin
                 link_pending <= 1'b1;
-                link_active <= 1'b1;
-            end else if (task_link_request) begin
-                link_pending <= 1'b1;
-                link_active <= 1'b0;
                 pending_ready <= 1'b0;
             end
             if (task_decrement) begin
@@ -621,6 +656,8 @@ module queue_manager (
         if (nexus_state == NEXUS_SWEEP) begin
             nexus_addr <= sweep_phase ? 8'(sweep_index - 1'b1) : sweep_index[7:0];
             nexus_mem_wdata <= {nexus_row[31:6], 6'd0};
+        end else if (resel_read) begin
+            nexus_addr <= {connected_target, 4'd0};
         end else if (nexus_state == NEXUS_IDLE) begin
             if (register_grant) begin
                 nexus_addr <= nexus_index;
@@ -635,17 +672,17 @@ module queue_manager (
         end else if (nexus_state == NEXUS_MODIFY) begin
             if (job_kind == JOB_DECREMENT) begin
                 // a count cleared by a register write stays at 0
+                nexus_addr <= decrement_index;
                 nexus_mem_wdata <= {nexus_row[31:6], row_count - 6'(row_count != '0)};
             end else begin
+                nexus_addr <= admit_index;
                 nexus_mem_wdata <= {nexus_row[31:6], row_count + 1'b1};
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (event_resel) begin
-            link_target <= connected_target;
-        end else if (task_link_request) begin
+        if (task_link_request) begin
             link_target <= queue_c_row[55:52];
         end
         if (task_decrement) begin
