@@ -398,7 +398,11 @@ stream, aligned to host words: its first word holds host addresses
   sends the next TRANSFER OUT only when it has taken all words of the last.
 * TRANSFER IN: the engine then sends exactly ``w`` words on the read stream.
   Bytes outside ``p`` to ``p + n - 1`` are 0, and the bridge must not write
-  them. Bursts follow the order of the TRANSFER IN messages.
+  them. Bursts follow the order of the TRANSFER IN messages. The engine sends
+  a TRANSFER IN only while fewer than four earlier TRANSFER IN bursts wait to
+  start on the read stream, and a burst starts once the burst before it has
+  been read out of the inbound FIFO. So a host that holds the read stream sees
+  the TRANSFER IN messages stop after a few until it takes read words.
 
 For each tag the order on the completion stream is ACCEPTED, any number of
 TRANSFER messages, and COMPLETE last. After COMPLETE the tag may be given to a

@@ -85,6 +85,15 @@ words of a read data IU, still in wire order, to the inbound FIFO. The host
 data port reads the FIFO, steers each burst's bytes into host order and sends
 them on the read stream.
 
+The host data port keeps the bursts released by TRANSFER IN messages in a
+queue of four until it starts reading them, and it starts a burst once every
+word of the one before has been read from the FIFO. The task engine counts the
+TRANSFER IN messages whose bursts have not started (from the message register
+to the queue) and sends the next only while it counts fewer than four, so a
+target that sends many short read IUs while the host holds the read stream
+waits at the task engine, as it does for a held completion stream, and never
+overruns the queue.
+
 The words of a read data IU are written before the control has answered its
 L_Q. They stay between the FIFO's commit and write pointers, where the read
 side cannot see them, until the answer comes. An accepted IU moves the commit
@@ -462,6 +471,8 @@ Signal                              Meaning
 ``parity_error_event``,             Pulses for the error counts
 ``crc_error_event``
 ``out_burst_idle``                  No TRANSFER OUT burst is open, a new one may start
+``in_burst_started``                Pulse: the read side started the oldest released burst,
+                                    so its place in the release queue is free
 =================================== ==========================================================
 
 Register file to a channel: ``enable``, ``own_id[3:0]``, ``qas``, and the

@@ -110,6 +110,7 @@ module channel_data_path (
     output logic         parity_error_event,
     output logic         crc_error_event,
     output logic         out_burst_idle,
+    output logic         in_burst_started,
 
     // outbound FIFO macro, port A writes and port B reads
     output logic         fifo_out_wr_en,
@@ -430,6 +431,7 @@ module channel_data_path (
         .in_release_align  (in_release_align),
         .in_release_words  (in_release_words),
         .in_hold           (in_hold),
+        .in_burst_started  (in_burst_started),
         .in_available      (in_available),
         .in_cut_reached    (in_cut_reached),
         .in_read           (in_read),

@@ -34,6 +34,7 @@ module host_data_port (
     input  logic [1:0]  in_release_align,
     input  logic [14:0] in_release_words,
     output logic        in_hold,
+    output logic        in_burst_started,
     input  logic [8:0]  in_available,
     input  logic        in_cut_reached,
     output logic        in_read,
@@ -168,17 +169,21 @@ module host_data_port (
     // the last byte into the next host word.
     assign spill = ({1'b0, release_tail_bytes[release_head] + 2'd3} + {1'b0, release_align[release_head]}) > 3'd3;
 
+    // The queue manager counts each started burst against the queue, so it
+    // never releases a fifth one.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            release_head  <= 2'd0;
-            release_tail  <= 2'd0;
-            release_count <= 3'd0;
-            in_hold       <= 1'b0;
+            release_head     <= 2'd0;
+            release_tail     <= 2'd0;
+            release_count    <= 3'd0;
+            in_hold          <= 1'b0;
+            in_burst_started <= 1'b0;
         end else begin
-            release_head  <= release_head + {1'b0, start};
-            release_tail  <= release_tail + {1'b0, in_release_valid};
-            release_count <= release_count + {2'd0, in_release_valid} - {2'd0, start};
-            in_hold       <= (release_count + {2'd0, in_release_valid} - {2'd0, start}) > 3'd1;
+            release_head     <= release_head + {1'b0, start};
+            release_tail     <= release_tail + {1'b0, in_release_valid};
+            release_count    <= release_count + {2'd0, in_release_valid} - {2'd0, start};
+            in_hold          <= (release_count + {2'd0, in_release_valid} - {2'd0, start}) > 3'd1;
+            in_burst_started <= start;
         end
     end
 

@@ -64,6 +64,7 @@ module queue_manager (
     output logic [1:0]   out_iu_align,
     output logic [14:0]  out_iu_words,
     input  logic         out_burst_idle,
+    input  logic         in_burst_started,
 
     // deframer
     input  logic         lq_valid,
@@ -1038,6 +1039,17 @@ module queue_manager (
     logic        in_select_queue;
     logic        connection_lost;
 
+    // TRANSFER IN messages whose bursts the read side has not started, held
+    // within the four places of its release queue
+    localparam logic [2:0] RELEASES = 3'd4;
+
+    logic        transfer_in_sent;
+    logic [2:0]  releases_ahead;
+    logic [2:0]  releases_ahead_next;
+    logic        release_room;
+
+    assign releases_ahead_next = releases_ahead + 3'(transfer_in_sent) - 3'(in_burst_started);
+
     assign lq_malformed = lq_queue_malformed[0] || lq_lost;
     assign lq_fits = 20'(lq_bytes) <= active_remaining;
     assign lq_row_fits = 20'(lq_bytes) <= queue_c_row[51:32];
@@ -1064,6 +1076,7 @@ module queue_manager (
         task_read_a = 1'b0;
         task_read_b = 1'b0;
         task_message_load = 1'b0;
+        transfer_in_sent = 1'b0;
         task_message = {MESSAGE_COMPLETE, complete_tag, complete_residual, complete_status, complete_code, 16'd0};
         task_free = 1'b0;
         task_abort_set = 1'b0;
@@ -1231,8 +1244,9 @@ module queue_manager (
                 if (row_too_long) begin
                     protocol_fault = 1'b1;
                     task_next = TASK_ERROR;
-                end else if (message_free) begin
+                end else if (message_free && release_room) begin
                     task_message_load = 1'b1;
+                    transfer_in_sent = 1'b1;
                     cache_advance = 1'b1;
                     task_next = TASK_IN_DATA;
                 end
@@ -1494,6 +1508,8 @@ module queue_manager (
             complete_in_reset <= 1'b0;
             sweep_tag <= '0;
             message_valid <= 1'b0;
+            releases_ahead <= '0;
+            release_room <= 1'b1;
         end else begin
             task_state <= task_next;
 
@@ -1573,6 +1589,9 @@ module queue_manager (
                 frame_taken <= 1'b0;
             end
             select_request <= task_next == TASK_FRAME_SELECT;
+
+            releases_ahead <= releases_ahead_next;
+            release_room <= releases_ahead_next != RELEASES;
 
             // message register
             if (task_message_load || command_message_load) begin

@@ -150,6 +150,7 @@ module scsi_channel #(
     logic         data_in_parity_error;
     logic         path_protocol_error;
     logic         out_burst_idle;
+    logic         in_burst_started;
 
     // the L_Q's LUN is not checked, and the end of an outbound IU needs no action
     /* verilator lint_off UNUSEDSIGNAL */
@@ -274,6 +275,7 @@ module scsi_channel #(
         .parity_error_event   (parity_error_event),
         .crc_error_event      (crc_error_event),
         .out_burst_idle       (out_burst_idle),
+        .in_burst_started     (in_burst_started),
 
         .fifo_out_wr_en       (fifo_out_wr_en),
         .fifo_out_wr_addr     (fifo_out_wr_addr),
@@ -536,6 +538,7 @@ module scsi_channel #(
         .out_iu_align            (out_iu_align),
         .out_iu_words            (out_iu_words),
         .out_burst_idle          (out_burst_idle),
+        .in_burst_started        (in_burst_started),
 
         .lq_valid                (lq_valid),
         .lq_type                 (lq_type),

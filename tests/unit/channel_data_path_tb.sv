@@ -80,7 +80,7 @@ module channel_data_path_tb;
     logic         lq_crc_ok, status_valid, status_ok, data_in_done, data_in_crc_error;
     logic [7:0]   status_code;
     logic         data_in_parity_error, data_out_done, cmd_out_done, protocol_error;
-    logic         parity_error_event, crc_error_event, out_burst_idle;
+    logic         parity_error_event, crc_error_event, out_burst_idle, in_burst_started;
     logic [3:0]   connected_target = 4'd3;
     logic [3:0]   lq_target;
     logic         store_busy, store_blocked;
