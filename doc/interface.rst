@@ -361,12 +361,13 @@ Beat  Bits        Field
 
 Bits not listed are reserved and ignored. A NEW TASK is accepted when a tag is
 free, the LUN's queue depth is not reached, the channel's selection queue
-(16 tasks) has room and its ACCEPTED message can go out on the completion
-stream, so the engine takes at most two NEW TASKs while the host holds that
-stream. Until then ``cmd_ready`` stays 0 for this command and every command
-behind it. A command with another opcode is taken and dropped
-without a message. An ABORT is accepted when the
-channel's abort queue (4 entries) has room.
+(16 tasks) has room, its ACCEPTED message can go out on the completion stream,
+and the channel is not ending its tasks after a protocol error or bus reset
+(see Errors). The engine thus takes at most two NEW TASKs while the host holds
+the completion stream. Until then ``cmd_ready`` stays 0 for this command and
+every command behind it. A command with another opcode is taken and dropped
+without a message. An ABORT is accepted when the channel's abort queue (4
+entries) has room, also while the channel ends its tasks.
 
 Completion stream
 ~~~~~~~~~~~~~~~~~
@@ -539,6 +540,14 @@ On a protocol error the engine adds one to the protocol error count and holds
 ``bus_reset_out`` at 1 until it sees ``bus_reset_in``. Every task of the
 channel then completes with code 04h and its tag is freed. The target's parity
 and CRC errors in DATA OUT are the target's to report.
+
+From a protocol error or a bus reset until every task has completed with 04h,
+the channel takes no NEW TASK. ABORT commands and commands of other opcodes
+are still taken. A NEW TASK whose admission had begun when the reset came
+(its first beat may be taken after the reset) still gets its ACCEPTED, and
+then completes with 04h like the other tasks without being sent. Ending the
+tasks takes about three cycles for each of the 256 tags, and longer while the
+host holds the completion stream.
 
 Resets
 ------

@@ -273,8 +273,6 @@ These choices were needed to write the models and are not stated today:
 
 * The abort bit of a tag is cleared, and a queued abort of the tag dropped,
   at its COMPLETE of any code.
-* From a protocol error or bus reset until every task has completed with 04h,
-  the engine takes no NEW TASK. An ABORT is still taken.
 * After a bus reset the host still supplies a TRANSFER OUT burst that it takes
   later, and the engine discards it. The engine starts no other TRANSFER OUT
   before then.

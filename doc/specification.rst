@@ -274,7 +274,13 @@ At a status IU the task is completed: COMPLETE is sent with the residual
 length, the tag is freed, its context entry is invalidated (and not written
 back), and the LUN's outstanding count falls by one. A bus reset writes the
 active context back before it completes the tasks, so every residual is the
-task's length less the bytes of its TRANSFER messages.
+task's length less the bytes of its TRANSFER messages. The clean-up then waits
+for a NEW TASK that the command intake admitted before the reset, so that the
+task is in use and its tag in the selection queue by the time the selection
+and abort queues are cleared and the sweep over the 256 tags begins. From the
+protocol error or bus reset until the sweep has ended the intake admits no
+NEW TASK, but it still takes ABORT commands. Their queue entries are dropped
+as the sweep completes their tasks.
 
 Aborts wait in a 4-entry queue per channel, and ``cmd_ready`` is 0 for an
 ABORT while it is full. The abort bitmap (256 bits) marks tags whose ABORT

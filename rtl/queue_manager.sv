@@ -712,6 +712,9 @@ module queue_manager (
     logic           command_read;
     logic [31:0]    command_pointer;
     logic           intake_open;
+    logic           intake_started;
+    logic           intake_new_task;
+    logic           intake_holds_new_task;
     logic           reset_active;
     logic           bus_reset_pending;
     logic [3:0]     waiting_opcode;
@@ -723,9 +726,14 @@ module queue_manager (
     assign task_c_use = task_c_read || task_c_writeback;
     assign task_ab_use = task_read_a || task_read_b;
     assign waiting_opcode = command_beat[63:60];
-    assign intake_open = enable && bus_ready && sweep_done && !reset_active && !bus_reset_pending;
+    // From a protocol error or bus reset until every task has ended with 04h,
+    // only NEW TASK waits. The channel takes nothing before its first bus reset.
+    assign intake_open = enable && sweep_done && intake_started;
+    assign intake_new_task = bus_ready && !reset_active && !bus_reset_pending;
     assign command_holds_tag = command_new_task
                                && (command_state == COMMAND_BEAT || command_state == COMMAND_ACCEPT);
+    assign intake_holds_new_task = command_state == COMMAND_ADMIT || command_state == COMMAND_ALLOCATE
+                                   || command_holds_tag;
 
     always_comb begin
         command_admit = 1'b0;
@@ -744,7 +752,7 @@ module queue_manager (
             COMMAND_IDLE: begin
                 if (command_waiting && intake_open) begin
                     if (waiting_opcode == OPCODE_NEW_TASK) begin
-                        admit_request = next_free_valid && !depth_blocked && !select_count[4];
+                        admit_request = intake_new_task && next_free_valid && !depth_blocked && !select_count[4];
                     end else if (waiting_opcode == OPCODE_ABORT) begin
                         command_admit = !abort_count[2];
                     end else begin
@@ -798,7 +806,14 @@ module queue_manager (
             command_state <= COMMAND_IDLE;
             command_new_task <= 1'b0;
             command_abort <= 1'b0;
+            intake_started <= 1'b0;
         end else begin
+            if (!enable) begin
+                intake_started <= 1'b0;
+            end else if (bus_ready) begin
+                intake_started <= 1'b1;
+            end
+
             case (command_state)
                 COMMAND_IDLE: begin
                     if (admit_request) begin
@@ -987,6 +1002,7 @@ module queue_manager (
         TASK_FRAME_CAPTURE,
         TASK_FRAME_HANDOFF,
         TASK_FRAME_SELECT,
+        TASK_RESET_START,
         TASK_RESET_PROBE,
         TASK_RESET_CHECK,
         TASK_RESET_WAIT,
@@ -1137,8 +1153,7 @@ module queue_manager (
                     task_c_writeback = active_valid;
                     task_c_addr = active_tag;
                     cache_invalidate_all = 1'b1;
-                    queues_clear = 1'b1;
-                    task_next = TASK_RESET_PROBE;
+                    task_next = TASK_RESET_START;
                 end else if (lq_pending) begin
                     // L_Qs that came before a disconnect are taken before its
                     // write-back, which then saves the last of their contexts.
@@ -1431,6 +1446,16 @@ module queue_manager (
             end
 
             // every task ends after a bus reset
+            // A NEW TASK that the intake admitted before the reset is let
+            // finish first, so that it is in use when the sweep passes its
+            // tag and no longer enters the selection queue after the clear.
+            TASK_RESET_START: begin
+                if (!intake_holds_new_task) begin
+                    queues_clear = 1'b1;
+                    task_next = TASK_RESET_PROBE;
+                end
+            end
+
             TASK_RESET_PROBE: begin
                 task_probe = 1'b1;
                 task_probe_tag = sweep_tag;
