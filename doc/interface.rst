@@ -325,9 +325,12 @@ IU arrives before the abort is sent, the abort is dropped and the task
 completes with its own status. An abort of a tag that is not in use is
 ignored. A second abort of the same tag is ignored. An abort of a task whose
 command has not been sent yet sends nothing, and the task completes with code
-08h when it would have been selected. If the abort's own selection times out,
-the target may still hold the task, so the engine treats it as a protocol
-error and resets the bus.
+08h when it would have been selected. This holds while the command waits for
+the bus as well, unless the engine raises ``arb_start`` for it within four
+cycles after it takes the ABORT's first beat. The command is then on its way
+and is sent, and the task is aborted with ABORT TASK. If the abort's own
+selection times out, the target may still hold the task, so the engine treats
+it as a protocol error and resets the bus.
 
 An ABORT acts on whichever task holds the tag when the engine takes the
 command. A host that must not abort a later task on a reused tag sends an

@@ -286,6 +286,17 @@ Aborts wait in a 4-entry queue per channel, and ``cmd_ready`` is 0 for an
 ABORT while it is full. The abort bitmap (256 bits) marks tags whose ABORT
 TASK has been sent, so that their status completes with code ABORTED.
 
+The head of the selection queue is framed before the bus is free, so an
+ABORT can arrive for a command that is framed and waits for the bus. Its tag
+is compared with the framed one as the ABORT enters the queue. On a match the
+task engine drops its selection request and, if the sequencer is still idle a
+cycle later and so has not begun to arbitrate, withdraws the command: the
+control's flush discards the framed words, and the task engine takes the
+abort from the queue. The task is still in the selection queue, so it ends
+there with 08h as for any abort before selection, and nothing is sent. Once
+the sequencer has begun to arbitrate, the command goes out and the abort
+follows it as an ABORT TASK.
+
 Memories
 --------
 
@@ -452,10 +463,11 @@ Signal                              Meaning
 ``in_release_length[15:0]``,        the read side sends this burst next, ``w`` words,
 ``in_release_align[1:0]``,          steered for ``p % 4``
 ``in_release_words[14:0]``
-``flush``                           Pulse: discard the ready buffer and the framer's IU; drain
-                                    the rest of the current TRANSFER OUT burst; end the
-                                    current read data IU, so that its burst is finished
-                                    with zero words
+``flush``                           Pulse, from the sequencer or from the control as it
+                                    withdraws a framed command: discard the ready buffer
+                                    and the framer's IU; drain the rest of the current
+                                    TRANSFER OUT burst; end the current read data IU, so
+                                    that its burst is finished with zero words
 =================================== ==========================================================
 
 Data path to control:

@@ -43,6 +43,7 @@ module queue_manager (
     output logic         select_request,
     output logic [3:0]   select_target,
     output logic         task_protocol_error,
+    output logic         frame_discard,
 
     // connected target's parameters
     output logic [7:0]   offset,
@@ -1020,6 +1021,8 @@ module queue_manager (
     logic [7:0]  frame_tag;
     logic        frame_abort;
     logic        frame_cancel;
+    logic        frame_withdraw;
+    logic        withdraw;
     logic        frame_held;
     logic        frame_taken;
     logic [7:0]  sweep_tag;
@@ -1130,6 +1133,7 @@ module queue_manager (
         reply = 1'b0;
         reply_accept = 1'b0;
         protocol_fault = 1'b0;
+        withdraw = 1'b0;
         out_iu_start = 1'b0;
         frame_start = 1'b0;
         lq_take = 1'b0;
@@ -1409,8 +1413,13 @@ module queue_manager (
                 end
             end
 
+            // A command whose ABORT came after it was framed goes back to the
+            // selection queue unsent, and the abort ends it from there.
             TASK_FRAME_HANDOFF: begin
                 if (connection_lost) begin
+                    task_next = TASK_IDLE;
+                end else if (frame_withdraw && !frame_abort) begin
+                    withdraw = 1'b1;
                     task_next = TASK_IDLE;
                 end else if ((frame_taken || (frame_cmd_valid && frame_cmd_ready)) && pending_ready) begin
                     task_next = TASK_FRAME_SELECT;
@@ -1441,6 +1450,11 @@ module queue_manager (
                     select_pop = 1'b1;
                     task_next = TASK_COMPLETE_LOOKUP;
                 end else if (connection_lost) begin
+                    task_next = TASK_IDLE;
+                end else if (frame_withdraw && !frame_abort && !select_request && frame_allowed) begin
+                    // The request fell a cycle ago and the sequencer is still
+                    // idle, so it has not begun to arbitrate for this command.
+                    withdraw = 1'b1;
                     task_next = TASK_IDLE;
                 end
             end
@@ -1529,6 +1543,8 @@ module queue_manager (
             frame_taken <= 1'b0;
             frame_abort <= 1'b0;
             frame_cancel <= 1'b0;
+            frame_withdraw <= 1'b0;
+            frame_discard <= 1'b0;
             select_request <= 1'b0;
             complete_in_reset <= 1'b0;
             sweep_tag <= '0;
@@ -1602,6 +1618,12 @@ module queue_manager (
             if (task_state == TASK_FRAME_PROBE && !frame_abort) begin
                 frame_cancel <= probe_aborted;
             end
+            if (frame_start) begin
+                frame_withdraw <= 1'b0;
+            end else if (abort_push && command_beat[47:40] == frame_tag) begin
+                frame_withdraw <= 1'b1;
+            end
+            frame_discard <= withdraw;
             if (task_link_request) begin
                 frame_held <= 1'b1;
                 frame_taken <= 1'b0;
@@ -1613,7 +1635,7 @@ module queue_manager (
                 frame_held <= 1'b0;
                 frame_taken <= 1'b0;
             end
-            select_request <= task_next == TASK_FRAME_SELECT;
+            select_request <= task_next == TASK_FRAME_SELECT && !(frame_withdraw && !frame_abort);
 
             releases_ahead <= releases_ahead_next;
             release_room <= releases_ahead_next != RELEASES;

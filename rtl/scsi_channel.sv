@@ -132,6 +132,7 @@ module scsi_channel #(
     logic [1:0]   in_release_align;
     logic [14:0]  in_release_words;
     logic         flush;
+    logic         frame_discard;
 
     // data path to control
     logic         lq_valid;
@@ -252,7 +253,7 @@ module scsi_channel #(
         .in_release_length    (in_release_length),
         .in_release_align     (in_release_align),
         .in_release_words     (in_release_words),
-        .flush                (flush),
+        .flush                (flush || frame_discard),
 
         .lq_valid             (lq_valid),
         .lq_type              (lq_type),
@@ -519,6 +520,7 @@ module scsi_channel #(
         .select_request          (select_request),
         .select_target           (select_target),
         .task_protocol_error     (task_protocol_error),
+        .frame_discard           (frame_discard),
 
         .offset                  (offset),
         .xfer_period             (link_xfer_period),
