@@ -66,7 +66,9 @@ module credit_counter (
     assign phase_out = (phase == 3'b000) & ~bus_free;
 
     // new REQ at the port
-    assign arrival   = (req_count != req_last) & phase_in;
+    // After a core reset the target may still hold its REQ count, so only a
+    // connection that the sequencer knows of carries words.
+    assign arrival   = (req_count != req_last) & phase_in & connected;
     assign rx_strobe = arrival;
 
     // outstanding REQs, and one less for a word still in flight
