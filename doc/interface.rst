@@ -487,7 +487,8 @@ Entry ``i = {target[3:0], lun[3:0]}`` (target times 16 plus LUN):
 Bits     Content
 ======== ================================================================
 [31:24]  Negotiated offset in words (used in LUN 0's entry of the target;
-         0 stops the engine from acknowledging anything)
+         0 stops the engine from acknowledging anything, and any REQ of
+         that target is an overrun)
 [23:16]  Period factor (LUN 0's entry)
 [15]     Wide (LUN 0's entry)
 [13:8]   Queue depth of this LUN, 1 to 63; 0 allows no task
@@ -537,7 +538,9 @@ task's remaining length
                                           with code 04h
 ========================================= ======================================
 
-An IU cut by a bus reset counts no iuCRC error.
+An IU cut by a bus reset counts no iuCRC error. An overrun at offset 0 is
+raised no sooner than 33 cycles after ``sel_done`` or ``resel``, because until
+then the engine may still be loading the offset.
 
 On a protocol error the engine adds one to the protocol error count and holds
 ``bus_reset_out`` at 1 until it sees ``bus_reset_in``. Every task of the

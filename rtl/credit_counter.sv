@@ -44,6 +44,7 @@ module credit_counter (
     logic              out_ready;
     logic              error_q;
     logic              error_seen;
+    logic [4:0]        connect_time;
 
     logic              phase_in;
     logic              phase_out;
@@ -61,6 +62,7 @@ module credit_counter (
     logic [7:0]        lead;
     logic              overrun;
     logic              wrong_phase;
+    logic              offset_loaded;
 
     assign phase_in  = (phase == 3'b001) & ~bus_free;
     assign phase_out = (phase == 3'b000) & ~bus_free;
@@ -108,8 +110,13 @@ module credit_counter (
     assign out_words_plus = {1'b0, out_words} + {4'd0, out_push};
 
     // offset overrun against the ACK count seen with this REQ count
-    assign lead        = req_count - ack_seen;
-    assign overrun     = (offset_q != 8'd0) & (lead > offset_q) & ~bus_free;
+    // The offset reads 0 until the queue manager has loaded it, which after a
+    // reselection can wait behind a register access to the nexus table. So an
+    // offset of 0 is taken as the target's own only once the connection is 31
+    // cycles old, more than that load can take.
+    assign offset_loaded = (offset_q != 8'd0) | (connect_time == 5'd31);
+    assign lead          = req_count - ack_seen;
+    assign overrun       = offset_loaded & (lead > offset_q) & ~bus_free;
     assign wrong_phase = connected & ~bus_free & (phase[2:1] != 2'b00);
 
     // loop state
@@ -124,6 +131,7 @@ module credit_counter (
             lq_threshold <= 10'sd0;
             ack_step   <= 1'b0;
             out_pop    <= 1'b0;
+            connect_time <= 5'd0;
         end else begin
             offset_q   <= offset;
             req_last   <= req_count;
@@ -131,6 +139,11 @@ module credit_counter (
             arrival_q  <= arrival;
             threshold  <= threshold_next;
             lq_threshold <= lq_threshold_next;
+            if (~connected | bus_free) begin
+                connect_time <= 5'd0;
+            end else if (connect_time != 5'd31) begin
+                connect_time <= connect_time + 5'd1;
+            end
             ack_step   <= grant_in | grant_out;
             out_pop    <= grant_out;
             if (bus_free) begin
