@@ -466,8 +466,9 @@ Signal                              Meaning
 ``flush``                           Pulse, from the sequencer or from the control as it
                                     withdraws a framed command: discard the ready buffer
                                     and the framer's IU; drain the rest of the current
-                                    TRANSFER OUT burst; end the current read data IU, so
-                                    that its burst is finished with zero words
+                                    TRANSFER OUT burst, and the whole burst of a data IU
+                                    still offered on ``out_iu_valid``; end the current read
+                                    data IU, so that its burst is finished with zero words
 =================================== ==========================================================
 
 Data path to control:

@@ -6,7 +6,8 @@
 // the word before, and pads and masks the last word. Every word then passes
 // the CRC step and gets its parity on its way into the ready buffer, where a
 // slot is reserved for it before the FIFO is read, so the buffer never
-// overflows and runs one word per cycle.
+// overflows and runs one word per cycle. A flush discards what is framed and
+// drains the rest of the burst, also for a data IU that is taken after it.
 
 module iu_framer (
     input  logic         clk,
@@ -101,6 +102,8 @@ module iu_framer (
 
     logic         take_cmd;
     logic         take_data;
+    logic         stale_iu;
+    logic         take_stale;
     logic         read_fifo;
     logic         emit_cmd;
     logic         emit_body;
@@ -114,6 +117,11 @@ module iu_framer (
 
     assign take_cmd  = frame_cmd_valid & frame_cmd_ready;
     assign take_data = out_iu_valid & out_iu_ready;
+
+    // A bus reset flushes while the control still offers the data IU, since it
+    // drops out_iu_valid only a cycle or two later. An IU offered since the
+    // flush belongs to the connection that ended, so its burst is drained.
+    assign take_stale = take_data & (flush | stale_iu);
 
     assign burst_open  = take_data;
     assign burst_words = out_iu_words;
@@ -184,6 +192,8 @@ module iu_framer (
             IDLE: begin
                 if (take_cmd) begin
                     state_next = COMMAND;
+                end else if (take_stale) begin
+                    state_next = DRAIN;
                 end else if (take_data) begin
                     state_next = DATA;
                 end
@@ -214,8 +224,10 @@ module iu_framer (
             state           <= IDLE;
             frame_cmd_ready <= 1'b0;
             out_iu_ready    <= 1'b0;
+            stale_iu        <= 1'b0;
         end else begin
             state           <= state_next;
+            stale_iu        <= (flush | stale_iu) & out_iu_valid & ~take_data;
             frame_cmd_ready <= (state_next == IDLE) & ~take_cmd & ~take_data & ~quiesce & frame_cmd_valid;
             out_iu_ready    <= (state_next == IDLE) & ~take_cmd & ~take_data & ~quiesce & ~frame_cmd_valid & out_iu_valid;
         end
