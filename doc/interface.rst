@@ -213,15 +213,24 @@ could still send without another ACK might not fit into the free room. That
 happens only after about 100 short IUs have arrived while the host held the
 completion stream, and the target then goes on as the host takes messages.
 
-A target sends a write's data IU (in DATA OUT) right after the write's L_Q.
+Between a write's L_Q and its data IU the target may send other L_Qs, each
+with its IU, in DATA IN. It may change to DATA OUT right after the write's L_Q
+and come back before its first REQ, or stay in DATA IN. Since the engine
+cannot tell a write's L_Q from a read's, it takes the words after a data L_Q
+as that L_Q's data IU until it has answered the L_Q. So a target that stays in
+DATA IN must wait for that answer, which the engine has given by the time the
+write's TRANSFER OUT appears on the completion stream. A word that comes
+earlier is a protocol error.
+
 The engine keeps some waiting L_Qs in its outbound FIFO, so it opens the
 write's burst only after every L_Q before it has been taken, and if the target
 sent more than the engine can take meanwhile, that is a protocol error. While
 the host still supplies the rest of a TRANSFER OUT burst that a bus reset
 cut, or while a write's burst waits for its DATA OUT phase, the engine has
-room for only 8 waiting L_Qs, and an L_Q that finds no room is a protocol
-error. The engine counts it, once, when it next takes an
-L_Q.
+room for only 8 waiting L_Qs. Up to 8 L_Qs after the write's TRANSFER OUT
+therefore always fit, and more fit only as the engine takes them. An L_Q that
+finds no room is a protocol error, which the engine counts once, when it next
+takes an L_Q.
 
 Information units
 -----------------
@@ -298,7 +307,8 @@ Task on the bus
    DATA IN and sends an L_Q IU of type data naming the tag and length ``n``.
    For a read task the data IU follows in the same DATA IN phase. For a write
    task the target then changes to DATA OUT and asks for ``ceil(n/4) + 1``
-   words, which the engine sends as the data IU.
+   words, which the engine sends as the data IU. Before that it may send up
+   to 8 other L_Qs, each with its IU, in DATA IN (see Flow control in DATA IN).
 3. At the end the target sends in DATA IN an L_Q IU of type status and the
    status IU.
 4. After any whole IU the target may go bus free (a disconnect) or send the
@@ -528,6 +538,8 @@ IU
 L_Q with no room left to keep it          Protocol error
 More L_Qs after a write's L_Q than the    Protocol error
 engine can take before the write's data
+A word in DATA IN after a write's L_Q     Protocol error
+before the engine has answered the L_Q
 Phase other than DATA IN or DATA OUT      Protocol error
 L_Q type unknown, tag not in use, tag of  Protocol error
 another target, or data length above the

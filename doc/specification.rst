@@ -105,12 +105,24 @@ completion stream is held, so the deframer keeps a queue of the data IUs that
 ended before their answer (9 entries, one more than the control's L_Q queue,
 because the control answers the L_Q it has taken within a few cycles). Each
 entry holds the IU's end in the FIFO and whether it was cut and had iuCRC or
-parity errors. The IUs of L_Qs that wait in the deframer's store (see Credit
-loop) keep the same facts in their records and enter this queue when their
-L_Qs are replayed. A refused IU without words moves no pointer, so the IUs behind
-it stay. A refused IU with words also takes the words of every IU behind it,
-which are then delivered as cut IUs. Only a protocol error refuses such an IU,
-and the bus reset that follows drops every waiting L_Q together with its IU.
+parity errors, and whether its iuCRC word came and was wrong. The IUs of L_Qs
+that wait in the deframer's store (see Credit loop) keep the same facts in
+their records and enter this queue when their L_Qs are replayed. A refused IU
+without words moves no pointer, so the IUs behind it stay. A refused IU with
+words also takes the words of every IU behind it, which are then delivered as
+cut IUs. Only a protocol error refuses such an IU, and the bus reset that
+follows drops every waiting L_Q together with its IU. An iuCRC error is
+counted when its IU is accepted, so a refused IU adds nothing to the count.
+
+The deframer cannot tell a write's data L_Q from a read's, so after any data
+L_Q it takes the words that follow in DATA IN as that L_Q's data IU. The
+control refuses a write's L_Q. A refusal that comes before the first word of
+the IU ends the IU, and the next word starts an L_Q, as a change to DATA OUT
+does. Words that came before the refusal of a write's L_Q are IUs that the
+target sent too early, and they are lost, so the deframer raises a protocol
+error for every refused IU with words. Where the control refused the IU for a
+protocol error of its own, the sequencer is already resetting the bus and
+counts only the first.
 
 Steering comes after the FIFO on the inbound side because it needs the task's
 host pointer, which is known only once the L_Q's context has been looked up.
@@ -178,8 +190,9 @@ Word   Content
        ``[29:26]`` target, ``[25:18]`` tag, ``[17]`` length above 16 bits,
        ``[15:0]`` length of a data IU, or ``[8]`` iuCRC good and ``[7:0]`` SCSI
        status of a status IU
-1      Data IU only: ``[12]`` words written, ``[11]`` parity error, ``[10]`` iuCRC
-       error, ``[9]`` cut, ``[8:0]`` end of the IU in the inbound FIFO
+1      Data IU only: ``[13]`` iuCRC word wrong, ``[12]`` words written, ``[11]``
+       parity error, ``[10]`` iuCRC error, ``[9]`` cut, ``[8:0]`` end of the IU in
+       the inbound FIFO
 ====== =========================================================================
 
 A data L_Q's record is opened at the L_Q and closed at the end of its IU, whose
@@ -213,9 +226,9 @@ Three rules keep the store and the control in order. The control takes no
 action on a disconnect and starts no selection while the store holds L_Qs, so
 a disconnect's write-back still comes after every L_Q before it. It opens no
 write burst while the store is busy, because the burst's words would go into
-the same FIFO. A target sends a write's data IU right after its L_Q, so the
-store is empty by then, and if it still holds L_Qs that it cannot move, the
-control raises a protocol error. The store is used only while no write burst
+the same FIFO. A target may send other IUs between a write's L_Q and its
+data, and if the store still holds L_Qs that it cannot move when the control
+reaches the write, the control raises a protocol error. The store is used only while no write burst
 holds the outbound FIFO, which in DATA IN happens only while the host still
 supplies the rest of a TRANSFER OUT burst that a bus reset cut, or when a
 target sends read IUs between a write's L_Q and its data. An L_Q that then
@@ -486,7 +499,8 @@ Signal                              Meaning
                                     ``data_in_parity_error``
 ``data_out_done``                   Pulse: the last word of a data IU left the port
 ``cmd_out_done``                    Pulse: the last word of a command IU left the port
-``protocol_error``                  Pulse: offset overrun or a phase other than DATA IN/OUT
+``protocol_error``                  Pulse: offset overrun, a phase other than DATA IN/OUT, or
+                                    a refused data IU with words
 ``parity_error_event``,             Pulses for the error counts
 ``crc_error_event``
 ``out_burst_idle``                  No TRANSFER OUT burst is open, a new one may start

@@ -139,6 +139,8 @@ module channel_data_path (
     logic        out_pop;
     logic        rx_strobe;
     logic        phase_in;
+    logic        count_protocol_error;
+    logic        iu_protocol_error;
 
     // ready buffer
     logic        push;
@@ -258,7 +260,7 @@ module channel_data_path (
         .out_grant      (out_grant),
         .out_pop        (out_pop),
         .rx_strobe      (rx_strobe),
-        .protocol_error (protocol_error)
+        .protocol_error (count_protocol_error)
     );
 
     ready_buffer u_ready_buffer (
@@ -314,6 +316,8 @@ module channel_data_path (
 
     assign phase_in = (link_phase == 3'b001) & ~link_bus_free;
 
+    assign protocol_error = count_protocol_error | iu_protocol_error;
+
     // no write burst holds the outbound FIFO
     assign store_free = out_burst_idle & (out_count == 9'd0);
 
@@ -342,6 +346,7 @@ module channel_data_path (
         .data_in_parity_error (data_in_parity_error),
         .parity_error_event   (parity_error_event),
         .crc_error_event      (crc_error_event),
+        .protocol_error       (iu_protocol_error),
         .in_write             (in_write),
         .in_write_data        (in_write_data),
         .in_commit_all        (in_commit_all),

@@ -10,6 +10,8 @@
 // and the host data port sends zero words for the rest of its burst. L_Qs that
 // find the control's queue nearly full are kept as records in the outbound
 // FIFO, which DATA IN leaves idle, and are replayed to the control in order.
+// A data L_Q may be a write's, whose IU comes in DATA OUT, so the IU expected
+// after it ends when the control refuses it before its first word.
 
 module iu_deframer #(
     parameter int WAIT_DEPTH = 9
@@ -41,6 +43,7 @@ module iu_deframer #(
     output logic        data_in_parity_error,
     output logic        parity_error_event,
     output logic        crc_error_event,
+    output logic        protocol_error,
 
     output logic        in_write,
     output logic [31:0] in_write_data,
@@ -120,6 +123,7 @@ module iu_deframer #(
     logic [WAIT_DEPTH-1:0] wait_written;
     logic [WAIT_DEPTH-1:0] wait_cut;
     logic [WAIT_DEPTH-1:0] wait_crc_error;
+    logic [WAIT_DEPTH-1:0] wait_crc_word;
     logic [WAIT_DEPTH-1:0] wait_parity_error;
     logic                  head_wait;
     logic                  head_drop;
@@ -135,6 +139,10 @@ module iu_deframer #(
     logic        body_word;
     logic        iu_end;
     logic        end_crc_error;
+    logic        crc_word_bad;
+    logic        refused_empty;
+    logic        refused_words;
+    logic        reset_seen;
     logic        lq_good;
     logic        last_word;
     logic [14:0] body_words;
@@ -256,7 +264,17 @@ module iu_deframer #(
     assign iu_end    = (data_word & ~body_more) | ((parse == EXPECT_DATA) & abandon & ~body_more);
 
     // A data IU that stops before its CRC word is ended as one with a CRC error.
+    // Only a CRC word that came and was wrong counts, once the IU is accepted.
     assign end_crc_error = ~data_word | ~crc_match;
+    assign crc_word_bad  = data_word & ~body_more & ~crc_match;
+
+    // A refusal before the first word of the IU, as for a write, ends the IU
+    // expected, and the next word starts an L_Q. A refusal of an IU with words
+    // is always a protocol error, because words that came after a write's L_Q
+    // before its answer were taken as the IU's and are lost. The control's
+    // answers still in flight at a bus reset raise none.
+    assign refused_empty = reply_cur & ~reply_accept & (mode == WAIT) & ~written & ~data_word;
+    assign refused_words = (reply_cur & ~reply_accept & ((mode == HOLD) | written | data_word)) | head_drop;
 
     assign lq_good  = crc_match & ~parity_seen;
     assign body_words = {1'b0, parsed_length[15:2]} + {14'd0, parsed_length[1:0] != 2'd0};
@@ -341,7 +359,7 @@ module iu_deframer #(
             if ((parse == EXPECT_LQ) & (index == 3'd4) & lq_good & (parsed_type == 8'h03)) begin
                 parse_next = EXPECT_STATUS;
             end
-        end else if (~phase_in) begin
+        end else if (~phase_in | refused_empty) begin
             parse_next = EXPECT_LQ;
         end
     end
@@ -408,12 +426,14 @@ module iu_deframer #(
                 wait_written[i]      <= wait_written[i + 1] & ~head_drop;
                 wait_cut[i]          <= wait_cut[i + 1] | (wait_written[i + 1] & head_drop);
                 wait_crc_error[i]    <= wait_crc_error[i + 1];
+                wait_crc_word[i]     <= wait_crc_word[i + 1];
                 wait_parity_error[i] <= wait_parity_error[i + 1];
             end
             if (wait_push && wait_count_kept == 4'(i)) begin
                 wait_written[i]      <= replay_push ? store_read_data[12] : (written | in_write) & (mode_now == WAIT);
                 wait_cut[i]          <= replay_push ? store_read_data[9] : wait_push_cut;
                 wait_crc_error[i]    <= replay_push ? store_read_data[10] : end_crc_error;
+                wait_crc_word[i]     <= replay_push ? store_read_data[13] : crc_word_bad;
                 wait_parity_error[i] <= replay_push ? store_read_data[11] : parity_seen;
             end
         end
@@ -473,7 +493,8 @@ module iu_deframer #(
                             lq_good, parsed_code};
         end else if (data_record_end) begin
             record_second = 1'b1;
-            record_word   = {19'd0, written | in_write, parity_seen, end_crc_error, ~iu_end, in_write_end};
+            record_word   = {18'd0, crc_word_bad, written | in_write, parity_seen, end_crc_error, ~iu_end,
+                             in_write_end};
         end else if (second_pending) begin
             record_second = 1'b1;
             record_word   = 32'd0;
@@ -604,12 +625,21 @@ module iu_deframer #(
             data_in_parity_error <= 1'b0;
             parity_error_event   <= 1'b0;
             crc_error_event      <= 1'b0;
+            protocol_error       <= 1'b0;
+            reset_seen           <= 1'b0;
         end else begin
             lq_valid           <= (lq_end & ~to_store) | replay_present | open_present;
             status_valid       <= (status_end & ~spill_status) | (replay_valid & (replay_kind == RECORD_STATUS) & ~store_clear);
             data_in_done       <= done_now;
             parity_error_event <= word_valid & word_bad;
-            crc_error_event    <= data_word & ~body_more & ~crc_match;
+            crc_error_event    <= (crc_word_bad & (mode_now == KEEP))
+                                | (reply_old & reply_accept & ~wait_cut[0] & wait_crc_word[0]);
+            protocol_error     <= refused_words & ~reset_seen;
+            if (flush & bus_reset) begin
+                reset_seen <= 1'b1;
+            end else if (reply_clear) begin
+                reset_seen <= 1'b0;
+            end
             if (word_valid & (parse == EXPECT_LQ) & (index == 3'd4)) begin
                 parsed_crc_ok <= lq_good;
                 parsed_target <= connected_target;
