@@ -184,7 +184,9 @@ negotiated offset of the target, and changes the phase only when
 The engine answers a REQ with its ACK at the pin within 4 cycles, counting the
 cycle in which ``req_count`` changes at the pin as cycle 1, provided the data
 that the ACK needs is there. In DATA OUT, that is a framed word in the ready
-buffer. In DATA IN, it is room in the inbound FIFO (see Flow control).
+buffer. In DATA IN, it is room in the inbound FIFO (see Flow control). In
+either phase, the ACK after which the target may end its phase also needs
+room for the next connection (see Flow control).
 
 Parity on both directions is odd for each byte: ``parity[i]`` makes
 ``data[8*i+7:8*i]`` together with it hold an odd number of ones.
@@ -202,16 +204,36 @@ stream. The four-cycle loop needs the FIFO to hold the offset plus the words
 in the pipeline, so offsets above about 250 words lengthen the loop, though
 no word is lost.
 
+The target that connects next may also send its whole offset before its first
+ACK, so a connection ends only with room for it. The ACK of the last word of
+an IU, given while no other REQ is outstanding, lets the target change phase
+or go bus free, and the engine gives it only while the FIFO, counting every
+word received, has room for ``X - 5`` more words. ``X`` is the largest offset
+in use, which is the largest offset that a target has had at a connection
+since the last bus reset, or that the host has written into a LUN 0 entry
+since then. Every connection starts with an L_Q of 5 words, which the FIFO
+does not keep. A write's L_Q counts as no IU here, because the target goes on
+to the write's data IU in DATA OUT, and the last ACK of that IU waits instead.
+At ``X`` = 255 a connection thus ends with at most 6 words in the FIFO, so
+while the host holds the read stream the engine holds the last ACK of a
+connection until the host has taken enough words. For example, with targets of
+offset 16 and 250 in use, a target of offset 16 that has sent 230 data words
+while the host holds the read stream gets its last ACK only once the FIFO
+holds no more than 11 words.
+
 L_Qs that arrive while the engine is still working on an earlier one are kept,
 each with its status IU, until the engine takes them in order. The engine has
 room for 135 of them, far more than the 38 that a target can complete on a
 whole offset of 255 words (an L_Q and the IU after it take at least 7 words).
 So every offset from 1 to 255 works with any mix of IU lengths while the host
-holds any of its streams, and every word is acknowledged by the end of a
-connection. The engine holds an ACK back only when the L_Qs that the target
-could still send without another ACK might not fit into the free room. That
-happens only after about 100 short IUs have arrived while the host held the
-completion stream, and the target then goes on as the host takes messages.
+holds any of its streams, and no word or L_Q is lost. The engine holds an ACK
+back when the L_Qs that the target could still send without another ACK might
+not fit into the free room. It also holds the last ACK of a connection while
+the room left for the next target would be less than ``(X + 16) / 7`` L_Qs,
+rounded up (39 at ``X`` = 255), except while a write's burst holds the
+outbound FIFO and only 8 L_Qs can wait in any case. That happens only after
+about 100 short IUs have arrived while the host held the completion stream,
+and the target then goes on as the host takes messages.
 
 Between a write's L_Q and its data IU the target may send other L_Qs, each
 with its IU, in DATA IN. It may change to DATA OUT right after the write's L_Q

@@ -214,26 +214,58 @@ at most 63 are counted. We count 4 words in flight, because the free count
 reaches the credit counter a cycle late, and grant an ACK only while the
 outstanding count exceeds offset + 5 - 7 * free places. This threshold is
 registered in the same way. With the store empty there are at least 127 free
-places, so the limit never holds an ACK at any offset up to 255, and the last
-words of every connection are acknowledged. It holds ACKs only once the store
-has about 90 records, which takes a run of about 100 short IUs while the host
-holds the completion stream, and then lets the target go on as the control
-takes L_Qs. While a write burst holds the outbound FIFO there is no store,
-and the limit is off with the queue empty, as it was before the store, because
-held it would keep back the last words of a connection.
+places, so the limit never holds an ACK at any offset up to 255. It holds ACKs
+only once the store has about 90 records, which takes a run of about 100 short
+IUs while the host holds the completion stream, and then lets the target go on
+as the control takes L_Qs. While a write burst holds the outbound FIFO there
+is no store, and the limit is off with the queue empty, as it was before the
+store, because held it would keep back the last words of a connection.
+
+Both limits count the connected target's offset only, but the target that
+connects next may send its own whole offset before its first ACK, so each
+connection must end with room for the largest offset in use. The credit
+counter keeps that offset ``X`` in a register. It is the largest offset loaded
+for a connection since the last bus reset, or written into a LUN 0 entry of
+the nexus table since then, because only a target selected in that time holds
+tasks, and a new offset takes effect at its next connection. The ACK that lets
+the target change phase or go bus free, that of the last word of an IU while
+no other REQ is outstanding, is granted only while the FIFO level and the
+words in flight come to at most ``261 - X``, and while the store can be used,
+only while ``7 * free places >= X + 16``. The first leaves room for ``X - 5``
+data words, since every connection starts with an L_Q that the FIFO does not
+keep, and the second for the ``(X - 5) / 7 + 1`` L_Qs of the next target and
+two more. The free places are registered once before this check, to keep it
+off the path of the L_Q threshold, so they are two cycles old, and the two
+places cover the L_Qs that the current target can complete meanwhile.
+
+Both checks go into one register a cycle ahead, like the thresholds, and the last
+REQ is found by comparing the REQ count with a registered ACK count plus one.
+The REQ that such an ACK answers is the newest, and the deframer parses a word
+two cycles after the port registers it, so the deframer reports whether the
+word that it parses next, or the one after, ends a data or status IU, or
+whether the last word parsed did. In DATA OUT the credit counter marks the
+framed words not yet promised that end a command or data IU. A held ACK goes
+out once the room is there or once the next REQ arrives. With every target at
+offset 32 and a host that keeps up, the FIFO holds about 10 words at the end
+of a long read, far below ``261 - X``, so such ACKs never wait. With a target
+of offset 255 in use, a connection ends only once the FIFO holds at most 6
+words and 39 places are free. A write's L_Q is not checked, since the target's
+next phase is DATA OUT, whose data IU ends with a checked ACK, and the DATA
+OUT check also covers a connection that follows a bus reset while the host has
+not yet read the words of the connection before it.
 
 Three rules keep the store and the control in order. The control takes no
 action on a disconnect and starts no selection while the store holds L_Qs, so
 a disconnect's write-back still comes after every L_Q before it. It opens no
 write burst while the store is busy, because the burst's words would go into
-the same FIFO. A target may send other IUs between a write's L_Q and its
-data, and if the store still holds L_Qs that it cannot move when the control
-reaches the write, the control raises a protocol error. The store is used only while no write burst
-holds the outbound FIFO, which in DATA IN happens only while the host still
-supplies the rest of a TRANSFER OUT burst that a bus reset cut, or when a
-target sends read IUs between a write's L_Q and its data. An L_Q that then
-finds the queue full is dropped as before, and every L_Q after it is refused
-as malformed until the bus reset. A refusal, a bus reset or the end of
+the same FIFO. A target may send other IUs between a write's L_Q and its data,
+and if the store still holds L_Qs that it cannot move when the control reaches
+the write, the control raises a protocol error. The store is used only while
+no write burst holds the outbound FIFO, which in DATA IN happens only while
+the host still supplies the rest of a TRANSFER OUT burst that a bus reset cut,
+or when a target sends read IUs between a write's L_Q and its data. An L_Q
+that then finds the queue full is dropped as before, and every L_Q after it is
+refused as malformed until the bus reset. A refusal, a bus reset or the end of
 every task after one empties the store.
 
 The store was chosen as the fix that adds least logic. With the units kept

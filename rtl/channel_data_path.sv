@@ -60,6 +60,10 @@ module channel_data_path (
     // control to data path
     input  logic         connected,
     input  logic [7:0]   offset,
+    input  logic         nexus_req,
+    input  logic         nexus_write,
+    input  logic [3:0]   nexus_lun,
+    input  logic [7:0]   nexus_offset,
     input  logic         frame_cmd_valid,
     output logic         frame_cmd_ready,
     input  logic [7:0]   frame_cmd_tag,
@@ -167,6 +171,10 @@ module channel_data_path (
     logic        store_read;
     logic        store_clear;
     logic [5:0]  lq_places;
+    logic        store_usable;
+    logic        iu_boundary;
+    logic        end_next;
+    logic        end_second;
 
     // inbound FIFO
     logic        in_write;
@@ -246,16 +254,26 @@ module channel_data_path (
         .rst_n          (rst_n),
         .quiesce        (quiesce),
         .flush          (flush),
+        .bus_reset      (link_bus_reset_in),
         .req_count      (req_count),
         .ack_count      (xcvr_ack_count),
         .phase          (link_phase),
         .bus_free       (link_bus_free),
         .connected      (connected),
         .offset         (offset),
+        .nexus_req      (nexus_req),
+        .nexus_write    (nexus_write),
+        .nexus_lun      (nexus_lun),
+        .nexus_offset   (nexus_offset),
         .in_used        (in_used),
         .in_hold        (in_hold),
         .out_push       (push),
         .lq_places      (lq_places),
+        .out_push_end   (push_cmd_end | push_data_end),
+        .store_usable   (store_usable),
+        .iu_boundary    (iu_boundary),
+        .end_next       (end_next),
+        .end_second     (end_second),
         .ack_step       (ack_step),
         .out_grant      (out_grant),
         .out_pop        (out_pop),
@@ -366,6 +384,10 @@ module channel_data_path (
         .store_free           (store_free),
         .store_level          (out_count),
         .lq_places            (lq_places),
+        .store_usable         (store_usable),
+        .iu_boundary          (iu_boundary),
+        .end_next             (end_next),
+        .end_second           (end_second),
         .store_busy           (store_busy),
         .store_blocked        (store_blocked),
         .store_write          (store_write),

@@ -65,6 +65,10 @@ module iu_deframer #(
     input  logic        store_free,
     input  logic [8:0]  store_level,
     output logic [5:0]  lq_places,
+    output logic        store_usable,
+    output logic        iu_boundary,
+    output logic        end_next,
+    output logic        end_second,
     output logic        store_busy,
     output logic        store_blocked,
     output logic        store_write,
@@ -453,6 +457,8 @@ module iu_deframer #(
     assign to_store   = lq_end & (store_busy | ((lq_room < 4'd3) & store_free));
     assign store_clear = store_busy & (in_rollback | reply_clear | bus_reset);
 
+    assign store_usable = (store_busy | store_free) & ~store_level[8];
+
     // Free L_Q places for the credit loop's limit: the queue's and the store's.
     // With the store in use an L_Q enters the queue only while three entries
     // are free, so the last two entries are no place for one. A status L_Q's
@@ -464,7 +470,7 @@ module iu_deframer #(
     always_comb begin
         queue_places = lq_room;
         store_places = 8'd0;
-        if ((store_busy | store_free) & ~store_level[8]) begin
+        if (store_usable) begin
             queue_places = (lq_room > 4'd2) ? lq_room - 4'd2 : 4'd0;
             store_places = {1'b0, ~store_level[7:1]} - {7'd0, spill_status};
         end else if (lq_room == 4'd8) begin
@@ -473,6 +479,11 @@ module iu_deframer #(
     end
     assign lq_places_all = {5'd0, queue_places} + {1'b0, store_places};
     assign lq_places     = (lq_places_all > 9'd63) ? 6'd63 : lq_places_all[5:0];
+
+    // IU ends for the credit loop's last ACK
+    assign iu_boundary = (parse == EXPECT_LQ) & (index == 3'd0);
+    assign end_next    = ((parse == EXPECT_STATUS) & (index == 3'd2)) | ((parse == EXPECT_DATA) & ~body_more);
+    assign end_second  = ((parse == EXPECT_STATUS) & (index == 3'd1)) | ((parse == EXPECT_DATA) & (body_left == 15'd1));
 
     assign data_record_end   = spill_data & (iu_end | ((parse == EXPECT_DATA) & abandon));
     assign status_record_end = spill_status & (status_end | ((parse == EXPECT_STATUS) & abandon));

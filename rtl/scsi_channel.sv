@@ -231,6 +231,10 @@ module scsi_channel #(
 
         .connected            (connected),
         .offset               (offset),
+        .nexus_req            (nexus_req),
+        .nexus_write          (nexus_write),
+        .nexus_lun            (nexus_index[3:0]),
+        .nexus_offset         (nexus_wdata[31:24]),
         .frame_cmd_valid      (frame_cmd_valid),
         .frame_cmd_ready      (frame_cmd_ready),
         .frame_cmd_tag        (frame_cmd_tag),

@@ -50,6 +50,10 @@ module channel_data_path_tb;
 
     logic         connected = 1'b0;
     logic [7:0]   offset = 8'd16;
+    logic         nexus_req = 1'b0;
+    logic         nexus_write = 1'b0;
+    logic [3:0]   nexus_lun = '0;
+    logic [7:0]   nexus_offset = '0;
     logic         frame_cmd_valid = 1'b0;
     logic         frame_cmd_ready;
     logic [7:0]   frame_cmd_tag = '0;
