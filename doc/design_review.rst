@@ -21,9 +21,9 @@ R1        The workload ran both directions at      Serious  The figure counts ea
           once on a half-duplex bus, so the                 the port over its own data phases, first to      ``stream_permille``
           lower stream of a channel could reach             last word, with L_Q, data and CRC words counted
           at most about 526 words per 1000 cycles
-R2        CRC-32 after byte steering: an 18-byte   Serious  Outbound FIFO, steering, CRC, port; inbound      Bench run ``test=unaligned``, checked
-          data-in IU to a buffer at offset 2 was            port, CRC and parity check, FIFO, steering       against the reference model's iuCRC
-          flagged bad, and outbound CRCs covered            (see R10)
+R2        CRC-32 after byte steering: an 18-byte   Serious  Outbound FIFO, steering, CRC, port; inbound      Bench run ``test=resets`` (unaligned
+          data-in IU to a buffer at offset 2 was            port, CRC and parity check, FIFO, steering       traffic), checked against the reference
+          flagged bad, and outbound CRCs covered            (see R10)                                        model's iuCRC
           unsteered lanes
 R3        ACK count ran ahead of outbound data:    Serious  An 8-word ready buffer of framed words at the    Bench assertion on every DATA OUT ACK,
           the stage-2 check passed on the FIFO              south port; DATA OUT counts ready words, DATA    figure ``credit_loop_cycles``
@@ -41,9 +41,9 @@ R7        Stated outline gave 51.9%, not 53%       Minor    Core from (1.043 + 0
 R8        Channel 1 was about 87% full with 280    Minor    Channel 1 widened to 120 um, A and B share the   Global-route overflow and congestion of
           nets through 90 um                                write bus, Metal5 straps kept out                the first placed layout
 R9        SRAM budget rows misread the Liberty     Minor    Budget table restated from the kit's Liberty     Placed timing report at the slow corner
-R10       Inbound steering before the FIFO needs   Serious  The inbound FIFO holds wire-order words; the     Bench run ``test=unaligned`` (reads),
-          the task's host pointer before the                host data port steers each burst after the FIFO  run ``test=contexts`` (cache misses)
-          first data word. After a cache miss the           once its TRANSFER IN is out
+R10       Inbound steering before the FIFO needs   Serious  The inbound FIFO holds wire-order words; the     Bench run ``test=resets`` (unaligned
+          the task's host pointer before the                host data port steers each burst after the FIFO  reads), run ``test=contexts`` (cache
+          first data word. After a cache miss the           once its TRANSFER IN is out                      misses)
           reload from table C takes several
           cycles, and the target may have sent
           up to its offset (255 words) by then

@@ -177,7 +177,7 @@ The following are complete:
 - Three protocol models (``make model``), the third a scaled proof of the L_Q queue and store with
   its failing variants (``make model-fails``).
 - RTL at full size, with the L_Q store that fixes R15.
-- A testbench from the specification with fourteen runs, of which the sign-off takes twelve, and a
+- A testbench from the specification with twelve runs, the ones that the sign-off takes, and a
   unit bench of the data path with the cases of review finding R14.
 - Constraints for ``func`` and ``shift``.
 - The flow from synthesis to GDS with scan, clock trees and the early SRAM clock branch, spare

@@ -337,9 +337,8 @@ module scsi_engine_tests (
     foreach (channels[channel]) check_quiet_registers(channel);
   endtask
 
-  task automatic test_unaligned();
-    power_up(260.0);
-    standard_setup(5, 2);
+  // host buffers at every alignment, odd lengths and many data IUs per task
+  task automatic unaligned_traffic();
     foreach (channels[channel]) begin
       channel_model model = channels[channel];
       traffic_knobs(channel, 200);
@@ -347,6 +346,7 @@ module scsi_engine_tests (
       model.iu_max = 700;
       model.early_status_permille = 40;
       model.arbitration_lost_permille = 150;
+      model.reselect_permille = 150;
     end
     fork
       random_traffic(0, 28, 12, 6000, 2);
@@ -354,6 +354,12 @@ module scsi_engine_tests (
     join
     wait_idle();
     foreach (channels[channel]) check_quiet_registers(channel);
+  endtask
+
+  task automatic test_unaligned();
+    power_up(260.0);
+    standard_setup(5, 2);
+    unaligned_traffic();
   endtask
 
   // directed orderings on one channel
@@ -2301,6 +2307,13 @@ module scsi_engine_tests (
     join
     wait_idle();
     foreach (channels[channel]) check_quiet_registers(channel);
+
+    // two rounds of unaligned traffic, five targets with new offsets each
+    for (int round = 0; round < 2; round++) begin
+      foreach (channels[channel])
+        for (int target = 0; target < 5; target++) add_target(channel, target, random.range(2, 32), 2);
+      unaligned_traffic();
+    end
   endtask
 
   task automatic test_min_reset();
