@@ -167,6 +167,7 @@ package channel_model_pkg;
     int unacknowledged = 0;
     int words_in = 0;
     int host_backlog = 0;
+    int read_errors = 0;
     int bus_resets = 0;
 
     // expected error counts

@@ -99,10 +99,13 @@ module host_bridge_bfm #(
     expected = read_words.pop_front();
     if (expected.loose || expected.record.cut) begin
       for (int lane = 0; lane < 4; lane++)
-        if (value[8*lane +: 8] != 0 && value[8*lane +: 8] != expected.value[8*lane +: 8])
+        if (value[8*lane +: 8] != 0 && value[8*lane +: 8] != expected.value[8*lane +: 8]) begin
+          model.read_errors++;
           bench_error($sformatf("channel %0d: read word %0d of tag %0d is %h, expected %h or zero bytes",
                                 CHANNEL, expected.index, expected.tag, value, expected.value));
+        end
     end else if (value != expected.value) begin
+      model.read_errors++;
       bench_error($sformatf("channel %0d: read word %0d of tag %0d is %h, expected %h", CHANNEL,
                             expected.index, expected.tag, value, expected.value));
     end

@@ -1323,6 +1323,69 @@ module scsi_engine_tests (
     join
     wait_idle();
     foreach (channels[channel]) check_quiet_registers(channel);
+
+    // a second target behind a nearly full inbound FIFO
+    full_fifo_second_target(0);
+  endtask
+
+  // The targets have sent nothing for "quiet" cycles, because the engine holds back its ACKs or
+  // the run is over, or the bus was reset.
+  task automatic wait_words_stalled(int channel, int quiet, int limit);
+    channel_model model = channels[channel];
+    int resets = model.bus_resets;
+    int last = model.words_in;
+    int still = 0;
+    int waited = 0;
+    while (still < quiet && waited < limit && model.bus_resets == resets) begin
+      core_cycles(8);
+      waited += 8;
+      still = model.words_in == last ? still + 8 : 0;
+      last = model.words_in;
+    end
+  endtask
+
+  // With the read stream held, target 2 at offset 16 sends a 920-byte read IU and disconnects, and
+  // target 4 at offset 250 then sends a 1000-byte read IU as far as its offset allows. A target that
+  // sends to its full offset must always find room, so the engine has to hold back ACKs rather than
+  // lose words. The stream is let go once the targets have stopped.
+  task automatic full_fifo_second_target(int channel);
+    channel_model model = channels[channel];
+    task_record first, second;
+    int errors = model.read_errors;
+    string where;
+
+    add_plain_target(channel, 2, 16);
+    add_plain_target(channel, 4, 250);
+    first = model.make_task(2, 0, 1, 920, 1);
+    second = model.make_task(4, 0, 1, 1000, 2);
+    model.submit(first);
+    model.submit(second);
+    wait_delivered('{first, second});
+    wait_idle_bus(channel);
+
+    model.read_hold = 1;
+    model.add_plan(2, '{model.step(STEP_READ, first, 920)});
+    model.add_plan(4, '{model.step(STEP_READ, second, 1000), model.step(STEP_STATUS, second, 0, 8'h00)});
+    model.add_plan(2, '{model.step(STEP_STATUS, first, 0, 8'h02)});
+    while (model.script.size() == 3) core_cycles(8);
+    wait_words_stalled(channel, 400, 8000);
+    where = $sformatf("target 2 at offset 16 left %0d words in the inbound FIFO and target 4 sent at offset 250",
+                      first.moved / 4);
+    model.read_hold = 0;
+
+    // the first wrong word names the rule, before the others stop the run
+    for (int waited = 0; waited < 20000 && !(first.completed && second.completed); waited++) begin
+      core_cycles(1);
+      if (model.read_errors != errors) begin
+        bench_error($sformatf("channel %0d: read data lost after %s with the read stream held: %s", channel,
+                              where, "a target that sends to its full offset must always find room"));
+        break;
+      end
+    end
+    wait_completed('{first, second}, 20000);
+    end_open_tasks(channel, '{first, second});
+    wait_idle_channel(channel, 20000);
+    check_quiet_registers(channel);
   endtask
 
   // Both channels see 52, 53, 254 and 255, and between them offsets of their own.
@@ -2044,6 +2107,61 @@ module scsi_engine_tests (
     join
     wait_idle();
     foreach (channels[channel]) check_quiet_registers(channel);
+
+    // a second target behind a nearly full L_Q store
+    full_store_second_target(0);
+  endtask
+
+  // With the completion stream held, target 2 at offset 1 sends the status IUs of 120 tasks and
+  // disconnects, and target 4 at offset 255 then sends the status IUs of its 36 tasks, 288 words. Every
+  // offset from 1 to 255 must work while the host holds the stream, so the engine has to hold back
+  // ACKs rather than find an L_Q without room. The stream is let go once the targets have stopped.
+  task automatic full_store_second_target(int channel);
+    channel_model model = channels[channel];
+    task_record records[$];
+    iu_step first_steps[$];
+    iu_step second_steps[$];
+    int resets = model.bus_resets;
+    string where = "target 4 at offset 255 sent 36 status IUs behind 120 of target 2 at offset 1, completions held";
+
+    // The commands go out at offset 16, which is cut to 1 before the status IUs come. LUN 0 of target 2
+    // holds no task, so that its entry may be written.
+    clear_errors(channel);
+    add_target(channel, 2, 16, 3);
+    add_plain_target(channel, 4, 255);
+    for (int index = 0; index < 156; index++) begin
+      task_record record = index < 120 ? model.make_task(2, 1 + index % 2, 1, 0, index % 4)
+                                       : model.make_task(4, 0, 1, 0, index % 4);
+      model.submit(record);
+      records.push_back(record);
+      if (index < 120) first_steps.push_back(model.step(STEP_STATUS, record, 0, status_value(index)));
+      else second_steps.push_back(model.step(STEP_STATUS, record, 0, status_value(index)));
+    end
+    wait_delivered(records);
+    wait_idle_bus(channel);
+    model.offset[2] = 1;
+    nexus_write(channel, 32, {8'd1, model.period[2], model.wide[2], 1'b0, 6'd63, 8'h00});
+
+    model.completion_stall_permille = 1000;
+    model.add_plan(2, first_steps);
+    model.add_plan(4, second_steps);
+    while (model.script.size() == 2) core_cycles(8);
+    wait_words_stalled(channel, 400, 20000);
+    model.completion_stall_permille = 0;
+
+    // an L_Q without room shows as a bus reset, at once or when the engine reaches it
+    for (int waited = 0; waited < 40000 && !records[155].completed; waited++) begin
+      if (model.bus_resets != resets) begin
+        bench_error($sformatf("channel %0d: bus reset after %s: %s", channel, where,
+                              "every offset from 1 to 255 must work while the host holds its streams"));
+        break;
+      end
+      core_cycles(1);
+    end
+    wait_completed(records, 40000);
+    end_open_tasks(channel, records);
+    wait_idle_channel(channel, 20000);
+    check_quiet_registers(channel);
   endtask
 
   // register access crossed by resets
@@ -2314,6 +2432,7 @@ module scsi_engine_tests (
         for (int target = 0; target < 5; target++) add_target(channel, target, random.range(2, 32), 2);
       unaligned_traffic();
     end
+
   endtask
 
   task automatic test_min_reset();
