@@ -161,6 +161,7 @@ package channel_model_pkg;
     bit stale_reselect = 0;
     bit bus_reset_request = 0;
     bit config_changing = 0;
+    bit hold_bus_in_core_reset = 0;
 
     // state of the models, for waits
     bit bus_busy = 0;

@@ -711,7 +711,21 @@ module scsi_bus_bfm #(
     lost_tick = cycle;
   endtask
 
+  // The target stays in DATA IN through a core reset with its req_count standing, and the rx lines
+  // change every cycle with bad parity, so that any word the engine takes from them shows.
+  task automatic hold_through_core_reset();
+    connected = 0;
+    while (!core_rst_n || model.hold_bus_in_core_reset) begin
+      word_t value = random.next();
+      rx_data <= value;
+      rx_parity <= ~odd_parity(value);
+      tick();
+      if (core_rst_n) in_reset = 0;
+    end
+  endtask
+
   task automatic core_reset();
+    if (model.hold_bus_in_core_reset) hold_through_core_reset();
     close_stream();
     connected = 0;
     resetting = 0;

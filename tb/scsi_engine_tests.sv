@@ -2433,6 +2433,56 @@ module scsi_engine_tests (
       unaligned_traffic();
     end
 
+    core_reset_in_data_in();
+  endtask
+
+  // A core reset while target 1 is in the middle of a read IU with req_count at 67. The target stays in
+  // DATA IN with its count standing and the rx lines change at random, and the channel is not enabled
+  // again, so no word arrives after the reset and its error counts must stay at 0.
+  task automatic core_reset_in_data_in();
+    channel_model model = channels[0];
+    task_record reader;
+    iu_step step;
+    word_t counts[3];
+    int first;
+    int waited = 0;
+    string where = "a core reset that found the target in DATA IN with req_count at 67";
+
+    foreach (channels[channel]) quiet_knobs(channel);
+    reader = model.make_task(1, 0, 1, 400, 1);
+    model.submit(reader);
+    wait_delivered('{reader});
+    wait_idle_bus(0);
+    step = model.step(STEP_READ, reader, 400);
+    step.pause_word = 66;
+    step.pause = 4000;
+    first = model.words_in;
+    model.add_plan(1, '{step});
+    wait_words_in(0, first, 67, "a read IU before a core reset");
+    while (model.unacknowledged != 0 && waited < 400) begin
+      core_cycles(1);
+      waited++;
+    end
+
+    model.hold_bus_in_core_reset = 1;
+    reset_pulse(1, 0, 250.0);
+    core_cycles(1500);
+    u_reg.read(channel_register(0, REG_CRC_ERR), counts[0]);
+    u_reg.read(channel_register(0, REG_PAR_ERR), counts[1]);
+    u_reg.read(channel_register(0, REG_PROT_ERR), counts[2]);
+    if (counts[1] != 0)
+      bench_error($sformatf("channel 0: CH0_PAR_ERR reads %0d after %s: %s", counts[1], where,
+                            "only an advance of req_count carries a word, and the reset sets the count to 0"));
+    if (counts[0] != 0 || counts[2] != 0)
+      bench_error($sformatf("channel 0: CH0_CRC_ERR reads %0d and CH0_PROT_ERR %0d after %s, expected 0", counts[0],
+                            counts[2], where));
+
+    // the target lets the bus go, and both channels start again
+    model.hold_bus_in_core_reset = 0;
+    core_cycles(8);
+    foreach (channels[channel]) set_control(channel, channel == 0 ? 4'd7 : 4'd6, 0);
+    enable(1, 1);
+    wait_idle();
   endtask
 
   task automatic test_min_reset();
