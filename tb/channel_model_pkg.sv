@@ -43,6 +43,7 @@ package channel_model_pkg;
     bit frozen = 0;
     bit stale = 0;
     bit cut = 0;
+    bit reset_race = 0;
     int skipped = 0;
     expected_message_t expected[$];
 
@@ -154,6 +155,7 @@ package channel_model_pkg;
 
     // host behaviour
     int command_gap_permille = 100;
+    int command_beat_gap = 0;
     int completion_stall_permille = 100;
     int write_stall_permille = 100;
     int read_stall_permille = 100;
@@ -162,6 +164,10 @@ package channel_model_pkg;
     bit bus_reset_request = 0;
     bit config_changing = 0;
     bit hold_bus_in_core_reset = 0;
+
+    // A task that a bus reset finds in the intake, not yet ACCEPTED, or that is taken while this is set,
+    // may end with 04h and never be sent, or go on as if it came after the reset.
+    bit reset_race_window = 0;
 
     // state of the models, for waits
     bit bus_busy = 0;
@@ -317,6 +323,7 @@ package channel_model_pkg;
                               channel, depth[record.target][record.lun], record.target, record.lun));
       outstanding[record.target][record.lun]++;
       record.taken = 1;
+      record.reset_race = reset_race_window;
       awaiting_accept.push_back(record);
       selection_queue.push_back(record);
       live.push_back(record);
@@ -359,6 +366,10 @@ package channel_model_pkg;
         bench_error($sformatf("channel %0d: completion message %h for tag %0d not in use", channel, beat, tag));
         return;
       end
+      if (record.expected.size() == 0 && kind == MESSAGE_COMPLETE && record.reset_race) begin
+        race_complete(record, beat, tag);
+        return;
+      end
       while (record.expected.size() > 1 && record.expected[0].optional && record.expected[0].kind != kind) begin
         expected = record.expected.pop_front();
         if (expected.kind != MESSAGE_COMPLETE) record.skipped += expected.length;
@@ -399,6 +410,21 @@ package channel_model_pkg;
       record.completed = 1;
       host_by_tag[tag] = null;
       foreach (live[index]) if (live[index] == record) begin live.delete(index); break; end
+    endfunction
+
+    // a task that met a bus reset in the intake ends with 04h, so its command must never be sent
+    function void race_complete(task_record record, bit [63:0] beat, int tag);
+      if (beat[23:16] != CODE_BUS_RESET || beat[31:24] != 8'h00 || int'(beat[51:32]) != record.remaining())
+        bench_error($sformatf("channel %0d: COMPLETE %h for %s in a bus reset, expected code 04h and residual %0d",
+                              channel, beat, record.name(), record.remaining()));
+      foreach (selection_queue[index])
+        if (selection_queue[index] == record) begin
+          selection_queue.delete(index);
+          break;
+        end
+      record.reset_race = 0;
+      free_task(record);
+      release_task(record, tag);
     endfunction
 
     // host words of a burst
@@ -527,6 +553,10 @@ package channel_model_pkg;
           return null;
         end
         record = by_serial[serial];
+        if (record.completed || record.freed)
+          bench_error($sformatf("channel %0d: %s sent to target %0d after it had ended: %s", channel, record.name(),
+                                target, "a task that has ended is never sent"));
+        record.reset_race = 0;
         if (has_stale())
           bench_error($sformatf("channel %0d: %s sent before the bus was reset after a core reset", channel,
                                 record.name()));
@@ -594,8 +624,23 @@ package channel_model_pkg;
       push_complete(record, record.aborted ? 8'h00 : status, code);
     endfunction
 
+    // tasks still in the intake are spared while the window is open
+    function void take_racing_tasks(ref task_record racing[$]);
+      for (int index = 0; index < live.size(); index++) begin
+        task_record record = live[index];
+        if (!record.accepted && !record.delivered && !record.complete_expected) begin
+          record.reset_race = 1;
+          racing.push_back(record);
+          live.delete(index);
+          index--;
+        end
+      end
+    endfunction
+
     // every task of the channel ends with 04h
     function void bus_reset();
+      task_record racing[$];
+      if (reset_race_window) take_racing_tasks(racing);
       foreach (live[index]) begin
         task_record record = live[index];
         if (!record.complete_expected) push_complete(record, 8'h00, CODE_BUS_RESET);
@@ -607,6 +652,10 @@ package channel_model_pkg;
       foreach (bus_by_tag[tag]) bus_by_tag[tag] = null;
       bus_reset_expected = 0;
       bus_resets++;
+      foreach (racing[index]) begin
+        live.push_back(racing[index]);
+        selection_queue.push_back(racing[index]);
+      end
     endfunction
 
     // the engine forgets everything, the targets keep their tasks until a bus reset

@@ -39,6 +39,7 @@ module host_bridge_bfm #(
 
   host_command  command;
   int           beat = 0;
+  int           beat_wait = 0;
   bit           command_moving = 0;
   word_t        write_words[$];
   bit           write_moving = 0;
@@ -50,6 +51,7 @@ module host_bridge_bfm #(
   function automatic void clear();
     command = null;
     beat = 0;
+    beat_wait = 0;
     command_moving = 0;
     write_words.delete();
     write_moving = 0;
@@ -140,6 +142,7 @@ module host_bridge_bfm #(
         if (trace) $display("%0.1f ns channel %0d command beat %0d %h", $realtime, CHANNEL, beat, command.beats[beat]);
         if (beat == 0) model.command_taken(command);
         beat++;
+        beat_wait = model.command_beat_gap;
         if (beat == 4) begin
           command = null;
           beat = 0;
@@ -151,6 +154,11 @@ module host_bridge_bfm #(
       end
       if (command == null) valid = 0;
       else if (cmd_valid && !moved) valid = 1;
+      else if (beat_wait > 0) begin
+        // the host spreads the beats of a command out
+        valid = 0;
+        beat_wait--;
+      end
       else valid = !random.chance(model.command_gap_permille);
       cmd_valid <= valid;
       cmd_data <= valid ? command.beats[beat] : 64'h0;

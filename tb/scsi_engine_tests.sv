@@ -651,6 +651,96 @@ module scsi_engine_tests (
     end
     wait_idle();
     foreach (channels[channel]) check_quiet_registers(channel);
+
+    new_tasks_in_bus_reset(0);
+  endtask
+
+  // The target resets the bus while NEW TASKs are offered back to back, and while the host spreads
+  // their beats 6 cycles apart, at two delays each within the intake of a command.
+  task automatic new_tasks_in_bus_reset(int channel);
+    int cases[4][2] = '{'{0, 4}, '{0, 10}, '{6, 2}, '{6, 9}};
+    bit sent = 0;
+    quiet_knobs(channel);
+    add_target(channel, 12, 16, 2);
+    foreach (cases[index])
+      if (!sent) tasks_meet_bus_reset(channel, cases[index][0], cases[index][1], sent);
+  endtask
+
+  // Targets 1 and 2 hold four tasks, and three NEW TASKs of target 12 are offered. The target resets the
+  // bus "delay" cycles after the first of them is taken, and every held task must end with 04h. A task
+  // that the reset meets in the intake may end with 04h too, but must then never be sent, since its tag
+  // is free again. Otherwise it goes on as a task taken after the clean-up.
+  task automatic tasks_meet_bus_reset(int channel, int gap, int delay, output bit sent);
+    channel_model model = channels[channel];
+    task_record held[$];
+    task_record offered[$];
+    task_record ended[$];
+    iu_step steps[$];
+    int waited = 0;
+    string where = $sformatf("a bus reset %0d cycles after the first NEW TASK was taken, beats %0d cycles apart", delay,
+                             gap);
+
+    for (int index = 0; index < 4; index++) begin
+      task_record record = model.make_task(1 + index % 2, 0, 1, 0, index % 4);
+      model.submit(record);
+      held.push_back(record);
+    end
+    wait_delivered(held);
+    wait_idle_bus(channel);
+
+    model.reset_race_window = 1;
+    model.command_beat_gap = gap;
+    for (int index = 0; index < 3; index++) begin
+      task_record record = model.make_task(12, 1, 1, 0, index % 4);
+      model.submit(record);
+      offered.push_back(record);
+    end
+    while (!offered[0].taken && waited < 2000) begin
+      core_cycles(1);
+      waited++;
+    end
+    core_cycles(delay);
+    target_reset(channel, where);
+    wait_completed(held, 4000);
+
+    // Each offered task ends in the reset or reaches its target. The clean-up takes about 800 cycles,
+    // and a task that it ended must not go out after it either.
+    waited = 0;
+    while (waited < 8000) begin
+      bit open = 0;
+      foreach (offered[index]) begin
+        if (offered[index].completed && !offered[index].delivered && !(offered[index] inside {ended}))
+          ended.push_back(offered[index]);
+        open |= !offered[index].completed && !offered[index].delivered;
+      end
+      if (!open && waited >= 1200) break;
+      core_cycles(8);
+      waited += 8;
+    end
+    model.reset_race_window = 0;
+    model.command_beat_gap = 0;
+
+    sent = 0;
+    foreach (ended[index])
+      if (ended[index].delivered) begin
+        bench_error($sformatf("channel %0d: %s ended with 04h in %s and was then sent on tag %0d: %s", channel,
+                              ended[index].name(), where, ended[index].bus_tag,
+                              "every task ends at a bus reset, and its tag is free again"));
+        sent = 1;
+      end
+    if (sent) begin
+      target_reset(channel, where);
+      wait_idle_channel(channel, 20000);
+      return;
+    end
+    foreach (offered[index])
+      if (offered[index].delivered && !offered[index].complete_expected)
+        steps.push_back(model.step(STEP_STATUS, offered[index], 0, 8'h00));
+    if (steps.size() != 0) model.add_plan(12, steps);
+    wait_completed(offered, 8000);
+    end_open_tasks(channel, offered);
+    wait_idle_channel(channel, 20000);
+    check_quiet_registers(channel);
   endtask
 
   task automatic wait_until_moved(task_record record, int limit = 100000);
