@@ -1303,6 +1303,45 @@ module scsi_engine_tests (
     join
     wait_idle();
     foreach (channels[channel]) check_quiet_registers(channel);
+
+    overrun_at_offset_zero(0, 3);
+  endtask
+
+  // Target 3's read task on LUN 1 went out at offset 16, and then the host writes offset 0 into its
+  // LUN 0 entry. Offset 0 stops every ACK, so the first word of the next connection is already above
+  // the offset, a protocol error, and the task must end with 04h.
+  task automatic overrun_at_offset_zero(int channel, int target);
+    channel_model model = channels[channel];
+    task_record reader;
+    int resets = model.bus_resets;
+    int first;
+    int waited = 0;
+    string where = $sformatf("target %0d sent 4 words at offset 0", target);
+
+    add_target(channel, target, 16, 2);
+    reader = model.make_task(target, 1, 1, 64, 1);
+    model.submit(reader);
+    wait_delivered('{reader});
+    wait_idle_bus(channel);
+    model.offset[target] = 0;
+    nexus_write(channel, 16 * target, {8'd0, model.period[target], model.wide[target], 1'b0, 6'd63, 8'h00});
+
+    first = model.words_in;
+    model.add_plan(target, '{model.step(STEP_OVERRUN, reader)});
+    wait_words_in(channel, first, 4, where);
+    while (model.bus_resets == resets && waited < 300) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (model.bus_resets == resets) begin
+      bench_error($sformatf("channel %0d: no protocol error and no bus reset %0d cycles after %s: %s", channel, waited,
+                            where, "req_count - ack_count above the offset is a protocol error"));
+      target_reset(channel, where);
+    end
+    wait_completed('{reader}, 4000);
+    wait_idle_channel(channel, 20000);
+    check_quiet_registers(channel);
+    add_target(channel, target, 16, 2);
   endtask
 
   task automatic wait_idle_channel(int channel, int limit = 200000);
