@@ -164,6 +164,7 @@ package channel_model_pkg;
     bit bus_reset_request = 0;
     bit config_changing = 0;
     bit hold_bus_in_core_reset = 0;
+    bit other_initiator = 0;
 
     // A task that a bus reset finds in the intake, not yet ACCEPTED, or that is taken while this is set,
     // may end with 04h and never be sent, or go on as if it came after the reset.

@@ -680,6 +680,22 @@ module scsi_bus_bfm #(
     interrupt = 0;
   endtask
 
+  // Another initiator holds the bus, so bus_free stays 0 with no connection of the engine. An
+  // arbitration that the engine started as the bus was taken is lost.
+  task automatic other_initiator();
+    bus_free <= 0;
+    while (model.other_initiator && !bus_reset_out && !model.bus_reset_request && !in_reset) begin
+      tick();
+      if (arbitration_pending) begin
+        arbitration_pending = 0;
+        arb_lost <= 1;
+        lost_tick = cycle;
+      end
+    end
+    bus_free <= 1;
+    free_tick = cycle;
+  endtask
+
   // a target of a task from before a core reset tries to reselect
   task automatic stale_reselect();
     task_record record;
@@ -767,6 +783,10 @@ module scsi_bus_bfm #(
         continue;
       end
       interrupt = 0;
+      if (model.other_initiator && !arbitration_pending && cycle - free_tick >= 4) begin
+        other_initiator();
+        continue;
+      end
       if (arbitration_pending) begin
         arbitrate();
       end else if (cycle - free_tick >= 3) begin

@@ -1305,6 +1305,56 @@ module scsi_engine_tests (
     foreach (channels[channel]) check_quiet_registers(channel);
 
     overrun_at_offset_zero(0, 3);
+    abort_at_selection_head(0, 1);
+  endtask
+
+  // Target 1 completes a task, and its next task is accepted while another initiator holds the bus,
+  // so that it waits at the head of the selection queue. The host aborts it, and about 50 cycles later
+  // the bus is free. Its command has not been sent, so nothing may go out for it, and it must end with
+  // 08h, status 0 and its whole length as residual.
+  task automatic abort_at_selection_head(int channel, int target);
+    channel_model model = channels[channel];
+    task_record first, second;
+    int waited = 0;
+    string where = $sformatf("an ABORT of a task of target %0d that waits for a busy bus", target);
+
+    first = model.make_task(target, 0, 1, 40, 1);
+    model.submit(first);
+    wait_delivered('{first});
+    model.add_plan(target, '{model.step(STEP_READ, first, 40), model.step(STEP_STATUS, first, 0, 8'h00)});
+    wait_completed('{first}, 4000);
+    wait_idle_bus(channel);
+
+    model.other_initiator = 1;
+    core_cycles(8);
+    second = model.make_task(target, 0, 0, 300, 2);
+    model.submit(second);
+    while (!second.accepted && waited < 2000) begin
+      core_cycles(1);
+      waited++;
+    end
+    core_cycles(20);
+    model.submit_abort(second);
+    while (!second.aborted && waited < 4000) begin
+      core_cycles(1);
+      waited++;
+    end
+    core_cycles(50);
+    model.other_initiator = 0;
+
+    waited = 0;
+    while (!second.completed && !second.delivered && waited < 4000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (second.delivered)
+      bench_error($sformatf("channel %0d: the command of %s went out after %s: %s", channel, second.name(), where,
+                            "an abort of a task whose command has not been sent yet sends nothing"));
+    else
+      wait_completed('{second}, 4000);
+    end_open_tasks(channel, '{second});
+    wait_idle_channel(channel, 20000);
+    check_quiet_registers(channel);
   endtask
 
   // Target 3's read task on LUN 1 went out at offset 16, and then the host writes offset 0 into its
