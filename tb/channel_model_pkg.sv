@@ -149,6 +149,10 @@ package channel_model_pkg;
     int req_gap_permille = 100;
     int out_request_delay = 0;
     int connect_delay = 0;
+    // a scripted target that reselects this many cycles after bus free, even with commands waiting
+    int reselect_gap = 0;
+    // xfer_period and xfer_wide checked at the first REQ of each connection
+    bit settings_at_first_req = 0;
     int crc_error_permille = 0;
     int parity_error_permille = 0;
     int status_values[$] = '{8'h00, 8'h00, 8'h02, 8'h08};

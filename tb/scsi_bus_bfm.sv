@@ -243,6 +243,11 @@ module scsi_bus_bfm #(
   endtask
 
   task automatic drive_req(word_t value, bit [3:0] parity);
+    // the engine has had at least 8 cycles to load the target's settings
+    if (req_total == 0 && !ghost && model.settings_at_first_req &&
+        (xfer_period !== model.period[target] || xfer_wide !== model.wide[target]))
+      bench_error($sformatf("channel %0d: xfer_period %h xfer_wide %0d at the first REQ of target %0d, expected %h and %0d loaded before it",
+                            CHANNEL, xfer_period, xfer_wide, target, model.period[target], model.wide[target]));
     req_total++;
     req_count <= 8'(req_total);
     rx_data <= value;
@@ -579,6 +584,14 @@ module scsi_bus_bfm #(
   // answer an arb_start
   task automatic arbitrate();
     arbitration_pending = 0;
+    if (model.reselect_gap > 0 && model.script.size() != 0) begin
+      while (cycle - free_tick < model.reselect_gap && !interrupt) tick();
+      if (interrupt) return;
+      lost_tick = cycle;
+      serve_plan = model.script.pop_front();
+      begin_reselect(serve_plan.target);
+      return;
+    end
     wait_ticks(random.range(1, 4));
     if (interrupt) return;
     if (model.random_targets && random.chance(model.resel_on_arbitration_permille)) begin
@@ -792,6 +805,11 @@ module scsi_bus_bfm #(
       end else if (cycle - free_tick >= 3) begin
         if (model.stale_reselect && model.has_stale()) begin
           if (random.chance(100)) stale_reselect();
+        end else if (model.enabled && model.reselect_gap > 0 && model.script.size() != 0) begin
+          if (cycle - free_tick >= model.reselect_gap) begin
+            serve_plan = model.script.pop_front();
+            begin_reselect(serve_plan.target);
+          end
         end else if (model.enabled && model.selection_queue.size() == 0 && model.abort_queue.size() == 0) begin
           int id;
           if (model.script.size() != 0) begin

@@ -500,6 +500,62 @@ module scsi_engine_tests (
     wait_idle();
   endtask
 
+  task automatic add_fixed_target(int channel, int target, int offset, octet_t period, bit wide);
+    channel_model model = channels[channel];
+    model.present[target] = 1;
+    model.offset[target] = offset;
+    model.period[target] = period;
+    model.wide[target] = wide;
+    model.depth[target][0] = 63;
+    nexus_write(channel, 16 * target, {8'(offset), period, wide, 1'b0, 6'd63, 8'h00});
+  endtask
+
+  // Target 5 disconnects while a read command for target 3 waits to be framed, and reselects 8, 9 or
+  // 10 cycles after bus free. Its first REQ comes at the earliest time allowed, 8 cycles after resel,
+  // and must find target 5's period and width at the pins. The selection of target 3 that follows is
+  // checked in the same way.
+  task automatic settings_at_quick_reselection(int channel);
+    channel_model model = channels[channel];
+    task_record reader;
+    task_record others[$];
+    iu_step steps[$];
+
+    add_fixed_target(channel, 3, 16, 8'd10, 0);
+    add_fixed_target(channel, 5, 30, 8'd22, 1);
+    reader = model.make_task(5, 0, 1, 3 * 280 + 40, 2);
+    model.submit(reader);
+    wait_delivered('{reader});
+    wait_idle_bus(channel);
+
+    // the first REQ comes one cycle after the phase is set
+    model.connect_delay = 7;
+    model.settings_at_first_req = 1;
+    for (int gap = 8; gap <= 10; gap++) begin
+      task_record other = model.make_task(3, 0, 1, 32, gap % 4);
+      model.add_plan(5, '{model.step(STEP_READ, reader, 256)});
+      wait_plans_taken(channel);
+      model.submit(other);
+      model.add_plan(5, '{model.step(STEP_READ, reader, 24)});
+      model.reselect_gap = gap;
+      wait_plans_taken(channel);
+      model.reselect_gap = 0;
+      wait_delivered('{other}, 4000);
+      wait_idle_bus(channel);
+      others.push_back(other);
+    end
+    model.settings_at_first_req = 0;
+    model.connect_delay = 0;
+
+    model.add_plan(5, '{model.step(STEP_READ, reader, 40), model.step(STEP_STATUS, reader, 0, 8'h00)});
+    foreach (others[index]) begin
+      steps.push_back(model.step(STEP_READ, others[index], 32));
+      steps.push_back(model.step(STEP_STATUS, others[index], 0, 8'h00));
+    end
+    model.add_plan(3, steps);
+    wait_idle_channel(channel, 20000);
+    check_quiet_registers(channel);
+  endtask
+
   task automatic test_ordering();
     power_up(250.0);
     foreach (channels[channel]) begin
@@ -517,6 +573,7 @@ module scsi_engine_tests (
       ordering_cases(0);
       ordering_cases(1);
     join
+    settings_at_quick_reselection(0);
     foreach (channels[channel]) check_quiet_registers(channel);
   endtask
 
