@@ -1959,8 +1959,55 @@ module scsi_engine_tests (
       long_iu_behind_store(0, 2);
       long_iu_behind_store(1, 4);
     join
+
+    // bursts released ahead of their read data
+    read_bursts_behind_held_stream(0, 3);
     wait_idle();
     foreach (channels[channel]) check_quiet_registers(channel);
+  endtask
+
+  // Six read IUs of one target in one DATA IN phase while the host holds its read stream and takes the
+  // completion stream. The pointers of the tasks differ in alignment, and once the read stream moves,
+  // each burst must carry exactly its own words, steered for its own pointer, however many TRANSFER IN
+  // messages went out ahead of their data.
+  task automatic read_bursts_behind_held_stream(int channel, int target);
+    channel_model model = channels[channel];
+    task_record records[$];
+    iu_step steps[$];
+    int lengths[6] = '{41, 22, 57, 30, 18, 35};
+    int words = 0;
+    int errors = error_count;
+    int first;
+    string where = $sformatf("six read IUs of target %0d with the read stream held", target);
+
+    for (int index = 0; index < 6; index++) begin
+      task_record record = model.make_task(target, 0, 1, lengths[index], (3 * index + 1) % 4);
+      model.submit(record);
+      records.push_back(record);
+      steps.push_back(model.step(STEP_READ, record, lengths[index]));
+      words += 5 + (lengths[index] + 3) / 4 + 1;
+    end
+    wait_delivered(records);
+    wait_idle_bus(channel);
+
+    model.read_hold = 1;
+    first = model.words_in;
+    model.add_plan(target, steps);
+    wait_plans_taken(channel);
+    wait_words_in(channel, first, words, where);
+    core_cycles(300);
+    model.read_hold = 0;
+    wait_plans_served(channel);
+
+    steps.delete();
+    foreach (records[index]) steps.push_back(model.step(STEP_STATUS, records[index], 0, status_value(index)));
+    model.add_plan(target, steps);
+    wait_completed(records, 8000);
+    wait_idle_channel(channel, 20000);
+    if (error_count != errors)
+      bench_error($sformatf("channel %0d: after %s, a burst did not carry exactly its own words steered for its own pointer",
+                            channel, where));
+    check_quiet_registers(channel);
   endtask
 
   // Twelve one-word read IUs and then a 3000-byte read IU in one connection, with the completion
