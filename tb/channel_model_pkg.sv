@@ -94,6 +94,7 @@ package channel_model_pkg;
     int         pause = 0;
     int         pause_word = 0;
     bit         release_completions = 0;
+    bit         stay_in = 0;
   endclass
 
   class connection_plan;

@@ -486,11 +486,13 @@ module scsi_bus_bfm #(
       return;
     end
 
-    // The target enters DATA OUT after a write's L_Q, as it must, but goes back to DATA IN before
-    // its first REQ. The data IU comes in a later step.
+    // The target enters DATA OUT after a write's L_Q but goes back to DATA IN before its first REQ,
+    // or it stays in DATA IN. The data IU comes in a later step.
     if (step.kind == STEP_WRITE_LQ) begin
-      set_phase(PHASE_DATA_OUT);
-      wait_ticks(8);
+      if (!step.stay_in) begin
+        set_phase(PHASE_DATA_OUT);
+        wait_ticks(8);
+      end
       return;
     end
 

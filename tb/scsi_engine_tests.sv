@@ -1960,8 +1960,10 @@ module scsi_engine_tests (
       long_iu_behind_store(1, 4);
     join
 
-    // bursts released ahead of their read data
+    // bursts released ahead of their data, and read IUs before a write's data
     read_bursts_behind_held_stream(0, 3);
+    reads_before_write_data(1, 3, 1);
+    reads_before_write_data(1, 3, 14);
     wait_idle();
     foreach (channels[channel]) check_quiet_registers(channel);
   endtask
@@ -2006,6 +2008,72 @@ module scsi_engine_tests (
     wait_idle_channel(channel, 20000);
     if (error_count != errors)
       bench_error($sformatf("channel %0d: after %s, a burst did not carry exactly its own words steered for its own pointer",
+                            channel, where));
+    check_quiet_registers(channel);
+  endtask
+
+  // The target sends a write's L_Q in DATA IN and stays in DATA IN while the host supplies the burst,
+  // then sends "reads" read IUs of 4 bytes and only then changes to DATA OUT for the write's data IU.
+  // Up to 8 of them always fit. With more, the completion stream is held for 600 cycles from the
+  // TRANSFER OUT on, so that the engine must hold the target back until it can take them. Either way
+  // every IU must be carried out in the order of the L_Qs, the write must complete as usual, and no
+  // error may be counted, since every IU has a good iuCRC.
+  task automatic reads_before_write_data(int channel, int target, int reads);
+    channel_model model = channels[channel];
+    task_record records[$];
+    task_record writer;
+    iu_step steps[$];
+    iu_step step;
+    int errors = error_count;
+    int waited = 0;
+    word_t count;
+    string where = $sformatf("%0d read IUs between a write's L_Q and its data IU, target %0d", reads, target);
+
+    if (reads == 1) where = $sformatf("a read IU between a write's L_Q and its data IU, target %0d", target);
+    clear_errors(channel);
+    writer = model.make_task(target, 0, 0, 64, 3);
+    model.submit(writer);
+    records.push_back(writer);
+    step = model.step(STEP_WRITE_LQ, writer, 64);
+    step.stay_in = 1;
+    step.pause_word = 4;
+    step.pause = 80;
+    steps.push_back(step);
+    for (int index = 0; index < reads; index++) begin
+      task_record record = model.make_task(target, 0, 1, 4, index % 4);
+      model.submit(record);
+      records.push_back(record);
+      steps.push_back(model.step(STEP_READ, record, 4));
+    end
+    steps.push_back(model.step(STEP_WRITE_DATA, writer));
+    wait_delivered(records);
+    wait_idle_bus(channel);
+
+    model.add_plan(target, steps);
+    wait_plans_taken(channel);
+    if (reads > 8) begin
+      while (!(writer.moved != 0 && writer.expected.size() == 0) && waited < 400) begin
+        core_cycles(1);
+        waited++;
+      end
+      model.completion_stall_permille = 1000;
+      core_cycles(600);
+      model.completion_stall_permille = 0;
+    end
+    wait_bus_free(channel, where, 4000);
+    steps.delete();
+    for (int index = records.size() - 1; index >= 0; index--)
+      steps.push_back(model.step(STEP_STATUS, records[index], 0, 8'h00));
+    model.add_plan(target, steps);
+    wait_completed(records, 20000);
+    end_open_tasks(channel, records);
+    wait_idle_channel(channel, 20000);
+    u_reg.read(channel_register(channel, REG_CRC_ERR), count);
+    if (count != 0)
+      bench_error($sformatf("channel %0d: iuCRC error count %0d after %s, though every IU had a good iuCRC",
+                            channel, count, where));
+    if (error_count != errors)
+      bench_error($sformatf("channel %0d: after %s, the IUs were not carried out in the order of their L_Qs with no error",
                             channel, where));
     check_quiet_registers(channel);
   endtask
