@@ -95,6 +95,7 @@ package channel_model_pkg;
     int         pause_word = 0;
     bit         release_completions = 0;
     bit         stay_in = 0;
+    int         reset_after_lq = 0;
   endclass
 
   class connection_plan;

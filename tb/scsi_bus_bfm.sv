@@ -70,6 +70,7 @@ module scsi_bus_bfm #(
   bit       in_reset = 0;
   bit       interrupt = 0;
   bit       resetting = 0;
+  bit       reset_exact = 0;
 
   // stream figures
   int       stream_direction = -1;
@@ -496,6 +497,16 @@ module scsi_bus_bfm #(
       return;
     end
 
+    // A bus reset a set number of cycles after the last REQ of a write's L_Q, before its DATA OUT
+    // phase. send_in has waited one of these cycles, and the main loop takes one more.
+    if (step.kind == STEP_WRITE && step.reset_after_lq > 0) begin
+      wait_ticks(step.reset_after_lq - 2);
+      model.bus_reset_request = 1;
+      reset_exact = 1;
+      interrupt = 1;
+      return;
+    end
+
     // DATA OUT words
     if (out_count != 0) begin
       collected.delete();
@@ -671,7 +682,8 @@ module scsi_bus_bfm #(
       repeat (model.reset_answer_delay) tick();
       model.reset_answer_waiting = 0;
     end
-    wait_ticks(random.range(1, 3));
+    if (reset_exact) reset_exact = 0;
+    else wait_ticks(random.range(1, 3));
     bus_reset_in <= 1;
     bus_free <= 1;
     req_count <= 0;

@@ -1205,6 +1205,53 @@ module scsi_engine_tests (
     check_quiet_registers(channel);
   endtask
 
+  // A 20-byte write whose data L_Q the target sends in DATA IN, and a bus reset from the target 3 to 10
+  // cycles after the L_Q's last word, before its DATA OUT phase, so that the reset meets the write at
+  // each step. The host supplies the burst at about one word in seven cycles. The engine must take
+  // and discard the burst, and the next command must reach its target whole.
+  task automatic write_cut_after_lq(int channel, int target, int next_target);
+    channel_model model = channels[channel];
+    for (int delay = 3; delay <= 10; delay++) begin
+      task_record writer = model.make_task(target, 0, 0, 20, 1 + delay % 3);
+      task_record next;
+      iu_step step;
+      int resets = model.bus_resets;
+      int errors;
+      int waited = 0;
+      string where = $sformatf("a write cut by a bus reset %0d cycles after the last word of its data L_Q", delay);
+
+      model.submit(writer);
+      wait_delivered('{writer});
+      wait_idle_bus(channel);
+      model.write_stall_permille = 860;
+      step = model.step(STEP_WRITE, writer, 20);
+      step.droppable = 1;
+      step.reset_after_lq = delay;
+      model.add_plan(target, '{step});
+      while (model.bus_resets == resets && waited < 4000) begin
+        core_cycles(8);
+        waited += 8;
+      end
+      if (model.bus_resets == resets) bench_error($sformatf("channel %0d: no bus reset in %s", channel, where));
+      wait_completed('{writer}, 8000);
+
+      errors = error_count;
+      next = model.make_task(next_target, 0, 1, 24, 2);
+      model.submit(next);
+      wait_delivered('{next}, 3000);
+      if (error_count != errors || !next.delivered) begin
+        bench_error($sformatf("channel %0d: the command after %s did not reach its target as its own L_Q and command IU, so the cut burst was not discarded",
+                              channel, where));
+        end_open_tasks(channel, '{next});
+      end else begin
+        model.add_plan(next_target, '{model.step(STEP_READ, next, 24), model.step(STEP_STATUS, next, 0, 8'h00)});
+      end
+      wait_idle_channel(channel, 20000);
+      model.write_stall_permille = 0;
+    end
+    check_quiet_registers(channel);
+  endtask
+
   task automatic test_findings();
     power_up(300.0);
     add_target(0, 1, 16);
@@ -1224,6 +1271,7 @@ module scsi_engine_tests (
       findings_tags();
       findings_aborts();
     join
+    write_cut_after_lq(1, 2, 3);
     wait_idle();
   endtask
 
