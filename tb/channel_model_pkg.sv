@@ -199,6 +199,7 @@ package channel_model_pkg;
     int aborts_sent = 0;
     int timeouts = 0;
     int messages = 0;
+    int commands_taken = 0;
 
     // stream figures
     bit measure = 0;
@@ -300,6 +301,7 @@ package channel_model_pkg;
 
     function void command_taken(host_command command);
       task_record record = command.record;
+      commands_taken++;
       if (command.opcode != OPCODE_NEW_TASK && command.opcode != OPCODE_ABORT) return;
       if (command.opcode == OPCODE_ABORT) begin
         if (record == null) return;

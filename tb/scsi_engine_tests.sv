@@ -639,6 +639,46 @@ module scsi_engine_tests (
           bench_error($sformatf("channel %0d: no ABORT TASK reached %s", channel, aborts[channel][index].name()));
       check_quiet_registers(channel);
     end
+    abort_after_bus_reset(0, 1);
+  endtask
+
+  // Five read tasks held by a target, the completion stream held, and a bus reset from the target.
+  // The engine then ends every task with 04h, which waits on the stream. An ABORT of one of the tasks,
+  // offered once the reset has ended, must still be taken within 100 cycles, since the abort queue is
+  // empty.
+  task automatic abort_after_bus_reset(int channel, int target);
+    channel_model model = channels[channel];
+    task_record records[$];
+    int waited = 0;
+    int taken;
+    string where = $sformatf("the clean-up of a bus reset with five read tasks of target %0d", target);
+
+    quiet_knobs(channel);
+    for (int index = 0; index < 5; index++) begin
+      task_record record = model.make_task(target, 0, 1, 100 + 20 * index, index % 4);
+      model.submit(record);
+      records.push_back(record);
+    end
+    wait_delivered(records);
+    wait_idle_bus(channel);
+
+    model.completion_stall_permille = 1000;
+    target_reset(channel, where);
+    core_cycles(24);
+    taken = model.commands_taken;
+    model.submit_abort(records[2]);
+    while (model.commands_taken == taken && waited < 100) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (waited >= 100)
+      bench_error($sformatf("channel %0d: an ABORT was not taken within 100 cycles in %s with the completion stream held, though the abort queue had room",
+                            channel, where));
+    core_cycles(200);
+    model.completion_stall_permille = 0;
+    wait_completed(records, 20000);
+    wait_idle_channel(channel, 20000);
+    check_quiet_registers(channel);
   endtask
 
   // targets hold their tasks, nothing moves
