@@ -180,6 +180,7 @@ package channel_model_pkg;
     bit bus_busy = 0;
     int unacknowledged = 0;
     int words_in = 0;
+    int transfers_in = 0;
     int host_backlog = 0;
     int read_errors = 0;
     int bus_resets = 0;
@@ -346,6 +347,7 @@ package channel_model_pkg;
       task_record record;
       expected_message_t expected;
       messages++;
+      if (kind == MESSAGE_TRANSFER_IN) transfers_in++;
       if (kind == MESSAGE_ACCEPTED) begin
         if (awaiting_accept.size() == 0) begin
           bench_error($sformatf("channel %0d: ACCEPTED %h with no command taken", channel, beat));

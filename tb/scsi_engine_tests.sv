@@ -906,11 +906,76 @@ module scsi_engine_tests (
     model.add_plan(held[0].target, '{model.step(STEP_TOO_LONG, held[0], 4)});
     wait_idle_channel(0);
     check_quiet_registers(0);
+    too_long_read_keeps_burst_limit(0, 1, 2);
 
     // the L_Q queue cases on this channel too
     status_behind_waiting_reads(0, 1);
     short_reads_behind_held_completions(0, 4, 1, 12, 600);
     short_reads_behind_held_completions(0, 6, 2, 16, 3000);
+  endtask
+
+  // A read task's data L_Q longer than the rest of the task, with its context pushed out of the cache,
+  // is a protocol error and sends no TRANSFER IN. It must not take up one of the four bursts that may
+  // wait on a held read stream, so a held run of read IUs must see as many TRANSFER IN messages after the
+  // error as before it.
+  task automatic too_long_read_keeps_burst_limit(int channel, int target, int other);
+    channel_model model = channels[channel];
+    task_record records[$];
+    int earlier, later;
+
+    transfers_in_while_held(channel, other, earlier);
+    for (int index = 0; index < 10; index++) begin
+      task_record record = model.make_task(target, 0, 1, 40, index % 4);
+      model.submit(record);
+      records.push_back(record);
+    end
+    wait_delivered(records);
+    wait_idle_bus(channel);
+    model.add_plan(target, '{model.step(STEP_TOO_LONG, records[0], 4)});
+    wait_idle_channel(channel);
+    check_quiet_registers(channel);
+    transfers_in_while_held(channel, other, later);
+    if (later != earlier)
+      bench_error($sformatf("channel %0d: %0d TRANSFER IN messages on a held read stream after a read's data L_Q %s, %0d before it",
+                            channel, later, "longer than its task", earlier));
+  endtask
+
+  // Six read IUs of 8 bytes in one connection with the read stream held, and the TRANSFER IN messages
+  // that the host sees before it takes a read word.
+  task automatic transfers_in_while_held(int channel, int target, output int count);
+    channel_model model = channels[channel];
+    task_record records[$];
+    iu_step steps[$];
+    int first;
+    int seen;
+    string where = $sformatf("six read IUs of target %0d with the read stream held", target);
+
+    for (int index = 0; index < 6; index++) begin
+      task_record record = model.make_task(target, 0, 1, 8, index % 4);
+      model.submit(record);
+      records.push_back(record);
+      steps.push_back(model.step(STEP_READ, record, 8));
+    end
+    wait_delivered(records);
+    wait_idle_bus(channel);
+
+    model.read_hold = 1;
+    first = model.words_in;
+    seen = model.transfers_in;
+    model.add_plan(target, steps);
+    wait_plans_taken(channel);
+    wait_words_in(channel, first, 6 * 8, where);
+    core_cycles(300);
+    count = model.transfers_in - seen;
+    model.read_hold = 0;
+    wait_plans_served(channel);
+
+    steps.delete();
+    foreach (records[index]) steps.push_back(model.step(STEP_STATUS, records[index], 0, 8'h00));
+    model.add_plan(target, steps);
+    wait_completed(records, 8000);
+    wait_idle_channel(channel, 20000);
+    check_quiet_registers(channel);
   endtask
 
   // channel 1: aborts before a selection and with a selection that times out, a bus reset in a write IU
