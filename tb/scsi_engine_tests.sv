@@ -1715,6 +1715,74 @@ module scsi_engine_tests (
 
     // a second target behind a nearly full inbound FIFO
     full_fifo_second_target(0);
+    full_fifo_behind_command(1);
+  endtask
+
+  // The last ACK of a command phase waits, as in DATA IN, until the inbound FIFO has room for the largest
+  // offset in use. After a bus reset only targets at offset 16 connect, and target 2 leaves a 920-byte
+  // read IU in the FIFO while the host holds the read stream. The host then raises target 4 to offset
+  // 255 and a command of target 3 goes out, after which target 4 sends a 1000-byte read IU.
+  task automatic full_fifo_behind_command(int channel);
+    channel_model model = channels[channel];
+    task_record first, second, third;
+    int errors = model.read_errors;
+    int waited = 0;
+    string where;
+
+    add_plain_target(channel, 2, 16);
+    add_plain_target(channel, 3, 16);
+    add_plain_target(channel, 4, 16);
+    first = model.make_task(2, 0, 1, 920, 1);
+    second = model.make_task(4, 0, 1, 1000, 2);
+    model.submit(first);
+    model.submit(second);
+    wait_delivered('{first, second});
+    wait_idle_bus(channel);
+
+    // offset 16 is the largest in use from the reset on
+    target_reset(channel, "a bus reset on an idle channel");
+    wait_idle_channel(channel, 20000);
+    first = model.make_task(2, 0, 1, 920, 1);
+    second = model.make_task(4, 0, 1, 1000, 2);
+    model.submit(first);
+    model.submit(second);
+    wait_delivered('{first, second});
+    wait_idle_bus(channel);
+
+    model.read_hold = 1;
+    model.add_plan(2, '{model.step(STEP_READ, first, 920)});
+    wait_plans_served(channel);
+    wait_words_stalled(channel, 200, 8000);
+    wait_idle_bus(channel);
+
+    add_plain_target(channel, 4, 255);
+    third = model.make_task(3, 0, 1, 64, 0);
+    model.submit(third);
+    while (!third.delivered && waited < 1500) begin
+      core_cycles(8);
+      waited += 8;
+    end
+    core_cycles(100);
+    model.add_plan(4, '{model.step(STEP_READ, second, 1000), model.step(STEP_STATUS, second, 0, 8'h00)});
+    model.add_plan(2, '{model.step(STEP_STATUS, first, 0, 8'h00)});
+    model.add_plan(3, '{model.step(STEP_STATUS, third, 0, 8'h00)});
+    wait_words_stalled(channel, 400, 8000);
+    where = $sformatf("target 2 at offset 16 left %0d words in the inbound FIFO, the host raised target 4 to %s",
+                      first.moved / 4, "offset 255, and a command of target 3 went out");
+    model.read_hold = 0;
+
+    for (waited = 0; waited < 20000 && !(first.completed && second.completed && third.completed); waited++) begin
+      core_cycles(1);
+      if (model.read_errors != errors) begin
+        bench_error($sformatf("channel %0d: read data lost after %s with the read stream held: %s", channel,
+                              where, "a command phase ends only with room for the largest offset in use"));
+        break;
+      end
+    end
+    wait_completed('{first, second, third}, 20000);
+    end_open_tasks(channel, '{first, second, third});
+    wait_idle_channel(channel, 20000);
+    check_quiet_registers(channel);
   endtask
 
   // The targets have sent nothing for "quiet" cycles, because the engine holds back its ACKs or
