@@ -700,6 +700,9 @@ module scsi_bus_bfm #(
     if (ack_count != 0)
       bench_error($sformatf("channel %0d: ack_count %0d after bus_reset_in", CHANNEL, ack_count));
     resetting = 0;
+
+    // An arb_start that met the reset ends with it and is never answered.
+    arbitration_pending = 0;
     bus_reset_in <= 0;
     free_tick = cycle;
     tick();

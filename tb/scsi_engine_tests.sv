@@ -750,6 +750,16 @@ module scsi_engine_tests (
     foreach (channels[channel]) check_quiet_registers(channel);
 
     new_tasks_in_bus_reset(0);
+    admission_in_bus_reset(1);
+  endtask
+
+  // The reset comes at every cycle from 0 to 24 after the first NEW TASK is taken, with the commands
+  // back to back, so that it meets each step of the admission of the second and third.
+  task automatic admission_in_bus_reset(int channel);
+    bit sent = 0;
+    quiet_knobs(channel);
+    add_target(channel, 12, 16, 2);
+    for (int delay = 0; delay <= 24 && !sent; delay++) tasks_meet_bus_reset(channel, 0, delay, sent);
   endtask
 
   // The target resets the bus while NEW TASKs are offered back to back, and while the host spreads
