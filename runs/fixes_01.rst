@@ -161,8 +161,13 @@ Weaknesses left
   of a NEW TASK whose admission had begun.
 - A sweep of a bus reset across a NEW TASK whose beats come 6 cycles apart, from 0 to 60
   cycles, reported "DATA OUT word acknowledged with none asked" where the reset landed in a
-  command phase. It was left out of the bench, and whether the bus model or the engine is at
-  fault there was not settled.
+  command phase. Traced at the ports, the engine keeps every rule there (each flagged ACK came
+  while connected, in the third cycle after its REQ, and never passed ``req_count``). The bus
+  model ends its command phase in the cycle in which a test asks for a reset, while still
+  connected, and so takes a legal ACK of that cycle as a word that nobody asked for. The sweep
+  is not in the bench, and the model is not changed in this release. In the same model a reset
+  that cuts a connection before its first ACK would end the model's reset allowance at once, so
+  a REQ still waiting for its ACK would be reported as an ACK on a free bus. No run reaches it.
 - Two messages of the bench's checks (a crossed register access in ``reg_sweep`` and a port
   rule in ``channel_port_checker.sv``) build their text from a concatenated format string, which
   the simulator prints as a number. Neither has fired.
