@@ -40,14 +40,14 @@ check-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 # Whole sign-off of the three databases and the project's own checks
-# The base that the frozen checks start from, the latest release's, is rebuilt beside the new
+# The base that the frozen checks start from (FROZEN_RELEASE's) is rebuilt beside the new
 # ones. The own checks of the three layouts run side by side, each on about one core; only the
 # base's make reads the layout stages' stamps, since two makes that both walk the stages would
 # race on them. Then the base's sign-off runs beside the ECO database's, and the grade's after
 # them; the base and the ECO database are timed with their fill by the sign-off's own extraction
 # (fill-signoff-timing), and the grade's run does that for the grade. Three whole sign-offs side
 # by side overran the machine's 47 GB, where the kernel stopped one of them.
-signoff: route route-160 release-base eco designs/$(TOP)_eco.json designs/$(TOP)_160.json
+signoff: route route-160 $(addprefix $(FROZEN_BASE)/,$(RELEASE_FILES)) eco designs/$(TOP)_eco.json designs/$(TOP)_160.json
 	@mkdir -p $(ANTENNA_DIR); $(MAKE) --no-print-directory own-checks & base=$$!; \
 	$(call antenna_strict,$(ECO_RUN)/final.gds,eco) & eco=$$!; \
 	$(call antenna_strict,$(GRADE_RUN)/9_final.gds,grade_160) & grade=$$!; \

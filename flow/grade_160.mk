@@ -47,7 +47,7 @@ early-160: place-160 $(GRADE_DESIGN)
 
 # Whole sign-off of the grade, and its timing with the fill as ground wires
 # Its own checks are antenna-strict-160 and own-checks-160, which make signoff runs beside the base's.
-signoff-160: route-160 $(GRADE_DESIGN) release-base
+signoff-160: route-160 $(GRADE_DESIGN) $(addprefix $(FROZEN_BASE)/,$(RELEASE_FILES))
 	signoff run $(GRADE_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full_160
 	@$(MAKE) --no-print-directory fill-signoff-timing-160
 

@@ -5,7 +5,13 @@ RELEASES := \
     1.2=85395968a3691448bc5ff06dc6ce91c50360c745 \
     1.3=444e87818f5c6996145b954077c1d6fc2dd11411 \
     1.4=4126cdddbf7bb54c2077e0b7e99dee47e7fe60bd \
-    1.5=cc006609c76991eba535aeca323ce5244515ea24
+    1.5=cc006609c76991eba535aeca323ce5244515ea24 \
+    1.6=c42b5decd2834413763f14fdb74fe9049278ced3
+
+# The release whose base the frozen checks of this tree start from, the one before the layout of
+# this tree (the sign-off refuses a start that is the final layout itself)
+FROZEN_RELEASE := 1.5
+FROZEN_BASE    := $(BUILD)/release_$(FROZEN_RELEASE)/build/scsi_engine
 
 # SHA-256 of each release's own base, from its build of record
 # Release 1.1's build kept only the records of its hand-off, whose GDS and netlist are the base's
@@ -27,3 +33,7 @@ release_sha256_1.4 := \
     9_final.gds=4f1d4c8c531593da0838c784e5d66960009de30c2f7cf6b7662ecc0ba69ca9c5
 # Release 1.5's base is release 1.4's layout byte for byte (runs/release_07.rst).
 release_sha256_1.5 := $(release_sha256_1.4)
+release_sha256_1.6 := \
+    synth/scsi_engine.v=52a1d109baf43a6deffda94fbaae2c59db0beb13328cb53ae359c1c005a781e4 \
+    9_final.def=71c85aead4d7e7258dde6ce3df99192248ca0e37180795247f4552a9d5de45bf \
+    9_final.gds=4bd38091fe1a42fa1eea9bab6154e75873de08afbcd7e39abdfc764c868854f5
