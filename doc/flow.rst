@@ -86,7 +86,7 @@ own ``--out``, at most two side by side for memory), ``make density``, ``make ha
 ``make pictures``. It starts within the
 first two hours of a working session, so that its record lands in the same session. The ECO
 round's routing changes with the thread count, so a release is rebuilt at its own. Releases 1.0
-to 1.5 ran at ``THREADS=8``.
+to 1.6 ran at ``THREADS=8``.
 
 Release bases
 ~~~~~~~~~~~~~
@@ -97,11 +97,16 @@ taken from the history into ``build/release_N/source``, and that tree's own make
 ``flow/releases.mk``, and a base that does not match stops the build. Release 1.2's synthesized
 netlist, DEF and GDS and release 1.1's GDS and netlist come out byte for byte as their releases
 built them (``runs/patch_02.rst``), and so do release 1.3's (``runs/release_06.rst``) and release
-1.4's and release 1.5's (``runs/release_07.rst``). Release 1.0's commit builds as it did. In
-release 1.5 the frozen check held the 160 MHz grade to release 1.4's rebuilt base and the base to
-release 1.3's, since the base is release 1.4's layout byte for byte and the sign-off refuses a
-start that is the final layout itself; the grade is now held to release 1.5's base. The
-functional patch stage builds on the latest release's.
+1.4's and release 1.5's (``runs/release_07.rst``). Release 1.0's commit builds as it did. The
+frozen check holds the base and the 160 MHz grade to the rebuilt base of ``FROZEN_RELEASE``
+(``flow/releases.mk``), the release before the tree's own layout, now release 1.5. In
+release 1.5 the base was held to release 1.3's instead, since it was release 1.4's layout byte
+for byte and the sign-off refuses a start that is the final layout itself.
+
+The functional patch stage (``make patch``, ``eco/patch.mk``) builds a small RTL change into the
+latest release's base. Release 1.6's RTL fixes were too large for it, so they were laid out by a
+new run of the whole flow and a new ECO round, and the stage is in neither ``make signoff`` nor
+CI. It last ran at commit 608daac, on release 1.2's base (``runs/patch_02.rst``).
 
 A new tool version changes the rebuilt bases. They then stop ``make release-base``, the frozen
 check and the patch until ``flow/releases.mk`` is renewed.
@@ -117,7 +122,10 @@ ECO rounds
 Round                 Run              Setup WNS / TNS, Setup WNS / TNS, slow, end            Hold WNS, fast, Instances added or changed
                                        slow, start                                            end             (allowance 4%)
 ===================== ================ ================ ===================================== =============== ===========================
-1                     ``release_06``   +0.098 ns / 0    +0.302 ns / 0 with the fill as ground +0.119 /        4 resized of 50,154
+1 (release 1.6)       ``release_08``   +0.149 ns / 0    +0.288 ns / 0 with the fill as ground +0.130 /        7 resized of 51,878
+                                                        wires, +0.332 ns / 0 in the run of    +0.132 ns       (0.01%)
+                                                        record
+1 (release 1.4)       ``release_06``   +0.098 ns / 0    +0.302 ns / 0 with the fill as ground +0.119 /        4 resized of 50,154
                                                         wires, +0.336 ns / 0 in the run of    +0.118 ns       (0.008%)
                                                         record
 1 (release 1.3)       ``release_05``   +0.214 ns / 0    +0.342 ns / 0 with the fill as ground +0.086 /        80 added and 15 resized of
@@ -136,7 +144,9 @@ The start is timed with the sign-off's parasitics of the base, since release 1.1
 the base's DEF with its fill as ground wires. The end is the sign-off's timing of the ECO database
 with its fill as ground wires, and its whole sign-off, which passes over the fill.
 
-In release 1.4 the base, with its fill so counted, started the round at +0.098 ns at 7.0 ns, and
+In release 1.6 the new base, with its fill so counted, started the round at +0.149 ns at 7.0 ns,
+and the round resized 7 cells, which took setup to +0.288 ns with the fill as ground wires.
+Releases 1.4 and 1.5 kept release 1.4's round. In release 1.4 the base started it at +0.098 ns, and
 the round resized 4 cells, which took setup to +0.302 ns. In release 1.3 it started at
 +0.214 ns, and the round added 80 cells and resized 15, which took setup to +0.342 ns and the
 flow's fast-corner hold from +0.027 to +0.098 ns.
@@ -145,7 +155,7 @@ Layout pictures
 ~~~~~~~~~~~~~~~
 
 ``make pictures`` draws the pictures from the GDS of the release run (``flow/layout_image.py``,
-run ``release_07``). The first is the base's whole die, with the drawn metal of Metal1 to
+run ``release_08``). The first is the base's whole die, with the drawn metal of Metal1 to
 TopMetal1 and without the fill.
 
 .. image:: routed_layout.png
@@ -157,8 +167,8 @@ Metal4 solid, their fill hatched and the Activ fill in grey. The window is the o
 most of the path where Activ fill shows, and the script refuses a picture in which the path or
 the Activ fill does not show.
 
-The third is the same kind of window on the 160 MHz grade's worst setup path at 6.25 ns, a read
-of channel 0's queue table C into the queue manager.
+The third is the same kind of window on the 160 MHz grade's worst setup path at 6.25 ns
+(+0.366 ns, 7 of its 11 cells in the window).
 
 .. image:: eco_worst_path.png
    :width: 640

@@ -374,6 +374,62 @@ through the gate's test enable, so the chains shift through the gated
 registers as through the others. ``test_mode`` at 1 bypasses the reset
 synchronizers. In functional operation both are 0.
 
+Release 1.6
+-----------
+
+Release 1.6 fixes ten faults of the RTL, so a few rules at the ports change, and all three
+databases are laid out again from synthesis on, in release 1.5's pins and outline. The rules
+below are stated in full in the interface description; this list is what a transceiver or host
+bridge that was built to release 1.5 must check.
+
+- A reselecting target's offset, period and width are at the pins 6 to 8 cycles after
+  ``resel``, before its first REQ.
+- The engine sends a TRANSFER IN only while fewer than four earlier TRANSFER IN bursts wait to
+  start on the read stream, so a host that holds the read stream sees the TRANSFER IN messages
+  stop after a few (Completion stream).
+- The last ACK of an IU, given while no other REQ is outstanding, waits until the inbound FIFO
+  has room for the largest offset in use less 5 words. With a target of offset 255 in use, a
+  connection therefore ends only once the host has drained the read stream to 6 words (Flow
+  control in DATA IN).
+- A target that stays in DATA IN after a write's L_Q must wait until the engine has answered
+  that L_Q before it sends more words, and an earlier word is a protocol error. A target that
+  changes to DATA OUT right after the write's L_Q is not affected.
+- An overrun at offset 0 is a protocol error, raised no sooner than 33 cycles after
+  ``sel_done`` or ``resel``.
+- From a bus reset or protocol error until every task has completed with 04h, the channel takes
+  no NEW TASK but does take an ABORT. A NEW TASK whose admission had begun when the reset came
+  gets its ACCEPTED and then completes with 04h, and is never sent.
+- An ABORT of a task whose command is framed and waits for the bus stops the command, unless the
+  engine raises ``arb_start`` for it within four cycles of taking the ABORT.
+
+The interface description now also states rules that the block always had: ``bus_free`` stays 1
+for at least 4 cycles before a reselection, ``bus_reset_in`` stays 1 for at least 4 cycles, the
+first REQ of a phase comes at least one cycle after the phase lines change, the host still
+supplies the rest of a TRANSFER OUT burst that a bus reset cut, and COMPLETE can come before the
+last words of the task's TRANSFER IN bursts.
+
+The sign-off holds the new layouts to release 1.5's pins and outline, so the die, the pin shapes
+and their order are unchanged. With its ``ANTENNA`` lines left out the base's LEF still has the
+SHA-256 ``8124b403...``, while its antenna figures follow the new wires, so a chip reads the new
+LEF. The figures that a chip sees moved as follows (run ``release_08`` against ``release_07``):
+
+============================================ ======================== ========================
+Figure                                       Release 1.5              Release 1.6
+============================================ ======================== ========================
+``core_clk`` insertion, slow / typ / fast    1.655 / 1.059 / 0.721 ns 1.831 / 1.161 / 0.783 ns
+``reg_clk`` insertion, slow / typ / fast     0.520 / 0.333 / 0.230 ns 0.544 / 0.343 / 0.235 ns
+Port register skew, slow                     96 ps                    94 ps
+Instances of the base                        50,142                   51,864
+Power at typical, workload, base at 7.3 ns   48.6 mW                  49.0 mW
+Power at typical, workload, ECO at 7.0 ns    50.7 mW                  51.0 mW
+Static IR drop, worst rail                   0.10%                    0.10%
+============================================ ======================== ========================
+
+A host bridge that shares ``core_clk`` and was balanced against release 1.5's tree must be
+balanced again, by 0.176 ns at the slow corner, 0.102 ns at the typical and 0.062 ns at the fast
+one. The least port slacks of the base's views are in ``runs/release_08.rst``, and every port
+meets its budget at every corner.
+
 160 MHz grade
 -------------
 
@@ -387,38 +443,38 @@ are written and checked as the others' are (``make handoff HANDOFF_DATABASE=160`
 ``build/handoff/160``, with constraints at 6.25 ns.
 
 The mean insertion delay from each clock pin to the grade's registers, as the sign-off measures
-it (run ``release_07``):
+it (run ``release_08``):
 
 ============ ========== ========== ==========
 Clock        Slow       Typical    Fast
 ============ ========== ========== ==========
-``core_clk`` 1.728 ns   1.117 ns   0.769 ns
-``reg_clk``  0.482 ns   0.316 ns   0.219 ns
+``core_clk`` 1.794 ns   1.147 ns   0.781 ns
+``reg_clk``  0.513 ns   0.332 ns   0.233 ns
 ============ ========== ========== ==========
 
 The grade's tree is its own, so a host bridge that shares ``core_clk`` is balanced to these
-figures, not to the base's (1.655 / 1.059 / 0.721 ns).
+figures, not to the base's (1.831 / 1.161 / 0.783 ns).
 
-The least port slacks of the grade's views with its signed-off constraints, beside release 1.4's
-base at 7.3 ns:
+The least port slacks of the grade's views with its signed-off constraints, beside the base's
+at 7.3 ns (run ``release_08``):
 
 ========================== ================================ ================================
-Ports                      Setup, slow, least (1.4 to 160)  Hold, fast, least (1.4 to 160)
+Ports                      Setup, slow, least (base to 160) Hold, fast, least (base to 160)
 ========================== ================================ ================================
-``xcvr0_``                 1.006 to 0.624 ns                0.127 to 0.070 ns
-``xcvr1_``                 0.992 to 0.840 ns                0.124 to 0.054 ns
-``host0_``                 0.923 to 0.614 ns                0.144 to 0.086 ns
-``host1_``                 0.937 to 0.549 ns                0.135 to 0.099 ns
-``csr_``                   7.199 to 7.377 ns                0.217 to 0.174 ns
-``scan_in``, ``scan_out``  1.556 to 0.962 ns (shift ports   0.164 to 0.117 ns
+``xcvr0_``                 0.830 to 0.653 ns                0.157 to 0.059 ns
+``xcvr1_``                 0.876 to 0.641 ns                0.179 to 0.048 ns
+``host0_``                 0.620 to 0.444 ns                0.148 to 0.070 ns
+``host1_``                 0.654 to 0.519 ns                0.150 to 0.087 ns
+``csr_``                   7.376 to 7.496 ns                0.163 to 0.170 ns
+``scan_in``, ``scan_out``  1.426 to 1.185 ns (shift ports   0.180 to 0.163 ns
                            in the functional session)
-``core_rst_n``             6.167 to 5.526 ns
-``reg_rst_n``              6.478 to 5.781 ns
+``core_rst_n``             6.188 to 5.634 ns
+``reg_rst_n``              6.464 to 5.617 ns
 ========================== ================================ ================================
 
 Every port meets its budget at every corner. Hold at the fast corner is lower on every group's
 least port than in the base, since the grade repairs hold to 0.041 ns instead of 0.1 ns; the
-least is +0.054 ns (``xcvr1_``). The budgets are the same shares of the period, so the chip's
+least is +0.048 ns (``xcvr1_``). The budgets are the same shares of the period, so the chip's
 own share is smaller in time: 4.06 ns outside the block for the transceiver ports (65%) and
 2.81 ns for the host ports (45%), against 4.75 and 3.29 ns at 7.3 ns.
 
