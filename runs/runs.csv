@@ -55,3 +55,6 @@ speed_01,2026-12-27,52f77db,sign-off,,,,0.356,0.055,,,34781,2004476,160 MHz grad
 release_07,2026-12-27,cc00660,sign-off,0.460,0.000,,,0.118,0,0,50142,2011962,release 1.5: base is release 1.4's byte for byte; make signoff in a clean clone of bdb7cc1; SIGNOFF PASS scsi_engine 31 passed (frozen: pins and outline of release 1.3 kept) and --release PASS; with the fill as ground wires +0.397/+0.119; see release_07.rst
 release_07,2026-12-27,cc00660,sign-off (ECO),,,0.336,,0.118,0,0,50142,2011978,release 1.5: ECO database is release 1.4's byte for byte (4 resized of 50154); SIGNOFF PASS scsi_engine_eco 31 passed and --release PASS; with the fill as ground wires +0.302/+0.119; see release_07.rst
 release_07,2026-12-27,cc00660,sign-off (160 MHz grade),,,,0.356,0.055,0,0,49525,2004476,release 1.5: 160 MHz grade at 6.25 ns with a 0.041 ns hold margin and no ECO round; SIGNOFF PASS scsi_engine_160 31 passed (frozen: pins and outline of release 1.4 kept) and --release PASS; 55.88 mW at typical; with the fill as ground wires +0.337/+0.050; see release_07.rst
+release_08,2026-12-28,c42b5de,sign-off,0.505,0.000,,,0.132,0,0,51864,2031601,release 1.6: ten RTL fixes laid out by a new run of the flow; make signoff in a clean clone of c42b5de; SIGNOFF PASS scsi_engine 31 passed (frozen: pins and outline of release 1.5 kept) and --release PASS; with the fill as ground wires +0.451/+0.130; see release_08.rst
+release_08,2026-12-28,c42b5de,sign-off (ECO),,,0.332,,0.132,0,0,51878,2031612,release 1.6: new ECO round on the new base (7 resized of 51878); SIGNOFF PASS scsi_engine_eco 31 passed; with the fill as ground wires +0.288/+0.130; see release_08.rst
+release_08,2026-12-28,c42b5de,sign-off (160 MHz grade),,,,0.366,0.040,0,0,51050,2022899,release 1.6: 160 MHz grade at 6.25 ns; SIGNOFF PASS scsi_engine_160 31 passed (frozen: pins and outline of release 1.5 kept); 56.93 mW at typical; with the fill as ground wires +0.312/+0.040; see release_08.rst

@@ -11,46 +11,46 @@ by the same flow from the same RTL at 6.25 ns, in the same pins and outline.
 
 ![Routed layout](doc/routed_layout.png)
 
-Release 1.4's base (`make pictures`).
+Release 1.6's base (`make pictures`, run `release_08`).
 
 ## Targets and results
 
-Release 1.5 (`runs/release_07.rst`). The base and the ECO database are release
-1.4's, rebuilt byte for byte. The sign-off passes over the DEF's fill section,
-so the fill is timed apart as ground wires (`make fill-signoff-timing`).
+Release 1.6 (`runs/release_08.rst`). The sign-off passes over the DEF's fill
+section, so the fill is timed apart as ground wires (`make fill-signoff-timing`).
 
 | Target | Specification | Base (7.3 ns) | ECO (7.0 ns) | 160 MHz grade (6.25 ns) |
 |---|---|---|---|---|
 | `make signoff`, `--release` | SIGNOFF PASS | PASS, 31 checks | PASS, 31 checks | PASS, 31 checks |
-| Setup slack, slow corner | >= 0 | +0.460 ns | +0.336 ns | +0.356 ns |
-| Hold slack, all corners | >= 0 (grade: >= +0.030) | +0.118 ns | +0.118 ns | +0.055 ns |
-| Setup / hold, fill as ground wires | >= +0.10 / >= 0 (grade: >= 0 / +0.030) | +0.397 / +0.119 ns | +0.302 / +0.119 ns | +0.337 / +0.050 ns |
+| Setup slack, slow corner | >= 0 | +0.505 ns | +0.332 ns | +0.366 ns |
+| Hold slack, all corners | >= 0 (grade: >= +0.030) | +0.132 ns | +0.132 ns | +0.040 ns |
+| Setup / hold, fill as ground wires | >= +0.10 / >= 0 (grade: >= 0 / +0.030) | +0.451 / +0.130 ns | +0.288 / +0.130 ns | +0.312 / +0.040 ns |
 | Setup TNS | 0 | 0 | 0 | 0 |
-| Instances changed by the ECO | <= 4% | | 4 of 50,154 (0.008%) | no ECO round |
-| Frozen against the release before | pins and outline kept | kept (release 1.3) | kept | kept (release 1.4) |
+| Instances changed by the ECO | <= 4% | | 7 of 51,878 (0.01%) | no ECO round |
+| Frozen against the release before | pins and outline kept | kept (release 1.5) | kept | kept (release 1.5) |
 | Gcell edges over capacity, routed | 0 | 0 | 0 | 0 |
-| Power at typical, workload | at most 68.6 / 71.5 mW (grade: 56.8 mW) | 48.6 mW | 50.7 mW | 55.9 mW |
+| Power at typical, workload | at most 68.6 / 71.5 mW (grade: 56.8 mW) | 49.0 mW | 51.0 mW | 56.9 mW (over, see Open) |
 | Stream rate (`bench_stream_permille`) | >= 1000 | 1000 | 1000 | 1000 |
 | Credit loop (`bench_credit_loop_cycles`) | <= 4 cycles | 4 | 4 | 4 |
-| Cells after synthesis | about 32,000 (limit 96,000) | 34,575 | 34,575 | 34,781 |
+| Cells after synthesis | about 32,000 (limit 96,000) | 35,518 | 35,518 | 35,597 |
 | Context cache depth | 4 to 12 | 4 | 4 | 4 |
-| Starting utilization | at most 53% | 51.4% | 51.4% | 51.4% |
-| Static IR drop, worst rail | <= 3% | 0.10% | 0.10% | 0.10% |
-| Clock skew / port register skew | sign-off's bounds | 219 / 96 ps | 219 / 96 ps | 363 / 108 ps |
-| Line / branch coverage | >= 90% | 97.7% / 97.0% | the same | the same |
+| Starting utilization | at most 53% | 51.9% | 51.9% | 51.9% |
+| Static IR drop, worst rail | <= 3% | 0.09% | 0.10% | 0.06% |
+| Clock skew / port register skew | sign-off's bounds | 247 / 94 ps | 256 / 94 ps | 245 / 114 ps |
+| Line / branch coverage | >= 90% | 97.8% / 97.7% | the same | the same |
 | Mutants caught, all / control | 85% / 70% | 96.7% / 85.0% | the same | the same |
-| Views against flat timing, ports / periods | within 10 / 25 ps | 2.9 / 0.0 ps | 2.9 / 0.2 ps | 1.6 / 8.9 ps |
+| Views against flat timing, ports / periods | within 10 / 25 ps | 2.8 / 0.1 ps | 2.9 / 0.2 ps | 2.8 / 0.4 ps |
 | Hand-off constraints, plain session | within 2 ps | 0.1 ps | 0.1 ps | 0.1 ps |
-| Abstract without its antenna lines | release 1.4's SHA-256 | equal | equal | equal |
+| Abstract without its antenna lines | release 1.5's SHA-256 | equal | equal | equal |
 | DRC, LVS, antennas | clean | clean | clean | clean |
-| Kit's density rules (`make density`) | all rules | all but TopMetal2's | the same | all but TopMetal2's |
-| Global density, Activ / Metal1 to 5 / TopMetal1 | 35-55% / 35-60% / 25-70% | 36.0% / 40.2-54.6% / 43.5% | 36.0% / 40.2-54.6% / 43.6% | 36.1% / 39.9-53.6% / 42.3% |
-| Least 800 um window, Metal1 to 5 | >= 25% | 33.0% (Metal2) | the same | 32.0% (Metal2) |
+| Kit's density rules (`make density`) | all rules | not judged for release 1.6 (`runs/release_08.rst`) | the same | the same |
+| Global density, Activ / Metal1 to 5 / TopMetal1 | 35-55% / 35-60% / 25-70% | not judged for release 1.6 | the same | the same |
+| Least 800 um window, Metal1 to 5 | >= 25% | not judged for release 1.6 | the same | the same |
 
 ## Status
 
 | Release | Commit | Base at 7.3 ns, setup / hold | ECO at 7.0 ns, setup / hold | ECO changes | Power, base / ECO | Run |
 |---|---|---|---|---|---|---|
+| 1.6 | c42b5de | +0.505 / +0.132 ns; with the fill as ground, +0.451 / +0.130 ns | +0.332 / +0.132 ns; with the fill as ground, +0.288 / +0.130 ns | 7 of 51,878 (0.01%) | 49.0 / 51.0 mW; 160 MHz grade 56.9 mW (+0.366 / +0.040 ns at 6.25 ns) | `release_08` |
 | 1.5 | cc00660 | release 1.4's, rebuilt byte for byte | release 1.4's, rebuilt byte for byte | 4 of 50,154 (0.008%) | 48.6 / 50.7 mW; 160 MHz grade 55.9 mW (+0.356 / +0.055 ns at 6.25 ns) | `release_07` |
 | 1.4 | 4126cdd | +0.460 / +0.118 ns; with the fill as ground, +0.397 / +0.119 ns | +0.336 / +0.118 ns; with the fill as ground, +0.302 / +0.119 ns | 4 of 50,154 (0.008%) | 48.6 / 50.7 mW | `release_06` |
 | 1.3 | 444e878 | +0.583 / +0.006 ns; with the fill as ground, +0.514 / +0.026 ns | +0.376 / +0.077 ns; with the fill as ground, +0.342 / +0.086 ns | 95 of 47,292 (0.20%) | 48.2 / 50.3 mW | `release_05` |
@@ -58,49 +58,62 @@ so the fill is timed apart as ground wires (`make fill-signoff-timing`).
 | 1.1 | 784b434 | +0.581 / +0.055 ns; with the fill as ground, +0.250 / +0.059 ns | +0.426 / +0.056 ns; with the fill as ground, +0.267 / +0.058 ns | 27 of 55,614 (0.05%) | 78.8 mW base | `release_03` |
 | 1.0 | 76dd375 | +0.581 / +0.055 ns | +0.380 / +0.055 ns | 3 of 55,614 (0.01%) | | `release_02` |
 
-Releases 1.1 to 1.5 fill the block and meet every density rule but TopMetal2's. Release 1.0 leaves the fill to the chip.
+Releases 1.1 to 1.5 fill the block and meet every density rule but TopMetal2's, and release 1.6 fills it with the same stage. Release 1.0 leaves the fill to the chip.
 
-Release 1.5 adds the 160 MHz grade (6.25 ns) as a third database, built by
-the same flow from release 1.4's RTL, constraints and floorplan in release
-1.4's pins and outline, with no ECO round. A trial of release 1.4's flow at
-6.25 ns found every path class meeting there, the worst being SRAM reads
-whose macro access takes 88% of the period, so the RTL is unchanged and the
-base and the ECO database are release 1.4's, rebuilt byte for byte
-(`runs/speed_01.rst`). The grade repairs hold to 0.041 ns, derived from the
-trial, instead of 0.1 ns. Crossings and resets are bounded to one period
-where that is under 7.0 ns. The integration notes (160 MHz grade) give what
-the chip does differently. Every figure above comes from run `release_07` (commit cc00660).
+Release 1.6 fixes ten faults that were found at the ports of release 1.5's
+RTL (`runs/fixes_01.rst`). Each fix has a bench case, written apart from it,
+that fails on release 1.5's RTL and runs in the sign-off's and CI's runs. Two
+rules at the ports changed with the fixes and are stated as built in the
+interface description: a connection ends only with room in the inbound FIFO
+and the L_Q store for the largest offset in use, and from a bus reset or
+protocol error until every task has ended the channel takes no NEW TASK but
+still takes an ABORT. The fixes were too large for the functional patch stage,
+so all three databases were laid out again by a new run of the flow, in
+release 1.5's pins and outline, and the ECO database by a new ECO round on the
+new base. The integration notes (Release 1.6) list what a transceiver or host
+bridge built to release 1.5 must check. Every figure above comes from run
+`release_08` (commit c42b5de).
+
+Release 1.5 added the 160 MHz grade (6.25 ns) as a third database, built by
+the same flow from the same RTL in the same pins and outline, with no ECO
+round, and a hold margin of 0.041 ns derived from its trial
+(`runs/speed_01.rst`, integration notes, 160 MHz grade).
 
 Release 1.4 added the clock trunk and the routed hold repair (integration notes, Release 1.4,
 and `runs/clock_01.rst`).
 
-| `core_clk` tree | Release 1.3 | Release 1.4 and 1.5 | 160 MHz grade |
+| `core_clk` tree | Release 1.5 | Release 1.6 | 160 MHz grade, release 1.6 |
 |---|---|---|---|
-| Insertion delay, slow / typical / fast | 1.850 / 1.178 / 0.796 ns | 1.655 / 1.059 / 0.721 ns | 1.728 / 1.117 / 0.769 ns |
-| Cells from the pin to a register | 10 or 11 | 10 to 14 | 9 to 13 |
-| Buffers / inverters / clock gates | 2,212 / 0 / 1,332 | 621 / 2,979 / 1,332 | 715 / 2,965 / 1,332 |
-| Clock skew / port register skew | 240 / 112 ps | 219 / 96 ps | 363 / 108 ps |
-| Clock power (buffers, gates, clock pins), typical | 24.16 mW | 24.49 mW | 28.07 mW at 6.25 ns |
+| Insertion delay, slow / typical / fast | 1.655 / 1.059 / 0.721 ns | 1.831 / 1.161 / 0.783 ns | 1.794 / 1.147 / 0.781 ns |
+| Clock skew / port register skew | 219 / 96 ps | 247 / 94 ps | 245 / 114 ps |
+| Clock-pin slew, typical | 52 ps | 54 ps | 64 ps |
+
+The insertion delays are the sign-off's mean clock arrival at the registers, and the skew the
+spread of those arrivals at the slow corner.
 
 Open:
 
 - The platform's Liberty of the 256x64 SRAM has an output capacitance limit off by a factor of 1000, so the flow leaves the buffers behind those outputs to the ECO round (`runs/placement_05.rst`).
 - The L_Q store is not used while a write burst holds the outbound FIFO, and an L_Q that then finds the queue full is still a protocol error (the specification, Credit loop, and bench run `test=lq_errors`).
-- The functional patch stage serves small changes (`runs/patch_02.rst`), but one the size of the L_Q store would need a timing-driven incremental placement (`runs/patch_01.rst`).
+- The functional patch stage (`eco/patch.mk`) serves small changes, but one the size of the L_Q store, or of release 1.6's fixes, needs a new run of the flow (`runs/patch_01.rst`). It is in neither `make signoff` nor CI, and last ran at commit 608daac (`runs/patch_02.rst`).
 - The layout's estimates keep nominal wire values, which the sign-off scales by 1.12 at the slow corner, so setup is repaired with margin on estimates and routed wires (`runs/extraction_01.rst`, `runs/release_04.rst`).
 - The sign-off's extraction passes over the DEF's fill section, so a DEF with the fill as ground wires stands in (integration notes, Fill and antennas, and `runs/fill_01.rst`).
 - Clock wires keep the fill off only on their own layer, which cost 37 ps of skew on release 1.2's base, where the fill's threshold and width were chosen (`runs/fill_03.rst`).
 - TopMetal2's minimum density (TM2.c) can't be met by a block that must not draw TopMetal2, so it stays pending for the chip (integration notes, Fill and antennas).
 - Activ reaches 36.0% against the kit's 35% with fill in the die's margin and SRAM halos alone (integration notes, Fill and antennas).
-- Four mutants (15, 91, 94, 108) survive within the sign-off's bars, none with a case at the ports (`runs/release_05.rst`, Surviving mutants).
+- Four mutants survive within the sign-off's bars (29 of 30 and 17 of 20 caught). One, in the idle task engine's reply at a bus reset, has no case at the ports. The other three are the clock enable of channel 0 and the resets of two deframer flags (`runs/fixes_01.rst`).
+- A target that stays in DATA IN after a write's L_Q must wait until the engine has answered that L_Q before it sends more words, since the deframer cannot tell a write's L_Q from a read's sooner. An earlier word is a protocol error (interface description, Flow control in DATA IN).
+- With a target of offset 255 in use, every connection ends with at most 6 words in the inbound FIFO, so while the host holds the read stream, connections end only as the host drains it (interface description, Flow control in DATA IN).
+- An ABORT taken within four cycles before the engine raises `arb_start` for the framed task does not stop the command, which is then sent and aborted with ABORT TASK (interface description, ABORT TASK).
+- The bus model of the bench ends a command phase as soon as a test asks for a bus reset, and takes the engine's legal ACK of that cycle as an error, so a sweep of resets across command phases is not in the bench (`runs/fixes_01.rst`).
 - The reset arcs of the timing views do not suit a reset timed against a clock at the chip (integration notes, Views against flat timing).
 - The views and figures use the platform's cell Liberty (revision 0.1.3), not the kit's 0.1.4 (integration notes, Views).
-- The 34,575 cells after synthesis are 8% above the plan's 32,000, and the 160 MHz grade's 34,781 are 8.7% above (`runs/release_05.rst`, `runs/speed_01.rst`, and the specification, Units).
-- The 160 MHz grade's clock skew is 363 ps against the base's 219 ps: its netlist differs, and so does its tree, which was not tuned for it. The sign-off bounds port skew and clock-pin slew, which it meets (`runs/speed_01.rst`).
-- The 160 MHz grade's workload power, 55.9 mW, is 0.9 mW under its 56.8 mW bar (`runs/release_07.rst`).
+- The 35,518 cells after synthesis are 11.0% above the plan's 32,000, and the 160 MHz grade's 35,597 are 11.2% above, for the fixes of release 1.6 (`runs/fixes_01.rst`, and the specification, Units).
+- The 160 MHz grade's tree was not tuned for it. Its port register skew is 114 ps against the base's 94 ps, within the sign-off's bound of 500 ps (`runs/release_08.rst`).
+- The 160 MHz grade's workload power, 56.93 mW, is 0.13 mW over its 56.8 mW bar, which was taken from release 1.4's base energy a cycle. Against release 1.6's base (48.96 mW at 7.3 ns, 57.19 mW a cycle at 6.25 ns) it is 0.26 mW under. The fixes added the logic (`runs/release_08.rst`).
 - The 160 MHz grade has no ECO round, so a later timing fix to it needs a round of its own.
-- `core_clk`'s insertion delay is 1.655 ns at the slow corner against the 1.50 ns target, over a floor of 1.10 ns for this floorplan (the 160 MHz grade: 1.728 ns). Four trees were tried, and the two that came nearer broke the skew (`runs/clock_01.rst`). A host bridge balanced to release 1.3's tree must be balanced again (integration notes, Release 1.4).
-- The workload power is 0.42 mW (0.9%) over release 1.3's on the base and 0.43 mW on the ECO database, for the new tree's inverter pairs and the routed hold repair's cells. Slower leaf edges saved power but broke the skew (`runs/clock_01.rst`, Power of the kept tree).
+- `core_clk`'s insertion delay is 1.831 ns at the slow corner against the 1.50 ns target (the 160 MHz grade: 1.794 ns), 0.176 ns more than release 1.5's, with 154 more registers on the tree and a new placement. Four trees were tried in release 1.4 (`runs/clock_01.rst`). A host bridge balanced to release 1.5's tree must be balanced again (integration notes, Release 1.6).
+- The workload power is 0.33 mW (0.7%) over release 1.5's on the base and 0.34 mW on the ECO database, for the logic of the fixes, and within the 2% that release 1.5's bars allow (`runs/release_08.rst`).
 - Registers that hold behind no gate still take 4.9 mW at their clock pins and 5.2 mW in the tree above them (`runs/release_05.rst`, Power).
 - The sign-off gives the registers' clock pins about twice the internal power that the router's timer does, for a cause not found (`runs/power_01.rst`).
 - The ECO round's routing changes with the thread count, so a release is rebuilt at its own (`doc/flow.rst`, Releases).
