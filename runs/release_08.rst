@@ -136,8 +136,13 @@ Ports                      Setup, slow, least       Hold, fast, least
 Not checked or left out
 -----------------------
 
-``make density`` ran on this build after the hand-off and the pictures, and had not ended when
-this record was written, so the kit's density rules are not judged for release 1.6 here.
+``make density`` ran on this build after the hand-off and the pictures. The kit's DRC with its
+density rules found one marker on each of the three GDS, TM2.c (TopMetal2 at 0% against 25%),
+each configuration's only pending row (``OPEN drc 3 of 4 items passed``). The base's layer
+figures (``scripts/density_report.py``, 800 um windows): Activ 36.12% (windows 34.52 to 37.67%),
+Metal1 to Metal5 39.47 to 53.41% (least window 30.65%, Metal2), TopMetal1 41.69%. The ECO
+database's and the grade's layer figures had not been written when this record was made, and
+are not recorded.
 
 As in release 1.5, the runs of record time the layouts without their fill, whose DEF section the
 sign-off's extraction passes over, and the grounded-fill runs stand in. The sign-off leaves out
