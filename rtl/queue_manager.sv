@@ -1081,7 +1081,7 @@ module queue_manager (
     always_comb begin
         in_select_queue = 1'b0;
         for (int i = 0; i < 16; i++) begin
-            if (5'(4'(i) - select_head) < select_count && select_queue[i] == abort_head_tag) begin
+            if (5'(4'(4'(i) - select_head)) < select_count && select_queue[i] == abort_head_tag) begin
                 in_select_queue = 1'b1;
             end
         end
