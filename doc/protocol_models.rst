@@ -269,13 +269,10 @@ Margin of three
 Decided without a counterexample
 --------------------------------
 
-These choices were needed to write the models and are not stated today:
+This choice was needed to write the models and is not stated today:
 
 * The abort bit of a tag is cleared, and a queued abort of the tag dropped,
   at its COMPLETE of any code.
-* After a bus reset the host still supplies a TRANSFER OUT burst that it takes
-  later, and the engine discards it. The engine starts no other TRANSFER OUT
-  before then.
 
 Directed tests
 --------------
