@@ -202,6 +202,12 @@ package channel_model_pkg;
     int messages = 0;
     int commands_taken = 0;
 
+    // The engine's selection queue is a ring of 16 places whose head moves on for every command
+    // sent or timed out and for every queued task that an ABORT ends. A core reset puts it at 0.
+    // A command phase that a bus reset cuts after sel_done is not counted, although the head moved.
+    int head_moves = 0;
+    int abort_tasks_received = 0;
+
     // stream figures
     bit measure = 0;
     int stream_words[2];
@@ -406,6 +412,7 @@ package channel_model_pkg;
         if (record.expected.size() != 0)
           bench_error($sformatf("channel %0d: COMPLETE for %s before %0d expected messages", channel,
                                 record.name(), record.expected.size()));
+        if (record.aborted && !record.delivered && beat[23:16] == CODE_ABORTED) head_moves++;
         record.completed = 1;
         host_by_tag[tag] = null;
         foreach (live[index]) if (live[index] == record) begin live.delete(index); break; end
@@ -504,6 +511,7 @@ package channel_model_pkg;
       push_complete(record, 8'h00, CODE_SELECTION);
       free_task(record);
       timeouts++;
+      head_moves++;
     endfunction
 
     // the selection for an ABORT TASK timed out: a protocol error
@@ -542,6 +550,7 @@ package channel_model_pkg;
       task_record record;
       word_queue_t expected;
       if (abort_task) begin
+        abort_tasks_received++;
         record = bus_by_tag[tag];
         if (record == null || !record.abort_pending || record.target != target) begin
           bench_error($sformatf("channel %0d: ABORT TASK for tag %0d sent to target %0d, no abort pending",
@@ -589,6 +598,7 @@ package channel_model_pkg;
         record.bus_tag = tag;
         record.delivered = 1;
         bus_by_tag[tag] = record;
+        head_moves++;
         held[target].push_back(record);
       end
       expected = command_words(record, tag, abort_task);
@@ -691,6 +701,7 @@ package channel_model_pkg;
       own_id = 4'd7;
       qas = 0;
       enabled = 0;
+      head_moves = 0;
     endfunction
 
     function bit has_stale();

@@ -1526,6 +1526,8 @@ module scsi_engine_tests (
 
     overrun_at_offset_zero(0, 3);
     abort_at_selection_head(0, 1);
+    aborts_past_queue_wrap(0, 5, 1, 3, '{4, 7, 9, 11});
+    aborts_past_queue_wrap(0, 7, 1, 9, '{11});
   endtask
 
   // Target 1 completes a task, and its next task is accepted while another initiator holds the bus,
@@ -1573,6 +1575,110 @@ module scsi_engine_tests (
     else
       wait_completed('{second}, 4000);
     end_open_tasks(channel, '{second});
+    wait_idle_channel(channel, 20000);
+    check_quiet_registers(channel);
+  endtask
+
+  // Tasks of one target, each selected and ended alone, until the head of the selection queue is at
+  // the place given.
+  task automatic move_selection_head(int channel, int target, int place);
+    channel_model model = channels[channel];
+    while (model.head_moves % 16 != place) begin
+      task_record record = model.make_task(target, 0, 1, 0);
+      model.submit(record);
+      wait_delivered('{record});
+      model.add_plan(target, '{model.step(STEP_STATUS, record, 0, 8'h00)});
+      wait_completed('{record}, 4000);
+    end
+    wait_idle_bus(channel);
+  endtask
+
+  // With the head of the selection queue at the place given and another initiator on the bus, eleven
+  // tasks of the target and a twelfth of last_target are queued, so the twelfth is placed past the
+  // ring's wrap. The host aborts the tasks listed, the twelfth among them. Nothing may go out for
+  // them, and a last_target that does not answer selections turns a stray ABORT TASK into a bus reset.
+  task automatic aborts_past_queue_wrap(int channel, int head, int target, int last_target, int aborted[$]);
+    channel_model model = channels[channel];
+    task_record records[$];
+    task_record delivered[$];
+    iu_step steps[$];
+    int start, last_place, waited;
+    int resets = model.bus_resets;
+    int abort_tasks = model.abort_tasks_received;
+    string where;
+
+    move_selection_head(channel, target, head);
+    start = model.head_moves;
+    where = $sformatf("ABORTs of queued tasks, the last of target %0d at place %0d of the selection queue, past the wrap from its head at %0d",
+                      last_target, (start + 11) % 16, start % 16);
+
+    // twelve tasks behind a busy bus
+    model.other_initiator = 1;
+    core_cycles(8);
+    for (int index = 0; index < 12; index++) begin
+      task_record record = model.make_task(index == 11 ? last_target : target, 0, index % 2 == 0, 8 + 12 * index,
+                                           index % 4);
+      model.submit(record);
+      records.push_back(record);
+    end
+    waited = 0;
+    while (!records[11].accepted && waited < 2000) begin
+      core_cycles(1);
+      waited++;
+    end
+    last_place = (model.head_moves + 11) % 16;
+    if (!records[11].accepted || model.head_moves != start || last_place >= start % 16)
+      bench_error($sformatf("channel %0d: the twelfth task is not queued below the head (accepted %0d, head moved %0d places), so the case misses %s",
+                            channel, records[11].accepted, model.head_moves - start, where));
+
+    // the aborts, then the bus is let go
+    core_cycles(20);
+    foreach (aborted[index]) model.submit_abort(records[aborted[index]]);
+    waited = 0;
+    foreach (aborted[index]) begin
+      while (!records[aborted[index]].aborted && waited < 2000) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (!records[aborted[index]].aborted)
+        bench_error($sformatf("channel %0d: the ABORT of %s not taken within 2000 cycles in %s, though the abort queue had room",
+                              channel, records[aborted[index]].name(), where));
+    end
+    core_cycles(130);
+    model.other_initiator = 0;
+
+    // the others run in one connection of their target
+    foreach (records[index]) begin
+      bit kept = 1;
+      foreach (aborted[place]) if (aborted[place] == index) kept = 0;
+      if (kept) delivered.push_back(records[index]);
+    end
+    wait_delivered(delivered, 20000);
+    foreach (delivered[index])
+      if (delivered[index].delivered && !delivered[index].complete_expected) begin
+        steps.push_back(model.step(delivered[index].read ? STEP_READ : STEP_WRITE, delivered[index],
+                                   delivered[index].length));
+        steps.push_back(model.step(STEP_STATUS, delivered[index], 0, 8'h00));
+      end
+    if (steps.size() != 0) model.add_plan(target, steps);
+    wait_completed(records, 20000);
+
+    foreach (aborted[index])
+      if (records[aborted[index]].delivered)
+        bench_error($sformatf("channel %0d: the command of %s went out after %s: %s", channel,
+                              records[aborted[index]].name(), where,
+                              "an abort of a task whose command has not been sent yet sends nothing"));
+    if (model.abort_tasks_received != abort_tasks)
+      bench_error($sformatf("channel %0d: %0d ABORT TASK sent after %s: %s", channel,
+                            model.abort_tasks_received - abort_tasks, where,
+                            "an abort of a task whose command has not been sent yet sends nothing"));
+    if (model.bus_resets != resets)
+      bench_error($sformatf("channel %0d: bus reset after %s: %s", channel, where,
+                            "an abort of a queued task selects nothing, so it has no selection to time out"));
+    else if (model.head_moves != start + 12)
+      bench_error($sformatf("channel %0d: the head of the selection queue moved %0d places for twelve queued tasks after %s",
+                            channel, model.head_moves - start, where));
+    end_open_tasks(channel, records);
     wait_idle_channel(channel, 20000);
     check_quiet_registers(channel);
   endtask
