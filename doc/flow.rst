@@ -107,7 +107,9 @@ for byte and the sign-off refuses a start that is the final layout itself.
 The functional patch stage (``make patch``, ``eco/patch.mk``) builds a small RTL change into the
 latest release's base. Release 1.6's RTL fixes were too large for it, so they were laid out by a
 new run of the whole flow and a new ECO round, and the stage is in neither ``make signoff`` nor
-CI. It last ran at commit 608daac, on release 1.2's base (``runs/patch_02.rst``).
+CI. It last ran at commit 608daac, on release 1.2's base (``runs/patch_02.rst``). Release 1.7's
+fix, one comparison in the queue manager, was laid out the same way, since the stage has not
+run on release 1.6's base and the whole flow takes a few minutes.
 
 A new tool version changes the rebuilt bases. They then stop ``make release-base``, the frozen
 check and the patch until ``flow/releases.mk`` is renewed.
