@@ -6,7 +6,8 @@ RELEASES := \
     1.3=444e87818f5c6996145b954077c1d6fc2dd11411 \
     1.4=4126cdddbf7bb54c2077e0b7e99dee47e7fe60bd \
     1.5=cc006609c76991eba535aeca323ce5244515ea24 \
-    1.6=c42b5decd2834413763f14fdb74fe9049278ced3
+    1.6=c42b5decd2834413763f14fdb74fe9049278ced3 \
+    1.7=e84a832de14e40f8f4af19aaf3060c979c97aecc
 
 # The release whose base the frozen checks of this tree start from, the one before the layout of
 # this tree (the sign-off refuses a start that is the final layout itself)
@@ -37,3 +38,7 @@ release_sha256_1.6 := \
     synth/scsi_engine.v=52a1d109baf43a6deffda94fbaae2c59db0beb13328cb53ae359c1c005a781e4 \
     9_final.def=71c85aead4d7e7258dde6ce3df99192248ca0e37180795247f4552a9d5de45bf \
     9_final.gds=4bd38091fe1a42fa1eea9bab6154e75873de08afbcd7e39abdfc764c868854f5
+release_sha256_1.7 := \
+    synth/scsi_engine.v=eb075eb166ce1e548da09201c316d4d6d9b97bb1ade179f4c5fb31f6a3173442 \
+    9_final.def=98437ee232d8603d908ae281e2559a681b7a30a538586ded4424b40882aa4645 \
+    9_final.gds=ae9055f76bc139a28980f69eaa62407f894ef5a2e2764f18345e0e2e61ab3198
