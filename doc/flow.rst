@@ -125,6 +125,9 @@ ECO rounds
 Round                 Run              Setup WNS / TNS, Setup WNS / TNS, slow, end            Hold WNS, fast, Instances added or changed
                                        slow, start                                            end             (allowance 4%)
 ===================== ================ ================ ===================================== =============== ===========================
+1 (release 1.7)       ``release_09``   +0.276 ns / 0    +0.323 ns / 0 with the fill as ground +0.128 /        2 resized and 1 moved of
+                                                        wires, +0.407 ns / 0 in the run of    +0.130 ns       51,388 (0.006%)
+                                                        record
 1 (release 1.6)       ``release_08``   +0.149 ns / 0    +0.288 ns / 0 with the fill as ground +0.130 /        7 resized of 51,878
                                                         wires, +0.332 ns / 0 in the run of    +0.132 ns       (0.01%)
                                                         record
@@ -147,7 +150,9 @@ The start is timed with the sign-off's parasitics of the base, since release 1.1
 the base's DEF with its fill as ground wires. The end is the sign-off's timing of the ECO database
 with its fill as ground wires, and its whole sign-off, which passes over the fill.
 
-In release 1.6 the new base, with its fill so counted, started the round at +0.149 ns at 7.0 ns,
+In release 1.7 the new base started the round at +0.276 ns, one endpoint below the round's aim of
+0.3 ns, and the round resized 2 cells and moved 1, which took setup to +0.323 ns with the fill as
+ground wires. In release 1.6 the new base, with its fill so counted, started the round at +0.149 ns at 7.0 ns,
 and the round resized 7 cells, which took setup to +0.288 ns with the fill as ground wires.
 Releases 1.4 and 1.5 kept release 1.4's round. In release 1.4 the base started it at +0.098 ns, and
 the round resized 4 cells, which took setup to +0.302 ns. In release 1.3 it started at
@@ -158,7 +163,7 @@ Layout pictures
 ~~~~~~~~~~~~~~~
 
 ``make pictures`` draws the pictures from the GDS of the release run (``flow/layout_image.py``,
-run ``release_08``). The first is the base's whole die, with the drawn metal of Metal1 to
+run ``release_09``). The first is the base's whole die, with the drawn metal of Metal1 to
 TopMetal1 and without the fill.
 
 .. image:: routed_layout.png
@@ -171,7 +176,7 @@ most of the path where Activ fill shows, and the script refuses a picture in whi
 the Activ fill does not show.
 
 The third is the same kind of window on the 160 MHz grade's worst setup path at 6.25 ns
-(+0.366 ns, 7 of its 11 cells in the window).
+(+0.418 ns, an SRAM read path of 3 cells, 1 of them in the window).
 
 .. image:: eco_worst_path.png
    :width: 640
