@@ -430,6 +430,59 @@ balanced again, by 0.176 ns at the slow corner, 0.102 ns at the typical and 0.06
 one. The least port slacks of the base's views are in ``runs/release_08.rst``, and every port
 meets its budget at every corner.
 
+Release 1.7
+-----------
+
+Release 1.7 mends one fault of the RTL. An ABORT of a task that waited in the selection queue at
+a place past the ring's wrap sent ABORT TASK to the task's target once the bus was free, and with
+a target that did not answer, the engine reset the bus and ended every task of the channel with
+04h. Such a task now ends with 08h and nothing on the bus, as the interface description (ABORT
+TASK) always stated, so no rule at the ports changes and a transceiver or host bridge built to
+release 1.6 needs no change for it.
+
+All three databases are laid out again from synthesis on, in release 1.6's pins and outline,
+which the sign-off's frozen check holds, so the die, the pin shapes and their order are
+unchanged. With its ``ANTENNA`` lines left out the base's LEF still has the SHA-256
+``8124b403...``. The figures that a chip sees moved as follows (run ``release_09`` against
+``release_08``):
+
+============================================ ======================== ========================
+Figure                                       Release 1.6              Release 1.7
+============================================ ======================== ========================
+``core_clk`` insertion, slow / typ / fast    1.831 / 1.161 / 0.783 ns 1.598 / 1.020 / 0.693 ns
+``reg_clk`` insertion, slow / typ / fast     0.544 / 0.343 / 0.235 ns 0.484 / 0.316 / 0.225 ns
+Port register skew, slow                     94 ps                    114 ps
+Instances of the base                        51,864                   51,372
+Power at typical, workload, base at 7.3 ns   49.0 mW                  48.6 mW
+Power at typical, workload, ECO at 7.0 ns    51.0 mW                  50.7 mW
+Static IR drop, worst rail                   0.10%                    0.16%
+============================================ ======================== ========================
+
+A host bridge that shares ``core_clk`` and was balanced against release 1.6's tree must be
+balanced again, 0.233 ns earlier at the slow corner, 0.141 ns at the typical and 0.090 ns at the
+fast one. The least port slacks of the base's views with the signed-off constraints, and every
+port meets its budget at every corner:
+
+========================== ======================== ========================
+Ports                      Setup, slow, least       Hold, fast, least
+========================== ======================== ========================
+``xcvr0_``                 1.007 ns                 0.152 ns
+``xcvr1_``                 0.894 ns                 0.146 ns
+``host0_``                 0.924 ns                 0.140 ns
+``host1_``                 0.671 ns                 0.174 ns
+``csr_``                   7.500 ns                 0.212 ns
+``scan_in``, ``scan_out``  1.073 ns                 0.186 ns
+``core_rst_n``             6.165 ns
+``reg_rst_n``              6.501 ns
+========================== ======================== ========================
+
+The 160 MHz grade's mean insertion delays in release 1.7 are 1.780 / 1.140 / 0.777 ns for
+``core_clk`` and 0.639 / 0.399 / 0.259 ns for ``reg_clk`` (slow, typical, fast), so a host
+bridge that runs with the grade is balanced to those. The grade's typical view gives ``core_clk``
+a minimum period of 3.674 ns, 44 ps above flat timing's 3.630 ns and over the view check's 25 ps.
+The figure errs on the long side, and its port arcs match flat timing within 1.8 ps
+(``runs/release_09.rst``).
+
 160 MHz grade
 -------------
 
@@ -443,38 +496,38 @@ are written and checked as the others' are (``make handoff HANDOFF_DATABASE=160`
 ``build/handoff/160``, with constraints at 6.25 ns.
 
 The mean insertion delay from each clock pin to the grade's registers, as the sign-off measures
-it (run ``release_08``):
+it (run ``release_09``):
 
 ============ ========== ========== ==========
 Clock        Slow       Typical    Fast
 ============ ========== ========== ==========
-``core_clk`` 1.794 ns   1.147 ns   0.781 ns
-``reg_clk``  0.513 ns   0.332 ns   0.233 ns
+``core_clk`` 1.780 ns   1.140 ns   0.777 ns
+``reg_clk``  0.639 ns   0.399 ns   0.259 ns
 ============ ========== ========== ==========
 
 The grade's tree is its own, so a host bridge that shares ``core_clk`` is balanced to these
-figures, not to the base's (1.831 / 1.161 / 0.783 ns).
+figures, not to the base's (1.598 / 1.020 / 0.693 ns).
 
 The least port slacks of the grade's views with its signed-off constraints, beside the base's
-at 7.3 ns (run ``release_08``):
+at 7.3 ns (run ``release_09``):
 
 ========================== ================================ ================================
 Ports                      Setup, slow, least (base to 160) Hold, fast, least (base to 160)
 ========================== ================================ ================================
-``xcvr0_``                 0.830 to 0.653 ns                0.157 to 0.059 ns
-``xcvr1_``                 0.876 to 0.641 ns                0.179 to 0.048 ns
-``host0_``                 0.620 to 0.444 ns                0.148 to 0.070 ns
-``host1_``                 0.654 to 0.519 ns                0.150 to 0.087 ns
-``csr_``                   7.376 to 7.496 ns                0.163 to 0.170 ns
-``scan_in``, ``scan_out``  1.426 to 1.185 ns (shift ports   0.180 to 0.163 ns
+``xcvr0_``                 1.007 to 0.644 ns                0.152 to 0.065 ns
+``xcvr1_``                 0.894 to 0.668 ns                0.146 to 0.088 ns
+``host0_``                 0.924 to 0.546 ns                0.140 to 0.080 ns
+``host1_``                 0.671 to 0.437 ns                0.174 to 0.047 ns
+``csr_``                   7.500 to 7.193 ns                0.212 to 0.188 ns
+``scan_in``, ``scan_out``  1.073 to 1.210 ns (shift ports   0.186 to 0.118 ns
                            in the functional session)
-``core_rst_n``             6.188 to 5.634 ns
-``reg_rst_n``              6.464 to 5.617 ns
+``core_rst_n``             6.165 to 5.516 ns
+``reg_rst_n``              6.501 to 5.779 ns
 ========================== ================================ ================================
 
 Every port meets its budget at every corner. Hold at the fast corner is lower on every group's
 least port than in the base, since the grade repairs hold to 0.041 ns instead of 0.1 ns; the
-least is +0.048 ns (``xcvr1_``). The budgets are the same shares of the period, so the chip's
+least is +0.047 ns (``host1_``). The budgets are the same shares of the period, so the chip's
 own share is smaller in time: 4.06 ns outside the block for the transceiver ports (65%) and
 2.81 ns for the host ports (45%), against 4.75 and 3.29 ns at 7.3 ns.
 
@@ -489,10 +542,10 @@ What the chip does differently for the grade:
 - Balance the host bridge to the grade's insertion delay above.
 - Read the grade's own views: its Liberty and constraints time ``core_clk`` at 6.25 ns.
 - Budget the port paths to the grade's shares of 6.25 ns.
-- Plan the supply for 55.9 mW at typical in the workload (the base: 48.6 mW), 46.6 mA: 0.118 mA
-  on average and 0.402 mA at most at each of the 396 ``VDD`` feed points (0.114 and 0.401 mA at
-  the 407 ``VSS`` points), with a static drop within the block of 0.10% on ``VDD`` and 0.05% on
-  ``VSS`` (``scripts/feed_currents.py`` on the grade's sign-off).
+- Plan the supply for 56.9 mW at typical in the workload (the base: 48.6 mW), 47.4 mA: 0.120 mA
+  on average and 0.378 mA at most at each of the 396 ``VDD`` feed points (0.117 and 0.379 mA at
+  the 407 ``VSS`` points), with a static drop within the block of 0.06% on ``VDD`` and 0.07% on
+  ``VSS`` (``scripts/feed_currents.py`` on the grade's sign-off, run ``release_09``).
 
 Release 1.4
 -----------
