@@ -58,3 +58,6 @@ release_07,2026-12-27,cc00660,sign-off (160 MHz grade),,,,0.356,0.055,0,0,49525,
 release_08,2026-12-28,c42b5de,sign-off,0.505,0.000,,,0.132,0,0,51864,2031601,release 1.6: ten RTL fixes laid out by a new run of the flow; make signoff in a clean clone of c42b5de; SIGNOFF PASS scsi_engine 31 passed (frozen: pins and outline of release 1.5 kept) and --release PASS; with the fill as ground wires +0.451/+0.130; see release_08.rst
 release_08,2026-12-28,c42b5de,sign-off (ECO),,,0.332,,0.132,0,0,51878,2031612,release 1.6: new ECO round on the new base (7 resized of 51878); SIGNOFF PASS scsi_engine_eco 31 passed; with the fill as ground wires +0.288/+0.130; see release_08.rst
 release_08,2026-12-28,c42b5de,sign-off (160 MHz grade),,,,0.366,0.040,0,0,51050,2022899,release 1.6: 160 MHz grade at 6.25 ns; SIGNOFF PASS scsi_engine_160 31 passed (frozen: pins and outline of release 1.5 kept); 56.93 mW at typical; with the fill as ground wires +0.312/+0.040; see release_08.rst
+release_09,2026-12-28,e84a832,sign-off,0.662,0.000,,,0.130,0,0,51372,2033599,release 1.7: the queue manager's fix laid out by a new run of the flow; make signoff in a clean clone of e84a832; SIGNOFF PASS scsi_engine 31 passed (frozen: pins and outline of release 1.6 kept) and --release PASS; with the fill as ground wires +0.577/+0.128; see release_09.rst
+release_09,2026-12-28,e84a832,sign-off (ECO),,,0.407,,0.130,0,0,51372,2033606,release 1.7: new ECO round on the new base (2 resized and 1 moved of 51388); SIGNOFF PASS scsi_engine_eco 31 passed and --release PASS; with the fill as ground wires +0.323/+0.128; see release_09.rst
+release_09,2026-12-28,e84a832,sign-off (160 MHz grade),,,,0.418,0.048,0,0,49873,2021105,release 1.7: 160 MHz grade at 6.25 ns; SIGNOFF PASS scsi_engine_160 31 passed (frozen: pins and outline of release 1.6 kept) and --release PASS; 56.91 mW at typical; with the fill as ground wires +0.392/+0.046; typical view's core_clk minimum period 44 ps over flat timing; see release_09.rst
