@@ -6,11 +6,18 @@
 // L_Q: they sit between the commit and write pointers, where the read side
 // cannot see them, and a rejected IU is removed by moving the write pointer
 // back. Each IU that ended before its answer leaves a mark at its end, and a
-// cut marks the point where an IU that ended early stops. In DATA IN the
+// cut marks the point where an IU that ended early stops. Cuts wait in a queue
+// until the read side reaches them, in the order of the bursts. In DATA IN the
 // outbound FIFO can also hold the deframer's stored L_Qs.
 
 module fifo_control #(
-    parameter int WAIT_DEPTH = 9
+    parameter int WAIT_DEPTH = 9,
+    // An IU gets its cut once it is accepted, and its burst takes the cut
+    // before its last word. So the cuts pending are at most those of the
+    // burst being read, of the four released bursts that wait for it, and of
+    // the IU that the task engine accepted while its TRANSFER IN waits for a
+    // place among those four.
+    parameter int CUT_DEPTH = 6
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -68,8 +75,9 @@ module fifo_control #(
     logic [8:0] in_commit_pointer;
     logic [8:0] in_mark [WAIT_DEPTH];
     logic [8:0] in_read_pointer;
-    logic [8:0] in_cut_pointer;
-    logic       in_cut_valid;
+    logic [8:0] in_cut_pointer [CUT_DEPTH];
+    logic [2:0] in_cut_count;
+    logic [2:0] in_cut_kept;
 
     logic [8:0] in_write_next;
     logic [8:0] in_commit_next;
@@ -199,22 +207,34 @@ module fifo_control #(
         end
     end
 
-    // cut of an IU that ended early
+    // cuts of IUs that ended early, oldest in entry 0
+    // The read side takes the oldest when it reaches it. An IU answered from
+    // the wait queue is older than the one being received, so its cut goes
+    // in first when both come in one cycle.
+    assign in_cut_kept = in_cut_count - {2'd0, in_cut_clear};
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            in_cut_valid   <= 1'b0;
-            in_cut_pointer <= 9'd0;
-        end else if (in_cut_now) begin
-            in_cut_valid   <= 1'b1;
-            in_cut_pointer <= in_write_next;
-        end else if (in_cut_mark) begin
-            in_cut_valid   <= 1'b1;
-            in_cut_pointer <= in_mark[0];
-        end else if (in_cut_clear) begin
-            in_cut_valid   <= 1'b0;
+            in_cut_count <= 3'd0;
+        end else begin
+            in_cut_count <= in_cut_kept + {2'd0, in_cut_mark} + {2'd0, in_cut_now};
         end
     end
 
-    assign in_cut_reached = in_cut_valid & (in_read_pointer == in_cut_pointer);
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < CUT_DEPTH; i++) begin
+            if (in_cut_clear && i < CUT_DEPTH - 1) begin
+                in_cut_pointer[i] <= in_cut_pointer[i + 1];
+            end
+            if (in_cut_mark && in_cut_kept == 3'(i)) begin
+                in_cut_pointer[i] <= in_mark[0];
+            end
+            if (in_cut_now && in_cut_kept + {2'd0, in_cut_mark} == 3'(i)) begin
+                in_cut_pointer[i] <= in_write_next;
+            end
+        end
+    end
+
+    assign in_cut_reached = (in_cut_count != 3'd0) & (in_read_pointer == in_cut_pointer[0]);
 
 endmodule
