@@ -43,6 +43,8 @@ package channel_model_pkg;
     bit frozen = 0;
     bit stale = 0;
     bit cut = 0;
+    // a cut read burst must carry exactly this many bytes and zeros after them, when set
+    int cut_bytes = -1;
     bit reset_race = 0;
     int skipped = 0;
     expected_message_t expected[$];

@@ -26,6 +26,7 @@ module host_bridge_bfm #(
   typedef struct {
     word_t      value;
     bit         loose;
+    bit         exact;
     task_record record;
     int    tag;
     int    index;
@@ -78,11 +79,18 @@ module host_bridge_bfm #(
       write_bursts++;
     end else if (kind == MESSAGE_TRANSFER_IN) begin
       bit loose = record.stale;
-      model.read_burst(record, length, pointer, words);
+      if (record.cut_bytes >= 0) begin
+        int count = (int'(pointer % 4) + length + 3) / 4;
+        model.read_burst(record, record.cut_bytes, pointer, words);
+        while (words.size() < count) words.push_back(0);
+      end else begin
+        model.read_burst(record, length, pointer, words);
+      end
       foreach (words[index]) begin
         read_word_t item;
         item.value = words[index];
         item.loose = loose;
+        item.exact = record.cut_bytes >= 0;
         item.record = record;
         item.tag = int'(value[59:52]);
         item.index = index;
@@ -99,7 +107,7 @@ module host_bridge_bfm #(
       return;
     end
     expected = read_words.pop_front();
-    if (expected.loose || expected.record.cut) begin
+    if (!expected.exact && (expected.loose || expected.record.cut)) begin
       for (int lane = 0; lane < 4; lane++)
         if (value[8*lane +: 8] != 0 && value[8*lane +: 8] != expected.value[8*lane +: 8]) begin
           model.read_errors++;

@@ -1528,6 +1528,7 @@ module scsi_engine_tests (
     abort_at_selection_head(0, 1);
     aborts_past_queue_wrap(0, 5, 1, 3, '{4, 7, 9, 11});
     aborts_past_queue_wrap(0, 7, 1, 9, '{11});
+    cut_reads_behind_held_stream(0, 3);
   endtask
 
   // Target 1 completes a task, and its next task is accepted while another initiator holds the bus,
@@ -1679,6 +1680,77 @@ module scsi_engine_tests (
       bench_error($sformatf("channel %0d: the head of the selection queue moved %0d places for twelve queued tasks after %s",
                             channel, model.head_moves - start, where));
     end_open_tasks(channel, records);
+    wait_idle_channel(channel, 20000);
+    check_quiet_registers(channel);
+  endtask
+
+  // With the read stream held, the target sends 20 words of a 2000-byte read IU and resets the bus,
+  // then 10 words of an 800-byte read IU of its next task and resets it again, so that two cut bursts
+  // wait in the inbound FIFO. The stream is let go and a 400-byte read follows. The host model checks
+  // the COMPLETE messages (04h, 04h, 00h) and the third burst word by word, but it lets any byte of a
+  // cut burst be zero. Each cut burst is therefore checked exactly here: the bytes that the target
+  // sent, then zeros to the end of the burst.
+  task automatic cut_reads_behind_held_stream(int channel, int target);
+    channel_model model = channels[channel];
+    task_record cuts[2];
+    task_record next;
+    int lengths[2] = '{2000, 800};
+    int sent[2] = '{20, 10};
+    int errors = error_count;
+    int waited;
+    string where = $sformatf("two read IUs of target %0d cut by bus resets while the read stream was held",
+                             target);
+
+    add_fixed_target(channel, target, 32, 8'd20, 1);
+    model.read_hold = 1;
+
+    for (int index = 0; index < 2; index++) begin
+      iu_step step;
+      int resets = model.bus_resets;
+      int transfers;
+
+      cuts[index] = model.make_task(target, 0, 1, lengths[index], 1 + 2 * index);
+      cuts[index].cut_bytes = 4 * sent[index];
+      model.submit(cuts[index]);
+      wait_delivered('{cuts[index]}, 4000);
+      wait_idle_bus(channel);
+
+      // the reset comes well after the TRANSFER IN
+      transfers = model.transfers_in;
+      step = model.step(STEP_READ, cuts[index], lengths[index]);
+      step.cut = 5 + sent[index];
+      step.reset_wait = 60;
+      model.add_plan(target, '{step});
+      waited = 0;
+      while (model.bus_resets == resets && waited < 4000) begin
+        core_cycles(8);
+        waited += 8;
+      end
+      if (model.bus_resets == resets) target_reset(channel, where);
+      wait_completed('{cuts[index]}, 4000);
+      if (model.transfers_in != transfers + 1)
+        bench_error($sformatf("channel %0d: %0d TRANSFER IN for %s before its bus reset, so the case misses %s",
+                              channel, model.transfers_in - transfers, cuts[index].name(), where));
+    end
+
+    // the stream is let go, then a plain read
+    model.read_hold = 0;
+    next = model.make_task(target, 0, 1, 400, 2);
+    model.submit(next);
+    wait_delivered('{next}, 4000);
+    model.add_plan(target, '{model.step(STEP_READ, next, 400), model.step(STEP_STATUS, next, 0, 8'h00)});
+    wait_completed('{next}, 4000);
+    waited = 0;
+    while (model.host_backlog != 0 && waited < 4000) begin
+      core_cycles(8);
+      waited += 8;
+    end
+    if (model.host_backlog != 0)
+      bench_error($sformatf("channel %0d: the read stream still owes %0d words, %0d cycles after %s completed",
+                            channel, model.host_backlog, waited, next.name()));
+    if (error_count != errors)
+      bench_error($sformatf("channel %0d: after %s, a burst did not carry exactly the bytes that the target sent and zeros after them, or a read did not move its own data",
+                            channel, where));
     wait_idle_channel(channel, 20000);
     check_quiet_registers(channel);
   endtask
