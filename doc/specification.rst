@@ -94,6 +94,15 @@ target that sends many short read IUs while the host holds the read stream
 waits at the task engine, as it does for a held completion stream, and never
 overruns the queue.
 
+An IU that ends early (a bus reset in its data) leaves a cut in the FIFO after
+its last word. When the read side reaches the cut, it sends zero words for the
+rest of that IU's burst, and the next burst starts at the cut. The FIFO
+control keeps the cuts in a queue of six, oldest first, because the host may
+hold the read stream across several bus resets. An IU gets its cut once it is
+accepted, and its burst reaches the cut before its last word, so at most six
+cuts wait at once: the burst being read, the four released bursts behind it,
+and the IU whose TRANSFER IN waits at the task engine for a place among them.
+
 The words of a read data IU are written before the control has answered its
 L_Q. They stay between the FIFO's commit and write pointers, where the read
 side cannot see them, until the answer comes. An accepted IU moves the commit
