@@ -52,7 +52,8 @@ signoff: route route-160 $(addprefix $(FROZEN_BASE)/,$(RELEASE_FILES)) eco desig
 	$(call antenna_strict,$(ECO_RUN)/final.gds,eco) & eco=$$!; \
 	$(call antenna_strict,$(GRADE_RUN)/9_final.gds,grade_160) & grade=$$!; \
 	$(MAKE) --no-print-directory own-checks-160 & grade_checks=$$!; \
-	status=0; for job in $$base $$eco $$grade $$grade_checks; do wait $$job || status=1; done; exit $$status
+	$(MAKE) --no-print-directory eco-unchanged eco-unchanged-fails & eco_same=$$!; \
+	status=0; for job in $$base $$eco $$grade $$grade_checks $$eco_same; do wait $$job || status=1; done; exit $$status
 	$(MAKE) --no-print-directory -j 2 signoff-base signoff-eco
 	$(MAKE) --no-print-directory signoff-160
 	$(MAKE) --no-print-directory fill-signoff-timing

@@ -86,6 +86,27 @@ $(ECO_RUN)/%.gds: $(ECO_RUN)/%.odb flow/stream_gds.py
 
 eco: $(ECO_RUN)/final.odb $(ECO_RUN)/final.gds
 
+# ECO database left as the base
+# A round that finds nothing under its aim changes no cell, and the ECO database is then the base
+# byte for byte. The sign-off's frozen check refuses to compare a layout with itself, so while its
+# pending row stands, this compares the ECO database's DEF and GDS with the base's.
+ECO_SAME_DIR := $(BUILD)/ownchecks/eco_unchanged
+eco_unchanged = cmp $(RUN)/9_final.def $(1) > $(3) 2>&1 && cmp $(RUN)/9_final.gds $(2) >> $(3) 2>&1
+
+eco-unchanged:
+	@mkdir -p $(ECO_SAME_DIR)
+	@if $(call eco_unchanged,$(ECO_RUN)/final.def,$(ECO_RUN)/final.gds,$(ECO_SAME_DIR)/final.log); then \
+	    echo "eco-unchanged: $(ECO_RUN)/final.def and final.gds are the base's"; \
+	else cat $(ECO_SAME_DIR)/final.log; echo "eco-unchanged: the ECO database differs from the base"; exit 1; fi
+
+# The comparison must fail on a copy of the DEF with one logic cell moved (a digit put before its x)
+eco-unchanged-fails:
+	@mkdir -p $(ECO_SAME_DIR)
+	@awk '!done && /^    - / && !/^    - FILLER/ && /\+ PLACED \( [0-9]/ { sub(/\+ PLACED \( /, "+ PLACED ( 1"); done = 1 } 1' \
+	    $(ECO_RUN)/final.def > $(ECO_SAME_DIR)/moved.def
+	@if cmp -s $(ECO_RUN)/final.def $(ECO_SAME_DIR)/moved.def; then echo "eco-unchanged-fails: the copy moved nothing"; exit 1; fi
+	@$(call expect_failure,eco-unchanged-fails,$(call eco_unchanged,$(ECO_SAME_DIR)/moved.def,$(ECO_RUN)/final.gds,$(ECO_SAME_DIR)/moved.log),$(ECO_SAME_DIR)/moved.log,differ)
+
 # Equivalence of the ECO netlist with the RTL
 # The project's rule runs on a folder that holds the ECO database in place of the placed one,
 # beside the base's synthesis.
@@ -116,7 +137,7 @@ eco-report:
 	    sed 's/^/  /' $$report.changes.rpt; \
 	done
 
-.PHONY: eco eco-equivalence eco-signoff eco-signoff-full eco-report
+.PHONY: eco eco-unchanged eco-unchanged-fails eco-equivalence eco-signoff eco-signoff-full eco-report
 
 # The ECO's design description follows design.json
 designs/$(TOP)_eco.json: design.json scripts/eco_design.py
