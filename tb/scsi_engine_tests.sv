@@ -1529,6 +1529,11 @@ module scsi_engine_tests (
     aborts_past_queue_wrap(0, 5, 1, 3, '{4, 7, 9, 11});
     aborts_past_queue_wrap(0, 7, 1, 9, '{11});
     cut_reads_behind_held_stream(0, 3);
+
+    // Channel 1 keeps its own cut queue. Its random targets must be stopped first, or they would
+    // serve the cut tasks before the script does.
+    quiet_knobs(1);
+    cut_reads_behind_held_stream(1, 3);
   endtask
 
   // Target 1 completes a task, and its next task is accepted while another initiator holds the bus,
