@@ -97,10 +97,10 @@ taken from the history into ``build/release_N/source``, and that tree's own make
 ``flow/releases.mk``, and a base that does not match stops the build. Release 1.2's synthesized
 netlist, DEF and GDS and release 1.1's GDS and netlist come out byte for byte as their releases
 built them (``runs/patch_02.rst``), and so do release 1.3's (``runs/release_06.rst``) and release
-1.4's and release 1.5's (``runs/release_07.rst``), and release 1.6's (``runs/release_09.rst``).
-Release 1.0's commit builds as it did. The frozen check holds the base and the 160 MHz grade to
-the rebuilt base of ``FROZEN_RELEASE`` (``flow/releases.mk``), the release before the tree's own
-layout, now release 1.6. In
+1.4's and release 1.5's (``runs/release_07.rst``), release 1.6's (``runs/release_09.rst``) and
+release 1.7's (``runs/release_10.rst``). Release 1.0's commit builds as it did. The frozen check
+holds the base and the 160 MHz grade to the rebuilt base of ``FROZEN_RELEASE``
+(``flow/releases.mk``), the release before the tree's own layout, now release 1.7. In
 release 1.5 the base was held to release 1.3's instead, since it was release 1.4's layout byte
 for byte and the sign-off refuses a start that is the final layout itself.
 

@@ -11,7 +11,7 @@ RELEASES := \
 
 # The release whose base the frozen checks of this tree start from, the one before the layout of
 # this tree (the sign-off refuses a start that is the final layout itself)
-FROZEN_RELEASE := 1.6
+FROZEN_RELEASE := 1.7
 FROZEN_BASE    := $(BUILD)/release_$(FROZEN_RELEASE)/build/scsi_engine
 
 # SHA-256 of each release's own base, from its build of record

@@ -25,5 +25,5 @@ vars = { CORE_PERIOD = "7.3" }
 # rebuilds from that release's commit by its own flow, byte for byte. The 160 MHz grade is held
 # to the same base.
 [frozen]
-start = "build/release_1.6/build/scsi_engine/9_final.def"
+start = "build/release_1.7/build/scsi_engine/9_final.def"
 keep = ["pins", "outline"]

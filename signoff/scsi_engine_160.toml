@@ -31,8 +31,8 @@ figure = "period_ns"
 max = 6.25
 
 # The grade drops into the base's slot of the chip: its pins and outline are those of the latest
-# release's base, release 1.6's. That base is rebuilt from commit c42b5de by that release's own
+# release's base, release 1.7's. That base is rebuilt from commit e84a832 by that release's own
 # flow (make release-base), byte for byte the release's layout.
 [frozen]
-start = "build/release_1.6/build/scsi_engine/9_final.def"
+start = "build/release_1.7/build/scsi_engine/9_final.def"
 keep = ["pins", "outline"]
