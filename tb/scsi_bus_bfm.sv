@@ -466,9 +466,18 @@ module scsi_bus_bfm #(
       send_in(words, parity_index, step.parity_every_word ? 5 : -1, step.kind == STEP_OVERRUN,
               step.kind == STEP_READ ? step.cut : 0, step);
     end
+    // A cut read that lets the completion stream go does so reset_wait cycles before its bus reset,
+    // and the reset then comes without the usual random delay.
     if (step.kind == STEP_READ && step.cut != 0) begin
       wait_settled();
-      wait_ticks(16 + step.reset_wait);
+      if (step.release_completions) begin
+        wait_ticks(16);
+        model.completion_stall_permille = 0;
+        wait_ticks(step.reset_wait);
+        reset_exact = 1;
+      end else begin
+        wait_ticks(16 + step.reset_wait);
+      end
       model.bus_reset_request = 1;
       interrupt = 1;
       return;

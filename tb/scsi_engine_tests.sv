@@ -1534,6 +1534,7 @@ module scsi_engine_tests (
     // serve the cut tasks before the script does.
     quiet_knobs(1);
     cut_reads_behind_held_stream(1, 3);
+    cut_read_answered_after_reset(0, 3);
   endtask
 
   // Target 1 completes a task, and its next task is accepted while another initiator holds the bus,
@@ -1757,6 +1758,94 @@ module scsi_engine_tests (
       bench_error($sformatf("channel %0d: after %s, a burst did not carry exactly the bytes that the target sent and zeros after them, or a read did not move its own data",
                             channel, where));
     wait_idle_channel(channel, 20000);
+    check_quiet_registers(channel);
+  endtask
+
+  // With the read stream held, target 3 sends 20 words of a 2000-byte read IU and resets the bus, so
+  // that its cut waits in the inbound FIFO. Then, with the completion stream held, four status IUs hold
+  // the task engine while 10 words of an 800-byte read IU arrive and wait for the answer to their L_Q.
+  // The target lets the completion stream go and resets the bus a cycle later. The engine takes the
+  // read L_Q before it sees the reset and accepts it once the IU has ended, so the IU's cut comes from
+  // the wait queue and must queue behind the first one. Both cut bursts and a later 400-byte read are
+  // checked word by word once the read stream is let go.
+  task automatic cut_read_answered_after_reset(int channel, int target);
+    channel_model model = channels[channel];
+    task_record statuses[$];
+    task_record first, waiting, next;
+    iu_step steps[$];
+    iu_step step;
+    int errors = error_count;
+    int transfers;
+    int resets;
+    string where = $sformatf("a read IU of target %0d that a bus reset cut before its L_Q was answered",
+                             target);
+
+    add_fixed_target(channel, target, 32, 8'd20, 1);
+    model.read_hold = 1;
+
+    // first cut, answered before the reset
+    first = model.make_task(target, 0, 1, 2000, 1);
+    first.cut_bytes = 80;
+    model.submit(first);
+    wait_delivered('{first}, 4000);
+    wait_idle_bus(channel);
+    transfers = model.transfers_in;
+    resets = model.bus_resets;
+    step = model.step(STEP_READ, first, 2000);
+    step.cut = 25;
+    step.reset_wait = 60;
+    model.add_plan(target, '{step});
+    wait_completed('{first}, 4000);
+    if (model.bus_resets == resets) target_reset(channel, where);
+    if (model.transfers_in != transfers + 1)
+      bench_error($sformatf("channel %0d: %0d TRANSFER IN for %s before its bus reset, so the case misses %s",
+                            channel, model.transfers_in - transfers, first.name(), where));
+
+    // four status IUs, then the read IU that waits for its answer
+    for (int index = 0; index < 4; index++) begin
+      task_record record = model.make_task(target, 0, 1, 8 * index, index);
+      model.submit(record);
+      statuses.push_back(record);
+      steps.push_back(model.step(STEP_STATUS, record, 0, status_value(index)));
+    end
+    waiting = model.make_task(target, 0, 1, 800, 3);
+    waiting.cut_bytes = 40;
+    model.submit(waiting);
+    wait_delivered(statuses, 4000);
+    wait_delivered('{waiting}, 4000);
+    wait_idle_bus(channel);
+
+    transfers = model.transfers_in;
+    resets = model.bus_resets;
+    model.completion_stall_permille = 1000;
+    step = model.step(STEP_READ, waiting, 800);
+    step.cut = 15;
+    // The reset must come after the engine takes the L_Q and before the answer reaches the data path,
+    // 4 cycles later. A reset_wait of 0 to 3 does that, and 4 lets the answer in while the IU is still
+    // being received.
+    step.reset_wait = 1;
+    step.release_completions = 1;
+    steps.push_back(step);
+    model.add_plan(target, steps);
+    wait_completed(statuses, 4000);
+    wait_completed('{waiting}, 4000);
+    if (model.bus_resets == resets) target_reset(channel, where);
+    model.completion_stall_permille = 0;
+    if (model.transfers_in != transfers + 1)
+      bench_error($sformatf("channel %0d: %0d TRANSFER IN for %s, so the case misses %s", channel,
+                            model.transfers_in - transfers, waiting.name(), where));
+
+    // the stream is let go, then a plain read
+    model.read_hold = 0;
+    next = model.make_task(target, 0, 1, 400, 2);
+    model.submit(next);
+    wait_delivered('{next}, 4000);
+    model.add_plan(target, '{model.step(STEP_READ, next, 400), model.step(STEP_STATUS, next, 0, 8'h00)});
+    wait_completed('{next}, 4000);
+    wait_idle_channel(channel, 20000);
+    if (error_count != errors)
+      bench_error($sformatf("channel %0d: after %s, a burst did not carry exactly the bytes that the target sent and zeros after them, or a read did not move its own data",
+                            channel, where));
     check_quiet_registers(channel);
   endtask
 
