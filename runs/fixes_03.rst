@@ -69,6 +69,18 @@ Second read (800 bytes, cut at 10)     the third task's 100 words      10 words,
 Third read (400 bytes)                 never starts, task never ends   whole, 00h
 =====================================  ==============================  ==============================
 
+A second case, ``cut_read_answered_after_reset`` (commit 5023cd2), reaches the other push,
+``in_cut_mark``, which no case of release 1.7's bench took (the coverage check's branch of
+``rtl/fifo_control.sv`` line 229). An IU gets that cut when a bus reset ends it after the task
+engine has taken its L_Q but before the answer reaches the deframer. The engine still accepts the
+L_Q, since it clears unanswered L_Qs only once it is idle. The case holds the read stream with
+one cut burst waiting, holds the completion stream so that four status IUs keep the engine busy,
+and lets the completion stream go one cycle before the reset that cuts an 800-byte read after 10
+words. Both cut bursts and a later 400-byte read are checked word by word. Line and branch
+coverage rise from 97.89 / 97.66% to 97.99 / 97.77%. On release 1.7's FIFO control the case,
+run alone, fails with ``channel 0: read word 20 of tag 0 is a944a798, expected 00000098``. It
+adds about 20 us to the ``errors`` run and runs on channel 0 alone.
+
 The mutation check of the fixed RTL with the case on channel 0 alone drew a new survivor, bit 5 of
 ``in_cut_pointer[0]`` inverted in channel 1's comparison (mutant 10). Channel 1's earlier cuts
 were checked only by the model's general rule, which lets any byte of a cut burst be zero. With
@@ -83,7 +95,11 @@ The bench builds only the default of four contexts, though the fault showed with
 The bus model resets the bus only after every word it sent has its ACK, so a reset that meets a
 word in flight is not covered, and the case uses one seed, one set of cut points (20 and 10
 words) and one set of pointer offsets in the word (1, 3 and 2). All three tasks get tag 0, so the
-messages tell the bursts apart only by their order. On channel 1 the case runs with the random
+messages tell the bursts apart only by their order. The ports cannot tell the two pushes apart. A reset that
+came a few cycles later gives the same bursts through ``in_cut_now``, so if the engine answered
+sooner, the second case would still pass without reaching ``in_cut_mark``, and only the coverage
+check would show it. An IU cut before its first data word is not covered. On channel 1 the first
+case runs with the random
 stalls and lost arbitrations off, and random traffic still has no exact check of a cut burst. Six
 pending cuts, the most the queue holds, rest on the reasoning above and are not reached by a
 bench case.
