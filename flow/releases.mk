@@ -7,7 +7,8 @@ RELEASES := \
     1.4=4126cdddbf7bb54c2077e0b7e99dee47e7fe60bd \
     1.5=cc006609c76991eba535aeca323ce5244515ea24 \
     1.6=c42b5decd2834413763f14fdb74fe9049278ced3 \
-    1.7=e84a832de14e40f8f4af19aaf3060c979c97aecc
+    1.7=e84a832de14e40f8f4af19aaf3060c979c97aecc \
+    1.8=32b78748ee659145455794f37a1b0f7570b32619
 
 # The release whose base the frozen checks of this tree start from, the one before the layout of
 # this tree (the sign-off refuses a start that is the final layout itself)
@@ -42,3 +43,7 @@ release_sha256_1.7 := \
     synth/scsi_engine.v=eb075eb166ce1e548da09201c316d4d6d9b97bb1ade179f4c5fb31f6a3173442 \
     9_final.def=98437ee232d8603d908ae281e2559a681b7a30a538586ded4424b40882aa4645 \
     9_final.gds=ae9055f76bc139a28980f69eaa62407f894ef5a2e2764f18345e0e2e61ab3198
+release_sha256_1.8 := \
+    synth/scsi_engine.v=afca4665c1a611a128bdaa0a125cd023bdc237d590a138fcc9c740731e62a402 \
+    9_final.def=0f5f48d2edd59553ddb7973b12ce679c8c21faf965faf3e66495af6bec9d58e1 \
+    9_final.gds=c55d04693b45bd38d35f20f7bdc869b2f65287d52b156242e7238fdb859b3786
