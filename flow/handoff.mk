@@ -194,7 +194,15 @@ check-views-slow-delays-fails: $(VIEWS_DIR)/flat_fast.txt $(VIEWS_CASES)/two_cor
 	@$(call expect_failure,check-views-slow-delays-fails,$(call compare_views,$(VIEWS_DIR)/flat_fast.txt \
 	    $(VIEWS_CASES)/slow_outputs.txt) > $(VIEWS_CASES)/slow_outputs.compare 2>&1,$(VIEWS_CASES)/slow_outputs.compare,^FAIL.* hold:)
 
-.PHONY: check-views check-views-fails check-views-slow-delays-fails
+# The reset arcs must be refused from a second model whose clock tree paths are longer than the
+# view's: the slow models with their roles swapped
+reset-arcs-fails: $(HANDOFF_DIR)/$(TOP)_slow.lib
+	@mkdir -p $(VIEWS_CASES)
+	@$(call expect_failure,reset-arcs-fails,$(PYTHON) scripts/reset_arcs.py $(HANDOFF_WORK)/$(TOP)_slow_resets.lib \
+	    $(HANDOFF_WORK)/$(TOP)_slow.lib $(VIEWS_CASES)/swapped.lib $(firstword $(handoff_libs_slow)) $(RESET_PORTS) \
+	    > $(VIEWS_CASES)/swapped.log 2>&1,$(VIEWS_CASES)/swapped.log,is longer than in)
+
+.PHONY: check-views check-views-fails check-views-slow-delays-fails reset-arcs-fails
 
 # Hand-off constraints in a plain timing session
 # sta reads only the hand-off netlist, parasitics and constraints with the Liberty of the corner. Any error

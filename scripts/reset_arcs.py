@@ -31,18 +31,23 @@ def pin_group(text, port, path):
     return match.start(), group_end(text, match.start())
 
 
-def without_clock_tree_minimum(text):
-    # The zero latency lowers the clock's shortest tree path in the second model, and nothing else.
-    kept, start = [], 0
+def clock_tree_paths(text):
+    # The zero latency can only lower the clock's tree paths in the second model, the shortest and,
+    # where a synchronizer is the clock's latest sink, the longest too.
+    kept, paths, start = [], [], 0
     for match in re.finditer(r"\n\s*timing\(\)\s*\{", text):
         if match.start() < start:
             continue
         end = group_end(text, match.start())
-        if "timing_type : min_clock_tree_path;" in text[match.start():end]:
+        kind = re.search(r"timing_type : (min|max)_clock_tree_path;", text[match.start():end])
+        if kind:
+            tables = [[float(value) for value in re.findall(r"-?[0-9]+\.[0-9]+", table)]
+                      for table in re.findall(r"values\(([^)]*)\)", text[match.start():end])]
+            paths.append((kind.group(1), tables))
             kept.append(text[start:match.start()])
             start = end
     kept.append(text[start:])
-    return "".join(kept)
+    return "".join(kept), paths
 
 
 def nominal(text, path):
@@ -71,8 +76,25 @@ for port in ports:
     rest = rest[:start] + rest[end:]
     start, end = pin_group(reset_rest, port, reset_model_path)
     reset_rest = reset_rest[:start] + reset_rest[end:]
-if without_clock_tree_minimum(rest) != without_clock_tree_minimum(reset_rest):
+rest, paths = clock_tree_paths(rest)
+reset_rest, reset_paths = clock_tree_paths(reset_rest)
+if rest != reset_rest:
     fail(f"{reset_model_path} differs from {model_path} outside the pins {' '.join(ports)}")
+if [kind for kind, _ in paths] != [kind for kind, _ in reset_paths]:
+    fail(f"{reset_model_path} and {model_path} have different clock tree paths")
+for (kind, tables), (_, reset_tables) in zip(paths, reset_paths):
+    if len(tables) != len(reset_tables):
+        fail(f"a {kind} clock tree path of {reset_model_path} has {len(reset_tables)} tables against {len(tables)}")
+    for values, reset_values in zip(tables, reset_tables):
+        # a scalar stands for every entry of the table
+        if len(reset_values) == 1:
+            reset_values = reset_values * len(values)
+        if len(values) == 1:
+            values = values * len(reset_values)
+        if len(values) != len(reset_values):
+            fail(f"a {kind} clock tree path of {reset_model_path} has a table of another size")
+        if any(after > before + 1e-5 for before, after in zip(values, reset_values)):
+            fail(f"a {kind} clock tree path of {reset_model_path} is longer than in {model_path}")
 
 view = model
 for port in ports:
