@@ -48,6 +48,8 @@ Target                   Runs
 ``make release-base``    The latest release's base, built by its own commit's tree (``RELEASE=1.1``
                          for an earlier one), and ``make release-base-fails``
 ``make eco``             The timing ECO round on the routed base
+``make eco-unchanged``   The ECO database's DEF and GDS against the base's, for a round that changed
+                         nothing, and ``make eco-unchanged-fails``
 ``make patch``           The working tree's RTL built into the latest release's base as a functional
                          patch
 ``make handoff``         Views for the chip, and ``make check-views``, which compares them with flat
@@ -125,6 +127,9 @@ ECO rounds
 Round                 Run              Setup WNS / TNS, Setup WNS / TNS, slow, end            Hold WNS, fast, Instances added or changed
                                        slow, start                                            end             (allowance 4%)
 ===================== ================ ================ ===================================== =============== ===========================
+1 (release 1.8)       ``release_10``   +0.369 ns / 0    +0.370 ns / 0 with the fill as ground +0.129 /        none of 52,193; the ECO
+                                                        wires, +0.419 ns / 0 in the run of    +0.130 ns       database is the base
+                                                        record
 1 (release 1.7)       ``release_09``   +0.276 ns / 0    +0.323 ns / 0 with the fill as ground +0.128 /        2 resized and 1 moved of
                                                         wires, +0.407 ns / 0 in the run of    +0.130 ns       51,388 (0.006%)
                                                         record
@@ -150,7 +155,10 @@ The start is timed with the sign-off's parasitics of the base, since release 1.1
 the base's DEF with its fill as ground wires. The end is the sign-off's timing of the ECO database
 with its fill as ground wires, and its whole sign-off, which passes over the fill.
 
-In release 1.7 the new base started the round at +0.276 ns, one endpoint below the round's aim of
+In release 1.8 the new base started the round at +0.369 ns, above the round's aim of 0.3 ns, so
+the round changed no cell and the ECO database is the base byte for byte. The sign-off's frozen
+check refuses a start that is the final layout itself, so ``make eco-unchanged`` compares the two
+in its place (``signoff/pending``). In release 1.7 the new base started the round at +0.276 ns, one endpoint below the round's aim of
 0.3 ns, and the round resized 2 cells and moved 1, which took setup to +0.323 ns with the fill as
 ground wires. In release 1.6 the new base, with its fill so counted, started the round at +0.149 ns at 7.0 ns,
 and the round resized 7 cells, which took setup to +0.288 ns with the fill as ground wires.
@@ -163,7 +171,7 @@ Layout pictures
 ~~~~~~~~~~~~~~~
 
 ``make pictures`` draws the pictures from the GDS of the release run (``flow/layout_image.py``,
-run ``release_09``). The first is the base's whole die, with the drawn metal of Metal1 to
+run ``release_10``). The first is the base's whole die, with the drawn metal of Metal1 to
 TopMetal1 and without the fill.
 
 .. image:: routed_layout.png
@@ -176,7 +184,7 @@ most of the path where Activ fill shows, and the script refuses a picture in whi
 the Activ fill does not show.
 
 The third is the same kind of window on the 160 MHz grade's worst setup path at 6.25 ns
-(+0.418 ns, an SRAM read path of 3 cells, 1 of them in the window).
+(+0.406 ns, 11 cells, 7 of them in the window).
 
 .. image:: eco_worst_path.png
    :width: 640
