@@ -483,6 +483,58 @@ a minimum period of 3.674 ns, 44 ps above flat timing's 3.630 ns and over the vi
 The figure errs on the long side, and its port arcs match flat timing within 1.8 ps
 (``runs/release_09.rst``).
 
+Release 1.8
+-----------
+
+Release 1.8 mends one fault of the RTL. While the host held the read stream, a second read IU cut
+by a bus reset overwrote the cut point of the first in the inbound FIFO, so the first burst
+carried the second IU's words and the second burst the next task's, and the read stream stalled.
+Each cut burst now carries its own IU's words and then zero words, as the interface description
+(Completion stream) always stated, so no rule at the ports changes and a transceiver or host
+bridge built to release 1.7 needs no change for it.
+
+All three databases are laid out again from synthesis on, in release 1.7's pins and outline,
+which the sign-off's frozen check holds, so the die, the pin shapes and their order are
+unchanged. The ECO round at 7.0 ns found the new base above its aim and changed nothing, so the
+ECO database is the base itself, timed at 7.0 ns. The figures that a chip sees moved as follows
+(run ``release_10`` against ``release_09``):
+
+============================================ ======================== ========================
+Figure                                       Release 1.7              Release 1.8
+============================================ ======================== ========================
+``core_clk`` insertion, slow / typ / fast    1.598 / 1.020 / 0.693 ns 1.927 / 1.239 / 0.848 ns
+``reg_clk`` insertion, slow / typ / fast     0.484 / 0.316 / 0.225 ns 0.468 / 0.307 / 0.221 ns
+Port register skew, slow                     114 ps                   105 ps
+Instances of the base                        51,372                   52,181
+Power at typical, workload, base at 7.3 ns   48.6 mW                  49.2 mW
+Power at typical, workload, ECO at 7.0 ns    50.7 mW                  51.3 mW
+Static IR drop, worst rail                   0.16%                    0.13%
+============================================ ======================== ========================
+
+A host bridge that shares ``core_clk`` and was balanced against release 1.7's tree must be
+balanced again, 0.329 ns later at the slow corner, 0.219 ns at the typical and 0.155 ns at the
+fast one. With its ``ANTENNA`` lines left out the LEF of every database still has the SHA-256
+``8124b403...``. The least port slacks of the base's views with the signed-off constraints, and
+every port meets its budget at every corner:
+
+========================== ======================== ========================
+Ports                      Setup, slow, least       Hold, fast, least
+========================== ======================== ========================
+``xcvr0_``                 0.915 ns                 0.179 ns
+``xcvr1_``                 0.770 ns                 0.172 ns
+``host0_``                 1.043 ns                 0.137 ns
+``host1_``                 1.035 ns                 0.167 ns
+``csr_``                   7.291 ns                 0.226 ns
+``scan_in``, ``scan_out``  1.413 ns                 0.214 ns
+``core_rst_n``             6.207 ns
+``reg_rst_n``              6.476 ns
+========================== ======================== ========================
+
+The 160 MHz grade's mean insertion delays in release 1.8 are 1.783 / 1.145 / 0.779 ns for
+``core_clk`` and 0.799 / 0.500 / 0.324 ns for ``reg_clk`` (slow, typical, fast). Its views now
+match flat timing within 3.4 ps at the ports and 2.4 ps in the clock periods
+(``runs/release_10.rst``).
+
 160 MHz grade
 -------------
 
@@ -496,38 +548,38 @@ are written and checked as the others' are (``make handoff HANDOFF_DATABASE=160`
 ``build/handoff/160``, with constraints at 6.25 ns.
 
 The mean insertion delay from each clock pin to the grade's registers, as the sign-off measures
-it (run ``release_09``):
+it (run ``release_10``):
 
 ============ ========== ========== ==========
 Clock        Slow       Typical    Fast
 ============ ========== ========== ==========
-``core_clk`` 1.780 ns   1.140 ns   0.777 ns
-``reg_clk``  0.639 ns   0.399 ns   0.259 ns
+``core_clk`` 1.783 ns   1.145 ns   0.779 ns
+``reg_clk``  0.799 ns   0.500 ns   0.324 ns
 ============ ========== ========== ==========
 
 The grade's tree is its own, so a host bridge that shares ``core_clk`` is balanced to these
-figures, not to the base's (1.598 / 1.020 / 0.693 ns).
+figures, not to the base's (1.927 / 1.239 / 0.848 ns).
 
 The least port slacks of the grade's views with its signed-off constraints, beside the base's
-at 7.3 ns (run ``release_09``):
+at 7.3 ns (run ``release_10``):
 
 ========================== ================================ ================================
 Ports                      Setup, slow, least (base to 160) Hold, fast, least (base to 160)
 ========================== ================================ ================================
-``xcvr0_``                 1.007 to 0.644 ns                0.152 to 0.065 ns
-``xcvr1_``                 0.894 to 0.668 ns                0.146 to 0.088 ns
-``host0_``                 0.924 to 0.546 ns                0.140 to 0.080 ns
-``host1_``                 0.671 to 0.437 ns                0.174 to 0.047 ns
-``csr_``                   7.500 to 7.193 ns                0.212 to 0.188 ns
-``scan_in``, ``scan_out``  1.073 to 1.210 ns (shift ports   0.186 to 0.118 ns
+``xcvr0_``                 0.915 to 0.779 ns                0.179 to 0.057 ns
+``xcvr1_``                 0.770 to 0.752 ns                0.172 to 0.071 ns
+``host0_``                 1.043 to 0.683 ns                0.137 to 0.061 ns
+``host1_``                 1.035 to 0.571 ns                0.167 to 0.059 ns
+``csr_``                   7.291 to 7.575 ns                0.226 to 0.195 ns
+``scan_in``, ``scan_out``  1.413 to 1.117 ns (shift ports   0.214 to 0.135 ns
                            in the functional session)
-``core_rst_n``             6.165 to 5.516 ns
-``reg_rst_n``              6.501 to 5.779 ns
+``core_rst_n``             6.207 to 5.516 ns
+``reg_rst_n``              6.476 to 5.652 ns
 ========================== ================================ ================================
 
 Every port meets its budget at every corner. Hold at the fast corner is lower on every group's
 least port than in the base, since the grade repairs hold to 0.041 ns instead of 0.1 ns; the
-least is +0.047 ns (``host1_``). The budgets are the same shares of the period, so the chip's
+least is +0.057 ns (``xcvr0_``). The budgets are the same shares of the period, so the chip's
 own share is smaller in time: 4.06 ns outside the block for the transceiver ports (65%) and
 2.81 ns for the host ports (45%), against 4.75 and 3.29 ns at 7.3 ns.
 
@@ -542,10 +594,10 @@ What the chip does differently for the grade:
 - Balance the host bridge to the grade's insertion delay above.
 - Read the grade's own views: its Liberty and constraints time ``core_clk`` at 6.25 ns.
 - Budget the port paths to the grade's shares of 6.25 ns.
-- Plan the supply for 56.9 mW at typical in the workload (the base: 48.6 mW), 47.4 mA: 0.120 mA
-  on average and 0.378 mA at most at each of the 396 ``VDD`` feed points (0.117 and 0.379 mA at
-  the 407 ``VSS`` points), with a static drop within the block of 0.06% on ``VDD`` and 0.07% on
-  ``VSS`` (``scripts/feed_currents.py`` on the grade's sign-off, run ``release_09``).
+- Plan the supply for 56.7 mW at typical in the workload (the base: 49.2 mW), 47.3 mA: 0.119 mA
+  on average and 0.392 mA at most at each of the 396 ``VDD`` feed points (0.116 and 0.384 mA at
+  the 407 ``VSS`` points), with a static drop within the block of 0.10% on ``VDD`` and 0.07% on
+  ``VSS`` (``scripts/feed_currents.py`` on the grade's sign-off, run ``release_10``).
 
 Release 1.4
 -----------
