@@ -61,3 +61,6 @@ release_08,2026-12-28,c42b5de,sign-off (160 MHz grade),,,,0.366,0.040,0,0,51050,
 release_09,2026-12-28,e84a832,sign-off,0.662,0.000,,,0.130,0,0,51372,2033599,release 1.7: the queue manager's fix laid out by a new run of the flow; make signoff in a clean clone of e84a832; SIGNOFF PASS scsi_engine 31 passed (frozen: pins and outline of release 1.6 kept) and --release PASS; with the fill as ground wires +0.577/+0.128; see release_09.rst
 release_09,2026-12-28,e84a832,sign-off (ECO),,,0.407,,0.130,0,0,51372,2033606,release 1.7: new ECO round on the new base (2 resized and 1 moved of 51388); SIGNOFF PASS scsi_engine_eco 31 passed and --release PASS; with the fill as ground wires +0.323/+0.128; see release_09.rst
 release_09,2026-12-28,e84a832,sign-off (160 MHz grade),,,,0.418,0.048,0,0,49873,2021105,release 1.7: 160 MHz grade at 6.25 ns; SIGNOFF PASS scsi_engine_160 31 passed (frozen: pins and outline of release 1.6 kept) and --release PASS; 56.91 mW at typical; with the fill as ground wires +0.392/+0.046; typical view's core_clk minimum period 44 ps over flat timing; see release_09.rst
+release_10,2026-12-28,32b7874,sign-off,0.719,0.000,,,0.130,0,0,52181,2038498,release 1.8: the FIFO control's cut queue laid out by a new run of the flow; make signoff in a clean clone of 32b7874; SIGNOFF PASS scsi_engine 31 passed (frozen: pins and outline of release 1.7 kept) and --release PASS; with the fill as ground wires +0.670/+0.129; see release_10.rst
+release_10,2026-12-28,32b7874,sign-off (ECO),,,0.419,,0.130,0,0,52181,2038498,release 1.8: ECO round on the new base changed no cell (start +0.369 against its 0.3 aim); the ECO database is the base; SIGNOFF OPEN scsi_engine_eco 30 passed (frozen open: tool) and --release FAIL (frozen); with the fill as ground wires +0.370/+0.129; see release_10.rst
+release_10,2026-12-28,32b7874,sign-off (160 MHz grade),,,,0.406,0.055,0,0,50327,2036224,release 1.8: 160 MHz grade at 6.25 ns; SIGNOFF PASS scsi_engine_160 31 passed (frozen: pins and outline of release 1.7 kept) and --release PASS; 56.75 mW at typical; with the fill as ground wires +0.320/+0.054; views written at 4b81b61 after the reset-arcs fix; see release_10.rst

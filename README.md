@@ -11,45 +11,48 @@ by the same flow from the same RTL at 6.25 ns, in the same pins and outline.
 
 ![Routed layout](doc/routed_layout.png)
 
-Release 1.7's base (`make pictures`, run `release_09`).
+Release 1.8's base (`make pictures`, run `release_10`).
 
 ## Targets and results
 
-Release 1.7 (`runs/release_09.rst`). The sign-off passes over the DEF's fill
+Release 1.8 (`runs/release_10.rst`). The sign-off passes over the DEF's fill
 section, so the fill is timed apart as ground wires (`make fill-signoff-timing`).
+The ECO round changed nothing in this release, so the ECO database is the base
+timed at 7.0 ns, and the sign-off can't run its frozen check on it (see Open).
 
 | Target | Specification | Base (7.3 ns) | ECO (7.0 ns) | 160 MHz grade (6.25 ns) |
 |---|---|---|---|---|
-| `make signoff`, `--release` | SIGNOFF PASS | PASS, 31 checks | PASS, 31 checks | PASS, 31 checks |
-| Setup slack, slow corner | >= 0 | +0.662 ns | +0.407 ns | +0.418 ns |
-| Hold slack, all corners | >= 0 (grade: >= +0.030) | +0.130 ns | +0.130 ns | +0.048 ns |
-| Setup / hold, fill as ground wires | >= +0.10 / >= 0 (grade: >= 0 / +0.030) | +0.577 / +0.128 ns | +0.323 / +0.128 ns | +0.392 / +0.046 ns |
+| `make signoff`, `--release` | SIGNOFF PASS | PASS, 31 checks | OPEN, 30 checks passed, frozen open; `--release` FAIL (frozen) | PASS, 31 checks |
+| Setup slack, slow corner | >= 0 | +0.719 ns | +0.419 ns | +0.406 ns |
+| Hold slack, all corners | >= 0 (grade: >= +0.030) | +0.130 ns | +0.130 ns | +0.055 ns |
+| Setup / hold, fill as ground wires | >= +0.10 / >= 0 (grade: >= 0 / +0.030) | +0.670 / +0.129 ns | +0.370 / +0.129 ns | +0.320 / +0.054 ns |
 | Setup TNS | 0 | 0 | 0 | 0 |
-| Instances changed by the ECO | <= 4% | | 3 of 51,388 (0.006%) | no ECO round |
-| Frozen against the release before | pins and outline kept | kept (release 1.6) | kept | kept (release 1.6) |
+| Instances changed by the ECO | <= 4% | | none of 52,193 | no ECO round |
+| Frozen against its start | pins and outline kept (ECO: logic, pins, outline, tree) | kept (release 1.7) | not judged by the sign-off; DEF and GDS equal the base's (`make eco-unchanged`) | kept (release 1.7) |
 | Gcell edges over capacity, routed | 0 | 0 | 0 | 0 |
-| Power at typical, workload | at most 68.6 / 71.5 mW (grade: 56.8 mW) | 48.6 mW | 50.7 mW | 56.9 mW (over, see Open) |
+| Power at typical, workload | at most 68.6 / 71.5 mW (grade: 56.8 mW) | 49.2 mW | 51.3 mW | 56.7 mW |
 | Stream rate (`bench_stream_permille`) | >= 1000 | 1000 | 1000 | 1000 |
 | Credit loop (`bench_credit_loop_cycles`) | <= 4 cycles | 4 | 4 | 4 |
-| Cells after synthesis | about 32,000 (limit 96,000) | 35,416 | 35,416 | 35,628 |
+| Cells after synthesis | about 32,000 (limit 96,000) | 35,911 | 35,911 | 36,176 |
 | Context cache depth | 4 to 12 | 4 | 4 | 4 |
-| Starting utilization | at most 53% | 51.9% | 51.9% | 51.9% |
-| Static IR drop, worst rail | <= 3% | 0.15% | 0.16% | 0.07% |
-| Clock skew / port register skew | sign-off's bounds | 325 / 114 ps | 325 / 114 ps | 272 / 112 ps |
-| Line / branch coverage | >= 90% | 97.8% / 97.7% | 97.8% / 97.5% | 97.7% / 97.4% |
+| Starting utilization | at most 53% | 52.2% | 52.2% | 52.2% |
+| Static IR drop, worst rail | <= 3% | 0.12% | 0.13% | 0.10% |
+| Clock skew / port register skew | sign-off's bounds | 228 / 105 ps | 228 / 105 ps | 254 / 141 ps |
+| Line / branch coverage | >= 90% | 97.9% / 97.7% | 97.9% / 97.6% | 97.8% / 97.4% |
 | Mutants caught, all / control | 85% / 70% | 96.7% / 90.0% | the same | the same |
-| Views against flat timing, ports / periods | within 10 / 25 ps | 2.8 / 1.5 ps | 2.8 / 7.8 ps | 1.8 / 43.8 ps (over, see Open) |
+| Views against flat timing, ports / periods | within 10 / 25 ps | 2.8 / 2.6 ps | 2.8 / 2.6 ps | 3.4 / 2.4 ps |
 | Hand-off constraints, plain session | within 2 ps | 0.1 ps | 0.1 ps | 0.1 ps |
 | Abstract without its antenna lines | release 1.5's SHA-256 | equal | equal | equal |
 | DRC, LVS, antennas | clean | clean | clean | clean |
 | Kit's density rules (`make density`) | all rules | all but TopMetal2's | all but TopMetal2's | all but TopMetal2's |
-| Global density, Activ / Metal1 to 5 / TopMetal1 | 35-55% / 35-60% / 25-70% | 36.1% / 39.8-54.4% / 43.1% | 36.1% / 39.8-54.4% / 43.1% | 36.2% / 39.9-53.6% / 43.1% |
-| Least 800 um window, Metal1 to 5 | >= 25% | 31.9% (Metal2) | 31.9% (Metal2) | 31.0% (Metal2) |
+| Global density, Activ / Metal1 to 5 / TopMetal1 | 35-55% / 35-60% / 25-70% | 36.1% / 39.9-54.9% / 44.1% | 36.1% / 39.9-54.9% / 44.1% | 36.2% / 40.1-53.8% / 43.6% |
+| Least 800 um window, Metal1 to 5 | >= 25% | 31.7% (Metal2) | 31.7% (Metal2) | 34.2% (Metal2) |
 
 ## Status
 
 | Release | Commit | Base at 7.3 ns, setup / hold | ECO at 7.0 ns, setup / hold | ECO changes | Power, base / ECO | Run |
 |---|---|---|---|---|---|---|
+| 1.8 | 32b7874 | +0.719 / +0.130 ns; with the fill as ground, +0.670 / +0.129 ns | +0.419 / +0.130 ns; with the fill as ground, +0.370 / +0.129 ns | none of 52,193; the base at 7.0 ns | 49.2 / 51.3 mW; 160 MHz grade 56.7 mW (+0.406 / +0.055 ns at 6.25 ns) | `release_10` |
 | 1.7 | e84a832 | +0.662 / +0.130 ns; with the fill as ground, +0.577 / +0.128 ns | +0.407 / +0.130 ns; with the fill as ground, +0.323 / +0.128 ns | 3 of 51,388 (0.006%) | 48.6 / 50.7 mW; 160 MHz grade 56.9 mW (+0.418 / +0.048 ns at 6.25 ns) | `release_09` |
 | 1.6 | c42b5de | +0.505 / +0.132 ns; with the fill as ground, +0.451 / +0.130 ns | +0.332 / +0.132 ns; with the fill as ground, +0.288 / +0.130 ns | 7 of 51,878 (0.01%) | 49.0 / 51.0 mW; 160 MHz grade 56.9 mW (+0.366 / +0.040 ns at 6.25 ns) | `release_08` |
 | 1.5 | cc00660 | release 1.4's, rebuilt byte for byte | release 1.4's, rebuilt byte for byte | 4 of 50,154 (0.008%) | 48.6 / 50.7 mW; 160 MHz grade 55.9 mW (+0.356 / +0.055 ns at 6.25 ns) | `release_07` |
@@ -59,18 +62,25 @@ section, so the fill is timed apart as ground wires (`make fill-signoff-timing`)
 | 1.1 | 784b434 | +0.581 / +0.055 ns; with the fill as ground, +0.250 / +0.059 ns | +0.426 / +0.056 ns; with the fill as ground, +0.267 / +0.058 ns | 27 of 55,614 (0.05%) | 78.8 mW base | `release_03` |
 | 1.0 | 76dd375 | +0.581 / +0.055 ns | +0.380 / +0.055 ns | 3 of 55,614 (0.01%) | | `release_02` |
 
-Releases 1.1 to 1.7 fill the block and meet every density rule but TopMetal2's. Release 1.0 leaves the fill to the chip.
+Releases 1.1 to 1.8 fill the block and meet every density rule but TopMetal2's. Release 1.0 leaves the fill to the chip.
 
-Release 1.7 mends the queue manager's search for an aborted task in the
-selection queue, which missed a task placed past the ring's wrap, so that the
-engine sent ABORT TASK to a target that never had the task, and reset the bus
-when that target did not answer (`runs/fixes_02.rst`). The rule at the ports is
-unchanged (interface description, ABORT TASK). A bench case in the `errors` run
-fails on release 1.6's RTL and passes on the mended one. All three databases
-were laid out again by a new run of the flow, in release 1.6's pins and
-outline, and the ECO database by a new ECO round on the new base. The
-integration notes (Release 1.7) list the figures that a chip sees move. Every
-figure above comes from run `release_09` (commit e84a832).
+Release 1.8 mends the FIFO control's cut points. While the host held the read
+stream, a second read IU cut by a bus reset overwrote the first one's cut, so
+the first burst carried the second IU's words, the second the next task's, and
+the read stream stalled. The cuts now wait in a queue of six, in the order of
+the bursts (`runs/fixes_03.rst`). The rule at the ports is unchanged (interface
+description, Completion stream). Two bench cases in the `errors` run fail on
+release 1.7's RTL and pass on the mended one, the first on both channels. All
+three databases were laid out again by a new run of the flow, in release 1.7's
+pins and outline. The ECO round found the new base above its aim at 7.0 ns and
+changed nothing. The integration notes (Release 1.8) list the figures that a
+chip sees move. Every figure above comes from run `release_10` (commit
+32b7874), but for the views of the 160 MHz grade, which were written after the
+fix of their reset-arcs script (`runs/release_10.rst`, Hand-off).
+
+Release 1.7 mended the queue manager's search for an aborted task in the
+selection queue, which missed a task placed past the ring's wrap
+(`runs/fixes_02.rst`).
 
 Release 1.6 fixed ten faults that were found at the ports of release 1.5's RTL
 (`runs/fixes_01.rst`), and two rules at the ports changed with them, as the
@@ -87,20 +97,22 @@ round, and a hold margin of 0.041 ns derived from its trial
 Release 1.4 added the clock trunk and the routed hold repair (integration notes, Release 1.4,
 and `runs/clock_01.rst`).
 
-| `core_clk` tree | Release 1.6 | Release 1.7 | 160 MHz grade, release 1.7 |
+| `core_clk` tree | Release 1.7 | Release 1.8 | 160 MHz grade, release 1.8 |
 |---|---|---|---|
-| Insertion delay, slow / typical / fast | 1.831 / 1.161 / 0.783 ns | 1.598 / 1.020 / 0.693 ns | 1.780 / 1.140 / 0.777 ns |
-| Clock skew / port register skew | 247 / 94 ps | 325 / 114 ps | 272 / 112 ps |
-| Clock-pin slew, typical | 54 ps | 54 ps | 66 ps |
+| Insertion delay, slow / typical / fast | 1.598 / 1.020 / 0.693 ns | 1.927 / 1.239 / 0.848 ns | 1.783 / 1.145 / 0.779 ns |
+| Clock skew / port register skew | 325 / 114 ps | 228 / 105 ps | 254 / 141 ps |
+| Clock-pin slew (`clock_slew_ps`) | 54 ps | 63 ps | 56 ps |
 
 The insertion delays are the sign-off's mean clock arrival at the registers, and the skew the
 spread of those arrivals at the slow corner.
 
 Open:
 
+- The ECO round changed no cell on release 1.8's base, so the ECO database is the base byte for byte, and the sign-off stops its frozen check with 'frozen.start is the final layout itself'. The check stands open in a `tool:` row of `signoff/pending`, so the ECO database's `make signoff` verdict is SIGNOFF OPEN and its `--release` run fails. `make eco-unchanged`, in `make signoff`, stands in by comparing the ECO database's DEF and GDS with the base's (`runs/release_10.rst`).
+- The bench reaches the cut of an IU answered after its bus reset only through a reset timed to a few cycles, which the ports can't tell from the usual cut, and six pending cuts, the most the FIFO control holds, rest on reasoning and no bench case (`runs/fixes_03.rst`).
 - The platform's Liberty of the 256x64 SRAM has an output capacitance limit off by a factor of 1000, so the flow leaves the buffers behind those outputs to the ECO round (`runs/placement_05.rst`).
 - The L_Q store is not used while a write burst holds the outbound FIFO, and an L_Q that then finds the queue full is still a protocol error (the specification, Credit loop, and bench run `test=lq_errors`).
-- The functional patch stage (`eco/patch.mk`) serves small changes, but one the size of the L_Q store, or of release 1.6's fixes, needs a new run of the flow (`runs/patch_01.rst`). It has not run on release 1.6's base, so release 1.7's one-line fix was laid out by a new run of the flow too. It is in neither `make signoff` nor CI, and last ran at commit 608daac (`runs/patch_02.rst`).
+- The functional patch stage (`eco/patch.mk`) serves small changes, but one the size of the L_Q store, or of release 1.6's fixes, needs a new run of the flow (`runs/patch_01.rst`). It has not run on release 1.6's or 1.7's base, so the fixes of releases 1.7 and 1.8 were laid out by new runs of the flow. It is in neither `make signoff` nor CI, and last ran at commit 608daac (`runs/patch_02.rst`).
 - The layout's estimates keep nominal wire values, which the sign-off scales by 1.12 at the slow corner, so setup is repaired with margin on estimates and routed wires (`runs/extraction_01.rst`, `runs/release_04.rst`).
 - The sign-off's extraction passes over the DEF's fill section, so a DEF with the fill as ground wires stands in (integration notes, Fill and antennas, and `runs/fill_01.rst`).
 - Clock wires keep the fill off only on their own layer, which cost 37 ps of skew on release 1.2's base, where the fill's threshold and width were chosen (`runs/fill_03.rst`).
@@ -114,13 +126,12 @@ Open:
 - The bench case of release 1.7's fix follows the head of the selection queue from outside, counting commands sent, selection time-outs and aborts of queued tasks. A command phase that a bus reset cuts after `sel_done` is not counted, so a change to the earlier cases of the `errors` run could let the case pass without reaching the ring's wrap (`runs/fixes_02.rst`).
 - The reset arcs of the timing views do not suit a reset timed against a clock at the chip (integration notes, Views against flat timing).
 - The views and figures use the platform's cell Liberty (revision 0.1.3), not the kit's 0.1.4 (integration notes, Views).
-- The 35,416 cells after synthesis are 10.7% above the plan's 32,000, and the 160 MHz grade's 35,628 are 11.3% above, for the fixes of release 1.6 (`runs/fixes_01.rst`, and the specification, Units).
-- The 160 MHz grade's tree was not tuned for it. Its `reg_clk` insertion is 0.639 ns at the slow corner against the base's 0.484 ns (`runs/release_09.rst`).
-- The 160 MHz grade's workload power, 56.91 mW, is 0.11 mW over its 56.8 mW bar, which was taken from release 1.4's base energy a cycle, and 0.09 mW over the same bar taken from release 1.7's base (48.65 mW at 7.3 ns, 56.82 mW a cycle at 6.25 ns) (`runs/release_09.rst`).
-- The 160 MHz grade's typical timing view gives `core_clk` a minimum period of 3.674 ns where flat timing gives 3.630 ns, 44 ps apart against the view check's 25 ps, so `make handoff-all` stops at the grade and writes no manifest. The view's figure lies below the flat one taken without clock reconvergence pessimism removal (3.701 ns), so it is pessimistic (`runs/release_09.rst`, Hand-off).
+- The 35,911 cells after synthesis are 12.2% above the plan's 32,000, and the 160 MHz grade's 36,176 are 13.1% above, for the fixes of release 1.6 and the cut queue of release 1.8 (`runs/fixes_01.rst`, `runs/fixes_03.rst`, and the specification, Units).
+- The 160 MHz grade's tree was not tuned for it. Its `reg_clk` insertion is 0.799 ns at the slow corner against the base's 0.468 ns (`runs/release_10.rst`).
+- The 160 MHz grade's views were written at commit 4b81b61 and not at the release commit, whose script for the reset arcs refused the grade's slow model: a reset synchronizer is the grade's latest `reg_clk` sink, so the model written with those clock pins at zero latency has a longest `reg_clk` tree path 2.8 ps shorter. The script now lets either tree path of that model be shorter, never longer, and the base's and the ECO database's views come out the same (`runs/release_10.rst`, Hand-off).
 - The 160 MHz grade has no ECO round, so a later timing fix to it needs a round of its own.
-- `core_clk`'s insertion delay is 1.598 ns at the slow corner against the 1.50 ns target (the 160 MHz grade: 1.780 ns). Release 1.7's new placement gave a tree 0.233 ns shorter than release 1.6's but spread its arrivals over 325 ps against 247 ps, within the sign-off's bounds. Four trees were tried in release 1.4 (`runs/clock_01.rst`). A host bridge balanced to release 1.6's tree must be balanced again (integration notes, Release 1.7).
-- The workload power of the base, 48.65 mW, and of the ECO database, 50.72 mW, are within 0.02 mW of release 1.5's and below release 1.6's (`runs/release_09.rst`).
+- `core_clk`'s insertion delay is 1.927 ns at the slow corner against the 1.50 ns target (the 160 MHz grade: 1.783 ns). Release 1.8's new placement gave a tree 0.329 ns longer than release 1.7's, with its arrivals spread over 228 ps against 325 ps. Four trees were tried in release 1.4 (`runs/clock_01.rst`). A host bridge balanced to release 1.7's tree must be balanced again (integration notes, Release 1.8).
+- The workload power of the base, 49.19 mW, and of the ECO database, 51.27 mW, are 0.54 and 0.56 mW above release 1.7's, for the cut queue and the new placement (`runs/release_10.rst`).
 - Registers that hold behind no gate still take 4.9 mW at their clock pins and 5.2 mW in the tree above them (`runs/release_05.rst`, Power).
 - The sign-off gives the registers' clock pins about twice the internal power that the router's timer does, for a cause not found (`runs/power_01.rst`).
 - The ECO round's routing changes with the thread count, so a release is rebuilt at its own (`doc/flow.rst`, Releases).
